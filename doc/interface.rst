@@ -1,0 +1,550 @@
+Crocodile-DMX interface
+=======================
+
+This page gives what you see at the ports and registers of ``crocodile_dmx``,
+fully enough to build a testbench or a far-end model from. The words of the
+function are defined in the plan (see the *Function* section there). All
+numbers on this page are exact.
+
+Ports
+-----
+
+Every port is single-cycle on its clock. Inputs are sampled on the rising
+edge, and every output comes straight from a register of its clock, apart
+from ``scan_out`` in shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     -
+     - Core clock, 0.980 ns (base) or 0.943 ns (stepping)
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low, asserted asynchronously, released through
+       a two-flop synchronizer
+   * - ``apb_pclk``
+     - in
+     -
+     - APB clock, 10 ns, asynchronous to ``core_clk``
+   * - ``apb_presetn``
+     - in
+     - async
+     - APB reset, active low, released through a two-flop synchronizer
+   * - ``fab_in_data[255:0]``
+     - in
+     - core
+     - Outgoing signal words, beat k carries words 8k to 8k+7, lane i in
+       bits 32i+31 to 32i
+   * - ``fab_in_valid``
+     - in
+     - core
+     - Beat valid
+   * - ``fab_in_last``
+     - in
+     - core
+     - Marks beat 127 of an emulation cycle
+   * - ``fab_in_ready``
+     - out
+     - core
+     - The block takes the beat in this cycle if ``fab_in_valid`` is high
+   * - ``fab_out_data[255:0]``
+     - out
+     - core
+     - Committed receive state, beat k carries words 8k to 8k+7
+   * - ``fab_out_valid``
+     - out
+     - core
+     - Beat valid
+   * - ``fab_out_last``
+     - out
+     - core
+     - Marks beat 127
+   * - ``fab_out_ready``
+     - in
+     - core
+     - The fabric takes the beat in this cycle if ``fab_out_valid`` is high
+   * - ``pcs_tx_data[255:0]``
+     - out
+     - core
+     - Link word to the far end
+   * - ``pcs_tx_valid``
+     - out
+     - core
+     - High for exactly the words of a frame
+   * - ``pcs_rx_data[255:0]``
+     - in
+     - core
+     - Link word from the far end
+   * - ``pcs_rx_valid``
+     - in
+     - core
+     - High for exactly the words of a frame
+   * - ``ctl_stall``
+     - out
+     - core
+     - Holds the emulation clock controller
+   * - ``ctl_credit_out``
+     - out
+     - core
+     - One-cycle pulse for each frame of the far end that has landed
+   * - ``ctl_credit_in``
+     - in
+     - core
+     - One-cycle pulse from the far end for each frame of this end that
+       has landed there
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - apb
+     - APB control, as in AMBA APB (version 3 signals)
+   * - ``apb_paddr[12:0]``
+     - in
+     - apb
+     - Byte address; bits 1 and 0 are ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - apb
+     - Write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - apb
+     - Read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - apb
+     - Ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - apb
+     - Error response, valid with ``apb_pready``
+   * - ``scan_en``
+     - in
+     - both
+     - Scan shift enable; low in functional mode
+   * - ``test_mode``
+     - in
+     - static
+     - High in scan modes; bypasses the reset synchronizers
+   * - ``scan_in[31:0]``
+     - in
+     - both
+     - Scan chain inputs; chain 31 is the APB domain's
+   * - ``scan_out[31:0]``
+     - out
+     - both
+     - Scan chain outputs; the chains invert (the scan flops shift out
+       their inverted output)
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Outside the block, share of the clock period
+   * - ``pcs_*``
+     - 35%
+   * - ``fab_*``
+     - 50%
+   * - ``ctl_*``
+     - 55%
+   * - ``apb_*``
+     - 4 ns of the 10 ns APB period
+
+Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. Both
+clocks run at 10 ns in scan shift.
+
+Fabric input
+------------
+
+An emulation cycle is 128 beats, in order from beat 0. A beat is taken on
+each rising edge with ``fab_in_valid`` and ``fab_in_ready`` both high.
+``fab_in_ready`` is low:
+
+- while the core is in reset or initializing;
+- while the transmit side is not running, that is while ``CTRL.TX_EN`` is
+  clear, while TX is idle or while the scheduled map is being built after
+  ``CTRL.TX_EN`` was set;
+- from the cycle after beat 127 has been taken until the marker of that
+  cycle's frame has been sent;
+- while the link has stopped on an error (``STATUS.LINK_ERR``).
+
+The block counts beats itself. ``fab_in_last`` is only checked: when it is
+high on any beat but 127, or low on beat 127, ``ERR_CAUSE.FAB_LAST`` is set
+and the beat is taken as the block counts it. Words are compared as 32-bit
+values with the block's shadow copy, which holds zeros after
+initialization.
+
+Fabric output
+-------------
+
+After a frame of the far end has been committed, the block streams the whole
+committed state out in 128 beats, beat 0 first, with ``fab_out_last`` on beat
+127. ``fab_out_valid`` stays high once set until the beat is taken; the data
+holds while ``fab_out_ready`` is low. Word w of the stream is the value of
+word w of the far end's partition in the emulation cycle of that frame.
+
+Frame n of the far end (the frame of its emulation cycle n) is streamed out
+only once all of these hold:
+
+- frame n has landed, and all its entries have been written to the receive
+  banks;
+- the stream-out of frame n-1 has finished;
+- this end has taken beat 127 of its own emulation cycle n.
+
+The last rule keeps the far end's values of cycle n from reaching this
+partition before it has stepped past cycle n-1 (see the plan, *Lockstep
+rules*).
+
+Link
+----
+
+A frame is the run of link words during which ``pcs_tx_valid`` (at the far
+end, ``pcs_rx_valid``) is high. Between two frames the valid is low for at
+least one cycle. A frame holds, in order:
+
+1. ``S_tx`` scheduled link words (register ``TX_SLOTS``);
+2. zero or more overflow link words;
+3. one marker.
+
+The transmitter sends one word every cycle from the first word to the marker.
+
+Scheduled link word
+~~~~~~~~~~~~~~~~~~~
+
+Scheduled word s is built from entry s of the TX slot table. For bank b (0
+to 3) the entry holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Meaning
+   * - 9b+6 to 9b
+     - row k of bank b
+   * - 9b+7
+     - half 0 valid: lane 2b carries word 8k+2b
+   * - 9b+8
+     - half 1 valid: lane 2b+1 carries word 8k+2b+1
+   * - 63 to 36
+     - zero; ignored by the hardware
+
+Lane i (bits 32i+31 to 32i) of the link word carries the selected word, or
+zero where its valid bit is clear. The word's current value is sent whether
+it changed or not.
+
+Overflow link word
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 255 to 252
+     - count c, 1 to 6
+   * - 42t+41 to 42t, for t below c
+     - slot t: word index (10 bits) above the word's value (32 bits)
+   * - other bits
+     - zero
+
+An overflow word holds at most two words of any one bank (bank =
+``index[2:1]``).
+
+Marker
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 255 to 252
+     - ``4'hF``
+   * - 251 to 32
+     - zero
+   * - 31 to 16
+     - frame sequence number, 0 for the first frame after initialization,
+       then counting up by one and wrapping at 65,535
+   * - 15 to 0
+     - number of overflow link words in this frame
+
+Receive checks
+~~~~~~~~~~~~~~
+
+The receiver drops link words while the core is in reset or initializing,
+while ``CTRL.RX_EN`` is clear or RX is idle, after the link has stopped on an
+error, and from a reset or enable until ``pcs_rx_valid`` has been low for one
+cycle. It takes the first ``S_rx`` words of a frame (register ``RX_SLOTS``) as
+scheduled words, decoding them with entry s of the RX slot table, which must
+equal the far end's TX slot table. Each of the following is a framing error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``ERR_CAUSE`` bit
+   * - A word after the scheduled section whose top four bits are not 1 to 6
+       or F
+     - ``HEADER``
+   * - An overflow word with three or more words for one bank
+     - ``BANK``
+   * - A marker whose overflow count or sequence number is not the one
+       expected
+     - ``MARKER``
+   * - ``pcs_rx_valid`` falling before the marker, or a frame that ends
+       within its scheduled section
+     - ``SHORT``
+   * - A word after the marker within the same run of ``pcs_rx_valid``
+     - ``LONG``
+   * - A frame that starts before the previous frame has been committed
+     - ``EARLY``
+   * - An entry for a bank whose write buffer is full
+     - ``OVERRUN``
+
+On a framing error the frame is not committed and its pending bits are
+cleared, no credit is returned, ``ERR_COUNT`` counts it, the cause is set in
+``ERR_CAUSE`` and ``STATUS.LINK_ERR`` is set. The link stops: further link
+words are dropped, and ``fab_in_ready`` stays low, until initialization. The
+committed state is intact.
+
+Credits and stall
+-----------------
+
+``ctl_credit_out`` is high for one cycle for each frame of the far end that
+has landed: its marker has been checked and every one of its words is in a
+write buffer. If the marker is on ``pcs_rx_data`` in cycle t (taken on the
+edge that ends cycle t), ``ctl_credit_out`` is high in cycle t+6 exactly. The
+credit never waits for a bank.
+
+``ctl_credit_in`` is ignored until this end has sent a marker since its last
+reset or initialization. After that, a credit pulse returns the credit of the
+last frame sent. A credit pulse with no frame outstanding sets
+``ERR_CAUSE.CREDIT`` and ``STATUS.LINK_ERR`` and is otherwise ignored.
+``ctl_credit_in`` is a pulse: a level held high for several cycles counts
+as several credits.
+
+A frame of this end starts when its emulation cycle has been sampled and
+the credit of the previous frame has returned, so at most one frame in each
+direction is unacknowledged.
+
+``ctl_stall`` is high:
+
+- while the core is in reset or initializing;
+- while TX or RX is not running (enable clear, idle, or the scheduled map
+  being built), and while the link has stopped on an error;
+- from the cycle after beat 0 of an emulation cycle is taken until that
+  cycle's frame has been sent, its credit has returned, and the far end's
+  frame of the same cycle has been streamed out in full.
+
+Otherwise it is low. ``ctl_stall`` falls in the cycle after the last of these
+conditions clears.
+
+Registers
+---------
+
+Registers are 32 bits wide, at byte addresses. Accesses to addresses not
+listed get ``PSLVERR`` and change nothing. Every access gets ``PSLVERR``, and
+changes nothing, while the core is in reset or initializing; an access in
+flight when that starts is ended the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 8 66
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``0x444D5801``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - bit 0 ``TX_EN``, bit 1 ``RX_EN``, bit 8 ``INIT`` (write 1 to
+       initialize; reads 0). Other bits read 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - bit 0 ``TX_IDLE``, bit 1 ``RX_IDLE``, bit 2 ``INIT_BUSY`` (reads 0,
+       since no access completes while it is set), bit 3 ``LINK_ERR``, bit
+       4 ``MAP_BUSY``, bit 5 ``CREDIT_OUT`` (a frame of this end awaits its
+       credit), bit 6 ``STALL`` (the level of ``ctl_stall``)
+   * - 0x00C
+     - ``TX_SLOTS``
+     - RW
+     - ``S_tx``, bits 8 to 0, 0 to 256; values above 256 are stored as
+       256
+   * - 0x010
+     - ``RX_SLOTS``
+     - RW
+     - ``S_rx``, as ``TX_SLOTS``
+   * - 0x014
+     - ``ERR_CAUSE``
+     - RO
+     - sticky causes: bit 0 ``HEADER``, 1 ``BANK``, 2 ``MARKER``, 3
+       ``SHORT``, 4 ``LONG``, 5 ``EARLY``, 6 ``OVERRUN``, 7 ``CREDIT``, 8
+       ``FAB_LAST``
+   * - 0x018
+     - ``ERR_COUNT``
+     - RO
+     - framing errors, 16 bits, saturating
+   * - 0x01C
+     - ``TX_FRAMES``
+     - RO
+     - markers sent, 32 bits, wrapping
+   * - 0x020
+     - ``RX_FRAMES``
+     - RO
+     - frames committed, 32 bits, wrapping
+   * - 0x800 + 8e
+     - TX slot table, entry e, bits 31 to 0
+     - RW
+     - see below
+   * - 0x804 + 8e
+     - TX slot table, entry e, bits 63 to 32
+     - RW
+     - see below
+   * - 0x1000 + 8e
+     - RX slot table, entry e, bits 31 to 0
+     - RW
+     - see below
+   * - 0x1004 + 8e
+     - RX slot table, entry e, bits 63 to 32
+     - RW
+     - see below
+
+Reset values are zero for ``CTRL``, ``TX_SLOTS``, ``RX_SLOTS`` and the error
+and frame registers. The slot tables have no reset.
+
+Writing ``CTRL`` with ``INIT`` set starts initialization after the write has
+completed without error: the core writes zeros to every row of the transmit
+shadow and of both receive copies (128 cycles), clears the scheduled and
+spill maps, the change FIFOs, the write buffers and the copy-select and
+pending bits, clears ``TX_EN``, ``RX_EN``, ``ERR_CAUSE``, ``ERR_COUNT``,
+``TX_FRAMES``, ``RX_FRAMES`` and the frame sequence numbers, and forgets any
+outstanding credit. ``TX_SLOTS``, ``RX_SLOTS`` and the slot tables keep their
+values. The other bits of that write are ignored. A core reset does the same
+initialization, and also clears ``TX_SLOTS`` and ``RX_SLOTS``.
+
+Transmit and receive enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setting ``TX_EN`` makes TX leave idle: the block builds the scheduled map from
+TX slot table entries 0 to ``S_tx``-1 (``MAP_BUSY`` is set meanwhile, for at
+most ``S_tx`` + 8 cycles), then takes beats. Clearing ``TX_EN`` takes effect
+at a frame boundary: if beat 0 of a cycle has been taken, TX goes idle after
+that cycle's marker has been sent, otherwise at once. ``TX_IDLE`` is set from
+then on, and ``fab_in_ready`` stays low until TX runs again and the map has
+been rebuilt.
+
+Setting ``RX_EN`` makes RX leave idle; it lands frames that start after
+``pcs_rx_valid`` has been low for a cycle. Clearing ``RX_EN`` takes effect
+once no frame is being received and the last landed frame has been
+committed; ``RX_IDLE`` is then set. A frame that is being streamed out is
+streamed out in full.
+
+Slot tables
+~~~~~~~~~~~
+
+Each table entry is 64 bits, reached as two 32-bit words. A write to the low
+word is held in a staging register of that table; a write to the high word
+writes the high word together with the staged low word into the entry. Write
+the low word first, then the high word of the same entry. A read of either
+word reads the entry.
+
+A table and its ``*_SLOTS`` register accept accesses only while that side
+is idle (``TX_IDLE`` or ``RX_IDLE`` set); any access at another time gets
+``PSLVERR`` and changes nothing.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - APB access to a slot table against the table's use by the link
+     - Cannot meet: the table is reachable only while its side is idle;
+       otherwise ``PSLVERR``
+   * - ``TX_EN`` cleared in mid-frame, then a table write
+     - The write gets ``PSLVERR`` until ``TX_IDLE`` is set, which happens
+       after the marker of the frame in flight; the far end receives the
+       whole frame
+   * - A drain write and a stream-out read of the same row of one receive
+       macro in one cycle
+     - The stream-out discards that read and reads the row again in the
+       next cycle; the beat carries the committed values
+   * - ``ctl_credit_in`` in the same cycle as a core reset or ``INIT``
+     - Reset and initialization win; the credit is forgotten
+   * - ``ctl_credit_in`` in the cycle the marker leaves
+     - The credit is for the previous frame, which cannot be outstanding
+       then, so it is a ``CREDIT`` error
+   * - Core reset during an APB access
+     - The access ends with ``PSLVERR``; the core starts no access until the
+       APB side has lowered its request
+   * - APB reset during an access
+     - The access is lost on the APB side; the core finishes it at most once,
+       and the APB side starts nothing until the core's acknowledge is low
+   * - Write of ``CTRL.INIT``
+     - The write completes without error; initialization starts after the
+       core has seen the request fall
+   * - Two slot table writes from the APB in a row
+     - Served in order; APB carries one access at a time
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - The whole core domain is cleared and initialized as by ``INIT``, and
+       ``TX_SLOTS`` and ``RX_SLOTS`` are cleared. ``ctl_stall`` is high and
+       ``fab_in_ready``, ``fab_out_valid``, ``pcs_tx_valid`` and
+       ``ctl_credit_out`` are low from the reset until the link runs again.
+       The APB side answers every access with ``PSLVERR`` until
+       initialization ends.
+   * - ``apb_presetn`` alone
+     - Only the APB bridge is reset. The core keeps running, and its
+       registers keep their values. An access in flight is lost.
+
+Restart sequence
+~~~~~~~~~~~~~~~~
+
+After a core reset at either end, or after a framing error, the two ends are
+out of step and are restarted together:
+
+1. Keep the emulation clock controller stopped (both ends hold
+   ``ctl_stall`` high).
+2. At each end, write ``CTRL`` with ``INIT`` set and wait until an access
+   completes without ``PSLVERR``.
+3. Load the slot tables and ``*_SLOTS`` if they changed (every table after a
+   core reset).
+4. Set ``RX_EN`` at both ends, then ``TX_EN`` at both ends.
+5. The fabric then sends the current emulation cycle from beat 0. Both ends
+   start from zero images, so the first frame carries every word that is
+   not zero.
+
+Schedule change
+~~~~~~~~~~~~~~~
+
+1. Clear ``TX_EN`` at both ends, and wait until both show ``TX_IDLE`` and
+   neither shows ``CREDIT_OUT``.
+2. Clear ``RX_EN`` at both ends, and wait until both show ``RX_IDLE``.
+3. Write the new TX table and ``TX_SLOTS`` at one end and the same values
+   into the RX table and ``RX_SLOTS`` at the other, in both directions.
+4. Set ``RX_EN`` at both ends, then ``TX_EN`` at both ends.

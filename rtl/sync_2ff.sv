@@ -1,0 +1,25 @@
+// Two-flop synchronizer
+
+module sync_2ff (
+  input  logic clk,
+  input  logic reset,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_1 <= 1'b0;
+      stage_2 <= 1'b0;
+    end else begin
+      stage_1 <= data_in;
+      stage_2 <= stage_1;
+    end
+  end
+
+  assign data_out = stage_2;
+
+endmodule
