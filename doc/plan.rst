@@ -1,0 +1,804 @@
+Crocodile-DMX plan
+==================
+
+Crocodile-DMX is one port of the emulation link chip. In every emulation
+cycle it samples the 1,024 outgoing 32-bit signal words of your partition,
+sends the scheduled words and the changed words to the far end in one frame,
+lands the far end's frame in its own banked state, and streams the committed
+state back into your partition. Two blocks, one at each end of a link, keep
+the two partitions in lockstep through a cycle-done credit and a stall output
+to the emulation clock controller.
+
+The block is one flat level, ``crocodile_dmx``, in ASAP7, with 22 SRAM macros
+and about 50,000 placed cells. The base revision runs ``core_clk`` at
+1.02 GHz (0.980 ns), and the stepping at 1.06 GHz (0.943 ns) is reached by
+timing ECO rounds on the frozen base database. What you see at the ports and
+registers, and the bit layout of every word, is specified in *Crocodile-DMX
+interface*. This page specifies how the block produces it, and derives the
+floorplan, clocking and power grid.
+
+The transmit path runs along the north half of the die from the fabric pins
+at the east to the PCS pins at the west, and the receive path runs along the
+south half the other way.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Place
+     - Job
+   * - ``tx_sampler``
+     - northeast
+     - Compares each fabric beat with the shadow copy and queues changed
+       words
+   * - ``change_fifo`` (8)
+     - north macro row
+     - Changed words of one lane, with their row
+   * - ``overflow_arbiter``
+     - middle band, below the FIFOs
+     - Grants up to six FIFO pops a cycle against the far-end buffer model
+   * - ``tx_frame_builder``
+     - northwest
+     - Sends the scheduled section, the overflow words and the marker
+   * - ``rx_parser``
+     - southwest
+     - Finds frames, reads the RX slot table, decodes headers, checks the
+       marker
+   * - ``rx_word_router``
+     - middle band
+     - Carries received words to the write buffer of their bank
+   * - ``rx_bank`` (4)
+     - south bank channels
+     - Write buffer, copy-select and pending bits, drain into the macros
+   * - ``rx_streamer``
+     - southeast
+     - Commits a landed frame and streams the committed state out
+   * - ``lockstep_control``
+     - east, middle
+     - Credits and stall
+   * - ``apb_bridge``, ``config_regs``
+     - north, middle
+     - APB access, registers, counters, slot table access
+
+Function
+--------
+
+Word w lives in row k = w / 8, lane i = w mod 8, bank b = i / 2 and half
+j = i mod 2. Fabric beat k carries row k, and every 128x64 image (shadow,
+receive state, landing) holds row k of bank b as {word 8k+2b+1, word 8k+2b}.
+
+Sampler
+~~~~~~~
+
+``tx_sampler`` registers each fabric beat at the east edge, reads row k of
+the four shadow banks, compares the eight words with their shadow copies and
+writes the new values back. The shadow is the image that the far end holds
+of this partition, so a word is changed when it differs from the value that
+was last sent. Each changed word is classified by two 1,024-bit maps:
+
+- A word in the scheduled map needs nothing more, because its slot carries
+  its current value in every frame. The map is built by hardware from TX slot
+  table entries 0 to S_tx-1 whenever TX leaves idle (``MAP_BUSY``).
+- Any other changed word is pushed into change FIFO i with its row. If that
+  FIFO is full, the word sets its bit in the spill map instead.
+
+The sampler takes a new cycle only after the previous frame's marker has been
+sent, so the shadow read port is used by the sampler, the scheduled section
+and the sweeper in turn and never by two of them at once.
+
+Change FIFOs
+~~~~~~~~~~~~
+
+Each of the eight ``change_fifo`` instances wraps one 64x64 macro with its
+pointers and a registered occupancy count. FIFO i holds the changed words of
+lane i as {row[6:0], value[31:0]}. The unused data bits and the write mask
+are tied off at the wrapper. FIFOs 2b and 2b+1 are the only sources of
+overflow words for bank b.
+
+Spill and sweep
+~~~~~~~~~~~~~~~
+
+The spill map has one bit per word, so only the words that changed are resent
+(see DR-4 in *Crocodile-DMX design review*). After the scheduled section a
+sweeper walks the spill map, reads the spilled words from the shadow, which
+still holds the sampled values, and pushes them into their FIFOs as the FIFOs
+gain room. It clears each bit as it pushes the word. One shadow read gives
+both halves of a row, and a bank's two FIFOs pop at most two words a cycle,
+so the sweeper keeps every FIFO with spilled words from running dry. No
+changed word is lost: each one is either scheduled, queued or spilled.
+
+Scheduled section
+~~~~~~~~~~~~~~~~~
+
+The scheduled section follows the time-division network interface of *Argo:
+A Real-Time Network-on-Chip Architecture With an Efficient GALS
+Implementation* (section *Network Interface*). A slot counter walks the TX
+slot table, and each entry holds, instead of a channel pointer, the valid
+bits and the row address of each of the four banks. Frequently changing
+signals therefore get guaranteed slots without arbitration. Scheduled word s
+carries the current value of each selected word, changed or not. The entry
+layout is in *Crocodile-DMX interface*, section *Scheduled link word*.
+
+Overflow arbiter and the far-end buffer model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``overflow_arbiter`` grants up to six FIFO pops a cycle, round robin over the
+eight FIFOs. Grant, pop and the not-empty update close in one cycle from the
+registered occupancy counts, so a FIFO can pop in every cycle. This loop is
+the one that the requirements flag, and it is kept to one cycle by design.
+
+The arbiter also keeps an exact model of the far end's four receive write
+buffers. The model follows the buffer law below: an entry is counted in the
+cycle its link word is sent (scheduled row entries included), and one entry
+drains each cycle while the count is not zero. In each cycle the arbiter
+grants a bank no more entries than the room its modelled buffer will have
+after that cycle's drain. The model is exact as long as the far end sees the
+same words in the same cycles, shifted by a constant link latency. The PCS
+must therefore deliver a frame's words on consecutive cycles and must never
+shorten the gap between frames (see *Crocodile-DMX integration notes*).
+
+Because a bank takes at most two entries from an overflow word and every
+bank drains one entry a cycle, at least one word can be granted in every
+cycle while any FIFO holds data. An overflow word is then never empty, and
+bank skew only lowers the number of words per overflow word.
+
+Frame builder
+~~~~~~~~~~~~~
+
+``tx_frame_builder`` starts a frame when the cycle has been sampled and the
+credit of the previous frame has returned. It reads TX slot entry s one cycle
+ahead, reads the four shadow banks at the entry's rows and sends scheduled
+word s. Before the scheduled section ends it starts the overflow pipeline, so
+the first overflow word follows the last scheduled word without a bubble. It
+packs each granted {index, value} into the next slot of an overflow word. The
+marker is sent in the cycle after the last overflow word, once the FIFOs and
+the spill map are empty. The link word goes out through a PCS output register
+at the west edge, and ``pcs_tx_valid`` is high for the frame's words only.
+
+Parser
+~~~~~~
+
+``rx_parser`` registers ``pcs_rx_data`` at the west edge. A frame is the run
+of words while ``pcs_rx_valid`` is high, so frame starts are found without
+reading content, and words are dropped after any reset or enable until
+``pcs_rx_valid`` has been low for a cycle. The parser counts the frame's
+words, reads RX slot entry s+1 while word s arrives, and takes the first S_rx
+words as scheduled words. It decodes each later header, and checks the
+marker's overflow count and sequence number. The framing errors and their
+causes are listed in *Crocodile-DMX interface*, section *Receive checks*.
+
+Router
+~~~~~~
+
+``rx_word_router`` carries each received word, in arrival order, in two
+pipeline stages across the middle band to the write buffer of its bank. A
+scheduled word gives each bank at most one row entry ({row, both halves, two
+valid bits}). An overflow word gives each bank at most two word entries,
+with bank = index[2:1], half = index[0] and row = index[9:3]. A third word
+for one bank is a framing error (``BANK``).
+
+Write buffers and their law
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``rx_bank`` has a write buffer of RX_WBUF_DEPTH entries. In every cycle
+t the buffer obeys one law, which the far end's model repeats:
+
+   occupancy(t+1) = occupancy(t) + inserts(t) - drain(t),
+   with inserts(t) at most 2, and drain(t) = 1 if occupancy(t) > 0, else 0.
+
+An entry inserted in cycle t drains at the earliest in cycle t+1. The drain is
+never blocked, and an insert never waits. An insert that would take a buffer
+past its depth is a framing error (``OVERRUN``), which a far end with the
+same depth never causes.
+
+Copy-select and pending bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each word has two copies, one in the receive state macro and one in the
+landing macro of its bank. ``rx_bank`` holds, for its 256 words, a copy-select
+bit C and a pending bit P. C names the committed copy (0 the state macro, 1
+the landing macro). When an entry is inserted, the target copy of each of its
+words is fixed as the copy that C does not name, it is stored in the entry,
+and P is set. The drain writes the entry by mask into its target copies. A
+row entry whose two words have different targets writes both macros in the
+same cycle, each through its own write port.
+
+Commit
+~~~~~~
+
+A frame has landed when its marker has been checked and every one of its
+words is in a write buffer. The landed frame is committed once the previous
+committed state has been streamed out in full. The commit sets C to C xor P
+and clears P for all 1,024 words in one cycle. Entries of the frame that are
+still in a buffer keep their stored targets, which are now the committed
+copies.
+
+On a framing error the frame is not committed. Its P bits are cleared, and
+its entries still in the buffers write only uncommitted copies, so the
+committed state is intact.
+
+Stream-out and the same-row re-read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_streamer`` streams a committed frame once its entries have drained
+(each bank counts down the occupancy it had at the marker) and the rule of
+*Lockstep rules* allows it. It reads row k of both copies of the four banks
+and chooses each word by C, giving beat k. ``fab_out_data`` holds while
+``fab_out_ready`` is low.
+
+With a slow fabric consumer the next frame can drain into the uncommitted
+copies during the stream-out. When the drain writes a row of one macro in the
+same cycle as the streamer reads that row, the read is undefined on a
+two-port macro (the simulation model returns X). The streamer then discards
+that read and reads the row again in the next cycle. Each such collision
+costs one beat, and their number is bounded by the entries of one frame.
+
+Shared units
+~~~~~~~~~~~~
+
+``apb_bridge`` is the APB side of a four-phase handshake of levels, request
+from the APB side and acknowledge from the core side, with each line passing
+a ``sync_2ff`` into the other domain. Address, data and direction are held in
+registers without reset while the request is high, and the core samples them
+only after it has seen the request, so the data crossing needs no
+synchronizer. Read data crosses back the same way, held by the core while its
+acknowledge is high. ``config_regs`` holds the registers, counters and the slot
+table access port in the core domain. ``lockstep_control`` counts the
+outstanding frame, checks ``ctl_credit_in`` and drives ``ctl_stall``.
+
+Frame format
+------------
+
+A frame is the S_tx scheduled link words, then zero or more overflow link
+words, then one marker, sent one word a cycle with ``pcs_tx_valid`` high
+throughout. The bit layouts of the scheduled word, the overflow word and the
+marker are given in *Crocodile-DMX interface*, section *Link*.
+
+Lockstep rules
+--------------
+
+The two ends step together under these rules:
+
+1. The sampler takes a new cycle's 128 beats only after the previous frame's
+   marker has been sent.
+2. A frame starts when its cycle has been sampled and the credit of the
+   previous frame has returned, so at most one frame per direction is
+   unacknowledged.
+3. ``ctl_credit_out`` pulses once per landed frame, on a fixed pipeline that
+   waits for no bank (table below). Credit never waits for the commit, the
+   drain or the stream-out.
+4. A landed frame is committed once the previous committed state has been
+   streamed out in full.
+5. Frame n of the far end is streamed out only after its entries have
+   drained, the stream-out of frame n-1 has finished, and this end has taken
+   beat 127 of its own cycle n.
+6. ``ctl_stall`` is high from the cycle after beat 0 of a cycle is taken
+   until the cycle's frame has been sent, its credit has returned, and the
+   far end's frame of the same cycle has been streamed out in full.
+
+Rule 5 is needed because the credit only says that a frame has landed, not
+that the partition has stepped. A far end one cycle ahead can send its frame
+n while your partition is still producing its cycle-n outputs from the far
+end's cycle n-1 values. Streaming frame n out then would change your
+partition's inputs before it has stepped (RC-1 in *Crocodile-DMX design
+review*). Once beat 127 of cycle n has been taken, every output of cycle n
+has been sampled, and the new inputs can be streamed in.
+
+The commit rule is safe because the stream-out of frame n-1 has finished
+before frame n+1 can arrive. The far end sends frame n+1 only after it has
+streamed out this end's frame n. This end sends frame n only after its
+partition has stepped past cycle n-1, which needs the stream-out of frame n-1
+to have finished. A frame that arrives before the previous frame has been
+committed is flagged as ``EARLY``.
+
+Credit pipeline
+~~~~~~~~~~~~~~~
+
+The credit must leave within 7 cycles of the last received link word, which
+is the marker. The design takes 6. Let the marker be on ``pcs_rx_data`` in
+cycle t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Cycle
+     - Stage
+     - Work and place
+   * - t+1
+     - Marker register
+     - ``pcs_rx`` input register at the west edge
+   * - t+2
+     - Header decode and marker check
+     - Parser, southwest. Count and sequence number compared
+   * - t+3
+     - Router stage 1
+     - Middle band, west third. The marker travels as a token behind the
+       frame's last entries
+   * - t+4
+     - Router stage 2
+     - Middle band, near the bank channels
+   * - t+5
+     - Insert
+     - The frame's last entries enter the write buffers. Since an insert
+       never waits, the token leaving this stage proves that every entry is
+       in a buffer
+   * - t+6
+     - Credit register
+     - East edge, middle. ``ctl_credit_out`` is high in cycle t+6
+
+This leaves one cycle of margin to the 7-cycle limit. No stage reads a bank's
+state, so bank contention cannot delay the credit. The credit latency is
+measured by every bench run that lands frames (``credit_latency_cycles``).
+
+Resets and sequences
+--------------------
+
+``core_rst_n`` and ``apb_presetn`` are asynchronous at the pins. Each passes
+through a ``reset_sync`` of its own domain (asynchronous assert, synchronous
+release), and all logic behind it uses a synchronous reset, because ASAP7 has
+no scan flop with an asynchronous reset. ``test_mode`` bypasses the
+synchronizers in scan.
+
+A core reset alone clears the core domain and starts the initialization
+pass, which writes zeros to every row of the shadow and of both receive
+copies in 128 cycles and clears the maps, FIFOs, write buffers, C and P. Both
+ends then hold the same image. Each side of the APB bridge resets its own
+handshake line low and starts nothing until it sees the other side's line
+low, so a reset of either side alone can neither create nor replay an access.
+An APB reset alone resets only the bridge. The outcome at each port is listed
+in *Crocodile-DMX interface*, section *Resets*.
+
+A reset or re-initialization at one end leaves the far end's shadow out of
+step with this end's receive image, so the two ends must be restarted
+together. Follow *Crocodile-DMX interface*, sections *Restart sequence* and
+*Schedule change*. The order in those sequences matters. Both TX sides go
+idle, and no frame awaits its credit, before either RX side goes idle, so no
+frame in flight is dropped (RC-4). TX goes idle only after the marker of a
+cycle it has sampled, and ``fab_in_ready`` stays low until the new scheduled
+map is built, so no cycle is sampled with one map and sent with another
+(RC-2). After a restart the fabric sends its current cycle again from beat 0,
+and ``fab_in_last`` is checked against the block's own beat count (RC-3).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 20 14 34
+
+   * - Group
+     - Count
+     - Kit macro
+     - Size (um)
+     - Instances
+   * - Transmit shadow state
+     - 4
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - ``u_tx_shadow_0`` to ``3``
+   * - Change FIFOs
+     - 8
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - ``u_tx_fifo_0`` to ``7``
+   * - Slot tables
+     - 2
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - ``u_tx_slot_table``, ``u_rx_slot_table``
+   * - Receive state
+     - 4
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - ``u_rx_state_0`` to ``3``
+   * - Receive landing buffer
+     - 4
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - ``u_rx_landing_0`` to ``3``
+
+The macros are reached through the wrappers ``sram_2p_128x64``,
+``sram_2p_64x64`` and ``sram_1p_256x64``. Each clock pin of a two-port macro
+takes ``core_clk`` through a ``clock_gate`` enabled by that port's enable.
+Memory outputs are registered next to the macro. The kit ships typical
+Liberty only (218 ps clock to output, 50 ps setup), so a 10% derate applies
+to every macro path, and no GDS, so the macros are black boxes in DRC and
+LVS. The project's simulation model of each macro returns X on a same-row
+read and write. The slot tables have no reset. The TX table holds this end's
+schedule and the RX table the far end's.
+
+The kit's macro views charge 1.345 pJ per clock edge. The flow and sign-off
+read run-time copies of the macro Liberty without the internal power groups,
+so that each SRAM counts the specification's 3 mW (66 mW for 22 macros).
+Every figure that rests on these typical-only, abstract views (macro timing,
+power, IR drop) is an estimate.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty
+   * - core_clk
+     - ``core_clk``
+     - 0.980 ns base, 0.943 ns stepping; 10 ns in shift
+     - setup 3% of period, hold 8 ps
+   * - apb_pclk
+     - ``apb_pclk``
+     - 10 ns, asynchronous to core_clk
+     - setup 0.3 ns, hold 8 ps
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(both 1). Capture is timed as ``func``. Setup is timed at SS, 0.63 V, 100 C
+with 5% OCV, and hold at SS and FF. The only crossing is the APB bridge. Its
+request and acknowledge lines pass two-flop synchronizers, and the held
+address, data and direction registers, and the read data held by the core,
+are bounded by a maximum delay of one period of the receiving clock with the
+hold check removed, because the receiving side samples them at least two of
+its cycles after the handshake line changes.
+
+The RTL is pipelined for 0.943 ns. Port inputs and memory outputs are
+registered next to their source, and no path crosses more than half the die
+between registers. The base flow constrains 0.980 ns with LVT for flops,
+clock tree and most logic, and keeps SLVT near 20% of cells, well under the
+32% cap, so that the ECO has room to swap. After netlist freeze the
+function, macro placement, pins and clock tree stay fixed. The ECO's 3% is
+counted cumulatively against the frozen base database as instances added
+plus instances moved, displaced neighbours included, which is at most about
+1,500 instances. Vt swaps on the same footprint count against the SLVT cap.
+
+Clock tree and insertion budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock enters at the southwest corner from the PLL beside the SerDes, so
+most flops and every macro column sit far from it. A trunk on M6 and M7 with
+double width and spacing runs from the corner to the middle of the die and
+feeds a spine along the middle band with taps north and south. The tree
+builder works below the taps. The insertion cap is 350 ps, so that the eight
+ports balance on the chip's spine. The plan is 300 ps at the slow corner,
+which leaves 50 ps for the spread of the routed tree. Skew must stay within
+80 ps.
+
+.. list-table:: Insertion budget at SS (planned, estimates until the first
+   clock tree run)
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - Segment
+     - Length
+     - Planned delay
+   * - Clock pin to the trunk driver
+     - short
+     - 20 ps
+   * - Trunk to the middle of the die, three repeaters
+     - about 170 um (112 + 56)
+     - 90 ps
+   * - Spine to either end of the middle band, two repeaters
+     - about 112 um
+     - 70 ps
+   * - Tap to the macro rows
+     - up to 40 um
+     - 35 ps
+   * - Tree below the tap, three levels to the flops
+     - local
+     - 85 ps
+   * - Total
+     -
+     - 300 ps (cap 350 ps)
+
+The 42 macro clock pins are 25 fF each, against under 1 fF for a flop clock
+pin (0.46 fF for an SDFH flop at SS), so one macro pin loads a leaf like about
+54 flops. A macro pin on an ordinary leaf would take most of the skew budget
+and break the 60 ps clock slew limit at typical (DR-3). Each macro clock pin
+is therefore driven by its own clock gate, placed at the pin and sized for
+the 25 fF, and the gate's input is a sink of the same tree, balanced with the
+registers. The gate's delay into 25 fF (about 50 ps at SS, an estimate) is
+given to the tree builder as that sink's insertion offset, so that skew and
+clock slew count the macros. The skew and insertion figures are measured by
+the project's clock script on every routed database.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, so the
+tree's insertion does not eat them. Every input is registered at its edge
+and every output comes straight from a register at its edge. The inside
+budget below is the period less the outside share and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside at 0.980 ns
+     - Inside at 0.943 ns
+   * - ``pcs_*``
+     - 35%
+     - 607.6 ps
+     - 584.7 ps
+   * - ``fab_*``
+     - 50%
+     - 460.6 ps
+     - 443.2 ps
+   * - ``ctl_*``
+     - 55%
+     - 411.6 ps
+     - 396.1 ps
+   * - ``apb_*``
+     - 4 ns
+     - 5.7 ns
+     - 5.7 ns
+
+The tightest case is a ``ctl_*`` output at 0.943 ns. A flop's clock to
+output into 5 fF and a short wire is about 90 ps at SS, which leaves about
+300 ps for the register's offset from the mean arrival and the wire to the
+pin. The port registers are held within 30 ps of the mean clock arrival.
+Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
+
+Scan and clock gating
+---------------------
+
+Full scan uses SDFH flops, whose inverted output makes every chain invert.
+There are 32 chains. Chains 0 to 30 hold the core flops, about equal in
+length and at most about 600 flops each, which allows up to 18,600 core flops.
+The largest groups are known from the function: the scheduled and spill maps
+(2,048 flops), C and P (2,048) and the write buffers (about 2,300 at depth 8).
+The first synthesis gives the count, and the chain length is that count over
+31. Chain 31 holds the APB domain alone, so no chain mixes clocks. At 100 MHz a
+600-flop chain shifts in 6 us. The chains are stitched by location after the
+first global placement. Reset synchronizers and the first stage of each CDC
+synchronizer end no chain.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, on register
+groups with a common enable (C and P bits, scheduled and spill maps, write
+buffers, configuration) and on each macro clock pin. Their test enable is
+``scan_en``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle with the long side east to west, sized so that
+the placed cells (after scan and repair) and the macros fill 54% of the core.
+The macro area is 6,648 um2 (twelve 128x64 at 280.9 um2, eight 64x64 at
+234.1 um2 and two 256x64 at 702.2 um2). The cell area is a placeholder of
+7,000 um2 until the first synthesis replaces it:
+
+   core area = (6,648 + 7,000) / 0.54 = 25,274 um2
+   height = sqrt(25,274 / 2) = 112.4 um, width = 224.8 um
+
+The plan uses 225 x 112 um. A cell area of 6,500 um2 would give 221 x 110 um,
+and 8,000 um2 would give 233 x 117 um. The north macro row below needs
+208.6 um, and with at least 8 um for the fabric input register at the east
+edge about 217 um. A cell area under about 6,000 um2 would therefore make the
+macro row, not the 54% rule, set the width.
+
+Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Macros are placed upright only, R0 or MY. All signal pins of each macro are
+on M4 on one long side (the west side in R0), so two macros of a pair face
+each other across one channel, the west one in MY and the east one in R0.
+Halos keep cells off the macro edges, and soft blockages sit at the channel
+mouths.
+
+.. list-table:: Signal pins (from the kit's LEF)
+   :header-rows: 1
+
+   * - Macro
+     - Signal pins
+     - Pin spacing on M4
+   * - fakeregfile_128x64
+     - 210
+     - 0.144 um (every third M4 track)
+   * - fakeregfile_64x64
+     - 208
+     - 0.096 um (every second track)
+   * - fakeram_256x64
+     - 139
+     - 0.288 um (every sixth track)
+
+The M4 pitch is 0.048 um, and the pins take 210 of the 700 M4 tracks along a
+128x64 macro's 33.6 um edge. Each pin's net enters the channel on M4 and must
+turn onto a vertical layer to reach its cells or the channel mouth. The
+channel is sized so that every pin has a vertical track in it, even if all of
+its nets leave through the mouth:
+
+- M5 has the M4 pitch of 0.048 um, 20.8 tracks per um.
+- M3 has a pitch of 0.036 um, 27.8 tracks per um.
+- 30% is held back for the M5 straps (about 11% of M5), the cells' pin access
+  on M3 and detours, which leaves 0.7 x 48.6 = 34.0 tracks per um.
+
+.. list-table:: Channel widths
+   :header-rows: 1
+
+   * - Channel
+     - Pins facing it
+     - Needed
+     - Planned
+   * - Pair of 128x64 (shadow, or RX state and landing)
+     - 420
+     - 12.3 um
+     - 12.6 um north, 20.0 um south
+   * - Pair of 64x64 (FIFO 2b and 2b+1)
+     - 416
+     - 12.2 um
+     - 12.6 um
+   * - 256x64 slot table
+     - 139
+     - 4.1 um
+     - 6.0 um, at the west edge
+
+The south bank channels are wider than their routing needs because each also
+holds its bank's write logic and C and P bits (about 1,100 flops, some
+400 um2 at SDFH size). The rest of the bank's logic sits between the macro
+row and the middle band.
+
+.. list-table:: North row, west to east (TX, flush with the north core edge)
+   :header-rows: 1
+
+   * - Item
+     - Width
+   * - TX slot table channel, frame builder and PCS output register
+     - 6.0 um
+   * - TX slot table (R0)
+     - 16.72 um
+   * - FIFO pairs 0/1, 2/3 and 4/5, each 8.36 + 12.6 + 8.36
+     - 87.96 um
+   * - APB pins, bridge and registers
+     - 10.0 um
+   * - FIFO pair 6/7
+     - 29.32 um
+   * - Shadow pairs 0/1 and 2/3
+     - 58.64 um
+   * - East strip, fabric input register and sampler
+     - 16.36 um
+   * - Total
+     - 225.0 um
+
+.. list-table:: South row, west to east (RX, flush with the south core edge)
+   :header-rows: 1
+
+   * - Item
+     - Width
+   * - RX slot table channel, PCS input register and parser
+     - 6.0 um
+   * - RX slot table (R0)
+     - 16.72 um
+   * - Bank pairs 0 to 3, state (MY), channel, landing (R0), each
+       8.36 + 20.0 + 8.36
+     - 146.88 um
+   * - East strip, streamer and fabric output register
+     - 55.4 um
+   * - Total
+     - 225.0 um
+
+The middle band is 112 - 2 x 33.6 = 44.8 um high over the 128x64 rows and
+28 um between the two slot tables. It carries the two long crossings: the
+overflow path from the FIFO channels west to the frame builder, and the
+router from the parser east to the four bank channels. Each has its pipeline
+registers placed by region, so that no path between registers spans more
+than half the die. The sampler's pushes to the western FIFOs are registered
+once in the middle band for the same reason.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``pcs_tx_*`` north half, ``pcs_rx_*`` south half
+     - 514
+   * - East
+     - ``fab_in_*`` north half, ``fab_out_*`` south half, ``ctl_*`` middle
+     - 521
+   * - North
+     - ``apb_*``, ``apb_pclk``, ``apb_presetn``, middle
+     - 84
+   * - South, west half
+     - ``core_clk`` and ``core_rst_n`` at the southwest corner, ``scan_*``,
+       ``test_mode``
+     - 68
+
+On the west and east edges the pins are on M4 at every fourth track
+(0.192 um), so 259 pins of one half take 49.7 um of its 56 um. On the north
+edge the 84 APB pins are on M5 at every second track (0.096 um) and take
+8.1 um of the 10 um gap. The south pins take 13 um at 0.192 um.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails along the rows, M5 vertical and M6 horizontal
+straps, and M7 vertical straps as the block's supply pins. M5 straps cross
+every macro to reach its M4 supply pins. Nothing of the block is on M8 or M9,
+which carry the chip's grid. The IR analysis feeds the M7 straps where the
+chip's M8 straps cross them, at the pitch assumed in *Crocodile-DMX
+integration notes*.
+
+The static drop limit is 3% of the supply per rail. Since the chip's drop and
+the block's add, the block is designed to a share of 2% (14 mV at the
+typical 0.7 V), and the chip keeps 1%. The load is an estimate:
+
+- SRAMs: 22 x 3 mW = 66 mW.
+- Logic: about 30 mW, to be replaced by the workload's power figure. The
+  clock network switches about 14 pF (7 mW at 1.02 GHz), the data nets
+  about 75 pF at 15% activity (6 mW), and the cells' internal power and
+  leakage roughly double that sum.
+- Total about 96 mW, or 137 mA in each rail at 0.7 V.
+
+The densest load is a 64x64 macro, 3 mW on 234 um2, which is 18.3 uA/um2 at
+0.7 V. The logic averages 2.3 uA/um2. The model takes 18.3 uA/um2 over the
+macro rows and five times the logic average under the rails. Each level is a
+strap of sheet resistance Rs and width w, loaded along a span L from a strip
+of width p and fed at both ends, with a peak drop of J x p x (Rs / w) x L^2 / 8.
+The sheet resistances come from the kit's layer resistances: M1 1.27, M2
+0.83, M5 0.46, M6 0.38 and M7 0.40 ohm per square.
+
+.. list-table:: Static drop per rail (planned, estimates until the first IR run)
+   :header-rows: 1
+
+   * - Level
+     - Straps
+     - Span
+     - Drop
+   * - M7, fed by M8 crossings
+     - 0.80 um at 10.24 um pitch per net
+     - 20 um (M8 pitch)
+     - 4.7 mV
+   * - M6, fed by M7
+     - 0.288 um at 4.48 um
+     - 10.24 um
+     - 1.4 mV
+   * - M5, fed by M6
+     - 0.12 um at 2.16 um
+     - 4.48 um
+     - 0.4 mV
+   * - Macro vias, M5 to the M4 pins
+     - 3 straps x 19 pins, 11.8 ohm per cut
+     -
+     - 0.9 mV
+   * - M1 and M2 rails, fed by M5
+     - 0.018 um each at 0.54 um
+     - 2.16 um
+     - 0.1 mV
+   * - Total
+     -
+     -
+     - 7.5 mV of 14 mV
+
+The levels are added as if their worst points lined up, which overstates the
+drop. The half of the share that is left covers uneven current in the macros,
+which the abstract views do not show. The straps take about 16% of M7, 13% of
+M6 and 11% of M5. The M7 level grows with the square of the M8 pitch, so the
+share holds for an M8 pitch of up to about 31 um. A strap end beyond the last
+crossing drops as much as a fed span twice its length, so the outermost M8
+straps must lie within half their pitch of the block's north and south
+edges. The drop is measured by
+sign-off's IR check at the workload's power.
+
+Protocol models
+---------------
+
+The findings of the link-protocol and landing-pipeline models, and what their
+writer had to decide, are recorded here.
+
+Size
+----
+
+The receive write-buffer depth, RX_WBUF_DEPTH, moves the cell count most. It
+is planned at 8 entries per bank, and any depth from 4 to 16 is accepted
+after trial synthesis. A deeper buffer shortens bank-skewed frames and the
+stall they cause, and a shallower one saves cells. Both ends of a link must
+use the same depth.
