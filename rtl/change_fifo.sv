@@ -1,0 +1,71 @@
+// Change FIFO
+
+module change_fifo (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        init_busy,
+  input  logic        push,
+  input  logic [38:0] push_data,
+  input  logic        pop,
+  output logic [6:0]  count,
+  output logic [38:0] pop_data
+);
+
+  logic [5:0]  write_pointer;
+  logic [5:0]  read_pointer;
+  logic [63:0] read_word;
+  logic [6:0]  count_up;
+  logic [6:0]  count_down;
+
+  sram_2p_64x64 u_tx_fifo (
+    .clk           (clk),
+    .test_enable   (scan_en),
+    .read_enable   (pop),
+    .read_address  (read_pointer),
+    .read_data     (read_word),
+    .write_enable  (push),
+    .write_address (write_pointer),
+    .write_data    ({25'd0, push_data}),
+    .write_mask    ({64{1'b1}})
+  );
+
+  // Precompute both count steps so that the late pop only selects
+  assign count_up = count + 7'd1;
+  assign count_down = count - 7'd1;
+
+  // Advance pointers and occupancy
+  always_ff @(posedge clk) begin
+    if (reset || init_busy) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 6'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 6'd1;
+      end
+      case ({push, pop})
+        2'b10:   count <= count_up;
+        2'b01:   count <= count_down;
+        default: count <= count;
+      endcase
+    end
+  end
+
+  // Register the macro output in the cycle it arrives
+  always_ff @(posedge clk) begin
+    pop_data <= read_word[38:0];
+  end
+
+  // Check occupancy limits
+  always_ff @(posedge clk) begin
+    if (!reset && !init_busy) begin
+      assert (!(pop && count == 7'd0));
+      assert (!(push && !pop && count == 7'd64));
+    end
+  end
+
+endmodule
