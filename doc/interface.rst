@@ -345,14 +345,16 @@ direction is unacknowledged.
   cycle's frame has been sent, its credit has returned, and the far end's
   frame of the same cycle has been streamed out in full.
 
-Otherwise it is low. ``ctl_stall`` falls in the cycle after the last of these
-conditions clears.
+Otherwise it is low. ``ctl_stall`` rises in the cycle after beat 0 is taken,
+and falls two cycles after the event that clears the last condition (the
+``ctl_credit_in`` pulse, or the fabric taking beat 127 of the stream-out).
 
 Registers
 ---------
 
 Registers are 32 bits wide, at byte addresses. Accesses to addresses not
-listed get ``PSLVERR`` and change nothing. Every access gets ``PSLVERR``, and
+listed get ``PSLVERR`` and change nothing. Writes to read-only registers are
+ignored and complete without error. Every access gets ``PSLVERR``, and
 changes nothing, while the core is in reset or initializing; an access in
 flight when that starts is ended the same way.
 
@@ -450,9 +452,13 @@ been rebuilt.
 
 Setting ``RX_EN`` makes RX leave idle; it lands frames that start after
 ``pcs_rx_valid`` has been low for a cycle. Clearing ``RX_EN`` takes effect
-once no frame is being received and the last landed frame has been
-committed; ``RX_IDLE`` is then set. A frame that is being streamed out is
-streamed out in full.
+once no frame is being received; ``RX_IDLE`` is then set. A landed frame may
+still wait for its commit then, because the commit waits for this end's own
+emulation cycle, which a stopped TX never takes. It is committed and
+streamed out once TX runs again. A frame that is being streamed out is
+streamed out in full. In a schedule change the two ends can therefore stop
+one frame apart, and each direction still changes between two of its own
+frames.
 
 Slot tables
 ~~~~~~~~~~~
@@ -534,10 +540,15 @@ out of step and are restarted together:
    completes without ``PSLVERR``.
 3. Load the slot tables and ``*_SLOTS`` if they changed (every table after a
    core reset).
-4. Set ``RX_EN`` at both ends, then ``TX_EN`` at both ends.
-5. The fabric then sends the current emulation cycle from beat 0. Both ends
-   start from zero images, so the first frame carries every word that is
-   not zero.
+4. Wait until no link word or credit sent before the initializations can
+   still be in flight. Both sequence numbers restart at zero, so the block
+   cannot tell an old frame 0 or an old credit from a new one.
+5. Set ``RX_EN`` at both ends, then ``TX_EN`` at both ends.
+6. Both fabrics then send the same emulation cycle from beat 0. When the
+   reset came, one partition may have been a cycle ahead of the other, which
+   the block cannot detect, so the emulation controller chooses the cycle.
+   Both ends start from zero images, so the first frame carries every word
+   that is not zero.
 
 Schedule change
 ~~~~~~~~~~~~~~~

@@ -791,8 +791,50 @@ sign-off's IR check at the workload's power.
 Protocol models
 ---------------
 
-The findings of the link-protocol and landing-pipeline models, and what their
-writer had to decide, are recorded here.
+Two Murphi models check the protocol (``make model``, outside CI):
+``protocol/link.m`` has two ends with their partitions, frames, credits,
+commit, stream-out, a core reset of either end with the restart sequence,
+and the schedule change; ``protocol/landing.m`` has one receive end cycle by
+cycle with its C and P bits, write buffers, commit, stream-out and the
+same-row re-read. They check ownership (at most one unacknowledged frame in
+each direction), data, order and deadlock. In the run that decided the
+points below, the link model explored 4,390,957 states in 135 s and the
+landing model 389,520 states in 104 s, on 8 threads, and each found no
+error; a planted bug in each (a commit that ignores the stream permit, a
+streamer that ignores collisions) is caught by ``make model-selftest``.
+
+The link model has one signal word, at most one scheduled slot, cycles
+counted modulo 4, at most one core reset per run and no APB reset. The
+landing model runs at a buffer depth of 2 with two banks of two rows, and
+follows the C and P bits of one row and the value of one word; router and
+streamer latency are zero, and framing errors, initialization and the slot
+table are left out.
+
+The models found three faults in the first version of this specification:
+
+- A schedule change in the documented order deadlocked. When one end had
+  taken beat 0 of its cycle and the other had not, the second end's landed
+  frame waited for a commit that a stopped TX never allows, so its
+  ``RX_IDLE`` never rose. RX now goes idle once no frame is being received.
+- A restart that did not wait for the link to empty left two frames of one
+  end unacknowledged, since sequence numbers restart at zero. The restart
+  sequence now waits for the link to empty before the enables.
+- A restart with the partitions one cycle apart let one end commit the
+  other's cycle-1 values in its own cycle 0. The restart sequence now makes
+  both fabrics resume in the same cycle, chosen by the emulation controller.
+
+The models also fix these points, which the testbench holds the design to.
+The emulator steps a cycle only when the block has taken all 128 beats of
+its current cycle and ``ctl_stall`` is low. The commit of a landed frame is
+due once its entries are written, the previous stream-out has finished and
+this end has taken beat 127 of that frame's cycle. A due commit happens
+before the far end's next frame reaches the parser, because that frame needs
+a whole cycle of beats at the far end first. The drain never waits: letting
+it yield to the streamer in place of the re-read rule makes the buffer and
+the far end's model differ after about 10 cycles, and an overrun follows.
+After a link error the transmitter finishes a frame that it has started but
+starts no new one; a reset or ``INIT`` in mid-frame lowers ``pcs_tx_valid``,
+and the far end sees a short frame.
 
 Size
 ----
