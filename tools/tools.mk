@@ -1,0 +1,28 @@
+# Tool names and options
+
+THREADS := 8
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+SYNTH_RUN = $(SYNTH) --run-record $(1).run.json tools/synth.tcl
+REFERENCE_RUN = $(SYNTH) tools/reference.tcl
+SYNTH_SUMMARY = grep -h "^cells \|^registers \|^area \|^threshold mix"
+
+# Place and route
+PNR := laypnr
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(1).log
+PNR_LOG_FILTER = grep -v "ORD-2011"
+
+# Pictures, from the open tools
+OPENROAD := openroad
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+EQUIV_RUN = $(EQUIV) --config job.yaml
+EQUIV_SUMMARY = grep -h "Verdict"
+
+# Simulation
+SIMULATOR := poppy
