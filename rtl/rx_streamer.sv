@@ -201,9 +201,21 @@ module rx_streamer (
     end
   end
 
+  // Select the oldest buffered beat; pointers never pass the last entry
+  logic [255:0] skid_oldest;
+
+  always_comb begin
+    skid_oldest = skid_data[0];
+    for (int slot = 1; slot < SKID_DEPTH; slot++) begin
+      if (skid_read == SKID_WIDTH'(slot)) begin
+        skid_oldest = skid_data[slot];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (from_skid) begin
-      fab_out_data <= skid_data[skid_read];
+      fab_out_data <= skid_oldest;
     end else if (pass_on) begin
       fab_out_data <= middle_data;
     end
