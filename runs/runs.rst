@@ -1,0 +1,32 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty; before the clock
+tree it is taken with ideal clocks. Overflow is global-route overflow, and
+DRC counts the router's violations. Area is the placed standard-cell area
+without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Period (ns)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R01
+     - eb80f1a
+     - placement
+     - 0.980 / 0.943
+     - +75.5 / +39.7
+     - 0 / 0
+     - +18.6
+     - not run
+     - not run
+     - 8,723
