@@ -9,6 +9,7 @@ module change_fifo (
   input  logic [38:0] push_data,
   input  logic        pop,
   output logic [6:0]  count,
+  output logic        nonempty,
   output logic [38:0] pop_data
 );
 
@@ -34,12 +35,13 @@ module change_fifo (
   assign count_up = count + 7'd1;
   assign count_down = count - 7'd1;
 
-  // Advance pointers and occupancy
+  // Advance pointers, occupancy and the not-empty flag of the grant loop
   always_ff @(posedge clk) begin
     if (reset || init_busy) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      nonempty <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 6'd1;
@@ -48,9 +50,18 @@ module change_fifo (
         read_pointer <= read_pointer + 6'd1;
       end
       case ({push, pop})
-        2'b10:   count <= count_up;
-        2'b01:   count <= count_down;
-        default: count <= count;
+        2'b10: begin
+          count <= count_up;
+          nonempty <= 1'b1;
+        end
+        2'b01: begin
+          count <= count_down;
+          nonempty <= (count != 7'd1);
+        end
+        default: begin
+          count <= count;
+          nonempty <= (count != 7'd0);
+        end
       endcase
     end
   end
@@ -65,6 +76,7 @@ module change_fifo (
     if (!reset && !init_busy) begin
       assert (!(pop && count == 7'd0));
       assert (!(push && !pop && count == 7'd64));
+      assert (nonempty == (count != 7'd0));
     end
   end
 

@@ -115,6 +115,7 @@ module crocodile_dmx #(
   logic                sampler_quiet;
   logic [255:0]        shadow_data;
   logic [7:0][6:0]     fifo_count;
+  logic [7:0]          fifo_nonempty;
   logic [7:0]          push;
   logic [7:0][38:0]    push_data;
   logic [7:0]          pop;
@@ -306,6 +307,7 @@ module crocodile_dmx #(
     .push_data (push_data[0]),
     .pop       (pop[0]),
     .count     (fifo_count[0]),
+    .nonempty  (fifo_nonempty[0]),
     .pop_data  (pop_data[0])
   );
 
@@ -318,6 +320,7 @@ module crocodile_dmx #(
     .push_data (push_data[1]),
     .pop       (pop[1]),
     .count     (fifo_count[1]),
+    .nonempty  (fifo_nonempty[1]),
     .pop_data  (pop_data[1])
   );
 
@@ -330,6 +333,7 @@ module crocodile_dmx #(
     .push_data (push_data[2]),
     .pop       (pop[2]),
     .count     (fifo_count[2]),
+    .nonempty  (fifo_nonempty[2]),
     .pop_data  (pop_data[2])
   );
 
@@ -342,6 +346,7 @@ module crocodile_dmx #(
     .push_data (push_data[3]),
     .pop       (pop[3]),
     .count     (fifo_count[3]),
+    .nonempty  (fifo_nonempty[3]),
     .pop_data  (pop_data[3])
   );
 
@@ -354,6 +359,7 @@ module crocodile_dmx #(
     .push_data (push_data[4]),
     .pop       (pop[4]),
     .count     (fifo_count[4]),
+    .nonempty  (fifo_nonempty[4]),
     .pop_data  (pop_data[4])
   );
 
@@ -366,6 +372,7 @@ module crocodile_dmx #(
     .push_data (push_data[5]),
     .pop       (pop[5]),
     .count     (fifo_count[5]),
+    .nonempty  (fifo_nonempty[5]),
     .pop_data  (pop_data[5])
   );
 
@@ -378,6 +385,7 @@ module crocodile_dmx #(
     .push_data (push_data[6]),
     .pop       (pop[6]),
     .count     (fifo_count[6]),
+    .nonempty  (fifo_nonempty[6]),
     .pop_data  (pop_data[6])
   );
 
@@ -390,6 +398,7 @@ module crocodile_dmx #(
     .push_data (push_data[7]),
     .pop       (pop[7]),
     .count     (fifo_count[7]),
+    .nonempty  (fifo_nonempty[7]),
     .pop_data  (pop_data[7])
   );
 
@@ -399,7 +408,7 @@ module crocodile_dmx #(
     .clk             (core_clk),
     .reset           (core_reset),
     .init_busy       (init_busy),
-    .fifo_count      (fifo_count),
+    .fifo_nonempty   (fifo_nonempty),
     .overflow_start  (overflow_start),
     .schedule_insert (schedule_insert),
     .sweep_clear     (sweep_clear),

@@ -6,7 +6,7 @@ module overflow_arbiter #(
   input  logic            clk,
   input  logic            reset,
   input  logic            init_busy,
-  input  logic [7:0][6:0] fifo_count,
+  input  logic [7:0]      fifo_nonempty,
   input  logic            overflow_start,
   input  logic [3:0]      schedule_insert,
   input  logic            sweep_clear,
@@ -25,7 +25,6 @@ module overflow_arbiter #(
   logic                           empty_stage;
   logic                           empty_seen;
 
-  logic [7:0] nonempty;
   logic [7:0] request;
   logic [3:0] bank_conflict;
   logic [7:0] eligible;
@@ -36,14 +35,7 @@ module overflow_arbiter #(
   logic       drop_last;
   logic       done_now;
 
-  // Find FIFOs with data
-  always_comb begin
-    for (int fifo = 0; fifo < 8; fifo++) begin
-      nonempty[fifo] = |fifo_count[fifo];
-    end
-  end
-
-  assign request = nonempty & {8{overflow_active}};
+  assign request = fifo_nonempty & {8{overflow_active}};
 
   // Allow one lane of a bank whose far-end buffer is full
   always_comb begin
@@ -95,20 +87,34 @@ module overflow_arbiter #(
     end
   end
 
-  // Step the far-end write buffer model once per link word
+  // Step the far-end write buffer model once per link word.
+  // The full flag closes the one-cycle grant loop, so compute it for each
+  // possible grant count ahead and let the late grants only select.
   always_ff @(posedge clk) begin
     if (reset || init_busy) begin
       occupancy <= '0;
       bank_full <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        logic [OccupancyWidth-1:0] drained;
-        logic [OccupancyWidth-1:0] next;
-        drained = occupancy[bank] - OccupancyWidth'(occupancy[bank] != '0);
-        next = drained + OccupancyWidth'(schedule_insert[bank])
-             + OccupancyWidth'(pop[2*bank]) + OccupancyWidth'(pop[2*bank+1]);
-        occupancy[bank] <= next;
-        bank_full[bank] <= (next == Depth);
+        logic [OccupancyWidth-1:0] base;
+        logic [1:0]                granted;
+        base = occupancy[bank] - OccupancyWidth'(occupancy[bank] != '0)
+             + OccupancyWidth'(schedule_insert[bank]);
+        granted = 2'(pop[2*bank]) + 2'(pop[2*bank+1]);
+        case (granted)
+          2'd0: begin
+            occupancy[bank] <= base;
+            bank_full[bank] <= (base == Depth);
+          end
+          2'd1: begin
+            occupancy[bank] <= base + OccupancyWidth'(1);
+            bank_full[bank] <= (base == Depth - OccupancyWidth'(1));
+          end
+          default: begin
+            occupancy[bank] <= base + OccupancyWidth'(2);
+            bank_full[bank] <= (base == Depth - OccupancyWidth'(2));
+          end
+        endcase
       end
     end
   end
@@ -129,8 +135,8 @@ module overflow_arbiter #(
         overflow_active <= 1'b0;
       end
       overflow_done <= done_now;
-      empty_stage <= overflow_active && !done_now && !(|nonempty);
-      empty_seen <= overflow_active && !(|nonempty);
+      empty_stage <= overflow_active && !done_now && !(|fifo_nonempty);
+      empty_seen <= overflow_active && !(|fifo_nonempty);
     end
   end
 
@@ -141,8 +147,8 @@ module overflow_arbiter #(
         assert (occupancy[bank] <= Depth);
       end
       assert ($countones(pop) <= 6);
-      assert ((pop & ~nonempty) == '0);
-      assert (!(overflow_active && |nonempty && pop == '0));
+      assert ((pop & ~fifo_nonempty) == '0);
+      assert (!(overflow_active && |fifo_nonempty && pop == '0));
       assert (!(empty_seen && !sweep_clear));
       assert (!(schedule_insert != '0 && pop != '0));
     end

@@ -174,19 +174,21 @@ module tx_sampler (
     end
   end
 
-  // Sweeper, one row per bank and cycle during the overflow section
+  // Sweeper, one row per bank and cycle during the overflow section.
+  // A lane spills only after 64 pushes, at most one per row, so only rows
+  // 64 to 127 can hold spilled words and the spill map covers just those.
   logic [7:0]          room;
-  logic [127:0][7:0]   spill_map;
-  logic [3:0][127:0]   candidate;
-  logic [3:0][127:0]   candidate_prefix;
-  logic [3:0][127:0]   first;
+  logic [63:0][7:0]    spill_map;
+  logic [3:0][63:0]    candidate;
+  logic [3:0][63:0]    candidate_prefix;
+  logic [3:0][63:0]    first;
   logic [3:0]          found;
-  logic [3:0][6:0]     first_row;
+  logic [3:0][5:0]     first_row;
   logic [7:0]          serve;
   logic [3:0]          sweep_read;
-  logic [3:0][6:0]     sweep_row;
-  logic [3:0][6:0]     sweep_row_read;
-  logic [3:0][6:0]     sweep_row_data;
+  logic [3:0][5:0]     sweep_row;
+  logic [3:0][5:0]     sweep_row_read;
+  logic [3:0][5:0]     sweep_row_data;
   logic [7:0]          sweep_lanes;
   logic [7:0]          sweep_lanes_read;
   logic [7:0]          sweep_lanes_data;
@@ -201,23 +203,22 @@ module tx_sampler (
   // Pick the lowest row with a spilled word whose FIFO has room
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      for (int row = 0; row < 128; row++) begin
-        candidate[bank][row] = overflow_active
-                            && ((spill_map[row][2*bank] && room[2*bank])
-                             || (spill_map[row][2*bank+1] && room[2*bank+1]));
+      for (int row = 0; row < 64; row++) begin
+        candidate[bank][row] = (spill_map[row][2*bank] && room[2*bank])
+                            || (spill_map[row][2*bank+1] && room[2*bank+1]);
       end
       candidate_prefix[bank] = candidate[bank];
-      for (int span = 1; span < 128; span = span * 2) begin
+      for (int span = 1; span < 64; span = span * 2) begin
         candidate_prefix[bank] = candidate_prefix[bank] | (candidate_prefix[bank] << span);
       end
-      first[bank] = candidate[bank] & ~(candidate_prefix[bank] << 1);
-      found[bank] = |candidate[bank];
+      first[bank] = candidate[bank] & ~(candidate_prefix[bank] << 1) & {64{overflow_active}};
+      found[bank] = overflow_active && |candidate[bank];
       first_row[bank] = '0;
       serve[2*bank] = 1'b0;
       serve[2*bank+1] = 1'b0;
-      for (int row = 0; row < 128; row++) begin
+      for (int row = 0; row < 64; row++) begin
         if (first[bank][row]) begin
-          first_row[bank] = first_row[bank] | 7'(row);
+          first_row[bank] = first_row[bank] | 6'(row);
         end
         serve[2*bank] = serve[2*bank] || (first[bank][row] && spill_map[row][2*bank]);
         serve[2*bank+1] = serve[2*bank+1] || (first[bank][row] && spill_map[row][2*bank+1]);
@@ -258,11 +259,11 @@ module tx_sampler (
   );
 
   always_ff @(posedge spill_map_clk) begin
-    for (int row = 0; row < 128; row++) begin
+    for (int row = 0; row < 64; row++) begin
       for (int lane = 0; lane < 8; lane++) begin
         if (init_busy) begin
           spill_map[row][lane] <= 1'b0;
-        end else if (compare_valid && compare_row == 7'(row) && sample_spill[lane]) begin
+        end else if (compare_valid && compare_row == 7'(64 + row) && sample_spill[lane]) begin
           spill_map[row][lane] <= 1'b1;
         end else if (first[lane/2][row] && room[lane]) begin
           spill_map[row][lane] <= 1'b0;
@@ -288,7 +289,7 @@ module tx_sampler (
                          && (entry_data[9*bank + 7] || entry_data[9*bank + 8]);
       read_enable[bank] = !init_busy && (fab_in_ready || schedule_read[bank] || sweep_read[bank]);
       if (sweep_read[bank]) begin
-        read_address[bank] = sweep_row[bank];
+        read_address[bank] = {1'b1, sweep_row[bank]};
       end else if (schedule_read[bank]) begin
         read_address[bank] = entry_data[9*bank +: 7];
       end else begin
@@ -402,7 +403,7 @@ module tx_sampler (
       if (compare_valid) begin
         push_data[lane] <= {compare_row, compare_data[32*lane +: 32]};
       end else begin
-        push_data[lane] <= {sweep_row_data[lane/2], shadow_data[32*lane +: 32]};
+        push_data[lane] <= {1'b1, sweep_row_data[lane/2], shadow_data[32*lane +: 32]};
       end
     end
   end
@@ -425,6 +426,7 @@ module tx_sampler (
         assert (!(read_enable[bank] && write_enable && read_address[bank] == write_address));
       end
       assert (!(compare_valid && sweep_lanes_data != '0));
+      assert (!(sample_spill != '0 && !compare_row[6]));
       if (compare_valid && compare_row == 7'd0) begin
         for (int lane = 0; lane < 8; lane++) begin
           assert (fifo_count[lane] == 7'd0 && !push[lane]);
