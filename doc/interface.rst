@@ -314,7 +314,9 @@ On a framing error the frame is not committed and its pending bits are
 cleared, no credit is returned, ``ERR_COUNT`` counts it, the cause is set in
 ``ERR_CAUSE`` and ``STATUS.LINK_ERR`` is set. The link stops: further link
 words are dropped, and ``fab_in_ready`` stays low, until initialization. The
-committed state is intact.
+committed state is intact. A frame that landed before the error (it was
+credited) is still committed and streamed out once its own rules allow; an
+``EARLY`` frame is stopped at its first word and changes nothing.
 
 Credits and stall
 -----------------

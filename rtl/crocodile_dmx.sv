@@ -127,7 +127,6 @@ module crocodile_dmx #(
   logic                sweep_clear;
 
   // Receive group internals
-  logic         receive_halted;
   logic         route_valid;
   logic         route_load;
   logic         route_scheduled;
@@ -476,7 +475,6 @@ module crocodile_dmx #(
     .frame_landed        (frame_landed),
     .frame_error         (frame_error),
     .frame_error_cause   (frame_error_cause),
-    .receive_halted      (receive_halted),
     .route_valid         (route_valid),
     .route_load          (route_load),
     .route_scheduled     (route_scheduled),
@@ -631,9 +629,7 @@ module crocodile_dmx #(
     .reset            (core_reset),
     .scan_en          (scan_en),
     .init_busy        (init_busy),
-    .link_stop        (link_stop),
     .stream_permit    (stream_permit),
-    .receive_halted   (receive_halted),
     .bank_drained     (bank_drained),
     .bank_collision   (bank_collision),
     .bank_read_data   (bank_read_data),

@@ -23,7 +23,6 @@ module rx_parser #(
   output logic         frame_landed,
   output logic         frame_error,
   output logic [6:0]   frame_error_cause,
-  output logic         receive_halted,
   output logic         route_valid,
   output logic         route_load,
   output logic         route_scheduled,
@@ -361,7 +360,9 @@ module rx_parser #(
   assign route_load = c_load;
   assign route_first_valid = c_first_valid;
   assign route_second_valid = c_second_valid;
-  assign route_abort = error_now | cancel_now;
+  // An early frame is stopped at its first word, before any entry, so the
+  // pending bits then belong to the landed frame that still waits for its commit
+  assign route_abort = (error_now & ~causes[CAUSE_EARLY]) | cancel_now;
   assign route_landed = landed_now;
 
   always_ff @(posedge clk) begin
@@ -407,11 +408,9 @@ module rx_parser #(
     if (clear) begin
       rx_idle <= 1'b1;
       rx_running <= 1'b0;
-      receive_halted <= 1'b0;
     end else begin
       rx_idle <= ~enable_q & ~frame_busy;
       rx_running <= enable_q;
-      receive_halted <= halted | link_stop_q;
     end
   end
 

@@ -5,9 +5,7 @@ module rx_streamer (
   input  logic         reset,
   input  logic         scan_en,
   input  logic         init_busy,
-  input  logic         link_stop,
   input  logic         stream_permit,
-  input  logic         receive_halted,
   input  logic [3:0]   bank_drained,
   input  logic [3:0]   bank_collision,
   input  logic [255:0] bank_read_data,
@@ -31,29 +29,27 @@ module rx_streamer (
   // Register the controls that come from across the block
   logic init_q;
   logic permit_q;
-  logic blocked_q;
   logic clear;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       init_q <= 1'b0;
       permit_q <= 1'b0;
-      blocked_q <= 1'b0;
     end else begin
       init_q <= init_busy;
       permit_q <= stream_permit;
-      blocked_q <= link_stop | receive_halted;
     end
   end
 
   assign clear = reset | init_q;
 
-  // Commit a drained frame once the last stream-out has ended
+  // Commit a drained frame once the last stream-out has ended. A frame that
+  // landed before a framing error is still committed; later frames never land.
   logic streaming;
   logic commit_now;
   logic taken_q;
 
-  assign commit_now = ~streaming & ~frame_committed & (&bank_drained) & permit_q & ~blocked_q;
+  assign commit_now = ~streaming & ~frame_committed & (&bank_drained) & permit_q;
 
   always_ff @(posedge clk) begin
     if (clear) begin
