@@ -1,0 +1,380 @@
+# Crocodile-DMX reference model
+
+import random
+
+WORDS = 1024
+ROWS = 128
+LANES = 8
+BANKS = 4
+MAX_SLOTS = 256
+OVERFLOW_PER_WORD = 6
+WORDS_PER_BANK_IN_OVERFLOW = 2
+MARKER_HEADER = 0xF
+SEQUENCE_MODULUS = 1 << 16
+
+CAUSE_BITS = {
+    "HEADER": 0,
+    "BANK": 1,
+    "MARKER": 2,
+    "SHORT": 3,
+    "LONG": 4,
+    "EARLY": 5,
+    "OVERRUN": 6,
+    "CREDIT": 7,
+    "FAB_LAST": 8,
+}
+
+
+def bank_of(index):
+    return (index >> 1) & 3
+
+
+def lane_of(index):
+    return index & 7
+
+
+def row_of(index):
+    return index >> 3
+
+
+class FramingError(Exception):
+    def __init__(self, cause, detail=""):
+        super().__init__(f"{cause}: {detail}")
+        self.cause = cause
+
+
+class SlotTable:
+    """S entries of 64 bits; entry bits 9b+6..9b give bank b's row, 9b+7 and 9b+8 its valid bits."""
+
+    def __init__(self, entries, slots=None):
+        self.entries = [int(entry) & ((1 << 64) - 1) for entry in entries]
+        self.slots = len(self.entries) if slots is None else min(int(slots), MAX_SLOTS)
+        assert self.slots <= len(self.entries)
+
+    @staticmethod
+    def make_entry(banks, upper=0):
+        """banks: list of four (row, valid_low, valid_high) tuples."""
+        entry = 0
+        for bank, (row, valid_low, valid_high) in enumerate(banks):
+            field = (row & 0x7F) | (int(bool(valid_low)) << 7) | (int(bool(valid_high)) << 8)
+            entry |= field << (9 * bank)
+        return entry | ((upper & ((1 << 28) - 1)) << 36)
+
+    @staticmethod
+    def decode(entry):
+        fields = []
+        for bank in range(BANKS):
+            field = (entry >> (9 * bank)) & 0x1FF
+            fields.append((field & 0x7F, (field >> 7) & 1, (field >> 8) & 1))
+        return fields
+
+    def slot_words(self, slot):
+        """Word indices carried by scheduled word `slot`, as (lane, index) pairs."""
+        carried = []
+        for bank, (row, valid_low, valid_high) in enumerate(self.decode(self.entries[slot])):
+            if valid_low:
+                carried.append((2 * bank, 8 * row + 2 * bank))
+            if valid_high:
+                carried.append((2 * bank + 1, 8 * row + 2 * bank + 1))
+        return carried
+
+    def scheduled_map(self):
+        scheduled = set()
+        for slot in range(self.slots):
+            scheduled.update(index for _, index in self.slot_words(slot))
+        return scheduled
+
+
+class Sampler:
+    """Transmit side: shadow comparison and classification of changed words."""
+
+    def __init__(self):
+        self.initialize()
+        self.scheduled = set()
+
+    def initialize(self):
+        self.shadow = [0] * WORDS
+
+    def set_schedule(self, table):
+        self.scheduled = table.scheduled_map()
+
+    def sample(self, image):
+        changed = [index for index in range(WORDS) if image[index] != self.shadow[index]]
+        self.shadow = list(image)
+        unscheduled = [index for index in changed if index not in self.scheduled]
+        return changed, unscheduled
+
+
+class BufferModel:
+    """Write buffer law of one receive bank: occupancy(t+1) = occupancy(t) + inserts(t) - drain(t)."""
+
+    def __init__(self, depth):
+        self.depth = depth
+        self.occupancy = [0] * BANKS
+
+    def room(self, bank):
+        drain = 1 if self.occupancy[bank] > 0 else 0
+        return self.depth - self.occupancy[bank] + drain
+
+    def step(self, inserts):
+        for bank in range(BANKS):
+            drain = 1 if self.occupancy[bank] > 0 else 0
+            after = self.occupancy[bank] + inserts[bank] - drain
+            if after > self.depth:
+                raise FramingError("OVERRUN", f"bank {bank} at {after} of {self.depth}")
+            self.occupancy[bank] = after
+
+
+def scheduled_word(table, slot, image):
+    word = 0
+    for lane, index in table.slot_words(slot):
+        word |= image[index] << (32 * lane)
+    return word
+
+
+def scheduled_inserts(table, slot):
+    inserts = [0] * BANKS
+    for bank, (_, valid_low, valid_high) in enumerate(SlotTable.decode(table.entries[slot])):
+        if valid_low or valid_high:
+            inserts[bank] = 1
+    return inserts
+
+
+def overflow_word(slots):
+    assert 1 <= len(slots) <= OVERFLOW_PER_WORD
+    word = len(slots) << 252
+    for position, (index, value) in enumerate(slots):
+        word |= ((index << 32) | value) << (42 * position)
+    return word
+
+
+def marker_word(sequence, overflow_words):
+    return (MARKER_HEADER << 252) | ((sequence % SEQUENCE_MODULUS) << 16) | (overflow_words & 0xFFFF)
+
+
+def pack_overflow(pending, buffers):
+    """Greedy packing in list order: up to six words, two per bank, within each bank's room."""
+    pending = list(pending)
+    words = []
+    while pending:
+        taken = []
+        count = [0] * BANKS
+        remaining = []
+        for index, value in pending:
+            bank = bank_of(index)
+            fits = (len(taken) < OVERFLOW_PER_WORD and count[bank] < WORDS_PER_BANK_IN_OVERFLOW
+                    and count[bank] < buffers.room(bank))
+            if fits:
+                taken.append((index, value))
+                count[bank] += 1
+            else:
+                remaining.append((index, value))
+        assert taken, "a bank always drains, so one word always fits"
+        buffers.step(count)
+        words.append(overflow_word(taken))
+        pending = remaining
+    return words
+
+
+def build_frame(table, image, overflow_indices, sequence, depth):
+    """A frame as the far-end model sends it: scheduled words, packed overflow words, marker."""
+    buffers = BufferModel(depth)
+    words = []
+    for slot in range(table.slots):
+        words.append(scheduled_word(table, slot, image))
+        buffers.step(scheduled_inserts(table, slot))
+    overflow = pack_overflow([(index, image[index]) for index in overflow_indices], buffers)
+    words.extend(overflow)
+    words.append(marker_word(sequence, len(overflow)))
+    return words, len(overflow)
+
+
+class Receiver:
+    """Receive side: parses frames against the RX table and keeps the committed image."""
+
+    def __init__(self, depth):
+        self.depth = depth
+        self.initialize()
+
+    def initialize(self):
+        self.image = [0] * WORDS
+        self.sequence = 0
+
+    def receive(self, table, words):
+        """Checks one frame (the words of one run of pcs_rx_valid) and commits it."""
+        pending = {}
+        buffers = BufferModel(self.depth)
+        overflow_words = 0
+        if len(words) <= table.slots:
+            raise FramingError("SHORT", "frame ends within the scheduled section")
+        for slot in range(table.slots):
+            for lane, index in table.slot_words(slot):
+                pending[index] = (words[slot] >> (32 * lane)) & 0xFFFFFFFF
+            buffers.step(scheduled_inserts(table, slot))
+        position = table.slots
+        while True:
+            if position >= len(words):
+                raise FramingError("SHORT", "valid fell before the marker")
+            word = words[position]
+            header = word >> 252
+            if header == MARKER_HEADER:
+                break
+            if not 1 <= header <= OVERFLOW_PER_WORD:
+                raise FramingError("HEADER", f"header {header:x} at word {position}")
+            count = [0] * BANKS
+            for slot in range(header):
+                field = (word >> (42 * slot)) & ((1 << 42) - 1)
+                index = field >> 32
+                count[bank_of(index)] += 1
+                pending[index] = field & 0xFFFFFFFF
+            if max(count) > WORDS_PER_BANK_IN_OVERFLOW:
+                raise FramingError("BANK", f"{max(count)} words for one bank at word {position}")
+            buffers.step(count)
+            overflow_words += 1
+            position += 1
+        marker = words[position]
+        if (marker & 0xFFFF) != overflow_words or ((marker >> 16) & 0xFFFF) != self.sequence:
+            raise FramingError("MARKER", f"count {marker & 0xFFFF} sequence {(marker >> 16) & 0xFFFF}")
+        if position != len(words) - 1:
+            raise FramingError("LONG", "word after the marker")
+        for index, value in pending.items():
+            self.image[index] = value
+        self.sequence = (self.sequence + 1) % SEQUENCE_MODULUS
+        return overflow_words
+
+
+class End:
+    """One end of the link: transmit sampler and far-end-style frame builder over one schedule."""
+
+    def __init__(self, depth):
+        self.sampler = Sampler()
+        self.depth = depth
+        self.table = SlotTable([], 0)
+        self.sequence = 0
+        self.image = [0] * WORDS
+
+    def initialize(self):
+        self.sampler.initialize()
+        self.sequence = 0
+        self.image = [0] * WORDS
+
+    def set_schedule(self, table):
+        self.table = table
+        self.sampler.set_schedule(table)
+
+    def cycle(self, image):
+        changed, unscheduled = self.sampler.sample(image)
+        self.image = list(image)
+        words, overflow_count = build_frame(self.table, image, unscheduled, self.sequence, self.depth)
+        self.sequence = (self.sequence + 1) % SEQUENCE_MODULUS
+        return changed, unscheduled, words, overflow_count
+
+
+def lockstep_trace(cycles, rng, far_ahead=False):
+    """Abstract two-end lockstep run with random latencies; returns the per-end event log.
+
+    Each end samples cycle n only once its stall for cycle n-1 has cleared, sends frame n after
+    sampling it and after the credit of frame n-1, lands the far frame, commits it once the previous
+    stream-out has finished and streams it out once its own beat 127 of cycle n has been taken.
+    Raises AssertionError when a rule-abiding pair breaks an ordering rule (an early frame, or a
+    stream-out of frame n before its own cycle n was sampled).
+    """
+    time = 0
+    ends = []
+    for _ in range(2):
+        ends.append({"sampled": -1, "sent": -1, "credited": -1, "landed": -1, "committed": -1,
+                     "streamed": -1, "sample_ready_at": 0, "log": []})
+    events = []
+    while min(end["streamed"] for end in ends) < cycles - 1:
+        time += 1
+        progressed = False
+        for number, end in enumerate(ends):
+            far = ends[1 - number]
+            n = end["sampled"] + 1
+            stall_clear = end["sent"] >= n - 1 and end["credited"] >= n - 1 and end["streamed"] >= n - 1
+            marker_sent = end["sent"] >= n - 1
+            if n < cycles and marker_sent and stall_clear and time >= end["sample_ready_at"]:
+                end["sampled"] = n
+                end["sample_ready_at"] = time + (1 if far_ahead and number == 1 else rng.randint(1, 40))
+                end["log"].append((time, "sampled", n))
+                progressed = True
+            n = end["sent"] + 1
+            if n <= end["sampled"] and end["credited"] >= n - 1:
+                assert far["committed"] >= n - 1, f"frame {n} would arrive early"
+                end["sent"] = n
+                events.append((time + rng.randint(1, 3), number, n))
+                end["log"].append((time, "sent", n))
+                progressed = True
+        for event in sorted(events):
+            when, sender, n = event
+            if when <= time:
+                events.remove(event)
+                receiver = ends[1 - sender]
+                receiver["landed"] = n
+                ends[sender]["credited"] = n
+                progressed = True
+        for end in ends:
+            n = end["committed"] + 1
+            if n <= end["landed"] and end["streamed"] >= n - 1:
+                end["committed"] = n
+                progressed = True
+            n = end["streamed"] + 1
+            if n <= end["committed"] and end["sampled"] >= n:
+                end["streamed"] = n
+                end["log"].append((time, "streamed", n))
+                progressed = True
+        assert progressed or events or time < 10 ** 6, "lockstep deadlock"
+        assert time < 10 ** 6, "lockstep run did not finish"
+    return ends
+
+
+def random_value(rng, old):
+    value = rng.getrandbits(32)
+    while value == old:
+        value = rng.getrandbits(32)
+    return value
+
+
+def self_test(seed=1):
+    """Checks the model against itself: frames decode to the sent image, injected faults to their cause."""
+    rng = random.Random(seed)
+    depth = 8
+    entries = []
+    for _ in range(16):
+        entries.append(SlotTable.make_entry([(rng.randrange(ROWS), 1, rng.randrange(2)) for _ in range(BANKS)]))
+    table = SlotTable(entries)
+    sender = End(4)
+    sender.set_schedule(table)
+    receiver = Receiver(depth)
+    image = [0] * WORDS
+    for cycle in range(6):
+        for index in rng.sample(range(WORDS), 200 if cycle else 600):
+            image[index] = random_value(rng, image[index])
+        _, _, words, _ = sender.cycle(image)
+        receiver.receive(table, words)
+        assert receiver.image == image, "receive image differs from the sent image"
+
+    faults = {}
+    base = list(image)
+    for index in range(0, 64, 8):
+        base[index] = random_value(rng, base[index])
+    sender_copy = End(4)
+    sender_copy.set_schedule(SlotTable([], 0))
+    _, _, words, _ = sender_copy.cycle(base)
+    three = overflow_word([(0, 1), (1, 2), (8, 3)])
+    faults["BANK"] = [three, marker_word(0, 1)]
+    faults["HEADER"] = [7 << 252, marker_word(0, 1)]
+    faults["MARKER"] = words[:-1] + [words[-1] + 1]
+    faults["SHORT"] = words[:-1]
+    faults["LONG"] = words + [words[0]]
+    faults["OVERRUN"] = [overflow_word([(0, 1), (1, 2)])] * (depth + 2) + [marker_word(0, depth + 2)]
+    for cause, frame in faults.items():
+        try:
+            Receiver(depth).receive(SlotTable([], 0), frame)
+        except FramingError as error:
+            assert error.cause == cause, f"{cause} reported as {error.cause}"
+        else:
+            raise AssertionError(f"{cause} not detected")
+
+    for trial in range(20):
+        lockstep_trace(6, random.Random(trial), far_ahead=bool(trial & 1))

@@ -1,0 +1,461 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from dmx_model import (BANKS, ROWS, WORDS, End, Receiver, SlotTable, random_value, self_test)
+
+CASE_MAGIC = 0x444D5843
+CASE_END = 0x454E4421
+NO_TABLE = 0xFFFFFFFF
+FLAG_RESTART = 1
+FLAG_FAR_END = 2
+
+# The far-end model sends against the smallest accepted buffer depth, so it suits any depth from 4 to 16.
+FAR_TX_DEPTH = 4
+# Depth used by the model's own receivers; only a legal frame reaches them, so any accepted depth works.
+MODEL_RX_DEPTH = 4
+
+COMMAND = "python3 models/reference/generate.py"
+
+
+class Case:
+    """Records of one bench run: stimulus for both ends and the checksum of the expected streamed image."""
+
+    def __init__(self, name, far_end, seed):
+        self.name = name
+        self.far_end = far_end
+        self.rng = random.Random(seed)
+        self.tables = []
+        self.records = []
+        self.near = End(MODEL_RX_DEPTH)
+        self.far = End(FAR_TX_DEPTH)
+        self.near_receiver = Receiver(MODEL_RX_DEPTH)
+        self.far_receiver = Receiver(MODEL_RX_DEPTH)
+        self.near_table = None
+        self.far_table = None
+        self.pending_restart = True
+        self.near_source = [0] * WORDS
+        self.far_source = [0] * WORDS
+        self.notes = []
+
+    def table(self, entries, slots=None):
+        self.tables.append(SlotTable(entries, slots))
+        return len(self.tables) - 1
+
+    def schedule(self, near_table, far_table=None):
+        self.near_table = near_table
+        self.near.set_schedule(self.tables[near_table])
+        if self.far_end:
+            self.far_table = far_table
+            self.far.set_schedule(self.tables[far_table])
+
+    def restart(self):
+        self.pending_restart = True
+
+    def cycle(self, near_image, far_image=None, note=""):
+        restart = self.pending_restart
+        self.pending_restart = False
+        if restart:
+            for end in (self.near, self.far):
+                end.initialize()
+            self.near_receiver.initialize()
+            self.far_receiver.initialize()
+            self.near_source = [0] * WORDS
+            self.far_source = [0] * WORDS
+
+        near_table = self.tables[self.near_table]
+        _, near_unscheduled, near_words, _ = self.near.cycle(near_image)
+        if self.far_end:
+            self.far_receiver.receive(near_table, near_words)
+            assert self.far_receiver.image == list(near_image), f"{self.name}: far receive image"
+            far_table = self.tables[self.far_table]
+            _, far_unscheduled, far_words, far_overflow_words = self.far.cycle(far_image)
+            self.near_receiver.receive(far_table, far_words)
+            expected = list(far_image)
+        else:
+            self.near_receiver.receive(near_table, near_words)
+            far_unscheduled, far_overflow_words = [], 0
+            expected = list(near_image)
+        assert self.near_receiver.image == expected, f"{self.name}: receive image"
+
+        record = {
+            "flags": (FLAG_RESTART if restart else 0) | (FLAG_FAR_END if self.far_end else 0),
+            "near_table": self.near_table,
+            "far_table": self.far_table if self.far_end else NO_TABLE,
+            "near_delta": delta(self.near_source, near_image),
+            "near_overflow": near_unscheduled,
+            "far_delta": delta(self.far_source, far_image) if self.far_end else [],
+            "far_overflow": far_unscheduled,
+            "far_overflow_words": far_overflow_words,
+            "stream_checksum": image_checksum(expected),
+        }
+        self.near_source = list(near_image)
+        if self.far_end:
+            self.far_source = list(far_image)
+        self.records.append(record)
+        self.notes.append(f"record {len(self.records) - 1}: {note}" if note else f"record {len(self.records) - 1}")
+        return len(self.records) - 1
+
+    def words(self):
+        out = [CASE_MAGIC, 1, len(self.tables), len(self.records)]
+        for table in self.tables:
+            out += [table.slots, len(table.entries)]
+            for entry in table.entries:
+                out += [entry & 0xFFFFFFFF, entry >> 32]
+        for record in self.records:
+            out += [record["flags"], record["near_table"], record["far_table"]]
+            out += pairs(record["near_delta"])
+            out += [len(record["near_overflow"])] + record["near_overflow"]
+            out += pairs(record["far_delta"])
+            out += [len(record["far_overflow"])] + record["far_overflow"]
+            out += [record["far_overflow_words"], record["stream_checksum"]]
+        out.append(CASE_END)
+        return out
+
+    def write(self, folder):
+        words = self.words()
+        path = os.path.join(folder, f"{self.name}.hex")
+        with open(path, "w") as handle:
+            handle.write(f"// Generated by {COMMAND}; do not edit.\n")
+            handle.write(f"// Run {self.name}: {len(self.tables)} slot tables, {len(self.records)} records, "
+                         f"{len(words)} words.\n")
+            for note in self.notes:
+                handle.write(f"// {note}\n")
+            for start in range(0, len(words), 8):
+                handle.write(" ".join(f"{word:x}" for word in words[start:start + 8]) + "\n")
+        return path, len(words)
+
+
+def image_checksum(image):
+    """FNV-1a over the 1,024 words, which the bench repeats on the image it expects to stream."""
+    checksum = 0x811C9DC5
+    for value in image:
+        checksum = ((checksum ^ value) * 0x01000193) & 0xFFFFFFFF
+    return checksum
+
+
+def delta(old, new):
+    return [(index, new[index]) for index in range(WORDS) if new[index] != old[index]]
+
+
+def pairs(changes):
+    out = [len(changes)]
+    for index, value in changes:
+        out += [index, value]
+    return out
+
+
+def changed(rng, image, indices):
+    image = list(image)
+    for index in indices:
+        image[index] = random_value(rng, image[index])
+    return image
+
+
+def random_changes(rng, image, fraction, hot=(), hot_fraction=0.0):
+    hot = set(hot)
+    chosen = []
+    for index in range(WORDS):
+        rate = hot_fraction if index in hot else fraction
+        if rng.random() < rate:
+            chosen.append(index)
+    return changed(rng, image, chosen)
+
+
+def random_table(rng, slots, fill=0.75, exclude=(), upper_bits=False):
+    exclude = set(exclude)
+    entries = []
+    for _ in range(slots):
+        banks = []
+        for bank in range(BANKS):
+            row = rng.randrange(ROWS)
+            low = rng.random() < fill and (8 * row + 2 * bank) not in exclude
+            high = rng.random() < fill and (8 * row + 2 * bank + 1) not in exclude
+            banks.append((row, low, high))
+        upper = rng.getrandbits(28) if upper_bits and rng.random() < 0.25 else 0
+        entries.append(SlotTable.make_entry(banks, upper))
+    return entries
+
+
+def distinct_rows_table(rng, slots):
+    """Scheduled words on distinct rows of each bank, both halves valid: 8 words a slot."""
+    rows = [rng.sample(range(ROWS), slots) for _ in range(BANKS)]
+    return [SlotTable.make_entry([(rows[bank][slot], 1, 1) for bank in range(BANKS)]) for slot in range(slots)]
+
+
+def lane_words(lanes, rows=range(ROWS)):
+    return [8 * row + lane for row in rows for lane in lanes]
+
+
+# Runs
+
+def workload(seed):
+    case = Case("workload", far_end=False, seed=seed)
+    rng = case.rng
+    hot_table = case.table(distinct_rows_table(rng, 32))
+    case.schedule(hot_table)
+    hot = case.tables[hot_table].scheduled_map()
+    image = [0] * WORDS
+    image = random_changes(rng, image, 0.15)
+    case.cycle(image, note="start from zero, 15% of words set")
+    for number in range(1, 12):
+        image = random_changes(rng, image, 0.04, hot, 0.5)
+        case.cycle(image, note=f"cycle {number}, scheduled words change at 50%, others at 4%")
+    return case
+
+
+def schedule_full(seed):
+    case = Case("schedule_full", far_end=True, seed=seed)
+    rng = case.rng
+    near_entries = random_table(rng, 256, fill=0.6, upper_bits=True)
+    # Give entry 255 words that no other entry schedules, so a map built short of it loses them.
+    covered = SlotTable(near_entries[:255]).scheduled_map()
+    unique = [index for index in rng.sample(range(WORDS), WORDS) if index not in covered]
+    banks = []
+    for bank in range(BANKS):
+        pick = next(index for index in unique if (index >> 1) & 3 == bank)
+        banks.append((pick >> 3, 1 - (pick & 1), pick & 1))
+    near_entries[255] = SlotTable.make_entry(banks)
+    near_a = case.table(near_entries)
+    far_a = case.table(random_table(rng, 256, fill=0.5))
+    full = [SlotTable.make_entry([(slot, 1, 1)] * BANKS) for slot in range(ROWS)]
+    full += random_table(rng, 128, fill=0.3)
+    near_b = case.table(full)
+    far_b = case.table(random_table(rng, 100, fill=0.8))
+    case.schedule(near_a, far_a)
+    near, far = [0] * WORDS, [0] * WORDS
+    for number in range(4):
+        near = random_changes(rng, near, 0.12)
+        far = random_changes(rng, far, 0.12)
+        unique_words = [8 * row + 2 * bank + high for bank, (row, low, high) in enumerate(banks)]
+        near = changed(rng, near, unique_words)
+        case.cycle(near, far, note=f"256-slot schedules, cycle {number}")
+    case.schedule(near_b, far_b)
+    for number in range(3):
+        near = random_changes(rng, near, 0.12)
+        far = random_changes(rng, far, 0.12)
+        case.cycle(near, far, note=f"after the schedule change, cycle {number}")
+    return case
+
+
+def spill_and_lane(seed):
+    case = Case("spill_and_lane", far_end=False, seed=seed)
+    rng = case.rng
+    table = case.table(random_table(rng, 4))
+    case.schedule(table)
+    image = [0] * WORDS
+    image = changed(rng, image, range(WORDS))
+    case.cycle(image, note="every word changes")
+    image = changed(rng, image, range(WORDS))
+    case.cycle(image, note="every word changes again")
+    image = changed(rng, image, lane_words([0]))
+    case.cycle(image, note="lane 0 changes in every row")
+    image = changed(rng, image, lane_words([5]))
+    case.cycle(image, note="lane 5 changes in every row")
+    image = changed(rng, image, lane_words([0, 2, 4, 6]))
+    case.cycle(image, note="the even lanes change in every row")
+    image = changed(rng, image, lane_words([1, 3, 5, 7]))
+    case.cycle(image, note="the odd lanes change in every row")
+    image = random_changes(rng, image, 0.05)
+    case.cycle(image, note="5% of words change")
+    return case
+
+
+def bank_skew(seed):
+    case = Case("bank_skew", far_end=False, seed=seed)
+    rng = case.rng
+    table = case.table([], 0)
+    case.schedule(table)
+    image = [0] * WORDS
+    image = random_changes(rng, image, 0.02)
+    case.cycle(image, note="few changes")
+    image = changed(rng, image, lane_words([0, 1]))
+    case.cycle(image, note="skewed: lanes 0 and 1 of every row, 256 words for bank 0")
+    image = changed(rng, image, lane_words([0, 1], range(32)))
+    case.cycle(image, note="skewed: 64 words in lanes 0 and 1")
+    image = changed(rng, image, rng.sample(range(WORDS), 64))
+    case.cycle(image, note="64 words spread over the banks")
+    for bank in range(1, 4):
+        image = changed(rng, image, lane_words([2 * bank, 2 * bank + 1], range(64)))
+        case.cycle(image, note=f"skewed: 128 words for bank {bank}")
+    return case
+
+
+def resets(seed):
+    case = Case("resets", far_end=True, seed=seed)
+    rng = case.rng
+    near_table = case.table(random_table(rng, 8))
+    far_table = case.table(random_table(rng, 6))
+    case.schedule(near_table, far_table)
+    near, far = [0] * WORDS, [0] * WORDS
+
+    def step(near_rate, far_rate, note):
+        nonlocal near, far
+        near = random_changes(rng, near, near_rate)
+        far = random_changes(rng, far, far_rate)
+        return case.cycle(near, far, note=note)
+
+    step(0.08, 0.08, "start")
+    step(0.03, 0.03, "traffic")
+    step(0.03, 0.03, "APB reset in mid-traffic")
+    step(0.03, 0.03, "traffic after the APB reset")
+    step(0.03, 0.15, "core reset while the far frame is received")
+    case.restart()
+    case.cycle(near, far, note="restart: the interrupted cycle again")
+    step(0.03, 0.03, "traffic")
+    step(0.15, 0.03, "core reset while this end's frame is sent")
+    case.restart()
+    case.cycle(near, far, note="restart: the interrupted cycle again")
+    step(0.03, 0.03, "core reset after 50 beats")
+    case.restart()
+    case.cycle(near, far, note="restart: the interrupted cycle again")
+    step(0.03, 0.03, "fab_in_last high on beat 5")
+    step(0.03, 0.03, "fab_in_last low on beat 127")
+    case.restart()
+    case.cycle(near, far, note="restart after INIT")
+    step(0.03, 0.03, "traffic")
+    return case
+
+
+def enables(seed):
+    case = Case("enables", far_end=False, seed=seed)
+    rng = case.rng
+    entries = random_table(rng, 160, fill=0.5, exclude=[5])
+    banks = SlotTable.decode(entries[0])
+    banks[2] = (0, 0, 1)
+    entries[0] = SlotTable.make_entry(banks)
+    with_word_5 = case.table(entries)
+    without_word_5 = case.table(random_table(rng, 80, fill=0.5, exclude=[5]))
+    assert 5 in case.tables[with_word_5].scheduled_map()
+    assert 5 not in case.tables[without_word_5].scheduled_map()
+    case.schedule(with_word_5)
+    image = [0] * WORDS
+    image = random_changes(rng, image, 0.2)
+    case.cycle(image, note="start")
+    image = random_changes(rng, image, 0.05)
+    case.cycle(image, note="TX_EN cleared in mid-frame")
+    image = random_changes(rng, image, 0.05)
+    case.cycle(image, note="RX_EN cleared in mid-frame")
+    image = changed(rng, random_changes(rng, image, 0.05), [5])
+    case.cycle(image, note="word 5 changes while scheduled")
+    image = random_changes(rng, image, 0.05)
+    case.cycle(image, note="TX_EN cleared in mid-frame, then the schedule change")
+    case.schedule(without_word_5)
+    image = changed(rng, random_changes(rng, image, 0.05), [5])
+    case.cycle(image, note="word 5 changes, no longer scheduled")
+    image = random_changes(rng, image, 0.05)
+    case.cycle(image, note="traffic")
+    case.restart()
+    image = random_changes(rng, image, 0.05)
+    case.cycle(image, note="restart after INIT")
+    image = random_changes(rng, image, 0.05)
+    case.cycle(image, note="traffic")
+    return case
+
+
+FRAMING_FAULTS = ["BANK", "HEADER", "MARKER_COUNT", "MARKER_SEQUENCE", "SHORT", "SHORT_SCHEDULED",
+                  "LONG", "EARLY", "EARLY_AFTER_CREDIT", "OVERRUN", "CREDIT"]
+
+
+def framing_errors(seed):
+    case = Case("framing_errors", far_end=True, seed=seed)
+    rng = case.rng
+    near_table = case.table(random_table(rng, 4))
+    far_table = case.table(random_table(rng, 4))
+    case.schedule(near_table, far_table)
+    for fault in FRAMING_FAULTS:
+        case.restart()
+        near = random_changes(rng, [0] * WORDS, 0.03)
+        far = random_changes(rng, [0] * WORDS, 0.03)
+        case.cycle(near, far, note=f"{fault}: first cycle")
+        near = random_changes(rng, near, 0.03)
+        far = random_changes(rng, far, 0.1)
+        case.cycle(near, far, note=f"{fault}: cycle whose stream-out is held")
+        near = random_changes(rng, near, 0.03)
+        if fault == "OVERRUN":
+            far = changed(rng, far, lane_words([0, 1], range(40)))
+        else:
+            # Rows near the end, streamed after the faulty frame has arrived
+            far = changed(rng, far, lane_words([0, 1, 4, 7], range(112, 128)))
+        case.cycle(near, far, note=f"{fault}: faulty frame")
+    return case
+
+
+def backpressure(seed):
+    case = Case("backpressure", far_end=True, seed=seed)
+    rng = case.rng
+    near_table = case.table(random_table(rng, 8))
+    far_table = case.table(random_table(rng, 12))
+    case.schedule(near_table, far_table)
+    near, far = [0] * WORDS, [0] * WORDS
+    for number in range(8):
+        near = random_changes(rng, near, 0.05)
+        far = random_changes(rng, far, 0.15)
+        case.cycle(near, far, note=f"cycle {number}, 15% of far words change")
+    return case
+
+
+def farend(seed):
+    case = Case("farend", far_end=True, seed=seed)
+    rng = case.rng
+    near_table = case.table(random_table(rng, 16))
+    far_a = case.table(random_table(rng, 40))
+    far_b = case.table(random_table(rng, 24))
+    case.schedule(near_table, far_a)
+    near, far = [0] * WORDS, [0] * WORDS
+    for number in range(6):
+        near = random_changes(rng, near, 0.08)
+        far = random_changes(rng, far, 0.08)
+        case.cycle(near, far, note=f"far end one cycle ahead, cycle {number}")
+    case.schedule(near_table, far_b)
+    for number in range(4):
+        near = random_changes(rng, near, 0.08)
+        far = random_changes(rng, far, 0.08)
+        case.cycle(near, far, note=f"after the far end's schedule change, cycle {number}")
+    return case
+
+
+def registers(seed):
+    case = Case("registers", far_end=False, seed=seed)
+    rng = case.rng
+    table = case.table(random_table(rng, 24, fill=0.3))
+    case.schedule(table)
+    image = random_changes(rng, [0] * WORDS, 0.1)
+    case.cycle(image, note="start")
+    image = random_changes(rng, image, 0.05)
+    case.cycle(image, note="traffic")
+    return case
+
+
+RUNS = [workload, schedule_full, spill_and_lane, bank_skew, resets, enables, framing_errors, backpressure,
+        farend, registers]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the testbench cases under tests/cases.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                       "..", "..", "tests", "cases"))
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    print("checking the reference model against itself")
+    self_test(arguments.seed)
+    os.makedirs(arguments.out, exist_ok=True)
+    total = 0
+    for number, run in enumerate(RUNS):
+        case = run(arguments.seed * 1000 + number)
+        path, count = case.write(arguments.out)
+        size = os.path.getsize(path)
+        total += size
+        print(f"{case.name}: {len(case.records)} records, {count} words, {size} bytes")
+    print(f"{total} bytes in all")
+
+
+if __name__ == "__main__":
+    main()

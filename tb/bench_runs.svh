@@ -1,0 +1,701 @@
+// Testbench runs
+
+// Core reset alone; the outputs must stay quiet until the link is enabled again
+task automatic core_reset_pulse(input string what);
+  bench_note($sformatf("core reset: %s", what));
+  core_rst_n = 1'b0;
+  core_in_reset = 1'b1;
+  link_running = 1'b0;
+  ignore_stall = 1'b1;
+  restart_components();
+  wait_core(3);
+  quiet_expected = 1'b1;
+  wait_core(10);
+  core_rst_n = 1'b1;
+endtask
+
+// APB reset alone, asserted between edges while an access may be in flight
+task automatic apb_reset_during_access(input bit write_access, input logic [12:0] address, input logic [31:0] wdata,
+                                       output bit aborted);
+  logic [31:0] rdata;
+  bit slverr;
+  aborted = 1'b0;
+  fork
+    u_apb.access(write_access, address, wdata, rdata, slverr, aborted);
+    begin
+      repeat (2) @(negedge apb_pclk);
+      #2;
+      apb_presetn = 1'b0;
+    end
+  join
+  if (!aborted)
+    bench_note("the access completed before the APB reset reached it");
+  repeat (3) @(negedge apb_pclk);
+  apb_presetn = 1'b1;
+endtask
+
+// Expect exactly one ERR_CAUSE bit, the error count, and a stopped link
+task automatic expect_link_error(input int cause, input int count, input string what);
+  u_apb.expect_read(REG_ERR_CAUSE, 32'h1 << cause, 32'hFFFF_FFFF, {what, ": ERR_CAUSE"});
+  u_apb.expect_read(REG_ERR_COUNT, count, 32'hFFFF_FFFF, {what, ": ERR_COUNT"});
+  u_apb.expect_read(REG_STATUS, 32'h48, 32'h48, {what, ": STATUS.LINK_ERR and STALL"});
+endtask
+
+// Clear one enable in mid-frame and try the table and S at once; each try is refused until the side is idle
+task automatic disable_in_mid_frame(input bit rx, input int table_id, input int entry, input string what);
+  logic [31:0] status;
+  logic [31:0] low;
+  logic [31:0] high;
+  bit slverr;
+  bit accepted = 1'b0;
+  int refused = 0;
+  int frames_before = rx ? u_link.frames_seen : frames_sent;
+  int idle_bit = rx ? STATUS_RX_IDLE : STATUS_TX_IDLE;
+  logic [12:0] slots_register = rx ? REG_RX_SLOTS : REG_TX_SLOTS;
+  logic [31:0] new_high = table_entry[table_id][entry][63:32] ^ 32'h0000_0005;
+
+  link_running = 1'b0;
+  u_apb.write_ok(REG_CTRL, rx ? 32'h1 : 32'h2);
+  for (int k = 0; k < 100 && !accepted; k++) begin
+    u_apb.write(table_address(rx, entry, 1'b1), new_high, slverr);
+    if (!slverr)
+      accepted = 1'b1;
+    else
+      refused++;
+    u_apb.write(slots_register, table_slots[table_id], slverr);
+    if (!slverr)
+      accepted = 1'b1;
+    else
+      refused++;
+    read_register(REG_STATUS, status);
+    if (accepted && !status[idle_bit])
+      bench_error($sformatf("%s: a table or S write was accepted while the side was not idle", what));
+    if (status[idle_bit] && !accepted) begin
+      // Idle now, so the next write must go through
+      u_apb.write(table_address(rx, entry, 1'b1), new_high, slverr);
+      if (slverr)
+        bench_error($sformatf("%s: table write refused although STATUS shows the side idle", what));
+      accepted = 1'b1;
+    end
+  end
+  if (refused == 0)
+    bench_error($sformatf("%s: no write was refused while the frame was in flight", what));
+  if (rx ? (u_link.frames_seen <= frames_before) : (frames_sent <= frames_before))
+    bench_error($sformatf("%s: the side went idle before the frame in flight had ended", what));
+  bench_note($sformatf("%s: %0d writes refused before the side went idle", what, refused));
+
+  // The refused writes changed nothing; the accepted one wrote the high word
+  read_register(table_address(rx, entry, 1'b1), high);
+  if (high !== new_high)
+    bench_error($sformatf("%s: entry %0d high word reads %h after the accepted write of %h", what, entry, high, new_high));
+  u_apb.write_ok(table_address(rx, entry, 1'b0), table_entry[table_id][entry][31:0]);
+  u_apb.write_ok(table_address(rx, entry, 1'b1), table_entry[table_id][entry][63:32]);
+  read_register(table_address(rx, entry, 1'b0), low);
+  if (low !== table_entry[table_id][entry][31:0])
+    bench_error($sformatf("%s: entry %0d low word reads %h after restoring", what, entry, low));
+endtask
+
+task automatic report_frame(input int record);
+  bench_note($sformatf("record %0d: %0d words changed, %0d of them unscheduled; frame of %0d link words, %0d words in overflow",
+                       record, near_change_count[record], near_overflow_count[record],
+                       u_checker.frame_words_of[record], u_checker.frame_entries_of[record]));
+endtask
+
+task automatic run_workload();
+  real tx_rate;
+  real rx_rate;
+  longint start_ns;
+  longint end_ns;
+  loopback = 1'b1;
+  restart_link(0, 1'b1, -1, -1, "workload bring-up");
+  start_ns = $time;
+  emulate(0, record_count, 5);
+  wait_streams(record_count);
+  end_ns = $time;
+  expect_frame_counters(record_count, "workload");
+  expect_no_errors("workload");
+  if (u_checker.link_cycles == 0 || u_link.rx_cycles == 0) begin
+    bench_error("workload: no frames to measure");
+    return;
+  end
+  tx_rate = real'(u_checker.link_words) / real'(u_checker.link_cycles);
+  rx_rate = real'(u_link.rx_words) / real'(u_link.rx_cycles);
+  $display("FIGURE link_tx_words_per_cycle %0.3f", tx_rate);
+  $display("FIGURE link_rx_words_per_cycle %0.3f", rx_rate);
+  $display("FIGURE workload_start_ns %0d", start_ns);
+  $display("FIGURE workload_end_ns %0d", end_ns);
+  if (tx_rate < 1.0)
+    bench_error($sformatf("link_tx_words_per_cycle %0.3f below 1.0", tx_rate));
+  if (rx_rate < 1.0)
+    bench_error($sformatf("link_rx_words_per_cycle %0.3f below 1.0", rx_rate));
+endtask
+
+task automatic run_schedule_full();
+  int waited = 0;
+  loopback = 1'b0;
+  u_far.step_delay = 140;
+  initialize_block("schedule_full bring-up");
+  load_schedule(0, 1);
+  expect_table(1'b0, 0, 0, 255, 17);
+  expect_table(1'b1, 1, 0, 255, 17);
+  enable_link();
+  plan_far(0, 4);
+  emulate(0, 3, 5);
+
+  // TX_EN cleared while cycle 3 is being sampled: the cycle completes and is sent with the old map
+  fork
+    emulate(3, 1, 5);
+    begin
+      while (u_source.beats_taken < 60 || !u_source.sending)
+        @(posedge test_tick);
+      link_running = 1'b0;
+      u_apb.write_ok(REG_CTRL, 32'h2);
+    end
+  join
+  wait_frames_sent(4);
+  wait_status(32'h01, 32'h21, "schedule_full: TX idle, no credit outstanding");
+  ready_low_expected = 1'b1;
+  u_far.tx_enable = 1'b0;
+  while (!(u_far.idle() && u_far.sent == 4) && waited < 20000) begin
+    @(posedge test_tick);
+    waited++;
+  end
+  if (!u_far.idle())
+    bench_error("schedule_full: the far end did not go idle");
+  u_apb.write_ok(REG_CTRL, 32'h0);
+  u_far.rx_enable = 1'b0;
+  wait_status(32'h03, 32'h03, "schedule_full: RX idle");
+  wait_streams(4);
+
+  // New schedules at both ends
+  load_schedule(2, 3);
+  expect_table(1'b0, 2, 0, 255, 51);
+  expect_table(1'b1, 3, 0, 99, 33);
+  enable_link();
+  plan_far(4, 3);
+  emulate(4, 3, 5);
+  wait_streams(7);
+  expect_frame_counters(7, "schedule_full");
+  expect_no_errors("schedule_full");
+endtask
+
+task automatic run_spill_and_lane();
+  loopback = 1'b1;
+  restart_link(0, 1'b1, -1, -1, "spill_and_lane bring-up");
+  u_checker.report_frames = 1'b1;
+  emulate(0, record_count, 0);
+  wait_streams(record_count);
+  for (int r = 0; r < record_count; r++)
+    report_frame(r);
+  bench_note($sformatf("DR-4: lane 0 alone, %0d unscheduled words changed and %0d sent; lane 5 alone, %0d changed and %0d sent",
+                       near_overflow_count[2], u_checker.frame_entries_of[2],
+                       near_overflow_count[3], u_checker.frame_entries_of[3]));
+  expect_frame_counters(record_count, "spill_and_lane");
+  expect_no_errors("spill_and_lane");
+endtask
+
+// Link words of a frame that carries n words for one bank, split evenly over its two lanes, with S = 0,
+// when the arbiter grants against the full depth under the buffer law
+function automatic int skewed_frame_words(int words, int depth);
+  int occupancy = 0;
+  int overflow_words = 0;
+  while (words > 0) begin
+    int room = depth - occupancy + (occupancy > 0 ? 1 : 0);
+    int inserts = words < 2 ? words : 2;
+    if (inserts > room)
+      inserts = room;
+    occupancy = occupancy + inserts - (occupancy > 0 ? 1 : 0);
+    words -= inserts;
+    overflow_words++;
+  end
+  return overflow_words + 1;
+endfunction
+
+task automatic run_bank_skew();
+  int ideal;
+  int skewed [0:4] = '{1, 2, 4, 5, 6};
+  loopback = 1'b1;
+  restart_link(0, 1'b1, -1, -1, "bank_skew bring-up");
+  u_checker.report_frames = 1'b1;
+  emulate(0, record_count, 0);
+  wait_streams(record_count);
+  for (int r = 0; r < record_count; r++)
+    report_frame(r);
+
+  // Without the buffer limit, bank 0's words would fill two slots of every overflow word
+  ideal = (near_overflow_count[1] + 1) / 2 + 1;
+  $display("FIGURE skew_stall_cycles %0d", u_checker.frame_words_of[1] - ideal);
+
+  // Each skewed frame is as short as the buffer law allows at the planned depth
+  foreach (skewed[k]) begin
+    int expected = skewed_frame_words(near_overflow_count[skewed[k]], RX_CHECK_DEPTH);
+    if (u_checker.frame_words_of[skewed[k]] != expected)
+      bench_error($sformatf("skewed frame of record %0d: %0d link words for %0d words of one bank, %0d at depth %0d",
+                            skewed[k], u_checker.frame_words_of[skewed[k]], near_overflow_count[skewed[k]], expected,
+                            RX_CHECK_DEPTH));
+  end
+  expect_frame_counters(record_count, "bank_skew");
+  expect_no_errors("bank_skew");
+endtask
+
+task automatic run_resets();
+  bit aborted;
+  bit slverr;
+  logic [31:0] value;
+  int waited;
+  int near_table = record_near_table[0];
+  int far_table = record_far_table[0];
+  loopback = 1'b0;
+  u_far.step_delay = 140;
+  restart_link(0, 1'b1, -1, -1, "resets bring-up");
+  plan_far(0, 4);
+  emulate(0, 2, 5);
+  wait_streams(2);
+
+  // APB reset alone in mid-traffic and in mid-transfer, then an access in the first APB cycle
+  fork
+    emulate(2, 1, 5);
+    begin
+      while (u_source.beats_taken < 40 || !u_source.sending)
+        @(posedge test_tick);
+      apb_reset_during_access(1'b0, REG_STATUS, 32'h0, aborted);
+      u_apb.access(1'b0, REG_CTRL, 32'h0, value, slverr, aborted, 1'b1);
+      if (slverr || aborted || value !== 32'h3)
+        bench_error($sformatf("first access after the APB reset: CTRL %h, PSLVERR %b", value, slverr));
+    end
+  join
+  u_apb.expect_read(REG_CTRL, 32'h3, 32'hFFFF_FFFF, "after the APB reset: CTRL");
+  expect_no_errors("after the APB reset");
+  emulate(3, 1, 5);
+  wait_streams(4);
+  expect_frame_counters(4, "after the APB reset");
+
+  // Core reset while the far frame of cycle 4 is received, with an APB access in flight
+  u_far.step_delay = 400;
+  plan_far(4, 1);
+  emulate(4, 1, 5);
+  waited = 0;
+  while (!u_far.sending && waited < 5000) begin
+    @(posedge test_tick);
+    waited++;
+  end
+  if (!u_far.sending)
+    bench_error("resets: the far frame of cycle 4 never started");
+  wait_core(8);
+  fork
+    begin
+      u_apb.access(1'b0, REG_STATUS, 32'h0, value, slverr, aborted);
+      if (aborted || !slverr)
+        bench_error("core reset during an APB access: the access did not end with PSLVERR");
+    end
+    begin
+      wait_core(12);
+      if (!u_far.sending)
+        bench_error("resets: the far frame ended before the core reset");
+      core_reset_pulse("in the middle of a received frame");
+      u_apb.expect_error(1'b0, REG_CTRL, 32'h0, "first access after the core reset");
+    end
+  join
+  wait_core_ready(waited);
+  expect_registers_after_init(0, 0, "after the core reset");
+  // A credit that arrives after the reset is ignored, since no frame has been sent
+  u_far.spurious_credit_at = u_far.cycle + 5;
+  wait_core(20);
+  expect_no_errors("credit after the core reset");
+
+  // RX_EN set in the middle of a run on pcs_rx: its words are dropped until pcs_rx_valid falls
+  waited = 0;
+  while (u_far.sending && waited < 5000) begin
+    @(posedge test_tick);
+    waited++;
+  end
+  core_in_reset = 1'b0;
+  restart_components();
+  u_far.junk_words = 300;
+  wait_core(10);
+  u_apb.write_ok(REG_CTRL, 32'h2, "RX_EN during a run on pcs_rx");
+  if (!u_far.sending)
+    bench_error("resets: the run on pcs_rx ended before RX_EN was set");
+  waited = 0;
+  while (u_far.sending && waited < 5000) begin
+    @(posedge test_tick);
+    waited++;
+  end
+  wait_core(20);
+  expect_no_errors("words of a run that started before RX_EN");
+  restart_link(5, 1'b1, -1, -1, "restart after the core reset");
+  u_far.step_delay = 140;
+  plan_far(5, 2);
+  emulate(5, 2, 5);
+  wait_streams(2);
+
+  // Core reset while this end's frame of cycle 7 is sent
+  u_far.step_delay = 3000;
+  plan_far(7, 1);
+  emulate(7, 1, 5);
+  wait_tx_frame_start();
+  wait_core(10);
+  if (pcs_tx_valid !== 1'b1)
+    bench_error("resets: this end's frame ended before the core reset");
+  core_reset_pulse("in the middle of a sent frame");
+  u_apb.expect_error(1'b0, REG_CTRL, 32'h0, "first access after the core reset");
+  wait_core_ready(waited);
+  expect_registers_after_init(0, 0, "after the core reset");
+  restart_link(8, 1'b1, -1, -1, "restart after the core reset");
+  u_far.step_delay = 140;
+  plan_far(8, 1);
+  emulate(8, 1, 5);
+  wait_streams(1);
+
+  // Core reset after 50 of the cycle's 128 beats; the fabric then resends the cycle from beat 0
+  plan_far(9, 1);
+  u_source.run(9, 1, 0, LAST_CORRECT, 50);
+  wait_core(10);
+  core_reset_pulse("after 50 beats of a cycle");
+  u_apb.expect_error(1'b0, REG_CTRL, 32'h0, "first access after the core reset");
+  wait_core(200);
+  restart_link(10, 1'b1, -1, -1, "restart after the core reset in mid-cycle");
+  plan_far(10, 3);
+  emulate(10, 1, 5);
+  wait_streams(1);
+  expect_no_errors("cycle sent again from beat 0 after the core reset");
+
+  // fab_in_last on a wrong beat sets FAB_LAST and the beats count as the block counts them
+  u_source.run(11, 1, 5, LAST_EXTRA);
+  u_source.run(12, 1, 5, LAST_MISSING);
+  wait_streams(3);
+  u_apb.expect_read(REG_ERR_CAUSE, 32'h1 << CAUSE_FAB_LAST, 32'hFFFF_FFFF, "FAB_LAST: ERR_CAUSE");
+  u_apb.expect_read(REG_ERR_COUNT, 32'h0, 32'hFFFF_FFFF, "FAB_LAST: ERR_COUNT");
+  u_apb.expect_read(REG_STATUS, 32'h0, 32'h08, "FAB_LAST: STATUS.LINK_ERR");
+
+  // INIT after traffic keeps S and the tables, and clears the rest
+  waited = 0;
+  while (!u_far.idle() && waited < 5000) begin
+    @(posedge test_tick);
+    waited++;
+  end
+  initialize_block("INIT after traffic");
+  u_far.restart();
+  expect_registers_after_init(table_slots[near_table], table_slots[far_table], "after INIT");
+  expect_table(1'b0, near_table, 0, table_slots[near_table] - 1, 1);
+  expect_table(1'b1, far_table, 0, table_slots[far_table] - 1, 1);
+
+  // APB reset alone in the middle of a write while idle; the write lands once or not at all
+  apb_reset_during_access(1'b1, REG_TX_SLOTS, table_slots[near_table] + 1, aborted);
+  u_apb.access(1'b0, REG_TX_SLOTS, 32'h0, value, slverr, aborted, 1'b1);
+  if (slverr || aborted || (value !== table_slots[near_table] && value !== table_slots[near_table] + 1))
+    bench_error($sformatf("first access after the APB reset: TX_SLOTS %h, PSLVERR %b", value, slverr));
+  u_apb.write_ok(REG_TX_SLOTS, table_slots[near_table]);
+  expect_registers_after_init(table_slots[near_table], table_slots[far_table], "after the APB reset");
+
+  restart_link(13, 1'b0, table_slots[near_table], table_slots[far_table], "restart after INIT");
+  u_far.step_delay = 140;
+  plan_far(13, 2);
+  emulate(13, 2, 5);
+  wait_streams(2);
+  expect_frame_counters(2, "resets");
+  expect_no_errors("resets");
+endtask
+
+task automatic run_enables();
+  int waited = 0;
+  loopback = 1'b1;
+  restart_link(0, 1'b1, -1, -1, "enables bring-up");
+  emulate(0, 1, 5);
+  wait_streams(1);
+
+  // TX_EN cleared in mid-frame, with slot table writes at once
+  fork
+    emulate(1, 1, 5);
+    begin
+      wait_tx_frame_start();
+      disable_in_mid_frame(1'b0, 0, 120, "TX_EN cleared in mid-frame");
+    end
+  join
+  wait_streams(2);
+  u_apb.write_ok(REG_CTRL, 32'h3);
+  wait_status(32'h0, 32'h13, "TX running again");
+  link_running = 1'b1;
+
+  // RX_EN cleared in mid-frame, with slot table writes at once
+  fork
+    emulate(2, 1, 5);
+    begin
+      wait_tx_frame_start();
+      disable_in_mid_frame(1'b1, 0, 120, "RX_EN cleared in mid-frame");
+    end
+  join
+  wait_streams(3);
+  u_lockstep.stall_high_expected = 1'b1;
+  wait_core(50);
+  u_lockstep.stall_high_expected = 1'b0;
+  u_apb.write_ok(REG_CTRL, 32'h3);
+  wait_status(32'h0, 32'h13, "RX running again");
+  link_running = 1'b1;
+
+  emulate(3, 1, 5);
+  wait_streams(4);
+
+  // Schedule change after TX_EN was cleared in mid-frame: word 5 leaves the schedule, then changes
+  fork
+    emulate(4, 1, 5);
+    begin
+      wait_tx_frame_start();
+      link_running = 1'b0;
+      u_apb.write_ok(REG_CTRL, 32'h2);
+    end
+  join
+  wait_status(32'h01, 32'h21, "TX idle, no credit outstanding");
+  ready_low_expected = 1'b1;
+  u_apb.write_ok(REG_CTRL, 32'h0);
+  wait_status(32'h03, 32'h03, "RX idle");
+  wait_streams(5);
+  load_schedule(1, 1);
+  expect_table(1'b0, 1, 0, table_slots[1] - 1, 19);
+  expect_table(1'b1, 1, 0, table_slots[1] - 1, 19);
+  enable_link();
+  emulate(5, 2, 5);
+  wait_streams(7);
+  report_frame(5);
+  if (!near_overflow[5][5])
+    bench_error("enables: the model does not list word 5 as an overflow word of record 5");
+
+  // INIT keeps S and the tables; the write of CTRL.INIT completes without PSLVERR
+  restart_link(7, 1'b0, table_slots[1], table_slots[1], "INIT with the tables kept");
+  emulate(7, 2, 5);
+  wait_streams(2);
+  expect_frame_counters(2, "enables");
+  expect_no_errors("enables");
+endtask
+
+task automatic run_framing_errors();
+  int causes [0:10] = '{CAUSE_BANK, CAUSE_HEADER, CAUSE_MARKER, CAUSE_MARKER, CAUSE_SHORT, CAUSE_SHORT,
+                        CAUSE_LONG, CAUSE_EARLY, CAUSE_EARLY, CAUSE_OVERRUN, CAUSE_CREDIT};
+  string names [0:10] = '{"BANK", "HEADER", "MARKER count", "MARKER sequence", "SHORT", "SHORT in the scheduled section",
+                          "LONG", "EARLY", "EARLY right after a credit", "OVERRUN", "CREDIT"};
+  bit loaded = 1'b0;
+  // +faults=MASK runs a subset of the cases, for debugging; the default runs them all
+  int selected = 32'h7FF;
+  if ($value$plusargs("faults=%h", selected))
+    bench_note($sformatf("framing error cases selected by mask %h", selected));
+  loopback = 1'b0;
+  for (int i = 0; i < 11; i++) begin
+    int first = 3 * i;
+    int fault = i + 1;
+    int waited = 0;
+    string what = {"framing error ", names[i]};
+    if (!selected[i])
+      continue;
+    bench_note(what);
+    restart_link(first, !loaded, -1, -1, what);
+    loaded = 1'b1;
+    link_running = 1'b0;
+    if (fault == FAULT_EARLY) begin
+      // The second frame lands once the first is streaming and held, so it cannot commit before the third
+      emulate(first, 1, 5);
+      u_sink.hold_at_beat = 2;
+      plan_far(first, 1);
+      while (!u_sink.holding && waited < 20000) begin
+        @(posedge test_tick);
+        waited++;
+      end
+      u_far.ignore_lockstep = 1'b1;
+      u_far.fault = FAULT_EARLY;
+      u_far.fault_frame = 2;
+      plan_far(first + 1, 2);
+      while (u_far.sent < 3 && waited < 20000) begin
+        @(posedge test_tick);
+        waited++;
+      end
+    end else if (fault == FAULT_EARLY_AFTER_CREDIT) begin
+      // The far end sends on credits alone; whether the second frame is early depends on how soon the
+      // first commits, which the specification leaves open, but the first frame must stream out intact
+      emulate(first, 1, 5);
+      u_sink.hold_at_beat = 2;
+      u_far.ignore_lockstep = 1'b1;
+      u_far.fault = FAULT_EARLY;
+      u_far.fault_frame = 2;
+      u_far.optional_frame = 1;
+      plan_far(first, 3);
+      while (u_far.sent < 2 && waited < 20000) begin
+        @(posedge test_tick);
+        waited++;
+      end
+      wait_core(100);
+    end else begin
+      u_far.step_delay = 140;
+      plan_far(first, fault == FAULT_CREDIT ? 2 : 3);
+      emulate(first, 1, 5);
+      wait_streams(1);
+      // Hold the stream-out of the next frame while the faulty frame arrives
+      u_sink.hold_at_beat = 2;
+      u_far.step_delay = 0;
+      if (fault != FAULT_CREDIT) begin
+        u_far.fault = fault;
+        u_far.fault_frame = 2;
+      end
+      emulate(first + 1, 1, 5);
+      if (fault == FAULT_CREDIT) begin
+        while (!(u_far.near_markers == 2 && u_far.credit_due.size() == 0) && waited < 20000) begin
+          @(posedge test_tick);
+          waited++;
+        end
+        wait_core(10);
+        u_far.spurious_credit_at = u_far.cycle + 10;
+      end else begin
+        while (u_far.sent < 3 && waited < 20000) begin
+          @(posedge test_tick);
+          waited++;
+        end
+      end
+    end
+    wait_core(60);
+    // The stream-out of the committed frame goes on with the committed values
+    u_sink.release_hold = 1'b1;
+    wait_streams(fault == FAULT_EARLY || fault == FAULT_EARLY_AFTER_CREDIT ? 1 : 2);
+    expect_link_error(causes[i], fault == FAULT_CREDIT ? 0 : 1, what);
+    ready_low_expected = 1'b1;
+    wait_core(50);
+  end
+endtask
+
+task automatic run_backpressure();
+  loopback = 1'b0;
+  u_far.step_delay = 8;
+  restart_link(0, 1'b1, -1, -1, "backpressure bring-up");
+  u_sink.mode = READY_BURSTS;
+  plan_far(0, record_count);
+  emulate(0, record_count, 50);
+  wait_streams(record_count, 200000);
+  bench_note($sformatf("DR-8: %0d frames landed during a stream-out, %0d beats held by fab_out_ready",
+                       stream_collision_chances, u_sink.stalled_beats));
+  if (stream_collision_chances == 0)
+    bench_error("backpressure: no frame landed during a stream-out");
+  expect_frame_counters(record_count, "backpressure");
+  expect_no_errors("backpressure");
+endtask
+
+task automatic run_farend();
+  int waited = 0;
+  loopback = 1'b0;
+  u_far.step_delay = 4;
+  u_far.credit_jitter = 10;
+  restart_link(0, 1'b1, -1, -1, "farend bring-up");
+  plan_far(0, 6);
+  emulate(0, 5, 60);
+
+  // CREDIT_OUT shows while the far end holds this end's credit
+  u_far.credit_delay = 300;
+  emulate(5, 1, 60);
+  wait_frames_sent(6);
+  wait_core(20);
+  u_apb.expect_read(REG_STATUS, 32'h60, 32'h60, "STATUS while a credit is outstanding");
+  u_far.credit_delay = CREDIT_CYCLES;
+  wait_streams(6);
+  bench_note($sformatf("RC-1: %0d far frames landed before this end had taken beat 127 of the same cycle", early_arrivals));
+  if (early_arrivals == 0)
+    bench_error("farend: the far end was never a cycle ahead");
+
+  // Schedule change of the far end only, in the documented order
+  link_running = 1'b0;
+  u_apb.write_ok(REG_CTRL, 32'h2);
+  u_far.tx_enable = 1'b0;
+  wait_status(32'h01, 32'h21, "farend: TX idle, no credit outstanding");
+  ready_low_expected = 1'b1;
+  while (!u_far.idle() && waited < 20000) begin
+    @(posedge test_tick);
+    waited++;
+  end
+  u_apb.write_ok(REG_CTRL, 32'h0);
+  u_far.rx_enable = 1'b0;
+  wait_status(32'h03, 32'h03, "farend: RX idle");
+  write_table(1'b1, record_far_table[6], table_slots[record_far_table[6]]);
+  u_apb.write_ok(REG_RX_SLOTS, table_slots[record_far_table[6]]);
+  expect_table(1'b1, record_far_table[6], 0, table_slots[record_far_table[6]] - 1, 5);
+  enable_link();
+  plan_far(6, 4);
+  emulate(6, 4, 60);
+  wait_streams(10);
+  expect_frame_counters(10, "farend");
+  expect_no_errors("farend");
+endtask
+
+task automatic run_registers();
+  logic [12:0] unlisted [0:7] = '{13'h024, 13'h028, 13'h03C, 13'h100, 13'h400, 13'h7FC, 13'h1800, 13'h1FFC};
+  logic [12:0] read_only [0:5] = '{REG_ID, REG_STATUS, REG_ERR_CAUSE, REG_ERR_COUNT, REG_TX_FRAMES, REG_RX_FRAMES};
+  int slots_written [0:6] = '{257, 511, 32'h12345, 255, 256, 0, 1};
+  int slots_read [0:6] = '{256, 256, 256, 255, 256, 0, 1};
+  loopback = 1'b1;
+
+  // Power-on: refused until the core has initialized
+  wait_power_on();
+  expect_registers_after_init(0, 0, "after power-on");
+
+  // Unlisted addresses
+  foreach (unlisted[k]) begin
+    u_apb.expect_error(1'b0, unlisted[k], 32'h0, "read of an unlisted address");
+    u_apb.expect_error(1'b1, unlisted[k], 32'hFFFF_FFFF, "write of an unlisted address");
+  end
+
+  // Writes to read-only registers complete without error and change nothing
+  foreach (read_only[k])
+    u_apb.write_ok(read_only[k], 32'hFFFF_FFFF, "write of a read-only register");
+  u_apb.expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+  expect_registers_after_init(0, 0, "after writes to read-only registers");
+
+  // CTRL bits other than TX_EN, RX_EN and INIT read 0; INIT reads 0
+  u_apb.write_ok(REG_CTRL, 32'hFFFF_FEFC);
+  u_apb.expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after writing its other bits");
+  u_apb.expect_read(REG_STATUS, 32'h43, 32'h7F, "STATUS after writing CTRL's other bits");
+
+  // S is stored from bits 8 to 0, and values above 256 as 256
+  foreach (slots_written[k]) begin
+    u_apb.write_ok(REG_TX_SLOTS, slots_written[k]);
+    u_apb.expect_read(REG_TX_SLOTS, slots_read[k], 32'hFFFF_FFFF, $sformatf("TX_SLOTS after writing %0d", slots_written[k]));
+    u_apb.write_ok(REG_RX_SLOTS, slots_written[k]);
+    u_apb.expect_read(REG_RX_SLOTS, slots_read[k], 32'hFFFF_FFFF, $sformatf("RX_SLOTS after writing %0d", slots_written[k]));
+  end
+
+  // Staging: the high word writes the entry with the last low word written to that table
+  for (int rx = 0; rx < 2; rx++) begin
+    u_apb.write_ok(table_address(rx, 3, 1'b0), 32'h0123_4567);
+    u_apb.write_ok(table_address(rx, 3, 1'b1), 32'h0000_0009);
+    u_apb.expect_read(table_address(rx, 3, 1'b0), 32'h0123_4567, 32'hFFFF_FFFF, "table entry 3, low word");
+    u_apb.expect_read(table_address(rx, 3, 1'b1), 32'h0000_0009, 32'hFFFF_FFFF, "table entry 3, high word");
+    u_apb.write_ok(table_address(rx, 4, 1'b0), 32'h0765_4321);
+    u_apb.write_ok(table_address(rx, 7, 1'b1), 32'h0000_0006);
+    u_apb.expect_read(table_address(rx, 7, 1'b0), 32'h0765_4321, 32'hFFFF_FFFF, "table entry 7 after a staged low word");
+    u_apb.expect_read(table_address(rx, 7, 1'b1), 32'h0000_0006, 32'hFFFF_FFFF, "table entry 7, high word");
+    u_apb.expect_read(table_address(rx, 3, 1'b0), 32'h0123_4567, 32'hFFFF_FFFF, "table entry 3 kept");
+  end
+
+  // Tables of the schedule
+  load_schedule(0, 0);
+  expect_table(1'b0, 0, 0, table_slots[0] - 1, 1);
+  expect_table(1'b1, 0, 0, table_slots[0] - 1, 1);
+  enable_link();
+
+  // Tables and S refuse every access while their side runs
+  u_apb.expect_error(1'b0, table_address(0, 0, 1'b0), 32'h0, "TX table read while TX runs");
+  u_apb.expect_error(1'b1, table_address(0, 0, 1'b1), 32'h0, "TX table write while TX runs");
+  u_apb.expect_error(1'b0, REG_TX_SLOTS, 32'h0, "TX_SLOTS read while TX runs");
+  u_apb.expect_error(1'b1, REG_TX_SLOTS, 32'h5, "TX_SLOTS write while TX runs");
+  u_apb.expect_error(1'b0, table_address(1, 0, 1'b0), 32'h0, "RX table read while RX runs");
+  u_apb.expect_error(1'b1, table_address(1, 0, 1'b0), 32'h0, "RX table write while RX runs");
+  u_apb.expect_error(1'b0, REG_RX_SLOTS, 32'h0, "RX_SLOTS read while RX runs");
+  u_apb.expect_error(1'b1, REG_RX_SLOTS, 32'h5, "RX_SLOTS write while RX runs");
+
+  emulate(0, record_count, 5);
+  wait_streams(record_count);
+  expect_frame_counters(record_count, "registers");
+  expect_no_errors("registers");
+  u_apb.expect_read(REG_STATUS, 32'h0, 32'h7F, "STATUS with the link running and idle");
+
+  // TX_EN cleared between cycles takes effect at once
+  link_running = 1'b0;
+  u_apb.write_ok(REG_CTRL, 32'h2);
+  u_apb.expect_read(REG_STATUS, 32'h41, 32'h41, "STATUS after TX_EN was cleared between cycles");
+  u_apb.expect_read(REG_TX_SLOTS, table_slots[0], 32'hFFFF_FFFF, "TX_SLOTS while TX is idle");
+  ready_low_expected = 1'b1;
+  wait_core(50);
+endtask
