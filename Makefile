@@ -7,6 +7,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 -include protocol/model.mk
+include scripts/checks.mk
 
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's/[#].*//' -e '/^[[:space:]]*$$/d' $(RTL_LIST) 2>/dev/null)
@@ -126,7 +127,7 @@ equivalence: $(BUILD)/equivalence/pass
 
 # Early sign-off on the placed layout
 early: $(BUILD)/place/place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def --out build/flow/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def --out build/signoff/early
 
 # Picture of the placed layout
 picture: build/flow/place.png
@@ -134,8 +135,9 @@ build/flow/place.png: $(BUILD)/place/place.def flow/picture.tcl
 	@mkdir -p $(@D)
 	LAYOUT_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > build/flow/picture.log 2>&1
 
-# Continuous integration: flow through placement, plan check, equivalence and early sign-off
-ci: check check-plan-bad equivalence early
+# Continuous integration: testbench and mutants, flow through placement, plan check, equivalence, early sign-off
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,45 @@
+# Scan shift and four-state reset checks
+
+CHECKS_DIR := build/scan
+SCAN_NETLIST ?= $(BUILD)/final/final.v
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+SCAN_WORK = $(CHECKS_DIR)/shift_$(basename $(notdir $(SCAN_NETLIST)))
+SCAN_SHIFT = python3 scripts/scan_shift.py --simulator '$(SIM_NETLIST_RUN)'
+RESET_XCHECK = python3 scripts/reset_xcheck.py --simulator '$(SIM_RUN)'
+
+# A bad input must fail the check itself (exit 1), not stop it (exit 2)
+define expect_failure
+	@status=0; $(1) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "$(2): failed as expected"; \
+	else echo "$(2): exit $$status, expected a failure (1)"; exit 1; fi
+endef
+
+.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
+
+# Flush every chain of the netlist
+scan-shift:
+	@start=$$(date +%s); \
+	$(SCAN_SHIFT) $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_WORK) && \
+	echo "scan-shift: $$(( $$(date +%s) - start )) s"
+
+# Two scan inputs exchanged in a netlist copy, and a chain file with one chain a flop short
+scan-shift-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	python3 scripts/scan_bad_case.py swap $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/bad/swapped.v
+	$(call expect_failure,$(SCAN_SHIFT) $(CHECKS_DIR)/bad/swapped.v --chains $(SCAN_CHAINS) \
+	  --work $(CHECKS_DIR)/bad/shift_swapped,scan shift on the swapped netlist)
+	python3 scripts/scan_bad_case.py shorten $(SCAN_CHAINS) $(CHECKS_DIR)/bad/scan_chains_short.txt
+	$(call expect_failure,$(SCAN_SHIFT) $(SCAN_NETLIST) --chains $(CHECKS_DIR)/bad/scan_chains_short.txt \
+	  --work $(CHECKS_DIR)/bad/shift_short,scan shift with the short chain file)
+
+# Control outputs of the RTL from an all-unknown start
+reset-xcheck:
+	$(RESET_XCHECK) --work $(CHECKS_DIR)/reset_xcheck
+
+# The APB bridge with the reset of its request line removed
+reset-xcheck-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	sed "0,/^      bridge_request <= 1'b0;$$/{//d}" rtl/apb_bridge.sv > $(CHECKS_DIR)/bad/apb_bridge.sv
+	@if cmp -s rtl/apb_bridge.sv $(CHECKS_DIR)/bad/apb_bridge.sv; then echo "no reset term was removed"; exit 1; fi
+	$(call expect_failure,$(RESET_XCHECK) --work $(CHECKS_DIR)/bad/reset_xcheck \
+	  --replace rtl/apb_bridge.sv=$(CHECKS_DIR)/bad/apb_bridge.sv,reset xcheck on the bridge without its reset)

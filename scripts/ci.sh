@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -u
+
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "ci: ${name}"
+  local start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: ${name} passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "ci: ${name} FAILED after $(( $(date +%s) - start )) s"
+  fi
+}
+
+# Sign-off verdict of a run: PARTIAL or OPEN passes, anything else fails
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/crocodile_dmx.toml "$@" --out "${out}" > "${out}.log" 2>&1
+  local status=$?
+  tail -n 25 "${out}.log"
+  grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)" "${out}.log" && [ ${status} -eq 0 ]
+}
+
+mkdir -p build/signoff
+
+step "sign-off lock, design, bench and mutants" \
+  signoff_step build/signoff/ci_function --only lock,design,bench,mutants
+step "flow through placement" make place
+step "floorplan and scan plan check" make check
+step "plan check fails on a bad plan" make check-plan-bad
+step "own checks fail on bad cases" make check-backend-bad
+step "equivalence of the placed netlist" make equivalence
+step "scan shift through every chain of the placed netlist" \
+  make scan-shift SCAN_NETLIST=build/crocodile_dmx/place/place.v
+step "scan shift fails on bad chains" make scan-shift-bad SCAN_NETLIST=build/crocodile_dmx/place/place.v
+step "four-state reset check" make reset-xcheck
+step "four-state reset check fails on a bad reset" make reset-xcheck-bad
+step "early sign-off of the placed layout" make early
+
+if [ ${failed} -ne 0 ]; then
+  printf 'ci: failed: %s\n' "${failures[@]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ ${failed} -eq 0 ]
