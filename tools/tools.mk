@@ -26,3 +26,8 @@ EQUIV_SUMMARY = grep -h "Verdict"
 
 # Simulation
 SIMULATOR := poppy
+SIM_THREADS := 1
+
+# The calling script puts its file list and top module in place of {files} and {top}
+SIM_RUN = $(SIMULATOR) sim --threads $(SIM_THREADS) -f {files} --top {top}
+SIM_NETLIST_RUN = $(SIMULATOR) sim -nospecify --threads $(SIM_THREADS) -f {files} --top {top}
