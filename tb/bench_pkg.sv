@@ -20,6 +20,8 @@ package bench_pkg;
   localparam int FAR_TX_DEPTH = 4;
   localparam int CREDIT_CYCLES = 6;
   localparam int CREDIT_LIMIT = 7;
+  // Link delay of the far end in the long-delay restart, in core cycles
+  localparam int LONG_LINK_DELAY = 4000;
 
   // Register map
   localparam logic [12:0] REG_ID = 13'h000;
@@ -106,6 +108,8 @@ package bench_pkg;
   bit quiet_expected = 1'b0;
   bit core_in_reset = 1'b1;
   bit ignore_stall = 1'b1;
+  // Words and credits sent before a restart may still arrive; the receive monitor ignores them
+  bit link_draining = 1'b0;
 
   // Records whose 128 beats were taken, waiting for this end's frame
   int sampled_records [$];

@@ -395,6 +395,70 @@ task automatic run_resets();
   wait_streams(2);
   expect_frame_counters(2, "resets");
   expect_no_errors("resets");
+
+  // Long link delay: a core reset while the far end sends its frame of cycle 16, with that frame and the
+  // credit of this end's frame of cycle 16 on the link; the restart waits until the link is empty
+  begin_check("restart_long_delay");
+  wait_far_idle("restart_long_delay");
+  u_far.set_link_delay(LONG_LINK_DELAY);
+  u_far.step_delay = 4;
+  plan_far(15, 1);
+  emulate(15, 1, 5);
+  wait_streams(3);
+  emulate(16, 1, 5);
+  plan_far(16, 1);
+  waited = 0;
+  while (!(u_far.sending && u_far.credits_in_flight() > 0) && waited < 5000) begin
+    @(posedge test_tick);
+    waited++;
+  end
+  if (!(u_far.sending && u_far.credits_in_flight() > 0))
+    bench_error("restart_long_delay: no credit on the link while the far end sends its frame of cycle 16");
+  core_reset_pulse("in the middle of the far frame of cycle 16, with a long link delay");
+  link_draining = 1'b1;
+  u_apb.expect_error(1'b0, REG_CTRL, 32'h0, "restart_long_delay: first access after the core reset");
+  wait_core_ready(waited);
+  expect_registers_after_init(0, 0, "restart_long_delay: after the core reset");
+  late_words = 0;
+  late_credits = 0;
+  restart_link(17, 1'b1, -1, -1, "restart_long_delay: restart");
+  if (drain_cycles == 0 || late_words == 0 || late_credits == 0)
+    bench_error($sformatf("restart_long_delay: the link was empty before the enables (%0d words and %0d credits arrived late)",
+                          late_words, late_credits));
+  plan_far(17, 2);
+  emulate(17, 2, 5);
+  wait_streams(2);
+  expect_frame_counters(2, "restart_long_delay");
+  expect_no_errors("restart_long_delay");
+  end_check();
+
+  // Ends one cycle apart: the far end has sent its frame of cycle 20, which has landed here while this end
+  // has not taken beat 0 of cycle 20; the far end is reset, and both resume at cycle 19
+  begin_check("restart_one_cycle_apart");
+  wait_far_idle("restart_one_cycle_apart");
+  u_far.set_link_delay(0);
+  u_far.step_delay = 4;
+  plan_far(19, 2);
+  emulate(19, 1, 5);
+  wait_streams(3);
+  waited = 0;
+  while (!(u_far.sent == 4 && u_far.idle()) && waited < 5000) begin
+    @(posedge test_tick);
+    waited++;
+  end
+  if (landed_records.size() != 1 || landed_records[0] != 20 || cycles_started != 3)
+    bench_error($sformatf("restart_one_cycle_apart: %0d frames held and %0d cycles started when the far end is reset",
+                          landed_records.size(), cycles_started));
+  bench_note("restart_one_cycle_apart: far end reset just after it has stepped");
+  u_far.restart();
+  restart_link(21, 1'b0, table_slots[record_near_table[21]], table_slots[record_far_table[21]],
+               "restart_one_cycle_apart: restart");
+  plan_far(21, 2);
+  emulate(21, 2, 5);
+  wait_streams(2);
+  expect_frame_counters(2, "restart_one_cycle_apart");
+  expect_no_errors("restart_one_cycle_apart");
+  end_check();
 endtask
 
 task automatic run_enables();
@@ -560,19 +624,38 @@ task automatic run_framing_errors();
 endtask
 
 task automatic run_backpressure();
+  int spread_cycles = 8;
   loopback = 1'b0;
   u_far.step_delay = 8;
   restart_link(0, 1'b1, -1, -1, "backpressure bring-up");
   u_sink.mode = READY_BURSTS;
-  plan_far(0, record_count);
-  emulate(0, record_count, 50);
-  wait_streams(record_count, 200000);
+  plan_far(0, spread_cycles);
+  emulate(0, spread_cycles, 50);
+  wait_streams(spread_cycles, 200000);
   bench_note($sformatf("DR-8: %0d frames landed during a stream-out, %0d beats held by fab_out_ready",
                        stream_collision_chances, u_sink.stalled_beats));
   if (stream_collision_chances == 0)
     bench_error("backpressure: no frame landed during a stream-out");
-  expect_frame_counters(record_count, "backpressure");
+  expect_frame_counters(spread_cycles, "backpressure");
   expect_no_errors("backpressure");
+
+  // Far frames with all overflow words in one bank, packed against the planned depth so that the bank's
+  // write buffer stays full, land while fab_out_ready is low in bursts
+  begin_check("full_buffer_backpressure");
+  u_far.pack_depth = RX_CHECK_DEPTH;
+  count_full_held = 1'b1;
+  plan_far(spread_cycles, record_count - spread_cycles);
+  emulate(spread_cycles, record_count - spread_cycles, 50);
+  wait_streams(record_count, 200000);
+  count_full_held = 1'b0;
+  bench_note($sformatf("full_buffer_backpressure: %0d link words sent into a full bank buffer, %0d of them while fab_out_ready held a beat",
+                       full_sent_cycles, full_held_cycles));
+  if (full_held_cycles == 0)
+    bench_error("full_buffer_backpressure: no stream-out beat was held while a bank buffer was full");
+  u_apb.expect_read(REG_ERR_CAUSE, 32'h0, 32'h1 << CAUSE_OVERRUN, "full_buffer_backpressure: ERR_CAUSE.OVERRUN");
+  expect_frame_counters(record_count, "full_buffer_backpressure");
+  expect_no_errors("full_buffer_backpressure");
+  end_check();
 endtask
 
 task automatic run_farend();
@@ -618,6 +701,66 @@ task automatic run_farend();
   wait_streams(10);
   expect_frame_counters(10, "farend");
   expect_no_errors("farend");
+
+  // Schedule change while the far end has taken beat 0 of cycle 10 and this end has not: the far frame
+  // of cycle 10 lands with the old table and must wait, through RX_IDLE, for this end's cycle 10
+  begin_check("schedule_change_one_ahead");
+  plan_far(10, 1);
+  waited = 0;
+  while (!u_far.sending && waited < 20000) begin
+    @(posedge test_tick);
+    waited++;
+  end
+  if (!u_far.sending)
+    bench_error("schedule_change_one_ahead: the far end did not start its frame of cycle 10");
+  link_running = 1'b0;
+  u_far.tx_enable = 1'b0;
+  u_apb.write_ok(REG_CTRL, 32'h2, "schedule_change_one_ahead: TX_EN cleared");
+  wait_status(32'h01, 32'h21, "schedule_change_one_ahead: TX idle, no credit outstanding");
+  ready_low_expected = 1'b1;
+  wait_far_idle("schedule_change_one_ahead");
+  u_apb.write_ok(REG_CTRL, 32'h0, "schedule_change_one_ahead: RX_EN cleared");
+  u_far.rx_enable = 1'b0;
+  wait_status(32'h03, 32'h03, "schedule_change_one_ahead: RX idle while the landed frame waits for its commit");
+  if (landed_records.size() != 1 || landed_records[0] != 10)
+    bench_error($sformatf("schedule_change_one_ahead: %0d frames wait for their stream-out, expected the far frame of cycle 10 alone",
+                          landed_records.size()));
+  if (cycles_started != 10 || fab_out_valid !== 1'b0)
+    bench_error($sformatf("schedule_change_one_ahead: %0d cycles started, fab_out_valid %b before the change",
+                          cycles_started, fab_out_valid));
+  u_apb.expect_read(REG_RX_FRAMES, 32'd10, 32'hFFFF_FFFF, "schedule_change_one_ahead: RX_FRAMES with the frame held");
+  u_apb.expect_read(REG_STATUS, 32'h43, 32'h6B, "schedule_change_one_ahead: STATUS with both sides idle");
+
+  // New tables in both directions, then RX_EN and TX_EN at both ends
+  load_schedule(record_near_table[10], record_far_table[11]);
+  expect_table(1'b0, record_near_table[10], 0, table_slots[record_near_table[10]] - 1, 3);
+  expect_table(1'b1, record_far_table[11], 0, table_slots[record_far_table[11]] - 1, 7);
+  wait_core(50);
+  if (fab_out_valid !== 1'b0 || streams_done != 10)
+    bench_error("schedule_change_one_ahead: the held frame streamed out while both sides were idle");
+  enable_link();
+
+  // The held frame streams out only after this end has taken beat 127 of cycle 10
+  plan_far(11, 2);
+  fork
+    emulate(10, 3, 60);
+    begin
+      waited = 0;
+      while (fab_out_valid !== 1'b1 && waited < 20000) begin
+        @(posedge test_tick);
+        waited++;
+      end
+      if (cycles_sampled < 11)
+        bench_error($sformatf("schedule_change_one_ahead: the held frame streams out after %0d beats of cycle 10",
+                              u_source.beats_taken));
+      else
+        bench_note($sformatf("schedule_change_one_ahead: the held frame streams out %0d cycles after the enable", waited));
+    end
+  join
+  wait_streams(13);
+  expect_frame_counters(13, "schedule_change_one_ahead");
+  expect_no_errors("schedule_change_one_ahead");
+  end_check();
 endtask
 
 task automatic run_registers();

@@ -144,9 +144,21 @@ task automatic enable_link();
   ignore_stall = 1'b0;
 endtask
 
+// Words and credits that reach this end after its initialization, while the link drains
+int drain_cycles = 0;
+int late_words = 0;
+int late_credits = 0;
+always @(posedge sample_clk)
+  if (link_draining && !core_in_reset) begin
+    late_words += int'(pcs_rx_valid === 1'b1);
+    late_credits += int'(ctl_credit_in === 1'b1);
+  end
+
 // Restart sequence: INIT at both ends, slot tables if they changed, RX_EN, then TX_EN
 task automatic restart_link(input int record, input bit load_tables, input int tx_slots_kept,
                             input int rx_slots_kept, input string what);
+  if (!loopback && u_far.link_delay > 0)
+    link_draining = 1'b1;
   initialize_block(what);
   if (tx_slots_kept >= 0)
     expect_registers_after_init(tx_slots_kept, rx_slots_kept, what);
@@ -160,6 +172,26 @@ task automatic restart_link(input int record, input bit load_tables, input int t
   end
   if (load_tables)
     load_schedule(record_near_table[record], loopback ? record_near_table[record] : record_far_table[record]);
+
+  // Wait until no word or credit sent before the initializations can still arrive
+  if (!loopback) begin
+    int waited = 0;
+    drain_cycles = 0;
+    while (u_far.in_flight() && waited < 20000) begin
+      @(posedge test_tick);
+      waited++;
+    end
+    if (u_far.in_flight())
+      bench_error($sformatf("%s: words or credits still in flight %0d cycles after the tables were loaded", what, waited));
+    else if (u_far.link_delay > 0)
+      bench_note($sformatf("%s: link empty %0d cycles after the tables were loaded; %0d words and %0d credits arrived after the initialization",
+                           what, waited, late_words, late_credits));
+    drain_cycles = waited;
+    wait_core(2);
+    rx_frame_records.delete();
+    rx_frame_good.delete();
+    link_draining = 1'b0;
+  end
   enable_link();
 endtask
 
@@ -208,7 +240,7 @@ task automatic expect_frame_counters(input int count, input string what);
   int waited = 0;
   wait_frames_sent(count);
   wait_streams(count);
-  while (u_lockstep.outstanding && waited < 100) begin
+  while (u_lockstep.outstanding && waited < 100 + (loopback ? 0 : u_far.link_delay + u_far.credit_delay)) begin
     @(posedge test_tick);
     waited++;
   end
@@ -228,6 +260,31 @@ function automatic void print_credit_figure();
   if (u_link.credits > 0)
     $display("FIGURE credit_latency_cycles %0d", u_link.max_latency);
 endfunction
+
+// Named checks report their own error count, so that a miss can be cited by run and check
+string check_name = "";
+int check_errors_before = 0;
+
+function automatic void begin_check(input string name);
+  check_name = name;
+  check_errors_before = error_count;
+  bench_note($sformatf("check %s: start", name));
+endfunction
+
+function automatic void end_check();
+  int errors = error_count - check_errors_before;
+  bench_note($sformatf("check %s: %s", check_name, errors == 0 ? "pass" : $sformatf("%0d errors", errors)));
+endfunction
+
+task automatic wait_far_idle(input string what, input int limit = 20000);
+  int waited = 0;
+  while (!(u_far.idle() && !u_far.in_flight()) && waited < limit) begin
+    @(posedge test_tick);
+    waited++;
+  end
+  if (!u_far.idle() || u_far.in_flight())
+    bench_error($sformatf("%s: the far end did not go idle", what));
+endtask
 
 task automatic finish_run();
   wait_core(20);

@@ -194,6 +194,17 @@ module crocodile_dmx_tb;
     if (ready_low_expected && fab_in_ready !== 1'b0)
       bench_error("fab_in_ready high while TX is idle or the link has stopped");
 
+  // Stream-out beats held by fab_out_ready while the far end sends into a full bank buffer
+  bit count_full_held = 1'b0;
+  int full_held_cycles = 0;
+  int full_sent_cycles = 0;
+  always @(posedge sample_clk)
+    if (count_full_held && u_far.sending_full) begin
+      full_sent_cycles++;
+      if (fab_out_valid === 1'b1 && fab_out_ready === 1'b0)
+        full_held_cycles++;
+    end
+
   // Watchdog, about four times each run's length
   initial begin
     longint limit_ns;
@@ -204,6 +215,8 @@ module crocodile_dmx_tb;
         limit_ns = 500_000;
       else if (name == "enables")
         limit_ns = 300_000;
+      else if (name == "resets")
+        limit_ns = 160_000;
     end
     if ($value$plusargs("watchdog_ns=%d", limit_ns))
       ;

@@ -29,6 +29,10 @@ module far_end (
   // Words of a run that no receiver may take as a frame, sent when set
   int junk_words = 0;
   bit junk = 1'b0;
+  // Cycles that the link adds to the far end's words and credits; change it only while nothing is in flight
+  int link_delay = 0;
+  // Buffer depth that overflow words are packed against
+  int pack_depth = FAR_TX_DEPTH;
 
   // State
   int cycle = 0;
@@ -50,6 +54,18 @@ module far_end (
   int occupancy [0:BANKS-1];
   bit trace = 1'b0;
 
+  // Words after which a bank of this end's model is at the packing depth
+  bit word_full [$];
+  bit sending_full = 1'b0;
+
+  // Link delay line
+  logic [255:0] line_data [$];
+  bit line_valid [$];
+  bit line_credit [$];
+  logic [255:0] word_out;
+  bit valid_out;
+  bit credit_out;
+
   // Seed from +seed, so that every simulator draws the same sequence
   initial begin
     int value;
@@ -68,12 +84,39 @@ module far_end (
     tx_data = '0;
     tx_valid = 1'b0;
     credit = 1'b0;
+    word_out = '0;
+    valid_out = 1'b0;
+    credit_out = 1'b0;
     for (int b = 0; b < BANKS; b++)
       occupancy[b] = 0;
   end
 
   function automatic bit idle();
     return !sending && !awaiting_credit;
+  endfunction
+
+  // A word or credit is still on its way to this end
+  function automatic bit in_flight();
+    foreach (line_valid[k])
+      if (line_valid[k] || line_credit[k])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int credits_in_flight();
+    int count = 0;
+    foreach (line_credit[k])
+      count += int'(line_credit[k]);
+    return count;
+  endfunction
+
+  function automatic void set_link_delay(int cycles);
+    if (in_flight())
+      bench_error("far end: link delay changed while words or credits were in flight");
+    line_data.delete();
+    line_valid.delete();
+    line_credit.delete();
+    link_delay = cycles;
   endfunction
 
   // Forget the link state, as the far end's own initialization does
@@ -98,7 +141,12 @@ module far_end (
   endfunction
 
   function automatic void push_word(logic [255:0] word);
+    bit full = 1'b0;
+    for (int b = 0; b < BANKS; b++)
+      if (occupancy[b] >= pack_depth)
+        full = 1'b1;
     words.push_back(word);
+    word_full.push_back(full);
   endfunction
 
   function automatic logic [255:0] overflow_word(int indices [$], int record);
@@ -126,15 +174,16 @@ module far_end (
     int overflow_count = 0;
     logic [255:0] marker;
     words.delete();
+    word_full.delete();
     for (int b = 0; b < BANKS; b++)
       occupancy[b] = 0;
     for (int s = 0; s < slots; s++) begin
       int inserts [0:BANKS-1];
       logic [3:0] valid_banks = scheduled_inserts(table_id, s);
-      push_word(scheduled_word(table_id, s, record, 1'b1));
       for (int b = 0; b < BANKS; b++)
         inserts[b] = int'(valid_banks[b]);
       buffer_step(inserts);
+      push_word(scheduled_word(table_id, s, record, 1'b1));
     end
     for (int k = 0; k < far_overflow_count[record]; k++)
       pending.push_back(far_overflow_list[record][k]);
@@ -216,8 +265,9 @@ module far_end (
     int overflow_count;
     bit faulty = (sent == fault_frame) && fault != FAULT_NONE && fault != FAULT_CREDIT;
     int expectation = faulty ? FRAME_BAD : (sent == optional_frame ? FRAME_MAY_LAND : FRAME_GOOD);
-    overflow_count = build_frame(record, (faulty && fault == FAULT_OVERRUN) ? 1000 : FAR_TX_DEPTH);
-    if (!(faulty && fault == FAULT_OVERRUN) && overflow_count != far_overflow_words[record])
+    overflow_count = build_frame(record, (faulty && fault == FAULT_OVERRUN) ? 1000 : pack_depth);
+    // The model packs against the smallest depth; a frame packed deeper has its own word count
+    if (!(faulty && fault == FAULT_OVERRUN) && pack_depth == FAR_TX_DEPTH && overflow_count != far_overflow_words[record])
       bench_error($sformatf("far end packed record %0d into %0d overflow words, the model into %0d",
                             record, overflow_count, far_overflow_words[record]));
     if (faulty)
@@ -253,14 +303,14 @@ module far_end (
         credit_due.push_back(cycle - 1 + credit_delay + jitter);
       end
     end
-    credit = 1'b0;
+    credit_out = 1'b0;
     if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
       void'(credit_due.pop_front());
-      credit = 1'b1;
+      credit_out = 1'b1;
     end
     if (spurious_credit_at >= 0 && cycle >= spurious_credit_at) begin
       spurious_credit_at = -1;
-      credit = 1'b1;
+      credit_out = 1'b1;
     end
 
     // Credits for the far end's own frames
@@ -284,8 +334,9 @@ module far_end (
     end else if (!sending && may_send())
       start_frame();
     if (sending) begin
-      tx_data = words.pop_front();
-      tx_valid = 1'b1;
+      word_out = words.pop_front();
+      valid_out = 1'b1;
+      sending_full = word_full.size() > 0 ? word_full.pop_front() : 1'b0;
       if (words.size() == 0) begin
         sending = 1'b0;
         gap = 2;
@@ -300,8 +351,23 @@ module far_end (
         junk = 1'b0;
       end
     end else begin
-      tx_valid = 1'b0;
+      valid_out = 1'b0;
+      word_out = '0;
+      sending_full = 1'b0;
+    end
+
+    // Pass words and credits through the link delay
+    line_data.push_back(word_out);
+    line_valid.push_back(valid_out);
+    line_credit.push_back(credit_out);
+    if (line_valid.size() > link_delay) begin
+      tx_data = line_data.pop_front();
+      tx_valid = line_valid.pop_front();
+      credit = line_credit.pop_front();
+    end else begin
       tx_data = '0;
+      tx_valid = 1'b0;
+      credit = 1'b0;
     end
   end
 

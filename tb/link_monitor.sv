@@ -61,7 +61,7 @@ module link_monitor (
 
   always @(posedge clk) begin
     cycle++;
-    if (core_in_reset) begin
+    if (core_in_reset || link_draining) begin
       restart();
     end else begin
       if (in_run && rx_valid !== 1'b1) begin

@@ -320,6 +320,17 @@ def resets(seed):
     case.restart()
     case.cycle(near, far, note="restart after INIT")
     step(0.03, 0.03, "traffic")
+    step(0.03, 0.03, "long link delay: traffic")
+    step(0.03, 0.15, "long link delay: core reset in mid-frame")
+    case.restart()
+    case.cycle(near, far, note="long link delay: restart, the interrupted cycle again")
+    step(0.03, 0.03, "long link delay: traffic after the restart")
+    step(0.03, 0.03, "one cycle apart: both ends complete this cycle")
+    resume_near, resume_far = list(near), list(far)
+    step(0.03, 0.3, "one cycle apart: the far end sends this cycle and is reset")
+    case.restart()
+    case.cycle(resume_near, resume_far, note="one cycle apart: both resume at the cycle before")
+    step(0.03, 0.03, "one cycle apart: traffic after the restart")
     return case
 
 
@@ -398,6 +409,10 @@ def backpressure(seed):
         near = random_changes(rng, near, 0.05)
         far = random_changes(rng, far, 0.15)
         case.cycle(near, far, note=f"cycle {number}, 15% of far words change")
+    for bank in range(BANKS):
+        near = random_changes(rng, near, 0.05)
+        far = changed(rng, far, lane_words([2 * bank, 2 * bank + 1], range(64)))
+        case.cycle(near, far, note=f"skewed far traffic: 128 words for bank {bank}")
     return case
 
 
@@ -418,6 +433,18 @@ def farend(seed):
         near = random_changes(rng, near, 0.08)
         far = random_changes(rng, far, 0.08)
         case.cycle(near, far, note=f"after the far end's schedule change, cycle {number}")
+    # This end's frame of the next cycle uses its new table; the far end sent its frame before the change
+    near_c = case.table(random_table(rng, 12))
+    far_c = case.table(random_table(rng, 32))
+    case.schedule(near_c, far_b)
+    near = random_changes(rng, near, 0.08)
+    far = random_changes(rng, far, 0.08)
+    case.cycle(near, far, note="schedule change with the far end one cycle ahead")
+    case.schedule(near_c, far_c)
+    for number in range(2):
+        near = random_changes(rng, near, 0.08)
+        far = random_changes(rng, far, 0.08)
+        case.cycle(near, far, note=f"after the change of both schedules, cycle {number}")
     return case
 
 
