@@ -365,6 +365,11 @@ module rx_parser #(
   assign route_abort = (error_now & ~causes[CAUSE_EARLY]) | cancel_now;
   assign route_landed = landed_now;
 
+  // Count landed frames; the increment is ready before the landing decision
+  logic [15:0] sequence_after;
+
+  assign sequence_after = expected_sequence + 16'd1;
+
   always_ff @(posedge clk) begin
     if (clear) begin
       halted <= 1'b0;
@@ -375,7 +380,7 @@ module rx_parser #(
       halted <= halted | error_now;
       frame_open <= (frame_open | (forward & c_start)) & ~landed_now & ~error_now & ~cancel_now;
       awaiting_commit <= landed_now | (awaiting_commit & ~commit_seen & ~error_now);
-      expected_sequence <= expected_sequence + {15'd0, landed_now};
+      expected_sequence <= landed_now ? sequence_after : expected_sequence;
     end
   end
 
