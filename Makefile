@@ -14,7 +14,7 @@ RTL_FILES = $(shell sed -e 's/[#].*//' -e '/^[[:space:]]*$$/d' $(RTL_LIST) 2>/de
 VIEWS := $(BUILD)/views
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all flow synth floorplan pdn place check check-plan-bad equivalence early picture ci clean FORCE
+.PHONY: all flow synth floorplan pdn place check check-plan-bad equivalence early picture ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: flow
 
@@ -138,6 +138,10 @@ build/flow/place.png: $(BUILD)/place/place.def flow/picture.tcl
 # Continuous integration: testbench and mutants, flow through placement, plan check, equivalence, early sign-off
 ci:
 	bash scripts/ci.sh
+
+# Both revisions from RTL to GDS, their whole sign-off and the project's own checks; outside CI
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)

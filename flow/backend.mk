@@ -1,6 +1,6 @@
 # Clock tree, routing, hand-off views, ECO and the back end's own checks
 
-.PHONY: cts route handoff eco check-backend check-backend-bad
+.PHONY: cts route eco handoff step check-backend check-backend-bad
 
 BACKEND_SOURCES := flow/backend_common.tcl flow/backend_settings.tcl flow/common.tcl flow/settings.tcl constraints/func.sdc
 VIEW_CORNERS := slow typical fast
@@ -30,30 +30,63 @@ $(BUILD)/route/fill.odb: $(BUILD)/route/inputs.sha
 
 route: $(BUILD)/route/fill.odb
 
+# Last-violation ECO of the base on the routed database. It loads the fast corner alone, as sign-off times each
+# corner, since the port budgets then count from that corner's mean arrival and the hold misses at the ports show.
+ECO_DIR := $(BUILD)/eco
+ECO_CORNERS ?= fast
+$(ECO_DIR)/inputs.sha: FORCE | $(BUILD)/route/fill.odb
+	$(call stamp,$(BUILD)/route/fill.odb flow/eco.tcl $(BACKEND_SOURCES),$(PNR_VERSION) $(ECO_CORNERS))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/inputs.sha
+	$(call run_stage,eco,INPUT_ODB=$(BUILD)/route/fill.odb ECO_CORNERS="$(ECO_CORNERS)")
+	@cat $(ECO_DIR)/eco_summary.txt $(ECO_DIR)/timing_eco_after.txt
+
+eco: $(ECO_DIR)/final.odb
+
 # Hand-off views: DEF, netlist, SPEF, GDS, LEF and SDC, then a Liberty view for each corner in a session of its own
-$(FINAL)/final.def: $(BUILD)/route/fill.odb flow/finish.tcl flow/stream_gds.py $(BACKEND_SOURCES)
+$(FINAL)/inputs.sha: FORCE | $(ECO_DIR)/final.odb
+	$(call stamp,$(ECO_DIR)/final.odb flow/finish.tcl flow/stream_gds.py flow/timing_view.tcl $(BACKEND_SOURCES),$(PNR_VERSION))
+
+$(FINAL)/final.def: $(FINAL)/inputs.sha
 	@echo "hand-off views of $(DESIGN)"
 	@mkdir -p $(FINAL)
-	@STAGE_DIR=$(FINAL) ROUTE_DIR=$(BUILD)/route MACRO_VIEWS=$(VIEWS) $(call PNR_RUN,$(FINAL)/finish) flow/finish.tcl \
+	@STAGE_DIR=$(FINAL) INPUT_ODB=$(ECO_DIR)/final.odb MACRO_VIEWS=$(VIEWS) $(call PNR_RUN,$(FINAL)/finish) flow/finish.tcl \
 	  > /dev/null 2>&1 || { tail -30 $(FINAL)/finish.log; exit 1; }
 
-$(FINAL)/$(DESIGN)_%.lib: $(FINAL)/final.def flow/timing_view.tcl
+$(FINAL)/$(DESIGN)_%.lib: $(FINAL)/final.def
 	@STAGE_DIR=$(FINAL) CORNER=$* MACRO_VIEWS=$(VIEWS) $(call PNR_RUN,$(FINAL)/view_$*) flow/timing_view.tcl \
 	  > /dev/null 2>&1 || { tail -30 $(FINAL)/view_$*.log; exit 1; }
 
 handoff: $(FINAL)/final.def $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib)
 
-# Last-violation ECO on the routed base; sign-off's parasitics are read from its output folder when there, and the
-# default round loads the fast corner alone, where sign-off's hold misses at the ports lie
-ECO_DIR := $(BUILD)/eco
-SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
-ECO_CORNERS ?= fast
-eco: $(FINAL)/final.def flow/eco.tcl $(BACKEND_SOURCES)
-	@echo "ECO of $(DESIGN)"
-	@mkdir -p $(ECO_DIR)
-	@STAGE_DIR=$(ECO_DIR) BASE_DIR=$(FINAL) PARASITICS_DIR=$(SIGNOFF_PARASITICS) ECO_CORNERS="$(ECO_CORNERS)" MACRO_VIEWS=$(VIEWS) \
-	  $(call PNR_RUN,$(ECO_DIR)/eco) flow/eco.tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
-	@cat $(ECO_DIR)/eco_summary.txt $(ECO_DIR)/timing_eco_after.txt
+# The 1.06 GHz stepping: a timing ECO round on the frozen base database at 0.943 ns, with its own hand-off views
+STEP := $(BUILD)/step
+STEP_PERIOD := 943
+$(STEP)/eco/inputs.sha: FORCE | $(FINAL)/final.def
+	$(call stamp,$(FINAL)/final.odb flow/eco.tcl $(BACKEND_SOURCES),$(PNR_VERSION) $(STEP_PERIOD))
+
+$(STEP)/eco/final.odb: $(STEP)/eco/inputs.sha
+	@echo "stepping ECO of $(DESIGN) at $(STEP_PERIOD) ps"
+	@mkdir -p $(STEP)/eco
+	@STAGE_DIR=$(STEP)/eco INPUT_ODB=$(FINAL)/final.odb ECO_CORNERS="slow fast" CORE_CLOCK_TARGET=$(STEP_PERIOD) \
+	  MACRO_VIEWS=$(VIEWS) $(call PNR_RUN,$(STEP)/eco/eco) flow/eco.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(STEP)/eco/eco.log; exit 1; }
+	@cat $(STEP)/eco/eco_summary.txt $(STEP)/eco/timing_eco_after.txt
+
+$(STEP)/final/inputs.sha: FORCE | $(STEP)/eco/final.odb
+	$(call stamp,$(STEP)/eco/final.odb flow/finish.tcl flow/stream_gds.py flow/timing_view.tcl $(BACKEND_SOURCES),$(PNR_VERSION) $(STEP_PERIOD))
+
+$(STEP)/final/final.def: $(STEP)/final/inputs.sha
+	@echo "hand-off views of the stepping"
+	@mkdir -p $(STEP)/final
+	@STAGE_DIR=$(STEP)/final INPUT_ODB=$(STEP)/eco/final.odb CORE_CLOCK_TARGET=$(STEP_PERIOD) MACRO_VIEWS=$(VIEWS) \
+	  $(call PNR_RUN,$(STEP)/final/finish) flow/finish.tcl > /dev/null 2>&1 || { tail -30 $(STEP)/final/finish.log; exit 1; }
+
+$(STEP)/final/$(DESIGN)_%.lib: $(STEP)/final/final.def
+	@STAGE_DIR=$(STEP)/final CORNER=$* CORE_CLOCK_TARGET=$(STEP_PERIOD) MACRO_VIEWS=$(VIEWS) \
+	  $(call PNR_RUN,$(STEP)/final/view_$*) flow/timing_view.tcl > /dev/null 2>&1 || { tail -30 $(STEP)/final/view_$*.log; exit 1; }
+
+step: $(STEP)/final/final.def $(foreach corner,$(VIEW_CORNERS),$(STEP)/final/$(DESIGN)_$(corner).lib)
 
 # Clock insertion and skew at every corner, SLVT share and core utilization
 define clock_check
@@ -82,3 +115,5 @@ check-backend-bad:
 	@if python3 scripts/check_utilization.py $(CASES)/utilization_crowded.def --lef $(CELL_LEFS) $(MACRO_LEFS); then \
 	  echo "check_utilization passed a crowded core"; exit 1; \
 	else echo "check_utilization failed the crowded core, as expected"; fi
+	@if python3 scripts/check_ir_share.py $(CASES)/ir_over_share.json; then echo "check_ir_share passed a drop over the share"; \
+	  exit 1; else echo "check_ir_share failed the drop over the share, as expected"; fi

@@ -3,6 +3,11 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend_settings.tcl]
 
+# Time a stepping round at its own period
+if {[info exists ::env(CORE_CLOCK_TARGET)]} {
+  set ::core_clock_target $::env(CORE_CLOCK_TARGET)
+}
+
 # Read the kit's views at the slow and the fast corner; the SRAMs have typical views only
 proc read_corner_views {macro_views {corners {slow fast}}} {
   global tech_lef cell_lefs macro_lefs slow_libs fast_libs typical_libs macro_names

@@ -36,6 +36,7 @@ set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set pin_edge_keepout 0.1
 
-# ECO against the frozen base: only failing ends get cells, since a margin of 0 still pads the narrow ones
+# ECO against the frozen base. A small hold margin covers the difference between the kit's extraction and
+# sign-off's; a larger one pads many narrow ends and spends the 3% budget.
 set eco_budget_share 0.03
-set eco_hold_margin -0.1
+set eco_hold_margin 2

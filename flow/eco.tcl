@@ -1,13 +1,12 @@
-# Last-violation ECO of Crocodile-DMX on the routed base database
+# Timing ECO round of Crocodile-DMX on a routed database
 
 source [file join [file dirname [info script]] backend_common.tcl]
 set stage_dir $::env(STAGE_DIR)
-set base_dir $::env(BASE_DIR)
 # Sign-off times each corner in a session of its own, and the port budgets then count from that corner's mean
 # arrival, so a round may load a single corner to see hold at the ports as sign-off does
 set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast}}]
 read_corner_views $::env(MACRO_VIEWS) $corners
-read_db $base_dir/final.odb
+read_db $::env(INPUT_ODB)
 set ::clock_tree_built 1
 read_flow_constraints
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] backend_common.tcl]
 set stage_dir $::env(STAGE_DIR)
 read_corner_views $::env(MACRO_VIEWS)
-read_db $::env(ROUTE_DIR)/fill.odb
+read_db $::env(INPUT_ODB)
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]

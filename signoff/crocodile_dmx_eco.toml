@@ -1,0 +1,30 @@
+# Crocodile-DMX stepping, 1.06 GHz, reached by a timing ECO round on the frozen base database
+include = ["signoff/crocodile_dmx.limits.toml", "signoff/crocodile_dmx_common.toml"]
+name = "crocodile_dmx-step"
+design = "design.json"
+
+[files]
+synth = "build/crocodile_dmx/synth/synth.v"
+def = "build/crocodile_dmx/step/final/final.def"
+gds = "build/crocodile_dmx/step/final/final.gds"
+
+# Both modes at the stepping's core clock of 0.943 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { core_clock_target = "943" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { core_clock_target = "943" }
+
+# After netlist freeze the function, macro placement, pins and clock tree stay as the base has them
+[frozen]
+start = "build/crocodile_dmx/final/final.def"
+keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the stepping may only resize cells, swap threshold voltage and add or remove buffers"
+
+[[goal]]
+figure = "period_ns"
+max = 0.943
