@@ -27,9 +27,11 @@ sign-off command's own checks.
      - The marker is never held. A frame has landed, and its credit leaves
        on a fixed pipeline, once every word is in a write buffer. The
        arbiter grants against the full buffer depth.
-     - workload (words per cycle in both directions); bank_skew (all
-       overflow in one bank, credit within 7 cycles, stall cycles at the
-       chosen depth)
+     - workload (``link_tx_words_per_cycle`` and
+       ``link_rx_words_per_cycle`` at least 1.0); bank_skew (all overflow in
+       one bank at full buffers, the credit exactly 6 cycles after each
+       marker, ``skew_stall_cycles``, each skewed frame as short as the
+       buffer law allows)
    * - DR-2
      - With toggle handshakes, an APB reset alone after an odd number of
        accesses made the core run an access nobody issued, and a core reset
@@ -38,8 +40,9 @@ sign-off command's own checks.
      - Four-phase level handshake, each side resetting its own line low and
        starting nothing until the other side's line is low. Data registers
        without reset. ``PSLVERR`` while the core is in reset.
-     - resets (each reset alone in mid-transfer and in mid-traffic, an
-       access in the first cycle after each reset)
+     - resets (an APB reset in mid-traffic with a read in flight and
+       during a write, a core reset during a read, an access in the first
+       cycle after each reset, no register changed unasked)
    * - DR-3
      - SRAM clock pins (25 fF, 42 in all) added to the tree after it was
        built. One macro on a leaf BUFx4 moved that leaf from 51 to 115 ps at
@@ -48,8 +51,9 @@ sign-off command's own checks.
      - serious
      - The macros' clock gates are sinks of the same tree, balanced with the
        registers.
-     - The flow's skew and insertion script on every routed database;
-       sign-off's clock and electrical checks
+     - The project's clock check (``make check-backend``: insertion and
+       skew at every corner, macro clock pins included, on the extracted
+       layout); sign-off's clocks and electrical checks
    * - DR-4
      - With one spill bit per row, a row with one changed word was resent
        whole. With lane 0 changing in all 128 rows, 576 words were sent for
@@ -76,8 +80,9 @@ sign-off command's own checks.
        it has been low. ``ctl_credit_in`` is ignored until a frame has been
        sent, ``ctl_stall`` is high through reset, and both ends are restarted
        by the stated sequence.
-     - resets (core reset in mid-frame on each side, then the restart
-       sequence); link-protocol model with a reset of one end
+     - resets (core reset in the middle of a received and of a sent frame,
+       then the restart sequence, every streamed word checked); the link
+       model with a reset of one end
    * - DR-7
      - Clearing TX enable in mid-frame let an APB write change a slot entry
        that the builder was still reading, and stopping at once left the far
@@ -122,7 +127,9 @@ sign-off command's own checks.
      - serious
      - Frame n is streamed out only after this end has taken beat 127 of its
        own cycle n.
-     - farend (far-end model running one cycle ahead)
+     - farend (a stream-out of far frame n before this end takes beat 127
+       of its cycle n fails the run; at least one early arrival is
+       required)
    * - RC-2
      - In a schedule change, a cycle was sampled with the old scheduled map
        and sent with the new table, so a word that changed in that cycle and
@@ -130,7 +137,9 @@ sign-off command's own checks.
      - serious
      - TX goes idle only after the marker of the cycle in flight, and
        ``fab_in_ready`` stays low from TX idle until the new map is built.
-     - schedule_full (schedule change in mid-traffic); enables
+     - enables (``TX_EN`` cleared at beat 60, ``fab_in_ready`` low until
+       the new map is built); schedule_full (word 5 reaches the far end by
+       overflow after leaving the schedule)
    * - RC-3
      - After a core reset alone, the block released the emulator at once and
        took the rest of a cycle as a new one.
@@ -146,7 +155,8 @@ sign-off command's own checks.
      - serious
      - The documented order: both TX sides idle with no credit outstanding,
        then both RX sides.
-     - schedule_full
+     - schedule_full (both ends); farend, check
+       ``schedule_change_one_ahead``
    * - RC-5
      - The APB write of ``CTRL.INIT`` could be aborted by the initialization
        that it started, since an access in flight then ends with
@@ -154,8 +164,53 @@ sign-off command's own checks.
      - minor
      - Initialization starts after the core has seen the request fall, so
        the write completes without error.
-     - resets (``INIT`` write, then an access in the first cycle after
-       initialization ends)
+     - every run's bring-up (the ``INIT`` write completes without
+       ``PSLVERR``, an access during initialization is refused); resets
+       (``INIT`` after traffic)
+
+The protocol models (*Crocodile-DMX plan*, section Protocol models) found
+four more faults after the plan was fixed; each changed the specification
+and is held by a check of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC-1
+     - A schedule change in the documented order deadlocked when one end had
+       taken beat 0 of its cycle and the other had not: the second end's
+       landed frame waited for a commit that a stopped TX never allows, so
+       ``RX_IDLE`` never rose.
+     - serious
+     - RX goes idle once no frame is being received; the held frame commits
+       after TX runs again.
+     - farend, check ``schedule_change_one_ahead``
+   * - MC-2
+     - A restart that did not wait for the link to empty left two frames of
+       one end unacknowledged, since sequence numbers restart at zero.
+     - serious
+     - The restart sequence waits until nothing sent before the
+       initializations can be in flight.
+     - resets, check ``restart_long_delay`` (4,000-cycle link delay)
+   * - MC-3
+     - A restart with the partitions one cycle apart let one end commit the
+       other's cycle-1 values in its own cycle 0.
+     - serious
+     - Both fabrics resume at the same cycle, chosen by the emulation
+       controller.
+     - resets, check ``restart_one_cycle_apart``
+   * - MC-4
+     - A drain that yields to the stream-out on a same-row read, in place
+       of the re-read, lets the buffer and the far end's model differ, and
+       an overrun follows.
+     - minor
+     - The drain never waits; the streamer reads the row again.
+     - backpressure, check ``full_buffer_backpressure``
 
 The review also looked for these faults and found none:
 

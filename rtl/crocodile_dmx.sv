@@ -1,7 +1,7 @@
 // Crocodile-DMX link port
 
 module crocodile_dmx #(
-  parameter int RX_WBUF_DEPTH = 8
+  parameter int RX_WBUF_DEPTH = 10
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

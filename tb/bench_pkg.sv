@@ -15,7 +15,7 @@ package bench_pkg;
   localparam int NO_TABLE = -1;
 
   // Planned receive write-buffer depth; the far-end model checks this end's frames against it
-  localparam int RX_CHECK_DEPTH = 8;
+  localparam int RX_CHECK_DEPTH = 10;
   // The far-end model sends against the smallest accepted depth, as the generator does
   localparam int FAR_TX_DEPTH = 4;
   localparam int CREDIT_CYCLES = 6;
