@@ -12,7 +12,7 @@ to the emulation clock controller.
 The block is one flat level, ``crocodile_dmx``, in ASAP7, with 22 SRAM macros
 and about 50,000 placed cells. The base revision runs ``core_clk`` at
 1.02 GHz (0.980 ns), and the stepping at 1.06 GHz (0.943 ns) is reached by
-timing ECO rounds on the frozen base database. What you see at the ports and
+a timing ECO round on the frozen base database. What you see at the ports and
 registers, and the bit layout of every word, is specified in *Crocodile-DMX
 interface*. This page specifies how the block produces it, and derives the
 floorplan, clocking and power grid.
@@ -75,13 +75,16 @@ Sampler
 the four shadow banks, compares the eight words with their shadow copies and
 writes the new values back. The shadow is the image that the far end holds
 of this partition, so a word is changed when it differs from the value that
-was last sent. Each changed word is classified by two 1,024-bit maps:
+was last sent. Each changed word is classified by two maps:
 
-- A word in the scheduled map needs nothing more, because its slot carries
-  its current value in every frame. The map is built by hardware from TX slot
-  table entries 0 to S_tx-1 whenever TX leaves idle (``MAP_BUSY``).
-- Any other changed word is pushed into change FIFO i with its row. If that
-  FIFO is full, the word sets its bit in the spill map instead.
+- A word in the scheduled map (1,024 bits) needs nothing more, because its
+  slot carries its current value in every frame. The map is built by
+  hardware from TX slot table entries 0 to S_tx-1 whenever TX leaves idle
+  (``MAP_BUSY``).
+- Any other changed word is pushed into change FIFO i with its row. The
+  FIFOs are empty at beat 0, so once lane i has pushed 64 words in the cycle
+  its FIFO is full, and each further changed word of that lane sets its bit
+  in the spill map instead.
 
 The sampler takes a new cycle only after the previous frame's marker has been
 sent, so the shadow read port is used by the sampler, the scheduled section
@@ -91,22 +94,30 @@ Change FIFOs
 ~~~~~~~~~~~~
 
 Each of the eight ``change_fifo`` instances wraps one 64x64 macro with its
-pointers and a registered occupancy count. FIFO i holds the changed words of
-lane i as {row[6:0], value[31:0]}. The unused data bits and the write mask
-are tied off at the wrapper. FIFOs 2b and 2b+1 are the only sources of
-overflow words for bank b.
+pointers, a registered occupancy count and a registered not-empty flag. FIFO i
+holds the changed words of lane i as {row[6:0], value[31:0]}. The unused data
+bits and the write mask are tied off at the wrapper. FIFOs 2b and 2b+1 are the
+only sources of overflow words for bank b.
 
 Spill and sweep
 ~~~~~~~~~~~~~~~
 
 The spill map has one bit per word, so only the words that changed are resent
-(see DR-4 in *Crocodile-DMX design review*). After the scheduled section a
-sweeper walks the spill map, reads the spilled words from the shadow, which
-still holds the sampled values, and pushes them into their FIFOs as the FIFOs
-gain room. It clears each bit as it pushes the word. One shadow read gives
-both halves of a row, and a bank's two FIFOs pop at most two words a cycle,
-so the sweeper keeps every FIFO with spilled words from running dry. No
-changed word is lost: each one is either scheduled, queued or spilled.
+(see DR-4 in *Crocodile-DMX design review*). A lane spills only after 64
+pushes, and it pushes at most one word per row, so only rows 64 to 127 can
+hold a spilled word. The map therefore holds those 64 rows only (512 bits),
+and an assertion in the sampler checks that no word of rows 0 to 63 spills.
+
+During the overflow section a sweeper reads the spilled words from the shadow,
+which still holds the sampled values, and pushes them into their FIFOs. In
+each cycle it picks, for each bank, the lowest row with a spilled word whose
+FIFO has room, and reads that row through the bank's shadow read port, so all
+four read ports serve the sweeper together. Each spilled word of the row whose
+FIFO has room is pushed, and its bit is cleared. A FIFO has room while its
+count is at most 58. The room flag is registered and does not see the pushes
+still in the sweeper's pipeline, so the six entries above 58 keep those pushes
+from overfilling the FIFO. No changed word is lost: each one is either
+scheduled, queued or spilled.
 
 Scheduled section
 ~~~~~~~~~~~~~~~~~
@@ -125,8 +136,8 @@ Overflow arbiter and the far-end buffer model
 
 ``overflow_arbiter`` grants up to six FIFO pops a cycle, round robin over the
 eight FIFOs. Grant, pop and the not-empty update close in one cycle from the
-registered occupancy counts, so a FIFO can pop in every cycle. This loop is
-the one that the requirements flag, and it is kept to one cycle by design.
+FIFOs' registered not-empty flags, so a FIFO can pop in every cycle. This loop
+is the one that the requirements flag, and it is kept to one cycle by design.
 
 The arbiter also keeps an exact model of the far end's four receive write
 buffers. The model follows the buffer law below: an entry is counted in the
@@ -151,7 +162,9 @@ credit of the previous frame has returned. It reads TX slot entry s one cycle
 ahead, reads the four shadow banks at the entry's rows and sends scheduled
 word s. Before the scheduled section ends it starts the overflow pipeline, so
 the first overflow word follows the last scheduled word without a bubble. It
-packs each granted {index, value} into the next slot of an overflow word. The
+packs the granted {index, value} pairs of a cycle into the slots of one
+overflow word in ascending FIFO order, so slot 0 holds the word of the
+lowest granted FIFO. The
 marker is sent in the cycle after the last overflow word, once the FIFOs and
 the spill map are empty. The link word goes out through a PCS output register
 at the west edge, and ``pcs_tx_valid`` is high for the frame's words only.
@@ -190,7 +203,9 @@ t the buffer obeys one law, which the far end's model repeats:
 An entry inserted in cycle t drains at the earliest in cycle t+1. The drain is
 never blocked, and an insert never waits. An insert that would take a buffer
 past its depth is a framing error (``OVERRUN``), which a far end with the
-same depth never causes.
+same depth never causes. The parser keeps an exact copy of the four
+occupancies, which the banks follow two cycles later, so an overrun is found
+there in word order, before the frame's landing is decided.
 
 Copy-select and pending bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,21 +213,22 @@ Copy-select and pending bits
 Each word has two copies, one in the receive state macro and one in the
 landing macro of its bank. ``rx_bank`` holds, for its 256 words, a copy-select
 bit C and a pending bit P. C names the committed copy (0 the state macro, 1
-the landing macro). When an entry is inserted, the target copy of each of its
-words is fixed as the copy that C does not name, it is stored in the entry,
-and P is set. The drain writes the entry by mask into its target copies. A
-row entry whose two words have different targets writes both macros in the
-same cycle, each through its own write port.
+the landing macro). When an entry is inserted, P is set for each of its
+words. The drain writes the entry by mask into the copies that C does not
+name. C is read at the drain, not at the insert, which gives the same copies
+because a frame is committed only once the buffers have drained. A row entry
+whose two words have different targets writes both macros in the same cycle,
+each through its own write port.
 
 Commit
 ~~~~~~
 
 A frame has landed when its marker has been checked and every one of its
-words is in a write buffer. The landed frame is committed once the previous
-committed state has been streamed out in full. The commit sets C to C xor P
-and clears P for all 1,024 words in one cycle. Entries of the frame that are
-still in a buffer keep their stored targets, which are now the committed
-copies.
+words is in a write buffer. The landed frame is committed once its entries
+have drained into the macros, the previous committed state has been streamed
+out in full, and this end has taken beat 127 of the frame's cycle (rule 5 of
+*Lockstep rules*). The commit sets C to C xor P and clears P for all 1,024
+words in one cycle.
 
 On a framing error the frame is not committed. Its P bits are cleared, and
 its entries still in the buffers write only uncommitted copies, so the
@@ -221,11 +237,9 @@ committed state is intact.
 Stream-out and the same-row re-read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rx_streamer`` streams a committed frame once its entries have drained
-(each bank counts down the occupancy it had at the marker) and the rule of
-*Lockstep rules* allows it. It reads row k of both copies of the four banks
-and chooses each word by C, giving beat k. ``fab_out_data`` holds while
-``fab_out_ready`` is low.
+``rx_streamer`` streams a frame out right after its commit. It reads row k
+of both copies of the four banks and chooses each word by C, giving beat k.
+``fab_out_data`` holds while ``fab_out_ready`` is low.
 
 With a slow fabric consumer the next frame can drain into the uncommitted
 copies during the stream-out. When the drain writes a row of one macro in the
@@ -268,8 +282,8 @@ The two ends step together under these rules:
 3. ``ctl_credit_out`` pulses once per landed frame, on a fixed pipeline that
    waits for no bank (table below). Credit never waits for the commit, the
    drain or the stream-out.
-4. A landed frame is committed once the previous committed state has been
-   streamed out in full.
+4. A landed frame is committed once its entries have drained and the
+   previous committed state has been streamed out in full.
 5. Frame n of the far end is streamed out only after its entries have
    drained, the stream-out of frame n-1 has finished, and this end has taken
    beat 127 of its own cycle n.
@@ -310,27 +324,32 @@ cycle t.
      - Marker register
      - ``pcs_rx`` input register at the west edge
    * - t+2
-     - Header decode and marker check
-     - Parser, southwest. Count and sequence number compared
+     - Header decode
+     - Parser, southwest. The header is classified and the overflow slots of
+       each bank are found
    * - t+3
-     - Router stage 1
-     - Middle band, west third. The marker travels as a token behind the
-       frame's last entries
+     - Marker check and landing decision
+     - Parser. The checked count and sequence number meet the parser's exact
+       copy of the four buffer occupancies, so an overrun of the frame's last
+       entries is found in order, before the frame is declared landed
    * - t+4
-     - Router stage 2
-     - Middle band, near the bank channels
+     - Landing register 1
+     - Carries the landing toward the east edge
    * - t+5
-     - Insert
-     - The frame's last entries enter the write buffers. Since an insert
-       never waits, the token leaving this stage proves that every entry is
-       in a buffer
+     - Landing register 2
+     - ``frame_landed`` is high
    * - t+6
      - Credit register
      - East edge, middle. ``ctl_credit_out`` is high in cycle t+6
 
-This leaves one cycle of margin to the 7-cycle limit. No stage reads a bank's
+In the same cycles the router's middle and bank registers carry the frame's
+last entries to the banks (t+4 and t+5), and they enter the write buffers on
+the edge that ends t+5. Since an insert never waits and the overrun check has
+passed, every entry of the frame is in a buffer when the credit leaves. This
+leaves one cycle of margin to the 7-cycle limit. No stage reads a bank's
 state, so bank contention cannot delay the credit. The credit latency is
-measured by every bench run that lands frames (``credit_latency_cycles``).
+measured by every bench run that lands frames (``credit_latency_cycles``), and
+every run has measured 6.
 
 Resets and sequences
 --------------------
@@ -446,62 +465,80 @@ its cycles after the handshake line changes.
 The RTL is pipelined for 0.943 ns. Port inputs and memory outputs are
 registered next to their source, and no path crosses more than half the die
 between registers. The base flow constrains 0.980 ns with LVT for flops,
-clock tree and most logic, and keeps SLVT near 20% of cells, well under the
-32% cap, so that the ECO has room to swap. After netlist freeze the
-function, macro placement, pins and clock tree stay fixed. The ECO's 3% is
-counted cumulatively against the frozen base database as instances added
-plus instances moved, displaced neighbours included, which is at most about
-1,500 instances. Vt swaps on the same footprint count against the SLVT cap.
+clock tree and most logic. Synthesis takes SLVT only where timing needs it,
+with 20% of cells as its ceiling, and the depth trial syntheses took 1.5% to
+2.4%, well under the 32% cap, so the ECO has room to swap. The base flow
+ends with one ECO round for the last violations on the routed database. That
+round loads the fast corner alone, because sign-off times each corner in a
+session of its own, so the port budgets count from that corner's mean clock
+arrival and the hold misses at the ports show only then.
+
+After netlist freeze the function, macro placement, pins and clock tree stay
+fixed. The stepping is one timing ECO round on the routed base database at
+0.943 ns (``make step``). It resizes cells, swaps Vt within the SLVT cap and
+adds buffers, and it reports the instances that it added and moved. The 3%
+is counted cumulatively against the frozen base database as instances added
+plus instances moved, displaced neighbours included, which is about 2,000
+instances on the trial routing. Vt swaps on the same footprint count against
+the SLVT cap. The stepping's sign-off configuration adds the frozen netlist,
+clock tree, pins and outline of the base, and a goal of at most 0.943 ns on
+the period.
 
 Clock tree and insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock enters at the southwest corner from the PLL beside the SerDes, so
-most flops and every macro column sit far from it. A trunk on M6 and M7 with
-double width and spacing runs from the corner to the middle of the die and
-feeds a spine along the middle band with taps north and south. The tree
-builder works below the taps. The insertion cap is 350 ps, so that the eight
-ports balance on the chip's spine. The plan is 300 ps at the slow corner,
-which leaves 50 ps for the spread of the routed tree. Skew must stay within
-80 ps.
+most flops and every macro column sit far from it. The insertion cap is
+350 ps, so that the eight ports balance on the chip's spine. The plan is
+300 ps at the slow corner, which leaves 50 ps for the spread of the routed
+tree. Skew must stay within 80 ps.
 
-.. list-table:: Insertion budget at SS (planned, estimates until the first
-   clock tree run)
+A root buffer (``BUFx24_ASAP7_75t_L``) stands at the ``core_clk`` pin. From it
+a trunk of about 170 um runs on M6 and M7 to a centre buffer of the same size
+in the middle of the die, with no repeater on the way. The trunk and the spine
+have double spacing. They keep the least width, because the kit's width table
+on these layers jumps from 0.032 to 0.16 um, so a double width would be
+written as a taper and dropped by the router. From the centre buffer a spine
+runs along the middle band to eight taps (``BUFx12f_ASAP7_75t_L``), one 16 um
+north and one 16 um south of the middle for each of four columns. The sinks of
+each half are split into the four columns by the number of registers that they
+clock, and each tap stands at the median east-west position of its sinks. The
+root, the trunk, the centre buffer, the spine and the taps are placed by the
+flow and kept fixed.
+
+The tree builder balances everything below the taps, with a skew target of
+35 ps. The tap nets are not given to it as a list of clock nets. With that
+list it built a tree behind each of the about 80 register clock gates on its
+own and left those branches unbalanced (191 ps spread, 442 ps latest
+insertion). Without the list it keeps the trunk and balances the gated
+branches with the rest.
+
+.. list-table:: Clock tree, measured on the trial routing
    :header-rows: 1
-   :widths: 50 22 28
 
-   * - Segment
-     - Length
-     - Planned delay
-   * - Clock pin to the trunk driver
-     - short
-     - 20 ps
-   * - Trunk to the middle of the die, three repeaters
-     - about 170 um (112 + 56)
-     - 90 ps
-   * - Spine to either end of the middle band, two repeaters
-     - about 112 um
-     - 70 ps
-   * - Tap to the macro rows
-     - up to 40 um
+   * - Corner
+     - Latest insertion
+     - Skew
+   * - Slow
+     - 285 ps
      - 35 ps
-   * - Tree below the tap, three levels to the flops
-     - local
-     - 85 ps
-   * - Total
-     -
-     - 300 ps (cap 350 ps)
+   * - Typical
+     - 224 ps
+     - 30 ps
+   * - Fast
+     - 190 ps
+     - 31 ps
 
 The 42 macro clock pins are 25 fF each, against under 1 fF for a flop clock
 pin (0.46 fF for an SDFH flop at SS), so one macro pin loads a leaf like about
 54 flops. A macro pin on an ordinary leaf would take most of the skew budget
 and break the 60 ps clock slew limit at typical (DR-3). Each macro clock pin
-is therefore driven by its own clock gate, placed at the pin and sized for
-the 25 fF, and the gate's input is a sink of the same tree, balanced with the
-registers. The gate's delay into 25 fF (about 50 ps at SS, an estimate) is
-given to the tree builder as that sink's insertion offset, so that skew and
-clock slew count the macros. The skew and insertion figures are measured by
-the project's clock script on every routed database.
+is therefore driven by its own clock gate (``ICGx3_ASAP7_75t_L``), placed at
+the pin just outside the macro halo and sized for the 25 fF. The gates hang
+on the same tree, and the tree builder balances the macro clock pins behind
+them with the registers, so that skew and clock slew count the macros. The
+skew and insertion figures above are measured by the project's clock script
+at the register and macro clock pins.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -548,9 +585,11 @@ Full scan uses SDFH flops, whose inverted output makes every chain invert.
 There are 32 chains. Chains 0 to 30 hold the core flops, about equal in
 length and at most about 600 flops each, which allows up to 18,600 core flops.
 The largest groups are known from the function: the scheduled and spill maps
-(2,048 flops), C and P (2,048) and the write buffers (about 2,300 at depth 8).
-The first synthesis gives the count, and the chain length is that count over
-31. Chain 31 holds the APB domain alone, so no chain mixes clocks. At 100 MHz a
+(1,536 flops), C and P (2,048) and the write buffers (about 2,300 at depth 8,
+and about 600 more at depth 10). Synthesis gives the count, and the chain
+length is that count over 31. In the depth trial placement at depth 10 the
+core chains hold 439 or 440 flops. Chain 31 holds the APB domain alone
+(83 flops), so no chain mixes clocks. At 100 MHz a
 600-flop chain shifts in 6 us. The chains are stitched by location after the
 first global placement. Reset synchronizers and the first stage of each CDC
 synchronizer end no chain.
@@ -569,17 +608,33 @@ Outline
 The outline is a 2:1 rectangle with the long side east to west, sized so that
 the placed cells (after scan and repair) and the macros fill 54% of the core.
 The macro area is 6,648 um2 (twelve 128x64 at 280.9 um2, eight 64x64 at
-234.1 um2 and two 256x64 at 702.2 um2). The cell area is a placeholder of
-7,000 um2 until the first synthesis replaces it:
+234.1 um2 and two 256x64 at 702.2 um2). The floorplan script takes the cell
+area and the flop count from synthesis, adds the growth of each flop to its
+scan twin (0.0729 um2), 5% for repair and the tap cells, and rounds the
+height to whole rows of 0.27 um. A core margin of 2.16 um surrounds the core.
+For the depth trial placement at depth 10 (6,969.9 um2 of cells and 13,721
+flops from synthesis):
 
-   core area = (6,648 + 7,000) / 0.54 = 25,274 um2
-   height = sqrt(25,274 / 2) = 112.4 um, width = 224.8 um
+   placed cells = (6,969.9 + 13,721 x 0.0729) x 1.05 = 8,368.7 um2
+   core area = (8,368.7 + 147.0 taps + 6,647.9) / 0.54 = 28,081 um2
+   height = sqrt(28,081 / 2) = 118.5 um, 439 rows of 0.27 um = 118.53 um
+   width = 2 x 118.53 = 237.06 um
 
-The plan uses 225 x 112 um. A cell area of 6,500 um2 would give 221 x 110 um,
-and 8,000 um2 would give 233 x 117 um. The north macro row below needs
-208.6 um, and with at least 8 um for the fabric input register at the east
-edge about 217 um. A cell area under about 6,000 um2 would therefore make the
-macro row, not the 54% rule, set the width.
+.. list-table:: Outline at depth 10 (depth trial placements)
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Core
+     - 237.06 x 118.53 um
+   * - Die
+     - 241.38 x 122.85 um
+   * - Placed utilization
+     - 54%
+
+The outline is derived again from every synthesis, so it follows the cell
+count. The first plan used a placeholder of 7,000 um2 of cells and no scan
+growth, taps or repair, which gave about 225 x 112 um.
 
 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -587,8 +642,8 @@ Macro rows and channels
 Macros are placed upright only, R0 or MY. All signal pins of each macro are
 on M4 on one long side (the west side in R0), so two macros of a pair face
 each other across one channel, the west one in MY and the east one in R0.
-Halos keep cells off the macro edges, and soft blockages sit at the channel
-mouths.
+Halos of 1.08 um keep cells off the macro edges, and a soft blockage 4.32 um
+deep sits at the mouth of each of the ten pair channels.
 
 .. list-table:: Signal pins (from the kit's LEF)
    :header-rows: 1
@@ -609,85 +664,99 @@ mouths.
 The M4 pitch is 0.048 um, and the pins take 210 of the 700 M4 tracks along a
 128x64 macro's 33.6 um edge. Each pin's net enters the channel on M4 and must
 turn onto a vertical layer to reach its cells or the channel mouth. The
-channel is sized so that every pin has a vertical track in it, even if all of
-its nets leave through the mouth:
+derivation sizes the channel so that every pin has a vertical track in it,
+even if all of its nets leave through the mouth:
 
 - M5 has the M4 pitch of 0.048 um, 20.8 tracks per um.
 - M3 has a pitch of 0.036 um, 27.8 tracks per um.
-- 30% is held back for the M5 straps (about 11% of M5), the cells' pin access
-  on M3 and detours, which leaves 0.7 x 48.6 = 34.0 tracks per um.
+- 30% is held back for the M5 straps, the cells' pin access on M3 and
+  detours, which leaves 0.7 x 48.6 = 34.0 tracks per um.
 
 .. list-table:: Channel widths
    :header-rows: 1
 
    * - Channel
      - Pins facing it
-     - Needed
-     - Planned
+     - Derived
+     - Built
    * - Pair of 128x64 (shadow, or RX state and landing)
      - 420
      - 12.3 um
-     - 12.6 um north, 20.0 um south
+     - 8.64 um
    * - Pair of 64x64 (FIFO 2b and 2b+1)
      - 416
      - 12.2 um
-     - 12.6 um
+     - 8.64 um
    * - 256x64 slot table
      - 139
      - 4.1 um
-     - 6.0 um, at the west edge
+     - 10.69 um (TX) and 21.6 um (RX), at the west edge
 
-The south bank channels are wider than their routing needs because each also
-holds its bank's write logic and C and P bits (about 1,100 flops, some
-400 um2 at SDFH size). The rest of the bank's logic sits between the macro
-row and the middle band.
+The flow builds every pair channel 8.64 um wide, narrower than derived. The
+derivation counts only the tracks inside the channel, but the macros'
+obstructions reach up to M4 only, so a net can also leave its channel on M5
+to M7 over the macros. The trial routing at this width finished with no
+violation reported by the router, at the channels or elsewhere. Between the
+halos a channel holds only 6.48 um of cells, so most of each bank's write
+logic and C and P bits (about 1,100 flops, some 400 um2 at SDFH size) is
+placed between the bank row and the middle band. No region is set for it.
+
+The rows below are those of the depth trial placement at depth 10. Pairs and
+groups stand 2.16 um (two halos) apart.
 
 .. list-table:: North row, west to east (TX, flush with the north core edge)
    :header-rows: 1
 
    * - Item
      - Width
-   * - TX slot table channel, frame builder and PCS output register
-     - 6.0 um
+   * - West strip, frame builder and PCS output register
+     - 10.69 um
    * - TX slot table (R0)
      - 16.72 um
-   * - FIFO pairs 0/1, 2/3 and 4/5, each 8.36 + 12.6 + 8.36
-     - 87.96 um
+   * - Spacing
+     - 2.13 um
+   * - FIFO pairs 0/1, 2/3 and 4/5, each 8.36 + 8.64 + 8.36
+     - 80.40 um
    * - APB pins, bridge and registers
-     - 10.0 um
+     - 17.23 um
    * - FIFO pair 6/7
-     - 29.32 um
+     - 25.36 um
+   * - Spacing
+     - 2.16 um
    * - Shadow pairs 0/1 and 2/3
-     - 58.64 um
+     - 52.88 um
    * - East strip, fabric input register and sampler
-     - 16.36 um
+     - 29.49 um
    * - Total
-     - 225.0 um
+     - 237.06 um
 
 .. list-table:: South row, west to east (RX, flush with the south core edge)
    :header-rows: 1
 
    * - Item
      - Width
-   * - RX slot table channel, PCS input register and parser
-     - 6.0 um
+   * - West strip, PCS input register and parser
+     - 21.60 um
    * - RX slot table (R0)
      - 16.72 um
+   * - Spacing
+     - 26.26 um
    * - Bank pairs 0 to 3, state (MY), channel, landing (R0), each
-       8.36 + 20.0 + 8.36
-     - 146.88 um
+       8.36 + 8.64 + 8.36
+     - 107.92 um
    * - East strip, streamer and fabric output register
-     - 55.4 um
+     - 64.56 um
    * - Total
-     - 225.0 um
+     - 237.06 um
 
-The middle band is 112 - 2 x 33.6 = 44.8 um high over the 128x64 rows and
-28 um between the two slot tables. It carries the two long crossings: the
-overflow path from the FIFO channels west to the frame builder, and the
-router from the parser east to the four bank channels. Each has its pipeline
-registers placed by region, so that no path between registers spans more
-than half the die. The sampler's pushes to the western FIFOs are registered
-once in the middle band for the same reason.
+The four bank pairs are centred on the core. The middle band is 51.3 um high
+between the 128x64 rows and 34.5 um between the two slot tables. It carries
+the two long crossings: the overflow path from the FIFO channels west to the
+frame builder, and the router from the parser east to the four bank
+channels. Each crossing has pipeline registers on the way (for the router,
+its middle and bank registers), which the placer puts along the band, since
+no region is set. The sampler's pushes are registered once on their way to
+the FIFOs.
 
 Pins
 ~~~~
@@ -698,34 +767,72 @@ Pins
    * - Edge
      - Ports
      - Pins
+     - Layers
    * - West
      - ``pcs_tx_*`` north half, ``pcs_rx_*`` south half
      - 514
+     - M4, M6
    * - East
      - ``fab_in_*`` north half, ``fab_out_*`` south half, ``ctl_*`` middle
      - 521
+     - M4, M6
    * - North
      - ``apb_*``, ``apb_pclk``, ``apb_presetn``, middle
      - 84
+     - M5, M7
    * - South, west half
      - ``core_clk`` and ``core_rst_n`` at the southwest corner, ``scan_*``,
        ``test_mode``
      - 68
+     - M5, M7
 
-On the west and east edges the pins are on M4 at every fourth track
-(0.192 um), so 259 pins of one half take 49.7 um of its 56 um. On the north
-edge the 84 APB pins are on M5 at every second track (0.096 um) and take
-8.1 um of the 10 um gap. The south pins take 13 um at 0.192 um.
+Each group is given its part of its edge, and the pin placer chooses the
+tracks within it. On the west and east edges the halves are split 1 um
+either side of the middle (3 um on the east, where the three ``ctl_*`` pins
+sit within 2 um of the middle). The APB pins stay within the APB gap less
+1 um at each side, ``core_clk`` and ``core_rst_n`` within the first 9.64 um
+of the south edge, and the test pins from there to the middle of the south
+edge. In the depth trial placement at depth 10 the 257 ``pcs_tx_*`` pins
+took 23.8 um of the west edge, the 259 ``fab_in_*`` pins 34.9 um of the east
+edge and the 84 APB pins 15.2 um of the north edge.
 
 Power grid
 ~~~~~~~~~~
 
 The grid has M1 and M2 rails along the rows, M5 vertical and M6 horizontal
-straps, and M7 vertical straps as the block's supply pins. M5 straps cross
-every macro to reach its M4 supply pins. Nothing of the block is on M8 or M9,
-which carry the chip's grid. The IR analysis feeds the M7 straps where the
-chip's M8 straps cross them, at the pitch assumed in *Crocodile-DMX
-integration notes*.
+straps, and M7 vertical straps as the block's supply pins. Each macro is
+crossed by M5 straps of its own, which reach its M4 supply pins. Nothing of
+the block is on M8 or M9, which carry the chip's grid. The IR analysis feeds
+the M7 straps where the chip's M8 straps cross them, at the grid assumed in
+*Crocodile-DMX integration notes*. Every strap level holds each net once per
+pitch, with VDD and VSS alternating at half the pitch.
+
+.. list-table:: Straps as built
+   :header-rows: 1
+
+   * - Level
+     - Width
+     - Pitch per net
+   * - M1 and M2 rails
+     - 0.018 um
+     - 0.54 um (along the rows)
+   * - M5, over the logic
+     - 0.12 um
+     - 10.8 um
+   * - M5, over each macro
+     - 0.12 um
+     - 2.16 um
+   * - M6
+     - 0.288 um
+     - 5.4 um
+   * - M7, supply pins
+     - 0.544 um
+     - 10.8 um
+
+The M6 to M7 vias are cut at a pitch of 0.34 by 0.08 um, because the kit's
+rules want these cuts 45 nm apart, wider than in the stock via arrays. In
+the depth trial placement at depth 10 there are 22 M7 straps of each net,
+VDD first at 4.86 um and VSS at 10.26 um from the west die edge.
 
 The static drop limit is 3% of the supply per rail. Since the chip's drop and
 the block's add, the block is designed to a share of 2% (14 mV at the
@@ -739,54 +846,64 @@ typical 0.7 V), and the chip keeps 1%. The load is an estimate:
 - Total about 96 mW, or 137 mA in each rail at 0.7 V.
 
 The densest load is a 64x64 macro, 3 mW on 234 um2, which is 18.3 uA/um2 at
-0.7 V. The logic averages 2.3 uA/um2. The model takes 18.3 uA/um2 over the
-macro rows and five times the logic average under the rails. Each level is a
-strap of sheet resistance Rs and width w, loaded along a span L from a strip
-of width p and fed at both ends, with a peak drop of J x p x (Rs / w) x L^2 / 8.
-The sheet resistances come from the kit's layer resistances: M1 1.27, M2
-0.83, M5 0.46, M6 0.38 and M7 0.40 ohm per square.
+0.7 V. The logic averages 2.0 uA/um2 over the 21,451 um2 of the core outside
+the macros. The model takes 18.3 uA/um2 for the M7 and M6 levels and over
+the macros, and five times the logic average (10 uA/um2) for M5 over the
+logic and for the rails. Each level is a strap of sheet resistance Rs and
+width w, loaded along a span L from a strip of width p and fed at both ends,
+with a peak drop of J x p x (Rs / w) x L^2 / 8. The sheet resistances come
+from the kit's layer resistances: M1 1.27, M2 0.83, M5 0.46, M6 0.38 and M7
+0.40 ohm per square.
 
-.. list-table:: Static drop per rail (planned, estimates until the first IR run)
+.. list-table:: Static drop per rail (estimates from the built straps)
    :header-rows: 1
 
    * - Level
-     - Straps
      - Span
-     - Drop
+     - Under a macro
+     - Under the logic
    * - M7, fed by M8 crossings
-     - 0.80 um at 10.24 um pitch per net
      - 20 um (M8 pitch)
-     - 4.7 mV
+     - 7.3 mV
+     - 7.3 mV
    * - M6, fed by M7
-     - 0.288 um at 4.48 um
-     - 10.24 um
-     - 1.4 mV
+     - 10.8 um
+     - 1.9 mV
+     - 1.9 mV
    * - M5, fed by M6
-     - 0.12 um at 2.16 um
-     - 4.48 um
-     - 0.4 mV
-   * - Macro vias, M5 to the M4 pins
-     - 3 straps x 19 pins, 11.8 ohm per cut
+     - 5.4 um
+     - 0.6 mV
+     - 1.5 mV
+   * - Macro vias, M5 to the M4 pins (4 straps x 19 pins, 11.8 ohm per cut)
      -
-     - 0.9 mV
+     - 0.7 mV
+     -
    * - M1 and M2 rails, fed by M5
-     - 0.018 um each at 0.54 um
-     - 2.16 um
-     - 0.1 mV
+     - 10.8 um
+     -
+     - 2.2 mV
    * - Total
      -
-     -
-     - 7.5 mV of 14 mV
+     - 10.5 mV of 14 mV
+     - 12.9 mV of 14 mV
 
 The levels are added as if their worst points lined up, which overstates the
-drop. The half of the share that is left covers uneven current in the macros,
-which the abstract views do not show. The straps take about 16% of M7, 13% of
-M6 and 11% of M5. The M7 level grows with the square of the M8 pitch, so the
-share holds for an M8 pitch of up to about 31 um. A strap end beyond the last
-crossing drops as much as a fed span twice its length, so the outermost M8
-straps must lie within half their pitch of the block's north and south
-edges. The drop is measured by
-sign-off's IR check at the workload's power.
+drop. The straps take about 10% of M7, 11% of M6, and 2% of M5 over the
+logic and 11% over the macros. The M7 level grows with the square of the M8
+pitch, so the estimate stays within the share for an M8 pitch of up to about
+21 um.
+
+A strap end beyond the last crossing drops as much as a fed span twice its
+length, so the outermost M8 strap of each net should lie within half its pitch
+(10 um) of the block's north and south edges. The chip grid assumed in
+*Crocodile-DMX integration notes* does not meet this at one end of each net.
+The VDD M7 straps run about 14 um north of the last VDD crossing, and the VSS
+straps about 14 um south of the first VSS crossing. By the model above such an
+end drops about 14 to 15 mV on M7 alone at the macro density, which takes the
+whole share, so the estimate does not show the share met there. The M5 straps
+over the macros, which the model leaves out at that level, carry part of that
+current. The drop is measured by sign-off's IR check at the workload's power,
+which has not yet been run.
 
 Protocol models
 ---------------
@@ -839,8 +956,38 @@ and the far end sees a short frame.
 Size
 ----
 
-The receive write-buffer depth, RX_WBUF_DEPTH, moves the cell count most. It
-is planned at 8 entries per bank, and any depth from 4 to 16 is accepted
-after trial synthesis. A deeper buffer shortens bank-skewed frames and the
-stall they cause, and a shallower one saves cells. Both ends of a link must
-use the same depth.
+The receive write-buffer depth, RX_WBUF_DEPTH, moves the cell count most. A
+deeper buffer shortens bank-skewed frames and the stall they cause, and a
+shallower one saves cells. Both ends of a link must use the same depth. Any
+depth from 4 to 16 is accepted, and the block uses 10 entries per bank.
+
+The depth was chosen by the depth trial placements: runs of the same RTL in
+which only the depth changed, each through synthesis and placement with
+scan and repair. The runs are listed in the project's runs table. Cells are
+the standard cells after placement, tap cells excluded. Slack is placed setup
+slack at 0.943 ns with ideal clocks, and the stall is the bench figure
+``skew_stall_cycles`` of the skewed frame.
+
+.. list-table:: Depth trial placements
+   :header-rows: 1
+
+   * - Depth
+     - Placed cells
+     - Setup slack at 0.943 ns
+     - Skewed-frame stall
+   * - 8
+     - 47,782
+     - +50.9 ps
+     - 121 cycles
+   * - 10
+     - 49,463
+     - +23.8 ps
+     - 119 cycles
+   * - 12
+     - 50,871
+     - +22.9 ps
+     - not recorded
+
+Depth 10 comes nearest the planned 50,000 cells. Synthesis gave 41,175 cells
+at depth 8. The first synthesis of the whole RTL gave 44,659 cells at depth
+8, before the transmit side was trimmed.
