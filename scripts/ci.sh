@@ -36,8 +36,8 @@ signoff_step() {
 
 mkdir -p build/signoff
 
-step "sign-off lock, design, bench and mutants" \
-  signoff_step build/signoff/ci_function --only lock,design,bench,mutants
+step "sign-off lock, design, bench, mutants and coverage" \
+  signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
 step "flow through placement" make place
 step "floorplan and scan plan check" make check
 step "plan check fails on a bad plan" make check-plan-bad
