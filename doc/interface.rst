@@ -103,7 +103,9 @@ from ``scan_out`` in shift mode.
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - apb
-     - APB control, as in AMBA APB (version 3 signals)
+     - APB control, as in AMBA APB (version 3 signals). The block opens an
+       access on ``apb_psel`` in the setup phase and answers in the access
+       phase at the earliest, so ``apb_penable`` is not read
    * - ``apb_paddr[12:0]``
      - in
      - apb
