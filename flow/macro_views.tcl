@@ -1,4 +1,4 @@
-# SRAM Liberty copies without internal power
+# SRAM Liberty copies without internal power or leakage
 
 # Usage: tclsh flow/macro_views.tcl OUTPUT_FOLDER
 set repo [file dirname [file dirname [file normalize [info script]]]]
@@ -37,9 +37,14 @@ foreach name $macro_names {
   set text [read $handle]
   close $handle
   set stripped [strip_groups $text internal_power]
+  # Zero the leakage too, so that each SRAM counts exactly the 3 mW that the limits configure
+  set leakage_lines [regsub -all {(\mcell_leakage_power\s*:\s*)[0-9.eE+-]+} $stripped {\10.0} stripped]
   set handle [open $output/$name.lib w]
   puts -nonewline $handle $stripped
   close $handle
   set removed [expr {[regexp -all {\minternal_power\s*\(} $text] - [regexp -all {\minternal_power\s*\(} $stripped]}]
-  puts "macro view $name: $removed internal power groups removed"
+  puts "macro view $name: $removed internal power groups removed, $leakage_lines leakage value zeroed"
+  if {$leakage_lines != 1} {
+    error "macro view $name: expected one cell leakage value, found $leakage_lines"
+  }
 }
