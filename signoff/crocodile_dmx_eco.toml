@@ -28,3 +28,7 @@ reason = "the stepping may only resize cells, swap threshold voltage and add or 
 [[goal]]
 figure = "period_ns"
 max = 0.943
+
+# The workload runs at the stepping's period, so that power and IR count its activity at 1.06 GHz
+[power]
+workload = "test=workload +period_ns=0.943"
