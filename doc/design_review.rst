@@ -108,8 +108,9 @@ sign-off command's own checks.
      - serious
      - Each macro clock pin is gated by its port enable, and the flow and
        sign-off read macro Liberty without internal power.
-     - sign-off's power and IR checks on the first full run (66 mW for 22
-       macros)
+     - sign-off's power and IR checks (run R04: 66.0 mW for the 22
+       macros, 1.09% static drop); run R03 still counted 2.84 mW of macro
+       leakage from the kit's views, which the run-time copies now zero
    * - DR-10
      - The ECO's 3% was counted per round and by touched instances. Two
        rounds of 1,500 and 1,000 reached 5% of the frozen design, and

@@ -464,10 +464,14 @@ its cycles after the handshake line changes.
 
 The RTL is pipelined for 0.943 ns. Port inputs and memory outputs are
 registered next to their source, and no path crosses more than half the die
-between registers. The base flow constrains 0.980 ns with LVT for flops,
-clock tree and most logic. Synthesis takes SLVT only where timing needs it,
-with 20% of cells as its ceiling, and the depth trial syntheses took 1.5% to
-2.4%, well under the 32% cap, so the ECO has room to swap. The base flow
+between registers. The base flow constrains 0.980 ns. Synthesis maps the logic to LVT and
+takes SLVT only where timing needs it, with 20% of cells as its ceiling; the
+depth trial syntheses took 1.5% to 2.4%, well under the 32% cap, so the ECO
+has room to swap. Flops, clock gates and the clock tree stay on LVT. The
+repair steps of the layout may use RVT, and they move most of the
+combinational cells and the hold buffers there where timing allows: the
+routed base of run R04 holds 16,341 LVT, 44,163 RVT and 164 SLVT cells
+(0.3%). The base flow
 ends with one ECO round for the last violations on the routed database. That
 round loads the fast corner alone, because sign-off times each corner in a
 session of its own, so the port budgets count from that corner's mean clock

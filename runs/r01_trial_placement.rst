@@ -3,7 +3,7 @@ R01: trial netlist placed
 
 The first full-size run of the whole RTL through synthesis, floorplan, power
 grid, global placement with scan stitching and detailed placement, at commit
-``eb80f1a`` (``make BUILD=build/lead flow``, 1 min 47 s on 8 threads).
+``eb80f1a`` (``make flow`` into a build folder of its own, 1 min 47 s on 8 threads).
 
 .. image:: r01_place.png
    :width: 700

@@ -73,3 +73,24 @@ Macro power is 66 mW from the 3 mW per SRAM that the limits configure plus
 carry in the run-time copies; the flow removes only their internal power.
 The IR result therefore rests on 3.13 mW per SRAM, slightly more than the
 specification's 3 mW.
+
+Stepping, 0.943 ns
+------------------
+
+The stepping's ECO round on the base database added 13 instances and
+resized 3 (0.02% of the base, against the 3% budget); the base already met
+0.943 ns at most endpoints. Its sign-off met setup at 0.943 ns (+18.7 ps,
+the same ``fab_out_ready`` paths) and hold (+11.8 ps), kept the frozen
+netlist, clock tree, pins and outline (``frozen`` 5 of 5), and passed gate
+simulation, equivalence, LVS, routing and DRC. It failed ``structure`` as the
+base did, and ``power`` and ``ir``::
+
+   FAIL  power        3 of 4 items passed, 1408 s
+         fail period/core_clk: the workload test=workload runs core_clk at
+         0.98 ns, and the mode func signs it off at 0.943 ns; pass the bench
+         that period in power.workload
+   ERROR ir           0 of 1 items passed, 1408 s
+
+Commit ``c1aa679`` runs the stepping's workload at 0.943 ns. The run was
+stopped after DRC to free the machine for R04, so its clocks, SDC,
+constraint and exception checks were not reached; R04 repeats all of it.

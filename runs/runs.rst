@@ -30,3 +30,43 @@ without the macros.
      - not run
      - not run
      - 8,723
+   * - R02 (depth 10)
+     - ee590b2, depth trial
+     - placement
+     - 0.980 / 0.943
+     - +45.2 / +23.8
+     - 0 / 0
+     - +18.2
+     - not run
+     - not run
+     - see record
+   * - R03 base
+     - 36072f3
+     - sign-off
+     - 0.980
+     - +37.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 9,514
+   * - R03 stepping
+     - 36072f3
+     - sign-off, stopped after DRC
+     - 0.943
+     - +18.7
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 9,514
+   * - R04 base
+     - ff69864
+     - sign-off, SIGNOFF PASS
+     - 0.980
+     - +32.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 9,478
