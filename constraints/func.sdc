@@ -14,7 +14,9 @@ if {[info exists ::core_clock_target]} {
   set core_clock_period $::core_clock_target
 }
 create_clock -name core_clk -period $core_clock_period [get_ports core_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_clock_period}] [get_clocks core_clk]
+# Setup uncertainty is 3% of the period, but never below the 29.4 ps that the
+# limits fix for the base period; that floor binds at the stepping's 0.943 ns
+set_clock_uncertainty -setup [expr {max(0.03 * $core_clock_period, 29.4)}] [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # APB clock
