@@ -70,3 +70,13 @@ without the macros.
      - 0
      - 0
      - 9,478
+   * - R04 stepping
+     - ff69864 (c1aa679 for its sign-off)
+     - sign-off, FAIL on sdc uncertainty
+     - 0.943
+     - +14.8
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 9,478
