@@ -28,19 +28,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized: cells %.1f um2, macros %.1f um2, %d flops to scan" $cell_area $macro_area $flop_count]
 
-# Size the core for the target utilization after scan, taps and repair
+# Estimate the utilization that the frozen outline gives this netlist, after scan, taps and repair
 proc snap {value step} {
   expr {round(ceil($value / $step - 1e-9)) * $step}
 }
 set placed_area [expr {($cell_area + $flop_count * $scan_flop_growth) * (1.0 + $repair_allowance)}]
 set tap_area [expr {0.108 * $row_height}]
-set tap_estimate 0.0
-for {set round 0} {$round < 3} {incr round} {
-  set core_area [expr {($placed_area + $tap_estimate + $macro_area) / $target_utilization}]
-  set core_height [expr {round(sqrt($core_area / $outline_aspect) / $row_height) * $row_height}]
-  set core_width [expr {$outline_aspect * $core_height}]
-  set tap_estimate [expr {$core_height / $row_height * ($core_width / $tap_distance + 2) * $tap_area}]
-}
+set tap_estimate [expr {$core_height / $row_height * ($core_width / $tap_distance + 2) * $tap_area}]
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_left + $core_width}]

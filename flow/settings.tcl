@@ -34,11 +34,13 @@ set synth_effort high
 set slvt_share_goal 0.20
 set slvt_share_cap 0.32
 
-# Floorplan: outline from the synthesized area
+# Floorplan: the outline frozen with the RTL, 54% utilization in a 2:1 rectangle (derived in the plan)
+set core_width 237.06
+set core_height 118.53
+set core_margin 2.16
 set target_utilization 0.54
 set utilization_tolerance 3.0
 set outline_aspect 2.0
-set core_margin 2.16
 set scan_flop_growth [expr {0.3645 - 0.2916}]
 set repair_allowance 0.05
 set macro_halo 1.08
@@ -81,6 +83,7 @@ set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M7
 set scan_band_height 2.7
+set scan_leaf_band 10.8
 set port_buffer_cell BUFx2_ASAP7_75t_L
 set place_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFHQN* SDFL* SDFH*_R SDFH*_SL DFFASRHQN*_R DFFASRHQN*_SL ICG*_R ICG*_SL}
 set clock_periods_ps {980 943}

@@ -84,3 +84,8 @@ min = 1.0
 [[goal]]
 figure = "bench_credit_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: 54% utilization in a 2:1 rectangle, die 241.38 x 122.85 um
+[[goal]]
+figure = "die_area_um2"
+max = 29654
