@@ -595,8 +595,17 @@ length is that count over 31. In the depth trial placement at depth 10 the
 core chains hold 439 or 440 flops. Chain 31 holds the APB domain alone
 (83 flops), so no chain mixes clocks. At 100 MHz a
 600-flop chain shifts in 6 us. The chains are stitched by location after the
-first global placement. Reset synchronizers and the first stage of each CDC
-synchronizer end no chain.
+first global placement, so that the netlist of the placement stage carries
+working chains, and stitched again once the clock tree is built. The second
+stitching orders the core flops by the leaf of the tree that clocks them:
+taps along the south row of spine columns and back along the north row, the
+leaves of each tap in bands of 10.8 um, and the flops of each leaf in bands of
+one scan band (2.7 um). Two flops on one leaf share their whole clock path, so
+a shift link between them sees neither skew nor the derate of a separate
+branch. With the chains stitched by location alone, most shift links joined
+flops of different leaves, and those links took most of the hold buffers
+(run R05). Reset synchronizers and the first stage of each CDC synchronizer
+end no chain.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, on register
 groups with a common enable (C and P bits, scheduled and spill maps, write
@@ -636,9 +645,12 @@ flops from synthesis):
    * - Placed utilization
      - 54%
 
-The outline is derived again from every synthesis, so it follows the cell
-count. The first plan used a placeholder of 7,000 um2 of cells and no scan
-growth, taps or repair, which gave about 225 x 112 um.
+This outline was frozen with the RTL. The floorplan settings hold the core
+and die as fixed figures, so that a change of synthesis tool or setting can
+move neither the outline nor the macros and pins placed against it, and the
+floorplan stage only prints the utilization that the netlist would give in it.
+The first plan used a placeholder of 7,000 um2 of cells and no scan growth,
+taps or repair, which gave about 225 x 112 um.
 
 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~

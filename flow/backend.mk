@@ -11,7 +11,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
 # Clock tree
 $(BUILD)/cts/inputs.sha: FORCE | $(BUILD)/place/place.def
-	$(call stamp,$(BUILD)/place/place.odb flow/cts.tcl $(BACKEND_SOURCES),$(PNR_VERSION))
+	$(call stamp,$(BUILD)/place/place.odb $(BUILD)/place/scan_chains.txt flow/cts.tcl $(BACKEND_SOURCES),$(PNR_VERSION))
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(call run_stage,cts,PLACE_DIR=$(BUILD)/place)

@@ -28,6 +28,9 @@ set setup_margin 10
 set hold_margin 5
 set max_utilization 80
 
+# The kit's hold-delay cells, which the tiny-drive pattern of the dont-use list bars, are freed for hold repair alone
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Routing: the last hold repair keeps more in hand, since sign-off times each corner alone and the port budgets
 # then count from another register's mean arrival
 set route_threads 8

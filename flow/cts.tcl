@@ -241,6 +241,191 @@ clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_root_buffer 
 report_cts -out_file $stage_dir/cts.rpt
 detailed_placement
 
+# Stitch the core chains again, leaf by leaf of the built tree. Two flops on one leaf share their whole clock path, so
+# a shift link between them sees no skew and no derate of a separate branch; a link between leaves of different taps
+# sees both, and was the most common reason for a hold buffer.
+proc clock_leaf {inst} {
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if {$driver eq "NULL"} {
+    stop_flow "scan flop [$inst getName] has an undriven clock pin"
+  }
+  return [$driver getInst]
+}
+
+proc leaf_tap {leaf} {
+  set inst $leaf
+  while {![string match clock_tap_* [$inst getName]]} {
+    set input NULL
+    foreach pin {A CLK} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return none
+    }
+    set driver [net_driver [$input getNet]]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst [$driver getInst]
+  }
+  return [$inst getName]
+}
+
+proc centroid {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+# Read the chains of the placement stage
+set handle [open $::env(PLACE_DIR)/scan_chains.txt]
+set placed_chains {}
+foreach line [split [string trim [read $handle]] \n] {
+  lappend placed_chains [lrange $line 3 end]
+}
+close $handle
+set core_flops {}
+foreach names [lrange $placed_chains 0 [expr {$scan_chain_count - 2}]] {
+  foreach name $names {
+    lappend core_flops [$block findInst $name]
+  }
+}
+
+# Group the core flops by leaf and the leaves by tap
+set leaves {}
+foreach inst $core_flops {
+  dict lappend leaves [clock_leaf $inst] $inst
+}
+set tap_leaves {}
+dict for {leaf flops} $leaves {
+  dict lappend tap_leaves [leaf_tap $leaf] $leaf
+}
+
+# Visit the taps along the south row of columns and back along the north row, the leaves of each tap in bands of
+# the leaf band height, and the flops of each leaf in scan bands
+proc band_order {items locate band} {
+  set keyed {}
+  foreach item $items {
+    lassign [{*}$locate $item] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+proc leaf_place {leaf} {
+  global leaves
+  centroid [dict get $leaves $leaf]
+}
+proc flop_place {inst} {
+  $inst getLocation
+}
+set tap_order {}
+for {set column 0} {$column < $spine_columns} {incr column} {
+  lappend tap_order clock_tap_${column}_south
+}
+for {set column [expr {$spine_columns - 1}]} {$column >= 0} {incr column -1} {
+  lappend tap_order clock_tap_${column}_north
+}
+lappend tap_order none
+set ordered {}
+foreach tap $tap_order {
+  if {![dict exists $tap_leaves $tap]} continue
+  foreach leaf [band_order [dict get $tap_leaves $tap] leaf_place [to_dbu $scan_leaf_band]] {
+    lappend ordered {*}[band_order [dict get $leaves $leaf] flop_place [to_dbu $scan_band_height]]
+  }
+}
+if {[llength $ordered] != [llength $core_flops]} {
+  stop_flow "the leaf order holds [llength $ordered] of [llength $core_flops] core scan flops"
+}
+puts "scan: [llength $core_flops] core flops on [dict size $leaves] clock leaves under [dict size $tap_leaves] taps"
+
+# Cut the order into chains of equal length, moving a cut off a synchronizer's first stage
+set core_chains [expr {$scan_chain_count - 1}]
+set total [llength $ordered]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set end [expr {($chain + 1) * $total / $core_chains - 1}]
+  while {$end > $start && [string match *.stage_1* [[lindex $ordered $end] getName]]} {
+    incr end -1
+  }
+  lappend chains [lrange $ordered $start $end]
+  set start [expr {$end + 1}]
+}
+
+# Take the old links apart, then link each chain from its scan_in buffer to its scan_out buffer
+foreach inst $core_flops {
+  [$inst findITerm SI] disconnect
+}
+set chain 0
+foreach flops $chains {
+  if {[llength $flops] > $scan_max_chain_length} {
+    stop_flow "scan chain $chain has [llength $flops] flops"
+  }
+  set previous [$block findNet "scan_in\[$chain\]_chain"]
+  set output [[$block findInst "scan_out\[$chain\]_buffer"] findITerm A]
+  if {$previous eq "NULL"} {
+    stop_flow "scan chain $chain has no input net"
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $output disconnect
+  $output connect $previous
+  incr chain
+}
+
+# Remove the buffers that the placement's repair had put on the old links, now driving nothing
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match clock* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set again 1
+  }
+}
+puts "scan: $removed buffers of the old links removed"
+
+# Write the new chains for the scan shift check
+set report [open $stage_dir/scan_chains.txt w]
+set chain 0
+foreach flops [concat $chains [list [lmap name [lindex $placed_chains end] { $block findInst $name }]]] {
+  puts $report "chain $chain [llength $flops] [lmap inst $flops { $inst getName }]"
+  incr chain
+}
+close $report
+set links 0
+set shared 0
+foreach flops $chains {
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    incr links
+    if {[clock_leaf [lindex $flops $index]] eq [clock_leaf [lindex $flops [expr {$index - 1}]]]} {
+      incr shared
+    }
+  }
+}
+puts "scan: $shared of $links core shift links within one clock leaf"
+
 # Keep the bare tree for diagnosis
 write_db $stage_dir/tree.odb
 
@@ -254,7 +439,9 @@ report_stage_timing $stage_dir tree
 # Repair setup at the slow corner and hold at both, then legalize
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

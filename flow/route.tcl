@@ -52,7 +52,9 @@ report_clock_stage $stage_dir global_route
 # Repair what the routes cost, then route the changes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -79,7 +81,9 @@ puts "route: $antennas antenna violations after detailed routing"
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage_timing $stage_dir detailed_route
+unset_dont_use $hold_delay_cells
 repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin -route_args [list -droute_end_iter 64]
+set_dont_use $hold_delay_cells
 detailed_route -check_only
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after the repair of routed timing"

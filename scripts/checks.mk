@@ -2,7 +2,7 @@
 
 CHECKS_DIR := build/scan
 SCAN_NETLIST ?= $(BUILD)/final/final.v
-SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/cts/scan_chains.txt
 SCAN_WORK = $(CHECKS_DIR)/shift_$(basename $(notdir $(SCAN_NETLIST)))
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator '$(SIM_NETLIST_RUN)'
 RESET_XCHECK = python3 scripts/reset_xcheck.py --simulator '$(SIM_RUN)'

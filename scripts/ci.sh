@@ -44,8 +44,8 @@ step "plan check fails on a bad plan" make check-plan-bad
 step "own checks fail on bad cases" make check-backend-bad
 step "equivalence of the placed netlist" make equivalence
 step "scan shift through every chain of the placed netlist" \
-  make scan-shift SCAN_NETLIST=build/crocodile_dmx/place/place.v
-step "scan shift fails on bad chains" make scan-shift-bad SCAN_NETLIST=build/crocodile_dmx/place/place.v
+  make scan-shift SCAN_NETLIST=build/crocodile_dmx/place/place.v SCAN_CHAINS=build/crocodile_dmx/place/scan_chains.txt
+step "scan shift fails on bad chains" make scan-shift-bad SCAN_NETLIST=build/crocodile_dmx/place/place.v SCAN_CHAINS=build/crocodile_dmx/place/scan_chains.txt
 step "four-state reset check" make reset-xcheck
 step "four-state reset check fails on a bad reset" make reset-xcheck-bad
 step "early sign-off of the placed layout" make early
