@@ -505,8 +505,10 @@ Where requests meet
      - The access ends with ``PSLVERR``; the core starts no access until the
        APB side has lowered its request
    * - APB reset during an access
-     - The access is lost on the APB side; the core finishes it at most once,
-       and the APB side starts nothing until the core's acknowledge is low
+     - The access is lost on the APB side. Its request stays high until the
+       core has answered it, exactly once, and its answer is discarded. A
+       new access waits (``PREADY`` low) until the core's acknowledge has
+       fallen, at any ratio of the two clocks and with the core clock held
    * - Write of ``CTRL.INIT``
      - The write completes without error; initialization starts after the
        core has seen the request fall
@@ -529,8 +531,10 @@ Resets
        The APB side answers every access with ``PSLVERR`` until
        initialization ends.
    * - ``apb_presetn`` alone
-     - Only the APB bridge is reset. The core keeps running, and its
-       registers keep their values. An access in flight is lost.
+     - Only the APB bridge's response is reset. The core keeps running,
+       and its registers keep their values. An access in flight is lost on
+       the APB side; a write in flight lands at most once. The first access
+       after the reset completes once the core has finished the lost one.
 
 Restart sequence
 ~~~~~~~~~~~~~~~~

@@ -363,10 +363,16 @@ synchronizers in scan.
 A core reset alone clears the core domain and starts the initialization
 pass, which writes zeros to every row of the shadow and of both receive
 copies in 128 cycles and clears the maps, FIFOs, write buffers, C and P. Both
-ends then hold the same image. Each side of the APB bridge resets its own
-handshake line low and starts nothing until it sees the other side's line
-low, so a reset of either side alone can neither create nor replay an access.
-An APB reset alone resets only the bridge. The outcome at each port is listed
+ends then hold the same image. The core side of the APB bridge resets its
+acknowledge low and starts nothing until it sees the request low. An APB
+reset alone resets only the bridge's APB response. A request in flight is
+not dropped, because a core that is slow or has its clock held may not see a
+short low between two requests, and would then answer the new access with
+the old one's result. The request finishes its handshake as an orphan whose
+answer is discarded, and a new access waits until the acknowledge has
+fallen. The request is cleared only while the core is in reset or
+initializing (``core_ready`` low). So a reset of either side alone can
+neither create nor replay an access, at any ratio of the two clocks. The outcome at each port is listed
 in *Crocodile-DMX interface*, section *Resets*.
 
 A reset or re-initialization at one end leaves the far end's shadow out of

@@ -32,6 +32,8 @@ module apb_bridge (
   logic access_refuse;
   logic access_abort;
   logic access_complete;
+  logic request_done;
+  logic orphan;
   logic unused_apb;
 
   // Synchronize the core lines
@@ -56,36 +58,55 @@ module apb_bridge (
   assign access_open     = apb_psel && !bridge_request && !apb_pready;
   assign access_start    = access_open && ready_sync && !acknowledge_sync;
   assign access_refuse   = access_open && !ready_sync;
-  assign access_abort    = bridge_request && !ready_sync;
-  assign access_complete = bridge_request && ready_sync && acknowledge_sync;
+  assign request_done    = bridge_request && (!ready_sync || acknowledge_sync);
+  assign access_abort    = request_done && !ready_sync && !orphan;
+  assign access_complete = request_done && ready_sync && !orphan;
 
   // Hold the request fields
   always_ff @(posedge clk) begin
-    if (access_start) begin
+    if (access_start && !reset) begin
       bridge_write      <= apb_pwrite;
       bridge_address    <= apb_paddr[12:2];
       bridge_write_data <= apb_pwdata;
     end
   end
 
-  // Drive the request and the APB response
+  // Drive the APB response
   always_ff @(posedge clk) begin
     if (reset) begin
-      bridge_request <= 1'b0;
-      apb_pready     <= 1'b0;
-      apb_pslverr    <= 1'b0;
-      apb_prdata     <= '0;
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= '0;
     end else begin
       apb_pready  <= access_refuse || access_abort || access_complete;
       apb_pslverr <= access_refuse || access_abort || (access_complete && core_error);
 
       if (access_complete)
         apb_prdata <= core_read_data;
+    end
+  end
 
-      if (access_start)
+  // Drive the request
+  // An APB reset alone does not drop a request in flight. The core may not
+  // have seen it yet, and a request that fell and rose again between two of
+  // its samples would be answered with the old access's result. The request
+  // instead finishes its handshake as an orphan whose answer is discarded,
+  // and a new access waits for the acknowledge to fall. The request is
+  // cleared only while the core is in reset or initializing.
+  always_ff @(posedge clk) begin
+    if (reset && !ready_sync) begin
+      bridge_request <= 1'b0;
+      orphan         <= 1'b0;
+    end else begin
+      if (access_start && !reset)
         bridge_request <= 1'b1;
-      else if (access_abort || access_complete)
+      else if (request_done)
         bridge_request <= 1'b0;
+
+      if (reset && bridge_request && !request_done)
+        orphan <= 1'b1;
+      else if (request_done)
+        orphan <= 1'b0;
     end
   end
 
