@@ -8,6 +8,7 @@ export FLOW_HOME
 include tools/tools.mk
 -include protocol/model.mk
 include scripts/checks.mk
+include tests/proofs/proofs.mk
 
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's/[#].*//' -e '/^[[:space:]]*$$/d' $(RTL_LIST) 2>/dev/null)

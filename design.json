@@ -24,7 +24,8 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=schedule_full", "+test=spill_and_lane", "+test=bank_skew", "+test=resets",
-                 "+test=enables", "+test=framing_errors", "+test=backpressure", "+test=farend", "+test=registers"]
+                 "+test=enables", "+test=framing_errors", "+test=backpressure", "+test=farend", "+test=registers",
+                 "+test=apb_reset_clocks +case=registers"]
   },
   "spec": "doc/plan.rst",
   "model": "models/reference/dmx_model.py",

@@ -190,6 +190,8 @@ task automatic run_spill_and_lane();
   bench_note($sformatf("DR-4: lane 0 alone, %0d unscheduled words changed and %0d sent; lane 5 alone, %0d changed and %0d sent",
                        near_overflow_count[2], u_checker.frame_entries_of[2],
                        near_overflow_count[3], u_checker.frame_entries_of[3]));
+  bench_note($sformatf("round-robin order checked on %0d overflow words; a lane with words left waited at most %0d words",
+                       u_checker.order_checked, u_checker.longest_skip));
   expect_frame_counters(record_count, "spill_and_lane");
   expect_no_errors("spill_and_lane");
 endtask
@@ -841,4 +843,209 @@ task automatic run_registers();
   u_apb.expect_read(REG_TX_SLOTS, table_slots[0], 32'hFFFF_FFFF, "TX_SLOTS while TX is idle");
   ready_low_expected = 1'b1;
   wait_core(50);
+endtask
+
+// Register values that the APB reset runs keep track of
+logic [8:0] held_tx_slots = '0;
+logic [8:0] held_rx_slots = '0;
+int apb_trials = 0;
+int apb_trials_in_flight = 0;
+int apb_longest_wait = 0;
+
+// Slot count for trial n, from 1 to 255 and never the value given
+function automatic logic [8:0] trial_slots(int trial, int salt, logic [8:0] avoid);
+  logic [8:0] value = 9'((trial * 37 + salt * 101) % 255 + 1);
+  if (value == avoid)
+    value = (value == 9'd255) ? 9'd1 : value + 9'd1;
+  return value;
+endfunction
+
+// APB reset alone while an access is in flight, then an access in the first APB cycle after the reset.
+// The access in flight reads ID or writes RX_SLOTS (kind modulo 2). The new access reads TX_SLOTS, writes
+// it, or writes CTRL.INIT (kind / 2 modulo 3). The reset comes reset_at APB cycles after the edge that takes
+// the setup phase, or 0.5 ns after that edge for reset_at 0. With hold_at 0 or more, the core clock stops
+// that many core edges after the same edge and runs again hold_after APB cycles after the reset ends.
+task automatic apb_reset_trial(input int kind, input int reset_at, input int reset_cycles, input int hold_at,
+                               input int hold_after, input string what);
+  bit old_write = kind % 2 == 1;
+  int new_kind = (kind / 2) % 3;
+  bit new_write = new_kind != 0;
+  bit new_init = new_kind == 2;
+  logic [8:0] old_value = trial_slots(apb_trials, 1, held_rx_slots);
+  logic [8:0] new_value = trial_slots(apb_trials, 2, held_tx_slots);
+  logic [12:0] new_address = new_init ? REG_CTRL : REG_TX_SLOTS;
+  logic [31:0] new_wdata = new_init ? 32'h100 : 32'(new_value);
+  int refused;
+  logic [31:0] old_rdata;
+  logic [31:0] new_rdata;
+  logic [31:0] value;
+  bit old_slverr;
+  bit old_aborted;
+  bit new_slverr;
+  bit new_aborted;
+  bit old_done = 1'b0;
+  bit reset_released = 1'b0;
+  realtime released_at;
+  int waited;
+  string old_name = old_write ? "write" : "read";
+  string new_name = new_init ? "INIT" : (new_write ? "write" : "read");
+  string label = $sformatf("%s, trial %0d (%s then %s, reset of %0d cycles at %0d, hold at %0d until %0d after)",
+                           what, apb_trials, old_name, new_name, reset_cycles, reset_at, hold_at, hold_after);
+
+  @(negedge apb_pclk);
+  fork
+    begin
+      logic [31:0] unused_rdata;
+      bit unused_slverr;
+      bit unused_aborted;
+      u_apb.access(old_write, old_write ? REG_RX_SLOTS : REG_ID, 32'(old_value), unused_rdata, unused_slverr,
+                   unused_aborted, 1'b1);
+    end
+    begin
+      @(posedge apb_pclk);
+      if (reset_at == 0)
+        #0.5;
+      else begin
+        repeat (reset_at) @(negedge apb_pclk);
+        #2;
+      end
+      apb_presetn = 1'b0;
+
+      // The master drops the access at its next falling edge; take its result from there
+      wait (u_apb.done_count == u_apb.request_count);
+      old_done = !u_apb.result_aborted;
+      old_rdata = u_apb.result_rdata;
+      old_slverr = u_apb.result_slverr;
+      repeat (reset_cycles) @(negedge apb_pclk);
+      apb_presetn = 1'b1;
+      reset_released = 1'b1;
+      released_at = $realtime;
+      u_apb.access(new_write, new_address, new_wdata, new_rdata, new_slverr, new_aborted, 1'b1);
+      waited = int'(($realtime - released_at) / 10.0);
+    end
+    begin
+      if (hold_at >= 0) begin
+        @(posedge apb_pclk);
+        repeat (hold_at) @(posedge core_clk);
+        core_clock_held = 1'b1;
+        wait (reset_released);
+        repeat (hold_after) @(negedge apb_pclk);
+        core_clock_held = 1'b0;
+      end
+    end
+  join
+  apb_trials++;
+  if (!old_done)
+    apb_trials_in_flight++;
+  if (waited > apb_longest_wait)
+    apb_longest_wait = waited;
+
+  // The new access completes with its own answer
+  if (new_aborted)
+    bench_error($sformatf("%s: the access after the reset did not complete", label));
+  else if (new_slverr)
+    bench_error($sformatf("%s: the access after the reset got PSLVERR", label));
+  else if (!new_write && new_rdata !== 32'(held_tx_slots))
+    bench_error($sformatf("%s: the read after the reset returned %h, TX_SLOTS holds %h", label, new_rdata,
+                          held_tx_slots));
+  if (old_done && old_slverr)
+    bench_error($sformatf("%s: the access before the reset got PSLVERR", label));
+  if (old_done && !old_write && old_rdata !== ID_VALUE)
+    bench_error($sformatf("%s: the read before the reset returned %h", label, old_rdata));
+  if (new_write && !new_init && !new_aborted)
+    held_tx_slots = new_value;
+
+  // INIT took effect once. A second execution would have been refused, and a lost one refuses nothing.
+  if (new_init) begin
+    wait_core_ready(refused);
+    if (refused == 0)
+      bench_error($sformatf("%s: no access was refused after the write of CTRL.INIT", label));
+  end
+
+  // The write in flight lands once or not at all, and nothing else changes
+  u_apb.read_ok(REG_RX_SLOTS, value, {label, ": RX_SLOTS"});
+  if (old_write && value === 32'(old_value))
+    held_rx_slots = old_value;
+  else if (old_write && old_done)
+    bench_error($sformatf("%s: the write of RX_SLOTS completed before the reset but RX_SLOTS reads %h", label, value));
+  if (value !== 32'(held_rx_slots))
+    bench_error($sformatf("%s: RX_SLOTS reads %h, expected %h", label, value, held_rx_slots));
+  u_apb.expect_read(REG_TX_SLOTS, 32'(held_tx_slots), 32'hFFFF_FFFF, {label, ": TX_SLOTS"});
+  u_apb.expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, {label, ": CTRL"});
+  if (old_done)
+    bench_note($sformatf("%s: access completed before the reset, new access done %0d APB cycles after it", label, waited));
+  else
+    bench_note($sformatf("%s: access in flight at the reset, new access done %0d APB cycles after it", label, waited));
+endtask
+
+task automatic run_apb_reset_clocks();
+  real nominal_ns = period_ns;
+  real slow_ns [0:2] = '{25.3, 31.7, 39.1};
+  int kind = 0;
+  // +parts=MASK runs the slow (bit 0) or held (bit 1) trials alone, for debugging; the default runs both
+  int parts = 3;
+  if ($value$plusargs("parts=%h", parts))
+    bench_note($sformatf("APB reset parts selected by mask %h", parts));
+  loopback = 1'b1;
+  wait_power_on();
+  load_schedule(0, 0);
+  held_tx_slots = 9'(table_slots[0]);
+  held_rx_slots = 9'(table_slots[0]);
+
+  // Core clock slower than the APB clock
+  begin_check("apb_reset_slow_core");
+  foreach (slow_ns[p]) begin
+    if (!parts[0])
+      break;
+    period_ns = slow_ns[p];
+    kind++;
+    bench_note($sformatf("core clock %0.1f ns against the APB clock's 10 ns", period_ns));
+    wait_core(4);
+    for (int at = 0; at <= 14; at++)
+      for (int length = 1; length <= 3; length += 2) begin
+        apb_reset_trial(kind, at, length, -1, 0, "slow core");
+        kind++;
+      end
+  end
+  end_check();
+
+  // Core clock held around the reset, at the nominal and at a slow period
+  begin_check("apb_reset_held_core");
+  for (int pass = 0; pass < 2 && parts[1]; pass++) begin
+    period_ns = (pass == 0) ? nominal_ns : slow_ns[1];
+    kind++;
+    bench_note($sformatf("core clock %0.2f ns, held around the reset", period_ns));
+    wait_core(4);
+
+    // The request rises just before the reset, with the core held before it can see the request
+    for (int after = 0; after <= 4; after += 2) begin
+      apb_reset_trial(kind, 0, 1, 0, after, "request just before the reset, core held");
+      kind++;
+    end
+
+    // The hold starts before, during and after the core's answer, and the reset comes after it
+    for (int hold = 0; hold <= 8; hold++)
+      for (int after = 0; after <= 3; after += 3) begin
+        int reset_at = int'($ceil(real'(hold) * period_ns / 10.0)) + 1;
+        apb_reset_trial(kind, reset_at, 2, hold, after, "core held around the reset");
+        kind++;
+      end
+  end
+  period_ns = nominal_ns;
+  end_check();
+  bench_note($sformatf("%0d trials, %0d with the access in flight at the reset; the longest wait after a reset was %0d APB cycles",
+                       apb_trials, apb_trials_in_flight, apb_longest_wait));
+
+  // The tables and the link are untouched, and traffic still runs
+  wait_core(4);
+  expect_table(1'b0, 0, 0, table_slots[0] - 1, 1);
+  expect_table(1'b1, 0, 0, table_slots[0] - 1, 1);
+  u_apb.write_ok(REG_TX_SLOTS, table_slots[0]);
+  u_apb.write_ok(REG_RX_SLOTS, table_slots[0]);
+  expect_registers_after_init(table_slots[0], table_slots[0], "after the APB resets");
+  enable_link();
+  emulate(0, record_count, 5);
+  wait_streams(record_count);
+  expect_frame_counters(record_count, "after the APB resets");
+  expect_no_errors("after the APB resets");
 endtask

@@ -49,21 +49,28 @@ module crocodile_dmx_tb;
   logic far_credit;
 
   string test_name = "";
+  string case_name = "";
   int seed = 1;
   longint core_cycles = 0;
   bit ready_low_expected = 1'b0;
 
   // Clock generation. Drivers act on the falling edge, the test steps an eighth of a period later, and
   // monitors sample a quarter period after the falling edge, so no two of them share a time step.
+  // A run may set its own core period (+core_period_ns), change it later, or hold the core clock low; the
+  // monitor clocks keep running while the core clock is held.
+  bit core_clock_held = 1'b0;
+
   initial begin
     real quarter;
     real eighth;
     if ($value$plusargs("period_ns=%f", period_ns))
       ;
-    quarter = period_ns / 4.0;
-    eighth = $floor(quarter * 500.0) / 1000.0;
+    if ($value$plusargs("core_period_ns=%f", period_ns))
+      ;
     forever begin
-      #(quarter) core_clk = 1'b1;
+      quarter = period_ns / 4.0;
+      eighth = $floor(quarter * 500.0) / 1000.0;
+      #(quarter) core_clk = !core_clock_held;
       #(quarter) begin
         sample_clk = 1'b0;
         test_tick = 1'b0;
@@ -217,6 +224,8 @@ module crocodile_dmx_tb;
         limit_ns = 300_000;
       else if (name == "resets")
         limit_ns = 160_000;
+      else if (name == "apb_reset_clocks")
+        limit_ns = 1_200_000;
     end
     if ($value$plusargs("watchdog_ns=%d", limit_ns))
       ;
@@ -241,7 +250,11 @@ module crocodile_dmx_tb;
     if ($value$plusargs("seed=%d", seed))
       ;
     bench_note($sformatf("run %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns));
-    if (!load_case({"tests/cases/", test_name, ".hex"})) begin
+    // A run may share another run's case file (+case=NAME)
+    case_name = test_name;
+    if ($value$plusargs("case=%s", case_name))
+      ;
+    if (!load_case({"tests/cases/", case_name, ".hex"})) begin
       $display("BENCH FAIL");
       $finish;
     end
@@ -265,6 +278,7 @@ module crocodile_dmx_tb;
       "backpressure": run_backpressure();
       "farend": run_farend();
       "registers": run_registers();
+      "apb_reset_clocks": run_apb_reset_clocks();
       default: bench_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -32,6 +32,15 @@ module frame_checker (
   int frame_start_cycle = 0;
   int cycle = 0;
 
+  // Overflow grants: words left in each FIFO (lane), overflow words each lane has waited, and the places
+  // where the round-robin order may start
+  localparam int MAX_SKIPPED = 2;
+  int lane_left [0:7];
+  int lane_skipped [0:7];
+  logic [7:0] order_starts = 8'hFF;
+  int order_checked = 0;
+  int longest_skip = 0;
+
   // Figures
   int frames_checked = 0;
   longint link_words = 0;
@@ -66,6 +75,7 @@ module frame_checker (
     outstanding = 1'b0;
     sequence_number = 0;
     record = -1;
+    order_starts = 8'hFF;
   endfunction
 
   // Apply the buffer law of each far-end bank to this cycle's inserts
@@ -99,6 +109,13 @@ module frame_checker (
       pending_set[w] = 1'b0;
       seen[w] = 1'b0;
     end
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_left[lane] = 0;
+      lane_skipped[lane] = 0;
+    end
+    for (int w = 0; w < WORDS; w++)
+      if (near_overflow[record][w])
+        lane_left[w % 8]++;
     if (loopback) begin
       rx_frame_records.push_back(record);
       rx_frame_good.push_back(FRAME_GOOD);
@@ -130,11 +147,82 @@ module frame_checker (
     buffer_step(scheduled_inserts(table_id, position), 4'b0, position);
   endfunction
 
+  // Round robin over the eight FIFOs, up to six grants a word. The granted lanes must be the first eligible
+  // ones in ring order from the current start. The start moves to the first eligible lane left out, and stays
+  // where it is while no lane is left out, across frames too; only an initialization makes it unknown again.
+  // Eligible means words left, except that a bank whose far-end buffer is full takes one of its two lanes,
+  // and which one is free.
+  function automatic void check_grant_order(logic [7:0] granted);
+    logic [7:0] requesting;
+    logic [3:0] limited;
+    logic [7:0] next_starts = '0;
+    bit consistent = 1'b0;
+    for (int lane = 0; lane < 8; lane++)
+      requesting[lane] = lane_left[lane] > 0;
+    for (int b = 0; b < BANKS; b++)
+      limited[b] = occupancy[b] == RX_CHECK_DEPTH && requesting[2*b] && requesting[2*b + 1];
+    for (int start = 0; start < 8; start++) begin
+      if (!order_starts[start])
+        continue;
+      for (int choice = 0; choice < 16; choice++) begin
+        logic [7:0] eligible = requesting;
+        logic [7:0] expected = '0;
+        int count = 0;
+        int seventh = -1;
+        if ((4'(choice) & ~limited) != '0)
+          continue;
+        for (int b = 0; b < BANKS; b++)
+          if (limited[b])
+            eligible[2*b + (choice[b] ? 0 : 1)] = 1'b0;
+        for (int k = 0; k < 8; k++) begin
+          int lane = (start + k) % 8;
+          if (eligible[lane]) begin
+            if (count < 6)
+              expected[lane] = 1'b1;
+            else if (count == 6)
+              seventh = lane;
+            count++;
+          end
+        end
+        if (expected == granted) begin
+          consistent = 1'b1;
+          if (seventh >= 0)
+            next_starts[seventh] = 1'b1;
+          else
+            next_starts[start] = 1'b1;
+        end
+      end
+    end
+    order_checked++;
+    if (!consistent) begin
+      bench_error($sformatf("frame of record %0d, overflow word %0d: lanes %b granted, not the round-robin order (lanes with words left %b, start one of %b, banks at the limit %b)",
+                            record, overflow_words, granted, requesting, order_starts, limited));
+      next_starts = 8'hFF;
+    end
+    order_starts = next_starts;
+
+    // Bound on the wait of a lane with words left
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!requesting[lane] || granted[lane])
+        lane_skipped[lane] = 0;
+      else begin
+        lane_skipped[lane]++;
+        if (lane_skipped[lane] > longest_skip)
+          longest_skip = lane_skipped[lane];
+        if (lane_skipped[lane] > MAX_SKIPPED)
+          bench_error($sformatf("frame of record %0d, overflow word %0d: lane %0d passed over %0d words in a row with %0d words left",
+                                record, overflow_words, lane, lane_skipped[lane], lane_left[lane]));
+      end
+    end
+  endfunction
+
   function automatic void check_overflow(logic [255:0] word);
     int count = int'(word[255:252]);
     int per_bank [0:BANKS-1];
     logic [3:0] low = '0;
     logic [3:0] high = '0;
+    logic [7:0] granted = '0;
+    logic [7:0] granted_lanes_seen = '0;
     for (int b = 0; b < BANKS; b++)
       per_bank[b] = 0;
     if (count > 6 || count < 1) begin
@@ -143,6 +231,9 @@ module frame_checker (
     end
     if ((word[251:0] >> (42*count)) != '0)
       bench_error($sformatf("frame of record %0d, overflow word %0d: unused bits not zero", record, position));
+    for (int slot = 0; slot < count; slot++)
+      granted[int'(word[42*slot + 32 +: 3])] = 1'b1;
+    check_grant_order(granted);
     for (int slot = 0; slot < count; slot++) begin
       int index = int'(word[42*slot + 32 +: 10]);
       logic [31:0] value = word[42*slot +: 32];
@@ -160,6 +251,11 @@ module frame_checker (
       else if (value !== near_image[record][index])
         bench_error($sformatf("frame of record %0d: word %0d sent as %h, expected %h",
                               record, index, value, near_image[record][index]));
+      if (granted_lanes_seen[index % 8])
+        bench_error($sformatf("frame of record %0d, overflow word %0d: two words of lane %0d", record, overflow_words, index % 8));
+      granted_lanes_seen[index % 8] = 1'b1;
+      if (near_overflow[record][index] && !seen[index])
+        lane_left[index % 8]--;
       seen[index] = 1'b1;
       pending_value[index] = value;
       pending_set[index] = 1'b1;

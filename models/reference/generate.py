@@ -264,6 +264,11 @@ def spill_and_lane(seed):
     case.cycle(image, note="the odd lanes change in every row")
     image = random_changes(rng, image, 0.05)
     case.cycle(image, note="5% of words change")
+    # Seven backlogged FIFOs and one that runs dry early, so that the round-robin pointer steps past one FIFO
+    image = changed(rng, image, lane_words([0, 1, 2, 4, 5, 6, 7]) + lane_words([3], range(2)))
+    case.cycle(image, note="every lane but 3 changes in every row, lane 3 in rows 0 and 1")
+    image = changed(rng, image, lane_words([0, 1, 2, 3, 4, 5, 7]) + lane_words([6], range(5)))
+    case.cycle(image, note="every lane but 6 changes in every row, lane 6 in rows 0 to 4")
     return case
 
 

@@ -1,0 +1,46 @@
+# Proofs for mutants that no bench run can catch
+
+PROOF_DIR ?= $(if $(BUILD),$(BUILD),build/crocodile_dmx)/proofs
+PROOF_SRC := tests/proofs
+
+# Run one proof task: work folder, .sby file, task
+define proof_run
+	cd $(PROOF_SRC) && PROOF_WORK=$(abspath $(1)) sby -f -d $(abspath $(1))/run $(2) $(3) > $(abspath $(1))/sby.log 2>&1
+endef
+
+# A bad input must end in a failed proof (exit 2), not in an error or an undecided proof
+define proof_must_fail
+	@status=0; $(call proof_run,$(1),$(2),$(3)) || status=$$?; \
+	if [ $$status -eq 2 ]; then echo "$(4): failed as expected"; grep -h "failed assertion" $(1)/sby.log | head -3; \
+	else echo "$(4): exit $$status, expected a failed proof (2)"; tail -5 $(1)/sby.log; exit 1; fi
+endef
+
+.PHONY: proofs proofs-bad
+
+# RX_FRAMES with bit 31 stuck at 0 agrees with the register as written until 2^31 commits; bank 0 with the
+# clear term of its copy-select clock gate stuck at 0 agrees with the bank as written on every output
+proofs:
+	@mkdir -p $(PROOF_DIR)/rx_frames $(PROOF_DIR)/copy_select $(PROOF_DIR)/copy_select_reach
+	@python3 $(PROOF_SRC)/mutate.py rx-frames-bit rtl/config_regs.sv $(PROOF_DIR)/rx_frames/config_regs_mutant.sv
+	@echo "proof rx_frames_mutant: running"
+	@$(call proof_run,$(PROOF_DIR)/rx_frames,rx_frames_mutant.sby,) || { tail -5 $(PROOF_DIR)/rx_frames/sby.log; exit 1; }
+	@grep -h "summary: successful\|DONE" $(PROOF_DIR)/rx_frames/sby.log
+	@cp rtl/rx_bank.sv $(PROOF_DIR)/copy_select/rx_bank.sv
+	@python3 $(PROOF_SRC)/mutate.py copy-select-clear rtl/rx_bank.sv $(PROOF_DIR)/copy_select/rx_bank_mutant.sv
+	@echo "proof copy_select_clear: running"
+	@$(call proof_run,$(PROOF_DIR)/copy_select,copy_select_clear.sby,prove) || { tail -5 $(PROOF_DIR)/copy_select/sby.log; exit 1; }
+	@grep -h "summary: successful\|DONE" $(PROOF_DIR)/copy_select/sby.log
+	@cp $(PROOF_DIR)/copy_select/rx_bank.sv $(PROOF_DIR)/copy_select/rx_bank_mutant.sv $(PROOF_DIR)/copy_select_reach/
+	@echo "proof copy_select_clear: covering the checked cases"
+	@$(call proof_run,$(PROOF_DIR)/copy_select_reach,copy_select_clear.sby,reach) || { tail -5 $(PROOF_DIR)/copy_select_reach/sby.log; exit 1; }
+	@grep -h "reached cover\|DONE" $(PROOF_DIR)/copy_select_reach/sby.log
+
+# The same proofs on mutants that do change an output: RX_FRAMES bit 0 stuck at 0, and the commit term of the
+# copy-select clock gate stuck at 0
+proofs-bad:
+	@mkdir -p $(PROOF_DIR)/bad/rx_frames $(PROOF_DIR)/bad/copy_select
+	@python3 $(PROOF_SRC)/mutate.py rx-frames-bit rtl/config_regs.sv $(PROOF_DIR)/bad/rx_frames/config_regs_mutant.sv --bit 0
+	$(call proof_must_fail,$(PROOF_DIR)/bad/rx_frames,rx_frames_mutant.sby,,proof rx_frames_mutant with bit 0 stuck)
+	@cp rtl/rx_bank.sv $(PROOF_DIR)/bad/copy_select/rx_bank.sv
+	@python3 $(PROOF_SRC)/mutate.py copy-select-commit rtl/rx_bank.sv $(PROOF_DIR)/bad/copy_select/rx_bank_mutant.sv
+	$(call proof_must_fail,$(PROOF_DIR)/bad/copy_select,copy_select_clear.sby,bad,proof copy_select_clear with the commit term stuck)
