@@ -4,8 +4,9 @@ Crocodile-DMX design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets. Each fault
 below was shown with a failing case. Rows DR-1 to DR-10 come from the review
-of the first plan, and rows RC-1 to RC-5 from a second review of the plan as
-fixed. The fixes are in *Crocodile-DMX plan* and *Crocodile-DMX interface*.
+of the first plan, rows RC-1 to RC-5 from a second review of the plan as
+fixed, and rows RV-1 onwards from a review of the routed design. The fixes
+are in *Crocodile-DMX plan* and *Crocodile-DMX interface*.
 The run names are those of the testbench, and sign-off stands for the
 sign-off command's own checks.
 
@@ -212,6 +213,95 @@ and is held by a check of the testbench.
      - minor
      - The drain never waits; the streamer reads the row again.
      - backpressure, check ``full_buffer_backpressure``
+
+A review of the routed base and the bench of run R04 (reading the
+repository, its runs and records) found the faults below. Each was fixed at
+its cause and rebuilt from the stage that changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The floorplan derived the outline from each synthesis, so a change of
+       synthesis tool or setting would have moved the outline, and the
+       macros and pins placed against it, under the frozen stepping.
+     - minor
+     - The core and die of the RTL freeze (237.06 x 118.53 um and
+       241.38 x 122.85 um) are fixed figures of the floorplan settings; the
+       plan keeps their derivation.
+     - sign-off's goal on ``die_area_um2`` (at most 29,654 um2) and the
+       stepping's frozen outline (run R05)
+   * - RV-2
+     - The routed base grew from 49,463 placed cells to 60,668, with
+       10,271 hold buffers (831 um2). 6,158 of them sat on shift links from
+       Q to SI: the chains were stitched by location across the whole core,
+       so most links joined flops on different leaves and taps of the clock
+       tree. The dont-use pattern for tiny drives also barred the kit's
+       hold-delay cells, so hold repair could use only full buffers.
+     - minor
+     - The clock tree stage stitches the core chains again, leaf by leaf of
+       the built tree, and hold repair alone may use the HB delay cells.
+       The routed hold margin of 12 ps is unchanged.
+     - run R05 (``scripts/cell_growth.py`` on the routed base: 3,909 hold
+       cells, 509 of them on shift links); the scan shift check on both
+       final netlists
+   * - RV-3
+     - The stepping's frozen table kept logic, clock tree, pins, pin order
+       and outline but not placement, so an ECO that moved a macro or a
+       cell of the base would have passed, against the frozen macro
+       placement of the specification.
+     - minor
+     - ``placement`` is kept as well; the stepping's rounds move no cell of
+       the base.
+     - sign-off's ``frozen`` check of the stepping (run R05)
+   * - RV-4
+     - An APB reset alone in the middle of an access dropped the request.
+       With the core clock slower than the APB clock (25 to 39 ns), or held
+       around the reset, the core could miss the short low between the old
+       request and the new one, and the new access took the old one's
+       acknowledge and read data: a read returned another register's value
+       and a write was lost.
+     - serious
+     - The request finishes its handshake as an orphan whose answer is
+       discarded, and a new access waits for the acknowledge to fall. The
+       request is cleared only while the core is in reset or initializing.
+     - apb_reset_clocks (132 trials, slow and held core clock, an access in
+       the first APB cycle after each reset); its INIT trials also catch the
+       orphan flag's set term stuck, which would run the next access twice
+   * - RV-5
+     - Three control mutants survived the bench. The arbiter's pointer
+       flipped by four in every cycle without a pass-over went unseen,
+       because the interface stated no grant order and the bench checked
+       none.
+     - minor
+     - The interface states the ring order and a wait of at most two
+       overflow words; no change to the design.
+     - the frame checker in every run (grant order and wait bound);
+       spill_and_lane records with seven FIFOs backlogged and one running
+       dry
+   * - RV-6
+     - The clear term of a bank's copy-select clock gate stuck at 0 changes
+       no output, because initialization writes zeros to both copies of
+       every row before any read or drain, so the stale select bits choose
+       between equal values.
+     - none
+     - none needed; the term is kept as written
+     - proof ``copy_select_clear`` (``make proofs``), with a reach task
+       that shows the stale select bits and non-zero reads do occur
+   * - RV-7
+     - Bit 31 of ``RX_FRAMES`` stuck at 0 shows only after 2^31 committed
+       frames, at least 2^31 core cycles, which no bench run reaches; the
+       register is read-only and cannot be preset.
+     - none
+     - none needed
+     - proof ``rx_frames_mutant`` (every output of ``config_regs`` equal
+       below 2^31 commits, and ``RX_FRAMES`` equal to the commit count)
 
 The review also looked for these faults and found none:
 

@@ -259,7 +259,18 @@ Overflow link word
      - zero
 
 An overflow word holds at most two words of any one bank (bank =
-``index[2:1]``).
+``index[2:1]``). Its slots hold the words in ascending lane order (lane =
+``index[2:0]``), one word for each granted change FIFO.
+
+The change FIFOs are granted in ring order. Each overflow word grants the
+first FIFOs, counted from a ring pointer, that hold a word and whose bank has
+room at the far end, up to six. The pointer then moves to the first FIFO that
+held a word and was left out, and otherwise stays where it is, across frames
+too. Where a bank has room for one more word and both of its lanes hold
+words, which lane gets the place is free. A FIFO that holds words therefore
+waits at most two overflow words in a row: a FIFO left out is first in the
+next word, and is left out once more only when its bank's place goes to the
+other lane.
 
 Marker
 ~~~~~~
