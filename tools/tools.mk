@@ -31,3 +31,7 @@ SIM_THREADS := 1
 # The calling script puts its file list and top module in place of {files} and {top}
 SIM_RUN = $(SIMULATOR) sim --threads $(SIM_THREADS) -f {files} --top {top}
 SIM_NETLIST_RUN = $(SIMULATOR) sim -nospecify --threads $(SIM_THREADS) -f {files} --top {top}
+
+# Equivalence of a stepping ECO round: the job's thread count, and the verdict that passes
+EQUIV_JOB_THREADS = sed -i 's/^threads: .*/threads: $(2)/' $(1)
+EQUIV_PROVED = grep -q "Verdict: EQUIVALENT"
