@@ -147,3 +147,5 @@ signoff:
 clean:
 	rm -rf $(BUILD)
 -include flow/backend.mk
+include eco/eco.mk
+include flow/handoff.mk

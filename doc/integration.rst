@@ -2,12 +2,12 @@ Crocodile-DMX integration notes
 ===============================
 
 The link chip carries eight ports, and each is one instance of the hardened
-block ``crocodile_dmx``. The block is about 241 x 123 um, with the long side
-east to west (241.38 x 122.85 um in the depth trial placement at the chosen
-buffer depth), and uses M1 to M7 only, so M8 and M9 above it are free for
-the chip's grid and routing. These notes give what the chip needs from its
-side. The ports, registers and sequences are specified in *Crocodile-DMX
-interface*, and the design in *Crocodile-DMX plan*.
+block ``crocodile_dmx``. The block is 241.38 x 122.85 um, with the long side
+east to west, an outline frozen with the RTL. It uses M1 to M7 only, so M8
+and M9 above it are free for the chip's grid and routing. These notes give
+what the chip needs from its side. The ports, registers and sequences are
+specified in *Crocodile-DMX interface*, and the design in *Crocodile-DMX
+plan*.
 
 Clock
 -----
@@ -40,7 +40,8 @@ registers.
      - 190 ps
      - 31 ps
 
-The measured figure of each delivered database is given with its hand-off.
+The insertion that the hand-off views give is in section *Clock insertion
+at core_clk* below.
 Since all eight ports are the same block, they carry the same insertion
 within the spread of one routed tree, and you balance them by delivering
 ``core_clk`` to the eight pins with equal delay from the spine.
@@ -55,8 +56,8 @@ The block's supply pins are its M7 straps, VDD and VSS, running north to
 south over the core, 0.544 um wide at a pitch of 10.8 um per net, with the
 two nets alternating every 5.4 um. Measured from the block's west die edge,
 the VDD straps lie at x = 4.86 + 10.8n um and the VSS straps at
-x = 10.26 + 10.8n um. The depth trial placement at the chosen buffer depth
-has 22 straps of each net (n = 0 to 21).
+x = 10.26 + 10.8n um. The frozen outline has 22 straps of each net
+(n = 0 to 21).
 
 The block's IR analysis feeds the M7 straps at fixed points, which assume
 this about the chip's grid:
@@ -129,7 +130,7 @@ Timing at the ports
 
 Every port is single-cycle on its clock. The chip gets this share of the
 clock period outside the block, counted from the mean clock arrival at the
-block's port registers:
+block's registers:
 
 .. list-table::
    :header-rows: 1
@@ -207,38 +208,190 @@ Scan
      - The APB domain's chain on ``apb_pclk``
 
 Shift runs at 100 MHz on both clocks. Every chain inverts, because the scan
-flops shift out their inverted output. The chain lengths are given with the
-hand-off.
+flops shift out their inverted output. The flops of every chain, in order,
+are listed in ``scan_chains.txt`` of each hand-off folder.
 
 Hand-off views
 --------------
 
-Both databases are delivered, the base revision at 1.02 GHz and the stepping
-at 1.06 GHz, each with these views:
+Both revisions are delivered, the base at 1.02 GHz and the stepping at
+1.06 GHz, each as one folder of views. ``make handoff`` writes the views of
+each routed database and then copies them into its folder under
+``build/crocodile_dmx/handoff/``. The layouts that sign-off reads stay where
+the flow writes them, and the folders hold copies of them.
 
-.. list-table::
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 18 22 16 44
+
+   * - Folder
+     - Revision
+     - ``core_clk``
+     - Database
+   * - ``base/``
+     - Base, 1.02 GHz
+     - 0.980 ns
+     - The routed base after its last-violation ECO round
+   * - ``step/``
+     - Stepping, 1.06 GHz
+     - 0.943 ns
+     - The base after the stepping's timing ECO round, with the function,
+       macros, pins and clock tree of the base
+
+Both folders hold the same files:
+
+.. list-table:: Files of a revision
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``crocodile_dmx.gds``
+     - Layout of the block, with the SRAM macros as empty cells
+   * - ``crocodile_dmx.def``
+     - The routed database in DEF
+   * - ``crocodile_dmx.lef``
+     - Abstract with the signal pins, the ``VDD`` and ``VSS`` straps on M7,
+       and obstructions over the whole die on M1 to M7
+   * - ``crocodile_dmx.v``
+     - Netlist of the routed block without tap and filler cells, with the
+       SRAM macros as instances
+   * - ``crocodile_dmx.slow.spef``, ``crocodile_dmx.typical.spef``,
+       ``crocodile_dmx.fast.spef``
+     - Extracted parasitics of each corner
+   * - ``crocodile_dmx_slow.lib``, ``crocodile_dmx_typical.lib``,
+       ``crocodile_dmx_fast.lib``
+     - Liberty timing model of the block in the ``func`` mode at each corner
+   * - ``crocodile_dmx.func.sdc``, ``crocodile_dmx.shift.sdc``
+     - Constraints of the block in each mode, at the revision's period
+   * - ``scan_chains.txt``
+     - One line for each scan chain: its number, its length and its flops
+       from ``scan_in`` to ``scan_out``
+   * - ``MANIFEST.csv``
+     - One row for each file above: its name, revision, commit, view,
+       corner or mode, and SHA-256 checksum
+
+The commit in the manifest is that of the checkout which built the folder.
+It ends in ``-dirty`` when the checkout had changes that were not
+committed. Deliver only folders whose commit has no such mark.
+
+.. list-table:: Corners
    :header-rows: 1
 
-   * - View
-     - Content
-   * - GDS
-     - Layout of the block, with the SRAM macros as empty cells
-   * - LEF
-     - Abstract with pins, obstructions on M1 to M7, and the M7 supply straps
-   * - Liberty
-     - Timing model of the block at the corners that it was signed off at
-   * - Netlist
-     - Verilog netlist of the routed block, with the SRAM macros as
-       instances
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes
+   * - Corner
+     - Cells
+     - Supply
+     - Temperature
+   * - Slow
+     - SS
+     - 0.63 V
+     - 100 C
+   * - Typical
+     - TT
+     - 0.70 V
+     - 25 C
+   * - Fast
+     - FF
+     - 0.77 V
+     - 0 C
+
+The kit has one set of extraction rules, so the three SPEF files of a
+revision are the same. The SRAM macros have typical views only, and every
+corner reads them.
+
+Abstract
+~~~~~~~~
+
+``make check-abstract`` holds the abstract of each revision to the
+floorplan. It checks the outline of 241.38 x 122.85 um, every signal pin on
+its edge and layer as given in section *Pins*, the M7 straps of section
+*Power* on their pitch, one pin for each port of the revision's netlist, and
+that no shape of the block lies on V7, M8 or above.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each view was written in a session that loaded its corner alone, so the
+fast view has the fast clock-to-output and shows hold at your level. The
+views were written from the ``func`` constraints without the driving cells
+at the inputs, so no driver is counted into the arcs. Your own drivers and
+loads apply instead.
+
+The setup, hold and clock-to-output arcs already contain the block's
+on-chip variation derate (5%, and 10% on the SRAM macros), so you must not
+apply your cell derate to the ``crocodile_dmx`` cell again. The clock tree
+tables below carry no derate.
+
+Because ``func`` holds ``scan_en`` and ``test_mode`` at 0, the views have no
+arcs on these two pins. Time them at your level flat, with the netlist, the
+SPEF and the ``shift`` constraints.
+
+Clock insertion at ``core_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty view gives the insertion delay from the ``core_clk`` pin as
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin,
+against the input transition at the pin. These are the earliest and the
+latest arrival over the register and macro clock pins of ``core_clk``
+(13,704 pins, 42 of them on macros). Your tree builder reads them to
+balance the eight ports on the spine.
+
+.. list-table:: Insertion of the rising edge at a 20 ps input transition (views of run R04)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - Slow
+     - 232.3 ps
+     - 271.2 ps
+   * - Typical
+     - 181.6 ps
+     - 211.1 ps
+   * - Fast
+     - 150.0 ps
+     - 179.7 ps
+
+The base and the stepping give the same figures, because the stepping's ECO
+round leaves the clock tree of the base. At the slow corner the latest
+arrival stays within the 350 ps cap over the whole table, which reaches an
+input transition of 319 ps. The figures of a delivered run are read from its
+own views in the same way.
+
+Constraints
+~~~~~~~~~~~
+
+The two SDC files were written by the router after it had read the
+project's constraints of the mode on the routed block with its parasitics.
+They contain only plain SDC commands, with the revision's period and every
+port budget as numbers. Times are in ps and capacitances in fF, the units
+of the kit's Liberty, and the files set no units of their own. Each port
+delay counts from the clock arrival at one register of the block, given by
+``-reference_pin``, whose arrival lies nearest the mean arrival at the
+block's registers at both the slow and the fast corner. The files
+name cells of the netlist, so they serve for timing the block alone or
+flat. For ``shift``, ``core_clk`` runs at 10 ns in both revisions.
+
+Power and estimates
+~~~~~~~~~~~~~~~~~~~
+
+The views carry no power grid model. The block's IR analysis assumed the
+chip grid given in section *Power*, with the M8 straps crossing the block's
+M7 straps at the stated positions. If your grid differs, the block's IR
+analysis must be run again with your feed points.
 
 The kit's SRAM macros come with typical-only Liberty and abstract views
 without GDS. The block's timing applies a 10% derate on every macro path,
 the power and IR analyses charge each macro a fixed 3 mW, and DRC and LVS
-see the macros as black boxes. Every figure that rests on these views (macro
-timing, power, IR drop, and DRC and LVS inside the macros) is an estimate.
+see the macros as black boxes. These figures rest on those views and are
+estimates:
+
+- every timing path through a macro, and the minimum period in the Liberty
+  views, which the block's internal paths set
+- the slow and fast insertion into the macro clock pins, since their 25 fF
+  load is a typical figure
+- the block's power and static IR drop
+- DRC and LVS inside the macros
+
 The kit has no layout for these macros, so their cells in the GDS stay empty
 and must be filled at chip level.

@@ -484,15 +484,18 @@ session of its own, so the port budgets count from that corner's mean clock
 arrival and the hold misses at the ports show only then.
 
 After netlist freeze the function, macro placement, pins and clock tree stay
-fixed. The stepping is one timing ECO round on the routed base database at
-0.943 ns (``make step``). It resizes cells, swaps Vt within the SLVT cap and
-adds buffers, and it reports the instances that it added and moved. The 3%
-is counted cumulatively against the frozen base database as instances added
-plus instances moved, displaced neighbours included, which is about 2,000
-instances on the trial routing. Vt swaps on the same footprint count against
-the SLVT cap. The stepping's sign-off configuration adds the frozen netlist,
-clock tree, pins and outline of the base, and a goal of at most 0.943 ns on
-the period.
+fixed. The stepping is reached by timing ECO rounds on the routed base
+database at 0.943 ns, written in ``eco/`` apart from the base's own flow
+(``make step-eco``, described in the folder's README). Each round times the
+layout with sign-off's parasitics, chooses Vt swaps, resizes and buffers in
+Python, applies them with every other cell locked, proves the netlist
+equivalent to the frozen RTL and reports its share. The 3% is counted
+cumulatively against the frozen base database as instances added plus
+instances moved, displaced neighbours included, which is about 1,600
+instances. Vt swaps on the same footprint count against the SLVT cap. The
+stepping's sign-off configuration adds the frozen netlist, clock tree,
+placement, pins, pin order and outline of the base, and a goal of at most
+0.943 ns on the period.
 
 Clock tree and insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

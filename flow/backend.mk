@@ -1,6 +1,6 @@
 # Clock tree, routing, hand-off views, ECO and the back end's own checks
 
-.PHONY: cts route eco handoff step check-backend check-backend-bad
+.PHONY: cts route eco base-views check-backend check-backend-bad
 
 BACKEND_SOURCES := flow/backend_common.tcl flow/backend_settings.tcl flow/common.tcl flow/settings.tcl constraints/func.sdc
 VIEW_CORNERS := slow typical fast
@@ -57,43 +57,14 @@ $(FINAL)/$(DESIGN)_%.lib: $(FINAL)/final.def
 	@STAGE_DIR=$(FINAL) CORNER=$* MACRO_VIEWS=$(VIEWS) $(call PNR_RUN,$(FINAL)/view_$*) flow/timing_view.tcl \
 	  > /dev/null 2>&1 || { tail -30 $(FINAL)/view_$*.log; exit 1; }
 
-handoff: $(FINAL)/final.def $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib)
-
-# The 1.06 GHz stepping: a timing ECO round on the frozen base database at 0.943 ns, with its own hand-off views
-STEP := $(BUILD)/step
-STEP_PERIOD := 943
-$(STEP)/eco/inputs.sha: FORCE | $(FINAL)/final.def
-	$(call stamp,$(FINAL)/final.odb flow/eco.tcl $(BACKEND_SOURCES),$(PNR_VERSION) $(STEP_PERIOD))
-
-$(STEP)/eco/final.odb: $(STEP)/eco/inputs.sha
-	@echo "stepping ECO of $(DESIGN) at $(STEP_PERIOD) ps"
-	@mkdir -p $(STEP)/eco
-	@STAGE_DIR=$(STEP)/eco INPUT_ODB=$(FINAL)/final.odb ECO_CORNERS="slow fast" CORE_CLOCK_TARGET=$(STEP_PERIOD) \
-	  MACRO_VIEWS=$(VIEWS) $(call PNR_RUN,$(STEP)/eco/eco) flow/eco.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(STEP)/eco/eco.log; exit 1; }
-	@cat $(STEP)/eco/eco_summary.txt $(STEP)/eco/timing_eco_after.txt
-
-$(STEP)/final/inputs.sha: FORCE | $(STEP)/eco/final.odb
-	$(call stamp,$(STEP)/eco/final.odb flow/finish.tcl flow/stream_gds.py flow/timing_view.tcl $(BACKEND_SOURCES),$(PNR_VERSION) $(STEP_PERIOD))
-
-$(STEP)/final/final.def: $(STEP)/final/inputs.sha
-	@echo "hand-off views of the stepping"
-	@mkdir -p $(STEP)/final
-	@STAGE_DIR=$(STEP)/final INPUT_ODB=$(STEP)/eco/final.odb CORE_CLOCK_TARGET=$(STEP_PERIOD) MACRO_VIEWS=$(VIEWS) \
-	  $(call PNR_RUN,$(STEP)/final/finish) flow/finish.tcl > /dev/null 2>&1 || { tail -30 $(STEP)/final/finish.log; exit 1; }
-
-$(STEP)/final/$(DESIGN)_%.lib: $(STEP)/final/final.def
-	@STAGE_DIR=$(STEP)/final CORNER=$* CORE_CLOCK_TARGET=$(STEP_PERIOD) MACRO_VIEWS=$(VIEWS) \
-	  $(call PNR_RUN,$(STEP)/final/view_$*) flow/timing_view.tcl > /dev/null 2>&1 || { tail -30 $(STEP)/final/view_$*.log; exit 1; }
-
-step: $(STEP)/final/final.def $(foreach corner,$(VIEW_CORNERS),$(STEP)/final/$(DESIGN)_$(corner).lib)
+base-views: $(FINAL)/final.def $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib)
 
 # Clock insertion and skew at every corner, SLVT share and core utilization
 define clock_check
 	LAYOUT_DEF=$(1) LAYOUT_SPEF=$(2) CORNER=$(3) MACRO_VIEWS=$(VIEWS) $(4) $(OPENROAD_RUN) scripts/check_clock.tcl
 endef
 
-check-backend: handoff
+check-backend: base-views
 	@for corner in $(VIEW_CORNERS); do \
 	  $(call clock_check,$(FINAL)/final.def,$(FINAL)/$(DESIGN).$$corner.spef,$$corner) \
 	    2>&1 | grep "^check_clock" | tee $(FINAL)/check_clock_$$corner.txt; \

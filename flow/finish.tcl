@@ -4,8 +4,6 @@ source [file join [file dirname [info script]] backend_common.tcl]
 set stage_dir $::env(STAGE_DIR)
 read_corner_views $::env(MACRO_VIEWS)
 read_db $::env(INPUT_ODB)
-set ::clock_tree_built 1
-read_constraints
 set block [ord::get_db_block]
 
 # Rename cells and nets with an unescaped bus index inside the name, such as scan_in[0]_buffer. The SPEF escapes those
@@ -34,12 +32,6 @@ foreach corner {slow typical fast} {
 
 # Abstract with every used layer blocked and the pins and supply straps kept
 write_abstract_lef -bloat_occupied_layers $stage_dir/$design_top.lef
-
-# Constraints of the functional mode as the layout reads them, and the project's own files
-write_sdc -map_hpins $stage_dir/$design_top.sdc
-foreach sdc [glob $repo/constraints/*.sdc] {
-  file copy -force $sdc $stage_dir/constraints_[file tail $sdc]
-}
 
 # GDS: the DEF merged with the kit's cell layouts; the SRAM macros have none and stay black boxes
 set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]

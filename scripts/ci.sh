@@ -42,6 +42,8 @@ step "flow through placement" make place
 step "floorplan and scan plan check" make check
 step "plan check fails on a bad plan" make check-plan-bad
 step "own checks fail on bad cases" make check-backend-bad
+step "abstract check fails on a bad abstract" make check-abstract-bad
+step "stepping ECO selection and report on good and bad cases" make eco-selftest
 step "equivalence of the placed netlist" make equivalence
 step "scan shift through every chain of the placed netlist" \
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/place/place.v SCAN_CHAINS=build/crocodile_dmx/place/scan_chains.txt

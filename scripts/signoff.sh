@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
-record=${SIGNOFF_RECORD:-}
+flags=${SIGNOFF_FLAGS:-}
 
 # Run one step and count it
 step() {
@@ -26,27 +26,40 @@ step() {
 }
 
 # A whole sign-off run passes only on SIGNOFF PASS
-signoff_step() {
-  local config=$1
-  local out=$2
-  signoff run "${config}" ${record} --out "${out}" > "${out}.log" 2>&1
+signoff_verdict() {
+  local out=$1
   tail -n 60 "${out}.log"
   grep -q "^SIGNOFF PASS" "${out}.log"
 }
 
 mkdir -p build/signoff
 
-step "base revision to GDS and hand-off views" make handoff
-step "stepping ECO to GDS and hand-off views" make step
-step "sign-off of the base revision" signoff_step signoff/crocodile_dmx.toml build/signoff/crocodile_dmx
-step "sign-off of the stepping" signoff_step signoff/crocodile_dmx_eco.toml build/signoff/crocodile_dmx_eco
+step "both revisions to GDS and their hand-off folders" make handoff
+
+# Run both sign-offs side by side, seven cores each, then judge each
+echo "signoff: sign-off of both revisions, side by side"
+start=$(date +%s)
+signoff run signoff/crocodile_dmx.toml -j 7 ${flags} --out build/signoff/crocodile_dmx \
+  > build/signoff/crocodile_dmx.log 2>&1 &
+base_job=$!
+signoff run signoff/crocodile_dmx_eco.toml -j 7 ${flags} --out build/signoff/crocodile_dmx_eco \
+  > build/signoff/crocodile_dmx_eco.log 2>&1 &
+step_job=$!
+wait ${base_job} ${step_job}
+echo "signoff: both sign-offs ended after $(( $(date +%s) - start )) s"
+step "sign-off of the base revision" signoff_verdict build/signoff/crocodile_dmx
+step "sign-off of the stepping" signoff_verdict build/signoff/crocodile_dmx_eco
 step "clock insertion and skew, SLVT share and utilization of the base" make check-backend
 step "SLVT share of the stepping" python3 scripts/check_slvt.py build/crocodile_dmx/step/final/final.v
+step "abstracts of both revisions against the floorplan" make check-abstract
 step "scan shift through every chain of the base" make scan-shift
 step "scan shift through every chain of the stepping" \
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/step/final/final.v
 step "four-state reset check" make reset-xcheck
-step "block share of the IR drop" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx/report.json
+step "proofs of the two mutants that no run reaches" make proofs
+step "the same proofs fail on mutants that change an output" make proofs-bad
+step "block share of the IR drop, base" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx/report.json
+step "block share of the IR drop, stepping" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx_eco/report.json
 
 if [ ${failed} -ne 0 ]; then
   printf 'signoff: failed: %s\n' "${failures[@]}"

@@ -1,0 +1,107 @@
+# Hand-off views of both revisions
+
+.PHONY: step handoff check-abstract check-abstract-bad
+
+BASE_PERIOD := 980
+VIEW_MODES := func shift
+HANDOFF := $(BUILD)/handoff
+
+# Stepping views from the ECO database, written as the base's are
+$(STEP)/final/inputs.sha: FORCE | $(STEP)/eco/final.odb
+	$(call stamp,$(STEP)/eco/final.odb flow/finish.tcl flow/stream_gds.py flow/timing_view.tcl $(BACKEND_SOURCES),$(PNR_VERSION) $(STEP_PERIOD))
+
+$(STEP)/final/final.def: $(STEP)/final/inputs.sha
+	@echo "hand-off views of the stepping"
+	@mkdir -p $(STEP)/final
+	@STAGE_DIR=$(STEP)/final INPUT_ODB=$(STEP)/eco/final.odb CORE_CLOCK_TARGET=$(STEP_PERIOD) MACRO_VIEWS=$(VIEWS) \
+	  $(call PNR_RUN,$(STEP)/final/finish) flow/finish.tcl > /dev/null 2>&1 || { tail -30 $(STEP)/final/finish.log; exit 1; }
+
+$(STEP)/final/$(DESIGN)_%.lib: $(STEP)/final/final.def
+	@STAGE_DIR=$(STEP)/final CORNER=$* CORE_CLOCK_TARGET=$(STEP_PERIOD) MACRO_VIEWS=$(VIEWS) \
+	  $(call PNR_RUN,$(STEP)/final/view_$*) flow/timing_view.tcl > /dev/null 2>&1 || { tail -30 $(STEP)/final/view_$*.log; exit 1; }
+
+# Constraints of each mode at the revision's period, written by the router from the layout
+define mode_constraints
+	@STAGE_DIR=$(1) MODE=$* CORE_CLOCK_TARGET=$(2) MACRO_VIEWS=$(VIEWS) \
+	  $(call PNR_RUN,$(1)/sdc_$*) flow/timing_view.tcl > /dev/null 2>&1 || { tail -30 $(1)/sdc_$*.log; exit 1; }
+	@grep -h "^view: " $(1)/sdc_$*.log
+endef
+
+$(FINAL)/$(DESIGN).%.sdc: $(FINAL)/final.def constraints/%.sdc flow/timing_view.tcl
+	$(call mode_constraints,$(FINAL),$(BASE_PERIOD))
+
+$(STEP)/final/$(DESIGN).%.sdc: $(STEP)/final/final.def constraints/%.sdc flow/timing_view.tcl
+	$(call mode_constraints,$(STEP)/final,$(STEP_PERIOD))
+
+step: $(STEP)/final/final.def $(foreach corner,$(VIEW_CORNERS),$(STEP)/final/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(STEP)/final/$(DESIGN).$(mode).sdc)
+
+# Commit of the checkout, marked when the tree differs from it
+$(HANDOFF)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@commit=$$(git rev-parse HEAD) || { echo "handoff: no git commit to record"; exit 1; }; \
+	if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi; \
+	echo $$commit > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Files of a revision's folder as source:name:view:corner:mode, from the folder of its views; both revisions keep the
+# chains that the clock tree stage stitched
+handoff_files = $(1)/final.gds:$(DESIGN).gds:layout:: $(1)/final.def:$(DESIGN).def:layout:: \
+  $(1)/final.v:$(DESIGN).v:netlist:: $(1)/$(DESIGN).lef:$(DESIGN).lef:abstract:: \
+  $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN).$(corner).spef:$(DESIGN).$(corner).spef:parasitics:$(corner):) \
+  $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).lib:$(DESIGN)_$(corner).lib:timing:$(corner):func) \
+  $(foreach mode,$(VIEW_MODES),$(1)/$(DESIGN).$(mode).sdc:$(DESIGN).$(mode).sdc:constraints::$(mode)) \
+  $(BUILD)/cts/scan_chains.txt:scan_chains.txt:scan::shift
+
+# Copy a revision's views into its folder and list them with their checksums
+define handoff_folder
+	@echo "hand-off folder $(HANDOFF)/$(1)"
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	@commit=$$(cat $(HANDOFF)/commit.txt); \
+	echo "file,revision,commit,view,corner,mode,sha256" > $(HANDOFF)/$(1)/manifest.new; \
+	for entry in $(call handoff_files,$(2)); do \
+	  IFS=:; set -- $$entry; unset IFS; \
+	  cp $$1 $(HANDOFF)/$(1)/$$2 || exit 1; \
+	  sum=$$(sha256sum $(HANDOFF)/$(1)/$$2 | cut -d ' ' -f 1); \
+	  echo "$$2,$(1),$$commit,$$3,$$4,$$5,$$sum" >> $(HANDOFF)/$(1)/manifest.new; \
+	done; \
+	mv $(HANDOFF)/$(1)/manifest.new $@; \
+	echo "handoff: $(1) revision, $$(( $$(wc -l < $@) - 1 )) files, commit $$commit"
+endef
+
+BASE_VIEWS := $(FINAL)/final.def $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(FINAL)/$(DESIGN).$(mode).sdc)
+STEP_VIEWS := $(STEP)/final/final.def $(foreach corner,$(VIEW_CORNERS),$(STEP)/final/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(STEP)/final/$(DESIGN).$(mode).sdc)
+
+$(HANDOFF)/base/MANIFEST.csv: $(HANDOFF)/commit.txt $(BASE_VIEWS)
+	$(call handoff_folder,base,$(FINAL))
+
+$(HANDOFF)/step/MANIFEST.csv: $(HANDOFF)/commit.txt $(STEP_VIEWS)
+	$(call handoff_folder,step,$(STEP)/final)
+
+handoff: $(HANDOFF)/base/MANIFEST.csv $(HANDOFF)/step/MANIFEST.csv
+
+# The abstract of each revision against the floorplan and its netlist's ports
+CHECK_ABSTRACT = python3 scripts/check_abstract.py --settings flow/settings.tcl
+
+check-abstract: handoff
+	@status=0; \
+	for revision in base step; do \
+	  $(CHECK_ABSTRACT) $(HANDOFF)/$$revision/$(DESIGN).lef --netlist $(HANDOFF)/$$revision/$(DESIGN).v || status=1; \
+	done; \
+	exit $$status
+
+# The check must fail, not stop, on the bad abstract, and name each of its three faults
+check-abstract-bad:
+	@mkdir -p $(BUILD)
+	@status=0; \
+	$(CHECK_ABSTRACT) tests/cases/abstract_bad.lef --netlist tests/cases/abstract_bad.v > $(BUILD)/check_abstract_bad.txt \
+	  || status=$$?; \
+	cat $(BUILD)/check_abstract_bad.txt; \
+	if [ $$status -ne 1 ]; then echo "check_abstract: exit $$status on the bad abstract, expected a failure (1)"; exit 1; fi; \
+	for item in layers pins ports; do \
+	  grep -q "^check_abstract: $$item *FAIL" $(BUILD)/check_abstract_bad.txt \
+	    || { echo "check_abstract passed the $$item of the bad abstract"; exit 1; }; \
+	done; \
+	echo "check_abstract failed the bad abstract, as expected"
