@@ -20,7 +20,7 @@ register clock is planned at 300 ps at the slow corner and capped at 350 ps,
 with skew within 80 ps. The macro clock pins are balanced with the
 registers.
 
-.. list-table:: Insertion, measured on the trial routing
+.. list-table:: Insertion, measured on the routed base of run R05
    :header-rows: 1
 
    * - Corner
@@ -28,17 +28,17 @@ registers.
      - Latest
      - Skew
    * - Slow
-     - 262 ps
-     - 285 ps
+     - 253 ps
+     - 271 ps
      - 35 ps
    * - Typical
-     - 202 ps
-     - 224 ps
+     - 195 ps
+     - 210 ps
      - 30 ps
    * - Fast
-     - 169 ps
-     - 190 ps
-     - 31 ps
+     - 163 ps
+     - 178 ps
+     - 30 ps
 
 The insertion that the hand-off views give is in section *Clock insertion
 at core_clk* below.
@@ -336,21 +336,21 @@ latest arrival over the register and macro clock pins of ``core_clk``
 (13,704 pins, 42 of them on macros). Your tree builder reads them to
 balance the eight ports on the spine.
 
-.. list-table:: Insertion of the rising edge at a 20 ps input transition (views of run R04)
+.. list-table:: Insertion of the rising edge at a 20 ps input transition (views of run R05)
    :header-rows: 1
 
    * - Corner
      - Earliest
      - Latest
    * - Slow
-     - 232.3 ps
-     - 271.2 ps
+     - 227.9 ps
+     - 277.0 ps
    * - Typical
-     - 181.6 ps
-     - 211.1 ps
+     - 175.7 ps
+     - 215.0 ps
    * - Fast
-     - 150.0 ps
-     - 179.7 ps
+     - 145.4 ps
+     - 182.5 ps
 
 The base and the stepping give the same figures, because the stepping's ECO
 round leaves the clock tree of the base. At the slow corner the latest

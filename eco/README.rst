@@ -54,8 +54,9 @@ Selection
 The selection walks the setup paths from the worst, and takes edits on each
 path until its estimated slack reaches the margin. The estimate is the path's
 slack plus the gain of every chosen edit on it, where a gain is the change of
-the worst setup slack through the cell that the router measured. The edit kinds are tried in passes, and a later pass may replace an
-earlier choice on the same cell with a better one.
+the worst setup slack through the cell that the router measured. The edit
+kinds are tried in passes, and a later pass may replace an earlier choice on
+the same cell with a better one.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +207,9 @@ Results on R04
 
 The rounds were run on the routed base of run R04 in a scratch build, with its
 views and its synthesis folder as the equivalence reference (``make step-eco``
-with the variables above and ``THREADS=4``). R04's base has most logic on RVT
+with the variables above and ``THREADS=4``). The runs at 30 and 60 ps took over
+the stages of earlier runs whose inputs had not changed, so their run times
+add up the times of the stages. R04's base has most logic on RVT
 (44,163 RVT, 16,341 LVT and 164 SLVT of 60,668 cells), so the swaps go from
 RVT to LVT and the SLVT cap is far away. The budget is 1,820 added or moved
 instances, 3% of the base's 60,690.
@@ -268,6 +271,10 @@ Limitations
   cannot be read before it is made.
 - Setup is mended by swaps and resizing alone. A buffer is only inserted in
   front of a hold endpoint.
+- No round on R04 needed a resize or a delay buffer, so those edits have run
+  only in the stage test above. The delay-buffer trials of the timing stage
+  have run only on a scratch copy of it with the hold margin raised to 13 ps,
+  where they tried 156 endpoints and left the timing as they found it.
 - Gains are measured one cell at a time and added along a path, and the hold
   reserve is a fixed allowance, not a path-by-path sum. The next round's
   sign-off timing is what judges a round.

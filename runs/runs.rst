@@ -80,3 +80,23 @@ without the macros.
      - 0
      - 0
      - 9,478
+   * - R05 base
+     - 193cb8c
+     - sign-off, SIGNOFF PASS
+     - 0.980
+     - +43.1
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 8,900
+   * - R05 stepping
+     - 193cb8c
+     - sign-off, SIGNOFF PASS
+     - 0.943
+     - +16.8
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 8,900
