@@ -11,8 +11,8 @@ endef
 # A bad input must end in a failed proof (exit 2), not in an error or an undecided proof
 define proof_must_fail
 	@status=0; $(call proof_run,$(1),$(2),$(3)) || status=$$?; \
-	if [ $$status -eq 2 ]; then echo "$(4): failed as expected"; grep -h "failed assertion" $(1)/sby.log | head -3; \
-	else echo "$(4): exit $$status, expected a failed proof (2)"; tail -5 $(1)/sby.log; exit 1; fi
+	if [ $$status -eq 2 ]; then echo "$(4): failed as expected"; grep -h "failed assertion\|Assert failed" $(abspath $(1))/sby.log | head -3; \
+	else echo "$(4): exit $$status, expected a failed proof (2)"; tail -5 $(abspath $(1))/sby.log; exit 1; fi
 endef
 
 .PHONY: proofs proofs-bad
