@@ -475,9 +475,9 @@ takes SLVT only where timing needs it, with 20% of cells as its ceiling; the
 depth trial syntheses took 1.5% to 2.4%, well under the 32% cap, so the ECO
 has room to swap. Flops, clock gates and the clock tree stay on LVT. The
 repair steps of the layout may use RVT, and they move most of the
-combinational cells and the hold buffers there where timing allows: the
-routed base of run R04 holds 16,341 LVT, 44,163 RVT and 164 SLVT cells
-(0.3%). The base flow
+combinational cells and the hold cells there where timing allows: the
+routed base of run R05 holds 16,483 LVT, 37,597 RVT and 204 SLVT cells
+(0.4%). The base flow
 ends with one ECO round for the last violations on the routed database. That
 round loads the fast corner alone, because sign-off times each corner in a
 session of its own, so the port budgets count from that corner's mean clock

@@ -100,3 +100,13 @@ without the macros.
      - 0
      - 0
      - 8,900
+   * - R06 base and stepping
+     - 8a6fe10
+     - sign-off with the release bars, SIGNOFF PASS
+     - 0.980 / 0.943
+     - +43.1 / +16.8
+     - 0 / 0
+     - +12.6 / +12.6
+     - 0
+     - 0
+     - 8,900
