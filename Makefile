@@ -15,6 +15,9 @@ RTL_FILES = $(shell sed -e 's/[#].*//' -e '/^[[:space:]]*$$/d' $(RTL_LIST) 2>/de
 VIEWS := $(BUILD)/views
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
+# Revision switch of the RTL: empty for the base and the stepping, CROCODILE_DMX_M1 for the metal-only revision
+REVISION_DEFINES ?=
+
 .PHONY: all flow synth floorplan pdn place check check-plan-bad equivalence early picture ci signoff clean FORCE
 .DELETE_ON_ERROR:
 all: flow
@@ -38,14 +41,14 @@ $(BUILD)/views/done: $(BUILD)/views/inputs.sha
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE | $(BUILD)/views/done
-	$(call stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/reference.tcl flow/settings.tcl constraints/func.sdc $(VIEWS)/*.lib,$(SYNTH_VERSION))
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/reference.tcl flow/settings.tcl constraints/func.sdc $(VIEWS)/*.lib,$(SYNTH_VERSION) $(REVISION_DEFINES))
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	@echo "synthesis of $(DESIGN)"
 	@start=$$(date +%s); \
-	$(call SYNTH_RUN,$(BUILD)/synth/synth) $(RTL_LIST) $(VIEWS) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
+	$(call SYNTH_RUN,$(BUILD)/synth/synth) $(RTL_LIST) $(VIEWS) $(BUILD)/synth $(REVISION_DEFINES) > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }; \
-	$(REFERENCE_RUN) $(RTL_LIST) $(VIEWS) $(BUILD)/synth > $(BUILD)/synth/reference.log 2>&1 \
+	$(REFERENCE_RUN) $(RTL_LIST) $(VIEWS) $(BUILD)/synth $(REVISION_DEFINES) > $(BUILD)/synth/reference.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth/reference.log; exit 1; }; \
 	echo "synth: $$(( $$(date +%s) - start )) s" > $(BUILD)/synth/runtime.txt
 	@$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log

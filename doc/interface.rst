@@ -6,6 +6,12 @@ fully enough to build a testbench or a far-end model from. The words of the
 function are defined in the plan (see the *Function* section there). All
 numbers on this page are exact.
 
+Three revisions share this page. The base and the stepping have the same
+function and differ only in their clock. Revision m1 is made from the
+stepping's layout by a change in metal alone, and differs from the other two
+in exactly two points: the revision byte of ``ID`` and the clearing of
+``ERR_COUNT`` (see *Revisions* below).
+
 Ports
 -----
 
@@ -384,7 +390,8 @@ flight when that starts is ended the same way.
    * - 0x000
      - ``ID``
      - RO
-     - ``0x444D5801``
+     - ``0x444D58`` in bits 31 to 8; the revision in bits 7 to 0 (``0x01``
+       in the base and the stepping, ``0x02`` in revision m1)
    * - 0x004
      - ``CTRL``
      - RW
@@ -415,7 +422,8 @@ flight when that starts is ended the same way.
    * - 0x018
      - ``ERR_COUNT``
      - RO
-     - framing errors, 16 bits, saturating
+     - framing errors, 16 bits, saturating; ``INIT`` clears it in the
+       base and the stepping, not in revision m1
    * - 0x01C
      - ``TX_FRAMES``
      - RO
@@ -448,11 +456,41 @@ Writing ``CTRL`` with ``INIT`` set starts initialization after the write has
 completed without error: the core writes zeros to every row of the transmit
 shadow and of both receive copies (128 cycles), clears the scheduled and
 spill maps, the change FIFOs, the write buffers and the copy-select and
-pending bits, clears ``TX_EN``, ``RX_EN``, ``ERR_CAUSE``, ``ERR_COUNT``,
-``TX_FRAMES``, ``RX_FRAMES`` and the frame sequence numbers, and forgets any
-outstanding credit. ``TX_SLOTS``, ``RX_SLOTS`` and the slot tables keep their
-values. The other bits of that write are ignored. A core reset does the same
-initialization, and also clears ``TX_SLOTS`` and ``RX_SLOTS``.
+pending bits, clears ``TX_EN``, ``RX_EN``, ``ERR_CAUSE``, ``ERR_COUNT``
+(not in revision m1), ``TX_FRAMES``, ``RX_FRAMES`` and the frame sequence
+numbers, and forgets any outstanding credit. ``TX_SLOTS``, ``RX_SLOTS`` and
+the slot tables keep their values. The other bits of that write are ignored.
+A core reset does the same initialization, and also clears ``TX_SLOTS`` and
+``RX_SLOTS``, and ``ERR_COUNT`` in every revision.
+
+Revisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Revision
+     - ``ID``
+     - ``ERR_COUNT``
+   * - base (1.02 GHz) and stepping (1.06 GHz)
+     - ``0x444D5801``
+     - cleared by a core reset and by ``INIT``
+   * - m1 (1.06 GHz)
+     - ``0x444D5802``
+     - cleared by a core reset only; ``INIT`` leaves it, so that it counts
+       every framing error since the core reset
+
+The first framing error stops the link, and the parser reports no further
+error until an initialization. In the base and the stepping, the restart
+therefore clears the count, and ``ERR_COUNT`` can only read 0 or 1. For
+example, after two framing errors, each followed by the restart sequence of
+*Restart sequence*, ``ERR_COUNT`` reads 1 after the second error in the base
+and the stepping, and 2 in revision m1.
+
+Bits 7 to 0 of ``ID`` are metal-programmable: each bit is driven by one of a
+tie-high and a tie-low cell that are both placed, so that a metal-only
+revision can change the value.
 
 Transmit and receive enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

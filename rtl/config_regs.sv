@@ -54,7 +54,14 @@ module config_regs (
   input  logic        fab_last_error
 );
 
-  localparam logic [31:0] IDENTITY = 32'h444D_5801;
+  // Revision m1 keeps the error count across INIT and reads revision 0x02
+`ifdef CROCODILE_DMX_M1
+  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic       ERROR_COUNT_KEPT = 1'b1;
+`else
+  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic       ERROR_COUNT_KEPT = 1'b0;
+`endif
 
   typedef enum logic [2:0] {
     WAIT_LOW,
@@ -116,6 +123,7 @@ module config_regs (
   logic [15:0] error_count;
   logic [31:0] tx_frames;
   logic [31:0] rx_frames;
+  logic [7:0]  revision;
 
   // Synchronize the request
   // The synchronizer is not reset, so that a request still high from before
@@ -143,6 +151,13 @@ module config_regs (
     access_data    <= bridge_write_data;
   end
 
+  // Take the revision byte from tie cells
+  revision_ties #(
+    .VALUE (REVISION)
+  ) u_revision_ties (
+    .revision (revision)
+  );
+
   // Decode the address
   assign register_space = access_address[12:11] == 2'b00;
   assign tx_table_space = access_address[12:11] == 2'b01;
@@ -155,7 +170,7 @@ module config_regs (
     register_hit   = 1'b1;
     register_value = '0;
     case (register_index)
-      9'd0: register_value = IDENTITY;
+      9'd0: register_value = {24'h444D58, revision};
       9'd1: register_value = {30'd0, cfg_rx_enable, cfg_tx_enable};
       9'd2: register_value = {25'd0, stall, credit_pending, map_busy, link_error, init_busy, rx_idle, tx_idle};
       9'd3: register_value = {23'd0, cfg_tx_slots};
@@ -367,7 +382,6 @@ module config_regs (
     if (reset || init_busy) begin
       error_cause <= '0;
       link_error  <= 1'b0;
-      error_count <= '0;
       tx_frames   <= '0;
       rx_frames   <= '0;
     end else begin
@@ -379,13 +393,19 @@ module config_regs (
         error_cause[8] <= 1'b1;
       if (frame_error || credit_error)
         link_error <= 1'b1;
-      if (frame_error && error_count != 16'hFFFF)
-        error_count <= error_count + 16'd1;
       if (marker_sent)
         tx_frames <= tx_frames + 32'd1;
       if (frame_committed)
         rx_frames <= rx_frames + 32'd1;
     end
+  end
+
+  // Count framing errors, saturating
+  always_ff @(posedge statistics_clk) begin
+    if (reset || (init_busy && !ERROR_COUNT_KEPT))
+      error_count <= '0;
+    else if (frame_error && error_count != 16'hFFFF)
+      error_count <= error_count + 16'd1;
   end
 
   assign link_stop = link_error;

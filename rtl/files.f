@@ -5,6 +5,7 @@ rtl/sram_1p_256x64.sv
 rtl/sram_2p_64x64.sv
 rtl/sram_2p_128x64.sv
 rtl/apb_bridge.sv
+rtl/revision_ties.sv
 rtl/config_regs.sv
 rtl/lockstep_control.sv
 rtl/tx_sampler.sv
