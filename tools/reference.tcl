@@ -1,7 +1,7 @@
 # Equivalence reference of the RTL, without the scan outputs
 
-# Usage: gatesyn tools/reference.tcl FILE_LIST MACRO_VIEWS OUTPUT_FOLDER
-lassign $argv file_list macro_views output
+# Usage: gatesyn tools/reference.tcl FILE_LIST MACRO_VIEWS OUTPUT_FOLDER [REVISION_DEFINE ...]
+set defines [lassign $argv file_list macro_views output]
 set repo [file dirname [file dirname [file normalize [info script]]]]
 source $repo/flow/settings.tcl
 set_thread_count $thread_count
@@ -19,6 +19,9 @@ foreach line [split [read $handle] \n] {
   lappend sources [file join $repo $line]
 }
 close $handle
+foreach define $defines {
+  read_rtl -define $define=1
+}
 read_rtl -top $design_top {*}$sources
 
 # The flow drives scan_out from the chains, which the RTL ties low

@@ -1,7 +1,7 @@
 # Synthesis of Crocodile-DMX
 
-# Usage: gatesyn tools/synth.tcl FILE_LIST MACRO_VIEWS OUTPUT_FOLDER
-lassign $argv file_list macro_views output
+# Usage: gatesyn tools/synth.tcl FILE_LIST MACRO_VIEWS OUTPUT_FOLDER [REVISION_DEFINE ...]
+set defines [lassign $argv file_list macro_views output]
 set repo [file dirname [file dirname [file normalize [info script]]]]
 source $repo/flow/settings.tcl
 set_thread_count $thread_count
@@ -27,11 +27,17 @@ foreach line [split [read $handle] \n] {
   lappend sources [file join $repo $line]
 }
 close $handle
+foreach define $defines {
+  read_rtl -define $define=1
+}
 read_rtl -top $design_top {*}$sources
 
 # Keep every clock gate that the RTL places
 read_sdc -read_dir /opt/signoff $repo/constraints/func.sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
+
+# Keep both tie cells of each revision bit, so that metal alone can change the value
+set_dont_touch [get_cells -hierarchical *u_revision_ties*]
 
 synthesize -effort $synth_effort -stages $output/stages
 write_netlist $output/synth.v
