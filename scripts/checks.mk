@@ -34,7 +34,8 @@ scan-shift-bad:
 
 # Control outputs of the RTL from an all-unknown start
 reset-xcheck:
-	$(RESET_XCHECK) --work $(CHECKS_DIR)/reset_xcheck
+	$(RESET_XCHECK) --work $(CHECKS_DIR)/reset_xcheck$(if $(REVISION_DEFINES),_m1) \
+	  $(foreach define,$(REVISION_DEFINES),--define $(define))
 
 # The APB bridge with the reset of its request line removed
 reset-xcheck-bad:

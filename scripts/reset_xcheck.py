@@ -14,8 +14,9 @@ REPO = Path(__file__).resolve().parent.parent
 SIGNALS = ("fab_in_ready", "fab_out_valid", "fab_out_last", "pcs_tx_valid", "ctl_stall", "ctl_credit_out",
            "apb_pready", "apb_pslverr")
 
-# The RTL's clock gate wrapper places a kit cell; this model latches the enable while the clock is low
-ICG_MODEL = """\
+# The RTL's wrappers place kit cells: the clock gate latches the enable while the clock is low, and the revision
+# field's tie cells drive constants
+CELL_MODELS = """\
 `timescale 1ns/1ps
 
 module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
@@ -28,6 +29,16 @@ module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
       enable_latch = ENA | SE;
 
   assign GCLK = CLK & enable_latch;
+endmodule
+
+module TIEHIx1_ASAP7_75t_L (H);
+  output H;
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_L (L);
+  output L;
+  assign L = 1'b0;
 endmodule
 """
 
@@ -63,6 +74,8 @@ def main():
                         help="command with {files} and {top} in place of the file list and the top module")
     parser.add_argument("--macro-models", default=str(REPO / "models/macros"))
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--define", action="append", default=[], metavar="NAME",
+                        help="revision define of the RTL, such as CROCODILE_DMX_M1")
     args = parser.parse_args()
 
     start = time.time()
@@ -90,11 +103,12 @@ def main():
         macros = sorted(Path(args.macro_models).glob("*.v"))
         if not macros:
             raise CheckError(f"no macro models in {args.macro_models}")
-        (work / "icg.v").write_text(ICG_MODEL)
+        (work / "cells.v").write_text(CELL_MODELS)
         file_list = work / "files.f"
-        file_list.write_text("\n".join(str(path) for path in [work / "icg.v", *macros, *files,
-                                                               REPO / "scripts/reset_xcheck_tb.sv"]) + "\n")
-        log(f"sources: {len(files)} RTL files, {len(macros)} macro models")
+        defines = [f"+define+{name}" for name in args.define]
+        sources = [work / "cells.v", *macros, *files, REPO / "scripts/reset_xcheck_tb.sv"]
+        file_list.write_text("\n".join(defines + [str(path) for path in sources]) + "\n")
+        log(f"sources: {len(files)} RTL files, {len(macros)} macro models, defines: {' '.join(args.define) or 'none'}")
 
         # Simulate
         command = args.simulator.replace("{files}", str(file_list)).replace("{top}", "reset_xcheck_tb")
