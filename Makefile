@@ -89,7 +89,7 @@ define run_stage
 	STAGE_DIR=$(BUILD)/$(1) MACRO_VIEWS=$(VIEWS) $(2) $(call PNR_RUN,$(BUILD)/$(1)/$(1)) flow/$(1).tcl > /dev/null 2>&1 \
 	  || { $(PNR_LOG_FILTER) $(BUILD)/$(1)/$(1).log | tail -30; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/runtime.txt; \
-	grep -h "^core \|^synthesized\|^scan: \|^timing at\|^power grid\|^Design area" $(BUILD)/$(1)/$(1).log || true
+	grep -h "^core \|^synthesized\|^scan: \|^spare: \|^timing at\|^power grid\|^Design area" $(BUILD)/$(1)/$(1).log || true
 endef
 
 # Floorplan and scan plan check on the placed design
@@ -101,12 +101,21 @@ $(BUILD)/check/report.txt: $(BUILD)/check/inputs.sha
 
 check: $(BUILD)/check/report.txt
 
-# The check must fail on the bad plan kept as a test case
+# The check must fail on the bad plan kept as a test case, and its spare check on the sparse spares
 check-plan-bad:
 	@if python3 scripts/check_plan.py --def tests/cases/bad_plan.def --settings flow/settings.tcl; then \
 	  echo "check_plan passed a bad plan"; exit 1; \
 	else \
 	  echo "check_plan failed the bad plan, as expected"; \
+	fi
+	@mkdir -p $(BUILD)
+	@python3 scripts/check_plan.py --def tests/cases/spares_sparse.def --settings flow/settings.tcl \
+	  > $(BUILD)/check_plan_spares_bad.txt || true
+	@if grep -q "^check spares *FAIL" $(BUILD)/check_plan_spares_bad.txt \
+	  && grep -q "^check scan_chains *FAIL.*spare flops in a chain" $(BUILD)/check_plan_spares_bad.txt; then \
+	  echo "check_plan failed the sparse spares, as expected"; \
+	else \
+	  cat $(BUILD)/check_plan_spares_bad.txt; echo "check_plan passed the sparse spares"; exit 1; \
 	fi
 
 # Equivalence of the placed netlist with the RTL, scan held off; the checker wants a real folder

@@ -930,6 +930,201 @@ over the macros, which the model leaves out at that level, carry part of that
 current. The drop is measured by sign-off's IR check at the workload's power,
 which has not yet been run.
 
+Spare cells and revision ties
+-----------------------------
+
+The base carries spare cells, so that a functional change found after the
+masks are made can be put in with the metal layers alone. A fix of this
+block is most likely a register or two with their next-state gates, a select
+in a data path, an inverted condition or a late signal carried across the
+die. Each spare cluster holds the cells for such a fix, all LVT:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - A register. Its scan mux can also serve as a 2:1 mux in front of it.
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - Enables, decodes and next-state terms
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - Enables, decodes and next-state terms
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - A 2:1 mux with an inverter on the select, or an AND-OR
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - A counter or compare bit
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - Polarity, and the select of the mux
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - Drives a net across the core
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - Holds every input of the cluster low
+
+A cluster has 12 cells and 1.66 um2. Its tie cell holds all 23 inputs, and
+every output is left open, so no input floats and a cluster draws only
+leakage. To use a cell you cut its inputs from the tie net, connect them to
+their new nets and connect its output, all in metal. The cells are named
+``spare_<cluster>_<kind>_<n>`` (for example ``spare_07_nand2_1``), and each
+tie cell and its net ``spare_<cluster>_tie``. Every script that must tell
+spares apart matches the prefix ``spare_``.
+
+Placement of the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters stand on a grid of 21.6 um, twice the M7 strap pitch, centred
+on the core: 11 columns and 6 rows, the first point 10.53 um east and
+5.27 um north of the core's southwest corner. Each point serves a square of
+one pitch, so no place in the core is more than 15.3 um from its grid point.
+A point that falls on a macro, its halo or a placement blockage (the channel
+mouths) moves to the nearest place where the whole cluster fits clear of
+them, and is dropped if that place is more than half a pitch (10.8 um)
+away. The placement stage creates the clusters after the scan chains are
+stitched and the constraint check has run, and before legalization, which
+fits them in among the logic. It then fixes them.
+
+.. list-table:: Spare cells in the outline (run R07, placement)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Grid points
+     - 66
+   * - Moved over 1 um to clear a keep-out
+     - 21
+   * - Dropped
+     - 1, between bank pairs 1 and 2 at the south edge, where the nearest
+       free place lies 13.8 um away in a pair channel
+   * - Clusters
+     - 65
+   * - Cells
+     - 780, of them 130 flops
+   * - Area
+     - 108.0 um2, 0.38% of the core (237.06 x 118.53 um) and 0.36% of the
+       die (241.38 x 122.85 um)
+   * - Placed utilization
+     - 54.6%, against 54.3% without spares (R05)
+   * - Distance from a placed cell to the nearest cluster
+     - median 8.2 um, at most 16.7 um
+
+The plan check holds the placed layout to this: every cluster complete and
+fixed, a cluster for every grid point clear of the keep-outs, and no
+standard cell more than one pitch from a cluster.
+
+Spare flops
+~~~~~~~~~~~
+
+The clock pin of each spare flop is put on the ``core_clk`` net before the
+clock tree is built. The clock tree stage takes the spare flops as sinks like
+every other flop, so each ends on the nearest leaf of the built tree (130
+flops on 63 leaves in R07). A spare flop that a fix uses is then clocked
+without a change to the clock tree, which is frozen. D, SE and SI are tied
+low and QN is open. The spare flops are in no scan chain. A fix that uses one
+also links it into the chain of its leaf. The scan shift check and the plan
+check pass spare flops outside the chains and fail if one is in a chain.
+
+Protection
+~~~~~~~~~~
+
+The combinational spares, the tie cells and the tie nets are set dont-touch
+when they are created. The spare flops are set dont-touch only once the
+clock tree is built, because the tree builder stops on a dont-touch flop
+(ODB-0370). Repair, resizing, the removal of dead buffers after the second
+scan stitching and the ECO rounds therefore leave every spare as placed. The
+hand-off stage compares the master and place of every spare with the list
+that the placement stage wrote, and stops on any difference.
+
+Revision ties
+~~~~~~~~~~~~~
+
+The revision byte comes from 16 tie cells, a ``TIEHIx1`` and a ``TIELOx1``
+for each bit (``u_config_regs.u_revision_ties.g_bit[N].u_high`` and
+``u_low``), of which one drives the register read. After global placement
+the open cell of each bit is put on the next site in the row of the used one,
+to its right or else to its left, so that a change of the bit moves one
+short connection. Both cells of every bit and their nets are dont-touch and
+fixed. The hand-off stage checks that both cells of every bit are in place
+and that the used one still drives the register read.
+
+Spare map
+~~~~~~~~~
+
+The hand-off stage writes ``spare_map.csv`` from the final database, one row
+for each spare and revision tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``instance``
+     - Instance name as in the DEF
+   * - ``cell``
+     - Master
+   * - ``x_um``, ``y_um``
+     - Origin of the cell in the DEF, in um
+   * - ``cluster``
+     - Cluster number, or ``revision`` for the revision ties
+
+The stepping's map is written by the same stage from the stepping's own
+final database and checked against the same list, since its ECO rounds
+move no spare. Both hand-off folders carry their map, listed in
+``MANIFEST.csv`` as the view ``spares``.
+
+Cost
+~~~~
+
+The equivalence check of the placed netlist passes with the spare flops in
+it, because nothing reads them.
+
+.. list-table:: Base with spares (R07) against the base without (R05)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R05
+     - R07
+   * - Setup slack after placement, 0.980 ns
+     - +41.5 ps
+     - +60.8 ps
+   * - Setup slack after the clock tree, slow
+     - +7.3 ps
+     - +50.9 ps
+   * - Setup slack routed, slow
+     - +30.2 ps
+     - +55.2 ps
+   * - Hold slack routed, fast
+     - +14.3 ps
+     - +14.1 ps
+   * - Latest clock insertion routed, slow
+     - 271.5 ps
+     - 282.3 ps
+   * - Clock skew routed, slow
+     - 34.8 ps
+     - 37.1 ps
+   * - Routed cells, taps and macros aside
+     - 54,276
+     - 55,212
+   * - Router violations
+     - 0
+     - 0
+
+Of the 936 more routed cells, 780 are the spares. The revision ties came
+with the same RTL change, so the slack differences also hold that change and
+the run-to-run spread of placement.
+
 Protocol models
 ---------------
 

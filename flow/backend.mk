@@ -43,15 +43,18 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/inputs.sha
 
 eco: $(ECO_DIR)/final.odb
 
-# Hand-off views: DEF, netlist, SPEF, GDS, LEF and SDC, then a Liberty view for each corner in a session of its own
+# Hand-off views: DEF, netlist, SPEF, GDS, LEF, SDC and the spare map, then a Liberty view for each corner in a session
+# of its own. Both revisions are checked against the spare cells as the base was placed.
+SPARE_LIST := $(BUILD)/place/spare_cells.txt
 $(FINAL)/inputs.sha: FORCE | $(ECO_DIR)/final.odb
-	$(call stamp,$(ECO_DIR)/final.odb flow/finish.tcl flow/stream_gds.py flow/timing_view.tcl $(BACKEND_SOURCES),$(PNR_VERSION))
+	$(call stamp,$(ECO_DIR)/final.odb $(SPARE_LIST) flow/finish.tcl flow/stream_gds.py flow/timing_view.tcl $(BACKEND_SOURCES),$(PNR_VERSION))
 
 $(FINAL)/final.def: $(FINAL)/inputs.sha
 	@echo "hand-off views of $(DESIGN)"
 	@mkdir -p $(FINAL)
-	@STAGE_DIR=$(FINAL) INPUT_ODB=$(ECO_DIR)/final.odb MACRO_VIEWS=$(VIEWS) $(call PNR_RUN,$(FINAL)/finish) flow/finish.tcl \
-	  > /dev/null 2>&1 || { tail -30 $(FINAL)/finish.log; exit 1; }
+	@STAGE_DIR=$(FINAL) INPUT_ODB=$(ECO_DIR)/final.odb SPARE_LIST=$(SPARE_LIST) MACRO_VIEWS=$(VIEWS) \
+	  $(call PNR_RUN,$(FINAL)/finish) flow/finish.tcl > /dev/null 2>&1 || { tail -30 $(FINAL)/finish.log; exit 1; }
+	@grep -h "^finish: " $(FINAL)/finish.log
 
 $(FINAL)/$(DESIGN)_%.lib: $(FINAL)/final.def
 	@STAGE_DIR=$(FINAL) CORNER=$* MACRO_VIEWS=$(VIEWS) $(call PNR_RUN,$(FINAL)/view_$*) flow/timing_view.tcl \

@@ -286,6 +286,23 @@ proc centroid {insts} {
   list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
 }
 
+# Hold the spare flops once the tree reaches them. Each must hang on a leaf below a tap, as a functional flop does.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    if {[leaf_tap [clock_leaf $inst]] eq "none"} {
+      stop_flow "spare flop [$inst getName] is on no leaf of the tree"
+    }
+    lappend spare_flops $inst
+  }
+}
+if {![llength $spare_flops]} {
+  stop_flow "no spare flop found"
+}
+set_dont_touch [lmap inst $spare_flops { $inst getName }]
+set spare_leaves [lsort -unique [lmap inst $spare_flops { [clock_leaf $inst] getName }]]
+puts "spare: [llength $spare_flops] spare flops on [llength $spare_leaves] clock leaves, held from here on"
+
 # Read the chains of the placement stage
 set handle [open $::env(PLACE_DIR)/scan_chains.txt]
 set placed_chains {}
@@ -392,6 +409,7 @@ while {$again} {
   set again 0
   foreach inst [$block getInsts] {
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match clock* [$inst getName]]} continue
+    if {[$inst isDoNotTouch]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue

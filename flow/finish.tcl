@@ -18,10 +18,61 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 puts "finish: $renamed cells and nets renamed"
 
+# Check that every spare and revision tie stands as the placement stage left it
+if {![info exists ::env(SPARE_LIST)] || ![file exists $::env(SPARE_LIST)]} {
+  stop_flow "no list of the placed spare cells"
+}
+set handle [open $::env(SPARE_LIST)]
+set spare_list [split [string trim [read $handle]] \n]
+close $handle
+set problems {}
+set map {}
+foreach line $spare_list {
+  lassign $line name master x y cluster
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend problems "$name is gone"
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y]} {
+    lappend problems "$name is [[$inst getMaster] getName] at [$inst getLocation], placed as $master at $x $y"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![$inst isDoNotTouch]} {
+    lappend problems "$name is [$inst getPlacementStatus] and [expr {[$inst isDoNotTouch] ? {} : {not }}]dont-touch"
+  }
+  if {[regexp {^revision_(used|open)$} $cluster -> use]} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+    if {($use eq "used") != ($loads > 0)} {
+      lappend problems "revision tie $name was $use and drives $loads pins"
+    }
+    set cluster revision
+  }
+  lappend map [list $name $master $x $y $cluster]
+}
+if {[llength $problems]} {
+  stop_flow "spare cells changed after placement:\n[join [lrange $problems 0 19] \n]"
+}
+puts "finish: [llength $map] spare cells and revision ties as placed"
+
 # Database, DEF and netlist; the netlist leaves out taps and fillers
 write_db $stage_dir/final.odb
 write_def $stage_dir/final.def
 write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $stage_dir/final.v
+
+# Spare map for metal-only changes, in microns at each cell's origin
+set handle [open $stage_dir/spare_map.csv w]
+puts $handle "instance,cell,x_um,y_um,cluster"
+set dbu [$block getDefUnits]
+foreach item $map {
+  lassign $item name master x y cluster
+  puts $handle [format "%s,%s,%.3f,%.3f,%s" $name $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $cluster]
+}
+close $handle
 
 # Parasitics; the kit has one set of extraction rules, so every corner gets the same file
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

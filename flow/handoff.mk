@@ -8,13 +8,15 @@ HANDOFF := $(BUILD)/handoff
 
 # Stepping views from the ECO database, written as the base's are
 $(STEP)/final/inputs.sha: FORCE | $(STEP)/eco/final.odb
-	$(call stamp,$(STEP)/eco/final.odb flow/finish.tcl flow/stream_gds.py flow/timing_view.tcl $(BACKEND_SOURCES),$(PNR_VERSION) $(STEP_PERIOD))
+	$(call stamp,$(STEP)/eco/final.odb $(SPARE_LIST) flow/finish.tcl flow/stream_gds.py flow/timing_view.tcl $(BACKEND_SOURCES),$(PNR_VERSION) $(STEP_PERIOD))
 
 $(STEP)/final/final.def: $(STEP)/final/inputs.sha
 	@echo "hand-off views of the stepping"
 	@mkdir -p $(STEP)/final
-	@STAGE_DIR=$(STEP)/final INPUT_ODB=$(STEP)/eco/final.odb CORE_CLOCK_TARGET=$(STEP_PERIOD) MACRO_VIEWS=$(VIEWS) \
-	  $(call PNR_RUN,$(STEP)/final/finish) flow/finish.tcl > /dev/null 2>&1 || { tail -30 $(STEP)/final/finish.log; exit 1; }
+	@STAGE_DIR=$(STEP)/final INPUT_ODB=$(STEP)/eco/final.odb SPARE_LIST=$(SPARE_LIST) CORE_CLOCK_TARGET=$(STEP_PERIOD) \
+	  MACRO_VIEWS=$(VIEWS) $(call PNR_RUN,$(STEP)/final/finish) flow/finish.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(STEP)/final/finish.log; exit 1; }
+	@grep -h "^finish: " $(STEP)/final/finish.log
 
 $(STEP)/final/$(DESIGN)_%.lib: $(STEP)/final/final.def
 	@STAGE_DIR=$(STEP)/final CORNER=$* CORE_CLOCK_TARGET=$(STEP_PERIOD) MACRO_VIEWS=$(VIEWS) \
@@ -51,7 +53,7 @@ handoff_files = $(1)/final.gds:$(DESIGN).gds:layout:: $(1)/final.def:$(DESIGN).d
   $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN).$(corner).spef:$(DESIGN).$(corner).spef:parasitics:$(corner):) \
   $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).lib:$(DESIGN)_$(corner).lib:timing:$(corner):func) \
   $(foreach mode,$(VIEW_MODES),$(1)/$(DESIGN).$(mode).sdc:$(DESIGN).$(mode).sdc:constraints::$(mode)) \
-  $(BUILD)/cts/scan_chains.txt:scan_chains.txt:scan::shift
+  $(BUILD)/cts/scan_chains.txt:scan_chains.txt:scan::shift $(1)/spare_map.csv:spare_map.csv:spares::
 
 # Copy a revision's views into its folder and list them with their checksums
 define handoff_folder

@@ -160,9 +160,298 @@ foreach name {scan_en test_mode} {
 }
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Find the core, its rows and sites
+set db [ord::get_db]
+set core [$block getCoreArea]
+set row_step [expr {round($row_height * $dbu)}]
+set site_step [expr {round($site_width * $dbu)}]
+
+# Collect the areas that cells may not take: each macro with its halo, and every placement blockage
+set halo [expr {round($macro_halo * $dbu)}]
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Test that a box lies in the core, clear of every obstacle
+proc fits {x0 y0 x1 y1} {
+  global core obstacles
+  if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+    return 0
+  }
+  foreach box $obstacles {
+    lassign $box left bottom right top
+    if {$x0 < $right && $left < $x1 && $y0 < $top && $bottom < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Lay out a cluster in two rows, the flops either side of the tie cell in the first
+set members {}
+foreach {kind name count} $spare_cluster {
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend members [list ${kind}_$index $name]
+  }
+}
+set members [linsert $members 1 [list tie $spare_tie_cell]]
+set total_width 0
+foreach member $members {
+  set master [$db findMaster [lindex $member 1]]
+  if {$master eq "NULL"} {
+    stop_flow "spare cell [lindex $member 1] is in no library"
+  }
+  incr total_width [$master getWidth]
+}
+set offsets {}
+set x 0
+set row 0
+set footprint_width 0
+foreach member $members {
+  set width [[$db findMaster [lindex $member 1]] getWidth]
+  if {$row == 0 && $x > 0 && 2 * ($x + $width) > $total_width} {
+    set footprint_width $x
+    set x 0
+    set row 1
+  }
+  dict set offsets [lindex $member 0] [list $x [expr {$row * $row_step}]]
+  incr x $width
+}
+set footprint_width [expr {max($footprint_width, $x)}]
+set footprint_height [expr {($row + 1) * $row_step}]
+
+# Find the nearest place for a cluster centred on a grid point, on whole rows and sites, within half a pitch
+proc cluster_place {x y} {
+  global core row_step site_step footprint_width footprint_height obstacles spare_pitch dbu
+  set reach [expr {$spare_pitch * $dbu / 2.0}]
+  set left [expr {$x - $footprint_width / 2}]
+  set bottom [expr {$y - $footprint_height / 2}]
+  set lefts [list $left]
+  set bottoms [list $bottom]
+  foreach box $obstacles {
+    lassign $box x0 y0 x1 y1
+    lappend lefts [expr {$x0 - $footprint_width}] $x1
+    lappend bottoms [expr {$y0 - $footprint_height}] $y1
+  }
+  set candidates {}
+  foreach candidate_x $lefts {
+    if {abs($candidate_x - $left) > $reach} continue
+    set snapped_x [expr {[$core xMin] + $site_step * round(double($candidate_x - [$core xMin]) / $site_step)}]
+    foreach candidate_y $bottoms {
+      if {abs($candidate_y - $bottom) > $reach} continue
+      set snapped_y [expr {[$core yMin] + $row_step * round(double($candidate_y - [$core yMin]) / $row_step)}]
+      foreach nudge_x {0 1 -1} {
+        foreach nudge_y {0 1 -1} {
+          set place_x [expr {$snapped_x + $nudge_x * $site_step}]
+          set place_y [expr {$snapped_y + $nudge_y * $row_step}]
+          lappend candidates [list [expr {hypot($place_x - $left, $place_y - $bottom)}] $place_x $place_y]
+        }
+      }
+    }
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate distance place_x place_y
+    if {$distance > $reach} {
+      break
+    }
+    if {[fits $place_x $place_y [expr {$place_x + $footprint_width}] [expr {$place_y + $footprint_height}]]} {
+      return $candidate
+    }
+  }
+  return {}
+}
+
+# Place a cluster at each grid point, or drop the point if no place lies within half a pitch
+set clock_net [[$block findBTerm core_clk] getNet]
+if {$clock_net eq "NULL"} {
+  stop_flow "core_clk has no net for the spare flops"
+}
+set pitch [expr {round($spare_pitch * $dbu)}]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set columns [expr {int(ceil(double($core_width) / $pitch))}]
+set grid_rows [expr {int(ceil(double($core_height) / $pitch))}]
+set first_x [expr {[$core xMin] + ($core_width - ($columns - 1) * $pitch) / 2}]
+set first_y [expr {[$core yMin] + ($core_height - ($grid_rows - 1) * $pitch) / 2}]
+set spare_cells {}
+set spare_clusters {}
+set clusters 0
+set moved 0
+set dropped 0
+for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set point_x [expr {$first_x + $column * $pitch}]
+    set point_y [expr {$first_y + $grid_row * $pitch}]
+    set place [cluster_place $point_x $point_y]
+    if {![llength $place]} {
+      puts [format "spare: grid point (%.2f, %.2f) dropped, no free place within half a pitch" \
+        [expr {double($point_x) / $dbu}] [expr {double($point_y) / $dbu}]]
+      incr dropped
+      continue
+    }
+    lassign $place distance place_x place_y
+    if {$distance > $dbu} {
+      incr moved
+    }
+    set cluster [format %02d $clusters]
+    set tie_net [odb::dbNet_create $block $spare_prefix${cluster}_tie]
+    foreach member $members {
+      lassign $member label name
+      set inst [odb::dbInst_create $block [$db findMaster $name] $spare_prefix${cluster}_$label]
+      lassign [dict get $offsets $label] offset_x offset_y
+      $inst setLocation [expr {$place_x + $offset_x}] [expr {$place_y + $offset_y}]
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+          if {$label eq "tie"} {
+            $iterm connect $tie_net
+          }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $clock_net
+        } else {
+          $iterm connect $tie_net
+        }
+      }
+      # Flops stay free until the clock tree is built, which a dont-touch flop would stop
+      if {![string match SDF* $name]} {
+        $inst setDoNotTouch 1
+      }
+      lappend spare_cells $inst
+      dict set spare_clusters $inst $cluster
+    }
+    $tie_net setDoNotTouch 1
+    incr clusters
+  }
+}
+set spare_area 0.0
+foreach inst $spare_cells {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "spare: %d clusters at %d grid points (%d moved over 1 um to clear a keep-out, %d dropped), %d cells, %.1f um2" \
+  $clusters [expr {$columns * $grid_rows}] $moved $dropped [llength $spare_cells] $spare_area]
+
+# Find the revision ties; in each bit one cell drives the register read and the other is open
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set revision_bits {}
+foreach inst [$block getInsts] {
+  if {[regexp $revision_tie_pattern [$inst getName] -> bit]} {
+    set net [output_net $inst]
+    set used [expr {$net ne "NULL" && [llength [$net getITerms]] > 1}]
+    dict set revision_bits $bit [expr {$used ? "used" : "open"}] $inst
+    $inst setDoNotTouch 1
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+foreach bit [lsort -integer [dict keys $revision_bits]] {
+  if {[dict size [dict get $revision_bits $bit]] != 2} {
+    stop_flow "revision bit $bit has not one used and one open tie cell"
+  }
+}
+if {[dict size $revision_bits] != $revision_width} {
+  stop_flow "[dict size $revision_bits] revision bits found, not $revision_width"
+}
+
+# Put the open tie of each bit on the site beside the used one, right or else left, clear of fixed cells
+proc pair_ties {} {
+  global block revision_bits
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+      set box [$inst getBBox]
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  dict for {bit pair} $revision_bits {
+    set used [dict get $pair used]
+    set open [dict get $pair open]
+    lassign [$used getLocation] x y
+    set open_width [[$open getMaster] getWidth]
+    set top [expr {$y + [[$open getMaster] getHeight]}]
+    set place_x ""
+    foreach side_x [list [expr {$x + [[$used getMaster] getWidth]}] [expr {$x - $open_width}]] {
+      set side_right [expr {$side_x + $open_width}]
+      if {![fits $side_x $y $side_right $top]} continue
+      set clear 1
+      foreach box $fixed {
+        lassign $box x0 y0 x1 y1
+        if {$side_x < $x1 && $x0 < $side_right && $y < $y1 && $y0 < $top} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set place_x $side_x
+        break
+      }
+    }
+    if {$place_x eq ""} {
+      stop_flow "revision bit $bit: no free site beside [$used getName]"
+    }
+    $open setOrient [$used getOrient]
+    $open setLocation $place_x $y
+  }
+}
+pair_ties
+detailed_placement
+
+# Hold the legalized spares, then put the open ties back beside their pairs and hold them too
+foreach inst $spare_cells {
+  $inst setPlacementStatus FIRM
+}
+dict for {bit pair} $revision_bits {
+  [dict get $pair used] setPlacementStatus FIRM
+}
+pair_ties
+dict for {bit pair} $revision_bits {
+  [dict get $pair open] setPlacementStatus FIRM
+}
 detailed_placement
 check_placement -verbose
 optimize_mirroring
+dict for {bit pair} $revision_bits {
+  set cells [lsort -integer -index 1 [lmap inst [dict values $pair] { list $inst {*}[$inst getLocation] }]]
+  lassign $cells first second
+  set gap [expr {[lindex $second 1] - [lindex $first 1] - [[[lindex $first 0] getMaster] getWidth]}]
+  if {[lindex $first 2] != [lindex $second 2] || $gap != 0} {
+    stop_flow "revision bit $bit: the tie cells do not abut in one row"
+  }
+}
+puts "spare: [dict size $revision_bits] revision bits, each with its open tie cell on the next site"
+
+# List the spares and the revision ties, which the later stages must keep as placed here
+set handle [open $stage_dir/spare_cells.txt w]
+foreach inst $spare_cells {
+  lassign [$inst getLocation] x y
+  puts $handle [list [$inst getName] [[$inst getMaster] getName] $x $y [dict get $spare_clusters $inst]]
+}
+dict for {bit pair} $revision_bits {
+  dict for {use inst} $pair {
+    lassign [$inst getLocation] x y
+    puts $handle [list [$inst getName] [[$inst getMaster] getName] $x $y revision_$use]
+  }
+}
+close $handle
 estimate_parasitics -placement
 
 # Timing at the base period and at the stepping period

@@ -87,3 +87,22 @@ set scan_leaf_band 10.8
 set port_buffer_cell BUFx2_ASAP7_75t_L
 set place_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFHQN* SDFL* SDFH*_R SDFH*_SL DFFASRHQN*_R DFFASRHQN*_SL ICG*_R ICG*_SL}
 set clock_periods_ps {980 943}
+
+# Spare cells: one cluster at each point of a grid over the core, at twice the M7 strap pitch, all LVT. Every input of
+# a cluster is held by its own tie cell, and the outputs stay open.
+set spare_prefix spare_
+set spare_pitch 21.6
+set spare_cluster {
+  flop  SDFHx1_ASAP7_75t_L  2
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2  NOR2x1_ASAP7_75t_L  2
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  xor2  XOR2x1_ASAP7_75t_L  1
+  inv   INVx2_ASAP7_75t_L   2
+  buf   BUFx4_ASAP7_75t_L   1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+
+# Revision ties: a tie-high and a tie-low cell for each bit of the revision byte, one of them used
+set revision_width 8
+set revision_tie_pattern {u_revision_ties\.g_bit\\?\[([0-9]+)\\?\]\.u_(?:high|low)$}

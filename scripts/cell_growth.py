@@ -72,6 +72,8 @@ def category(name, master):
         return "tap cells"
     if master.startswith("fake"):
         return "macros"
+    if name.startswith("spare_"):
+        return "spare cells"
     if re.match(r"^(clkbuf|clkload|clock_|cts)", name):
         return "clock tree"
     if name.startswith("hold"):

@@ -2,6 +2,8 @@
 """Floorplan and scan plan check of a placed DEF."""
 
 import argparse
+import collections
+import math
 import os
 import re
 import sys
@@ -403,7 +405,12 @@ class PlanCheck:
                 if flop in placed:
                     problems.append("%s is in two chains" % flop)
                 placed.add(flop)
-        scan_flops = {name for name, item in self.layout.components.items() if item["master"].startswith("SDFH")}
+        spare_prefix = self.settings["spare_prefix"]
+        scan_flops = {name for name, item in self.layout.components.items()
+                      if item["master"].startswith("SDFH") and not name.startswith(spare_prefix)}
+        spares = sorted(name for name in placed if name.startswith(spare_prefix))
+        if spares:
+            problems.insert(0, "%d spare flops in a chain, such as %s" % (len(spares), spares[0]))
         missing = scan_flops - placed
         if missing:
             problems.append("%d scan flops in no chain, such as %s" % (len(missing), sorted(missing)[0]))
@@ -428,6 +435,67 @@ class PlanCheck:
             lengths.get(apb_chain, 0))
         self.verdict("scan_chains", problems, detail)
 
+    def check_spares(self):
+        """Complete, fixed spare clusters with a cluster within one pitch of every standard cell."""
+        problems = []
+        prefix = self.settings["spare_prefix"]
+        pitch = float(self.settings["spare_pitch"])
+        wanted = collections.Counter()
+        for kind, master, count in zip(*[iter(tcl_list(self.settings, "spare_cluster"))] * 3):
+            wanted[master] += int(count)
+        wanted[self.settings["spare_tie_cell"]] += 1
+        clusters = collections.defaultdict(list)
+        for name, item in self.layout.components.items():
+            if name.startswith(prefix):
+                clusters[name[len(prefix):].split("_")[0]].append((name, item))
+        centres = []
+        for cluster, members in sorted(clusters.items()):
+            found = collections.Counter(item["master"] for name, item in members)
+            if found != wanted:
+                problems.append("cluster %s holds %s" % (cluster, ", ".join(
+                    "%d %s" % (count, master) for master, count in sorted(found.items()))))
+            loose = [name for name, item in members if item["status"] != "FIXED"]
+            if loose:
+                problems.append("%d cells of cluster %s are not fixed, such as %s" % (len(loose), cluster, loose[0]))
+            placed = [item for name, item in members if item["x"] is not None]
+            if placed:
+                centres.append((sum(item["x"] for item in placed) / len(placed),
+                                sum(item["y"] for item in placed) / len(placed)))
+
+        # Grid points clear of every keep-out must each have kept their cluster
+        x0, y0, x1, y1 = self.core
+        columns = math.ceil((x1 - x0) / pitch - 1e-9)
+        rows = math.ceil((y1 - y0) / pitch - 1e-9)
+        halo = float(self.settings["macro_halo"])
+        keepouts = [(a[0] - halo, a[1] - halo, a[2] + halo, a[3] + halo) for a in map(self.box, self.macros)]
+        keepouts += [blockage["box"] for blockage in self.layout.blockages]
+        clear = 0
+        for row in range(rows):
+            for column in range(columns):
+                x = x0 + (x1 - x0 - (columns - 1) * pitch) / 2 + column * pitch
+                y = y0 + (y1 - y0 - (rows - 1) * pitch) / 2 + row * pitch
+                if not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in keepouts):
+                    clear += 1
+        if len(clusters) < clear:
+            problems.append("%d clusters for %d grid points clear of the keep-outs" % (len(clusters), clear))
+
+        # Every standard cell within one pitch of a cluster
+        farthest = 0.0
+        far = []
+        for name, item in self.layout.components.items():
+            if item["x"] is None or name in self.macros or name.startswith(prefix):
+                continue
+            if item["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
+                continue
+            distance = min((math.hypot(item["x"] - x, item["y"] - y) for x, y in centres), default=float("inf"))
+            farthest = max(farthest, distance)
+            if distance > pitch:
+                far.append(name)
+        if far:
+            problems.append("%d cells farther than %.1f um from a spare cluster, such as %s" % (len(far), pitch, far[0]))
+        self.verdict("spares", problems, "%d clusters of %d cells, every cell within %.1f um of one" % (
+            len(clusters), sum(wanted.values()), farthest))
+
     def run(self):
         self.check_utilization()
         self.check_orientation()
@@ -436,6 +504,7 @@ class PlanCheck:
         self.check_pins()
         self.check_layers()
         self.check_scan()
+        self.check_spares()
         return not self.failures
 
 

@@ -16,6 +16,7 @@ APB_CHAIN = 31
 VT_SUFFIXES = ("L", "R", "SL")
 KIT_SUFFIX = "_ASAP7_75t_R"
 FLOP_DELAY_NS = 0.02
+SPARE_PREFIX = "spare_"
 EMPTY_CELLS = ("TAPCELL", "FILLER", "FILLERxp5", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10")
 
 
@@ -235,7 +236,11 @@ def main():
 
         # Compare chain membership with the scan flops of the netlist
         listed = {name for names in chains.values() for name in names}
-        scan_flops = {name for name, cell in instances.items() if cell.startswith("SDF")}
+        # Spare flops have their scan inputs tied and join a chain only when a metal change uses them
+        spares = {name for name, cell in instances.items() if cell.startswith("SDF") and name.startswith(SPARE_PREFIX)}
+        scan_flops = {name for name, cell in instances.items() if cell.startswith("SDF")} - spares
+        log(f"netlist: {len(scan_flops)} scan flops, {len(spares)} spare flops outside the chains")
+        listed_spares = sorted(listed & spares)
         unknown = {chain: [name for name in names if not instances.get(name, "").startswith("SDF")]
                    for chain, names in chains.items()}
         unchained = sorted(scan_flops - listed)
@@ -276,6 +281,9 @@ def main():
         if unchained:
             failed += 1
             log(f"membership: FAIL: {len(unchained)} scan flops in no chain")
+        if listed_spares:
+            failed += 1
+            log(f"membership: FAIL: {len(listed_spares)} spare flops in a chain, first {listed_spares[0]}")
     except CheckError as error:
         log(f"scan shift: error: {error}")
         log(f"0 passed, {CHAINS} failed")
