@@ -8,6 +8,7 @@ import sys
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
 SKIPPED = re.compile(r"^(FILLER|DECAP)")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
 
 
 class ReportError(Exception):
@@ -121,6 +122,7 @@ def main():
     driver = {}
     loads = collections.defaultdict(list)
     output_net = {}
+    output_nets = collections.defaultdict(list)
     input_nets = collections.defaultdict(list)
     port_nets = set()
     for net, pins in nets.items():
@@ -130,11 +132,13 @@ def main():
             elif is_output(instance, pin):
                 driver[net] = instance
                 output_net[instance] = net
+                output_nets[instance].append(net)
             else:
                 loads[net].append((instance, pin))
                 input_nets[instance].append(net)
 
-    # Sort each hold cell by the ends of the chain of hold cells it sits in
+    # Sort each hold cell by the endpoints that it delays, followed through the logic behind it, since the repair
+    # may pad either side of a gate
     def is_hold(instance):
         return instance.startswith("hold")
 
@@ -156,16 +160,17 @@ def main():
             if net in port_nets and not loads[net]:
                 sinks.add("output port")
             for load, pin in loads[net]:
-                if is_hold(load):
-                    pending.append(output_net.get(load))
-                elif pin == "SI":
+                load_master = components.get(load, "")
+                if pin == "SI":
                     sinks.add("shift link from Q to SI")
-                elif components.get(load, "").startswith("fake"):
+                elif load_master.startswith("fake"):
                     sinks.add("SRAM input")
                 elif load.startswith("output"):
                     sinks.add("output port")
-                else:
+                elif SEQUENTIAL.match(load_master):
                     sinks.add("register to register")
+                else:
+                    pending.extend(output_nets[load])
         source = instance
         hops = 0
         while hops < 1000:
