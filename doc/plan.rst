@@ -843,7 +843,7 @@ pitch, with VDD and VSS alternating at half the pitch.
      - 0.54 um (along the rows)
    * - M5, over the logic
      - 0.12 um
-     - 10.8 um
+     - 5.4 um
    * - M5, over each macro
      - 0.12 um
      - 2.16 um
@@ -904,17 +904,30 @@ from the kit's layer resistances: M1 1.27, M2 0.83, M5 0.46, M6 0.38 and M7
      - 0.7 mV
      -
    * - M1 and M2 rails, fed by M5
-     - 10.8 um
+     - 5.4 um
      -
-     - 2.2 mV
+     - 0.6 mV
    * - Total
      -
      - 10.5 mV of 14 mV
-     - 12.9 mV of 14 mV
+     - 11.3 mV of 14 mV
 
 The levels are added as if their worst points lined up, which overstates the
-drop. The straps take about 10% of M7, 11% of M6, and 2% of M5 over the
-logic and 11% over the macros. The M7 level grows with the square of the M8
+drop. The straps take about 10% of M7, 11% of M6, and 4% of M5 over the
+logic and 11% over the macros.
+
+The M5 pitch over the logic was 10.8 um up to run R05, which left one strap
+of each net in an 8.64 um macro channel. The rows on the far side of that
+strap then hang on up to 6 um of M1 and M2 rail, fed from one end only. The
+channels of the north macro row hold the macros' clock gates and, as the
+tree falls, a leaf buffer or two, so their tops carry clock current. In R05
+a BUFx12f leaf buffer sat 3.2 um east of the only VDD strap of the channel
+between the first two transmit shadow macros, and the worst VDD drop rose
+from 1.09% (R04) to 1.37% there, with the grid, the feed points and the total
+power unchanged. With that one buffer moved 8.64 um down in a copy of the
+R05 layout, sign-off's IR check read 6.2 mV at that point instead of 9.6 mV.
+At a pitch of 5.4 um every channel holds a strap of each net, and no row is
+more than about 3.3 um of rail from a strap. The M7 level grows with the square of the M8
 pitch, so the estimate stays within the share for an M8 pitch of up to about
 21 um.
 

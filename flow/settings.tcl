@@ -63,7 +63,7 @@ set scan_max_chain_length 600
 # Power grid: pitches from the static drop budget, each net once per pitch
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 10.8
+set m5_strap_pitch 5.4
 set m5_strap_offset 2.7
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
