@@ -35,7 +35,17 @@ package bench_pkg;
   localparam logic [12:0] REG_RX_FRAMES = 13'h020;
   localparam logic [12:0] TX_TABLE_BASE = 13'h800;
   localparam logic [12:0] RX_TABLE_BASE = 13'h1000;
+
+  // Revision: the ID and whether INIT clears ERR_COUNT
+`ifdef CROCODILE_DMX_M1
+  localparam string REVISION = "m1";
+  localparam logic [31:0] ID_VALUE = 32'h444D5802;
+  localparam bit INIT_CLEARS_ERR_COUNT = 1'b0;
+`else
+  localparam string REVISION = "base";
   localparam logic [31:0] ID_VALUE = 32'h444D5801;
+  localparam bit INIT_CLEARS_ERR_COUNT = 1'b1;
+`endif
 
   localparam int CTRL_TX_EN = 0;
   localparam int CTRL_RX_EN = 1;
@@ -110,6 +120,8 @@ package bench_pkg;
   bit ignore_stall = 1'b1;
   // Words and credits sent before a restart may still arrive; the receive monitor ignores them
   bit link_draining = 1'b0;
+  // ERR_COUNT as the revision keeps it: framing errors since the last core reset, or since the last INIT
+  int expected_err_count = 0;
 
   // Records whose 128 beats were taken, waiting for this end's frame
   int sampled_records [$];

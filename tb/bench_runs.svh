@@ -5,6 +5,7 @@ task automatic core_reset_pulse(input string what);
   bench_note($sformatf("core reset: %s", what));
   core_rst_n = 1'b0;
   core_in_reset = 1'b1;
+  expected_err_count = 0;
   link_running = 1'b0;
   ignore_stall = 1'b1;
   restart_components();
@@ -367,7 +368,7 @@ task automatic run_resets();
   u_source.run(12, 1, 5, LAST_MISSING);
   wait_streams(3);
   u_apb.expect_read(REG_ERR_CAUSE, 32'h1 << CAUSE_FAB_LAST, 32'hFFFF_FFFF, "FAB_LAST: ERR_CAUSE");
-  u_apb.expect_read(REG_ERR_COUNT, 32'h0, 32'hFFFF_FFFF, "FAB_LAST: ERR_COUNT");
+  u_apb.expect_read(REG_ERR_COUNT, expected_err_count, 32'hFFFF_FFFF, "FAB_LAST: ERR_COUNT");
   u_apb.expect_read(REG_STATUS, 32'h0, 32'h08, "FAB_LAST: STATUS.LINK_ERR");
 
   // INIT after traffic keeps S and the tables, and clears the rest
@@ -534,6 +535,36 @@ task automatic run_enables();
   expect_no_errors("enables");
 endtask
 
+// Two far frames, then a faulty third one while the stream-out of the second is held at beat 2; a CREDIT
+// fault sends two frames and a credit that no frame is waiting for
+task automatic send_faulty_frame(input int first, input int fault);
+  int waited = 0;
+  u_far.step_delay = 140;
+  plan_far(first, fault == FAULT_CREDIT ? 2 : 3);
+  emulate(first, 1, 5);
+  wait_streams(1);
+  u_sink.hold_at_beat = 2;
+  u_far.step_delay = 0;
+  if (fault != FAULT_CREDIT) begin
+    u_far.fault = fault;
+    u_far.fault_frame = 2;
+  end
+  emulate(first + 1, 1, 5);
+  if (fault == FAULT_CREDIT) begin
+    while (!(u_far.near_markers == 2 && u_far.credit_due.size() == 0) && waited < 20000) begin
+      @(posedge test_tick);
+      waited++;
+    end
+    wait_core(10);
+    u_far.spurious_credit_at = u_far.cycle + 10;
+  end else begin
+    while (u_far.sent < 3 && waited < 20000) begin
+      @(posedge test_tick);
+      waited++;
+    end
+  end
+endtask
+
 task automatic run_framing_errors();
   int causes [0:10] = '{CAUSE_BANK, CAUSE_HEADER, CAUSE_MARKER, CAUSE_MARKER, CAUSE_SHORT, CAUSE_SHORT,
                         CAUSE_LONG, CAUSE_EARLY, CAUSE_EARLY, CAUSE_OVERRUN, CAUSE_CREDIT};
@@ -589,40 +620,80 @@ task automatic run_framing_errors();
       end
       wait_core(100);
     end else begin
-      u_far.step_delay = 140;
-      plan_far(first, fault == FAULT_CREDIT ? 2 : 3);
-      emulate(first, 1, 5);
-      wait_streams(1);
-      // Hold the stream-out of the next frame while the faulty frame arrives
-      u_sink.hold_at_beat = 2;
-      u_far.step_delay = 0;
-      if (fault != FAULT_CREDIT) begin
-        u_far.fault = fault;
-        u_far.fault_frame = 2;
-      end
-      emulate(first + 1, 1, 5);
-      if (fault == FAULT_CREDIT) begin
-        while (!(u_far.near_markers == 2 && u_far.credit_due.size() == 0) && waited < 20000) begin
-          @(posedge test_tick);
-          waited++;
-        end
-        wait_core(10);
-        u_far.spurious_credit_at = u_far.cycle + 10;
-      end else begin
-        while (u_far.sent < 3 && waited < 20000) begin
-          @(posedge test_tick);
-          waited++;
-        end
-      end
+      send_faulty_frame(first, fault);
     end
     wait_core(60);
     // The stream-out of the committed frame goes on with the committed values
     u_sink.release_hold = 1'b1;
     wait_streams(fault == FAULT_EARLY || fault == FAULT_EARLY_AFTER_CREDIT ? 1 : 2);
-    expect_link_error(causes[i], fault == FAULT_CREDIT ? 0 : 1, what);
+    // A CREDIT error stops the link but is no framing error
+    if (fault != FAULT_CREDIT)
+      count_framing_error();
+    expect_link_error(causes[i], expected_err_count, what);
     ready_low_expected = 1'b1;
     wait_core(50);
   end
+endtask
+
+// Framing error, restart, framing error, restart: ERR_COUNT by revision, then a core reset
+task automatic run_error_restarts();
+  int near_slots = table_slots[record_near_table[0]];
+  int far_slots = table_slots[record_far_table[0]];
+  int first_faults [0:1] = '{FAULT_BANK, FAULT_HEADER};
+  int first_causes [0:1] = '{CAUSE_BANK, CAUSE_HEADER};
+  int refused;
+  loopback = 1'b0;
+  if (INIT_CLEARS_ERR_COUNT)
+    bench_note($sformatf("revision %s: ID %h, INIT clears ERR_COUNT", REVISION, ID_VALUE));
+  else
+    bench_note($sformatf("revision %s: ID %h, INIT keeps ERR_COUNT", REVISION, ID_VALUE));
+  restart_link(0, 1'b1, -1, -1, "error_restarts bring-up");
+
+  // Two rounds of traffic, a framing error and the restart sequence
+  for (int round = 0; round < 2; round++) begin
+    int first = 3 * round;
+    string what = $sformatf("error_restarts, error %0d", round + 1);
+    bench_note(what);
+    link_running = 1'b0;
+    send_faulty_frame(first, first_faults[round]);
+    wait_core(60);
+    u_sink.release_hold = 1'b1;
+    wait_streams(2);
+    count_framing_error();
+    expect_frame_counters(2, what);
+    expect_link_error(first_causes[round], INIT_CLEARS_ERR_COUNT ? 1 : round + 1, what);
+    ready_low_expected = 1'b1;
+    wait_core(50);
+
+    // The restart clears ERR_COUNT in the base and the stepping, and keeps it in revision m1
+    what = $sformatf("error_restarts, restart %0d", round + 1);
+    bench_note(what);
+    restart_link(first + 3, 1'b0, near_slots, far_slots, what);
+    u_apb.expect_read(REG_ERR_COUNT, INIT_CLEARS_ERR_COUNT ? 0 : round + 1, 32'hFFFF_FFFF, {what, ": ERR_COUNT"});
+  end
+
+  // Traffic after the second restart
+  plan_far(6, 2);
+  emulate(6, 2, 5);
+  wait_streams(2);
+  expect_frame_counters(2, "error_restarts, traffic after the second restart");
+  expect_no_errors("error_restarts, traffic after the second restart");
+  u_apb.expect_read(REG_ERR_COUNT, INIT_CLEARS_ERR_COUNT ? 0 : 2, 32'hFFFF_FFFF,
+                    "error_restarts, traffic after the second restart: ERR_COUNT");
+  u_apb.expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "error_restarts: ID");
+
+  // A core reset clears ERR_COUNT in every revision
+  wait_far_idle("error_restarts, before the core reset");
+  core_reset_pulse("after two framing errors");
+  wait_core_ready(refused);
+  u_apb.expect_read(REG_ERR_COUNT, 32'h0, 32'hFFFF_FFFF, "error_restarts, after the core reset: ERR_COUNT");
+  expect_registers_after_init(0, 0, "error_restarts, after the core reset");
+  restart_link(9, 1'b1, -1, -1, "error_restarts, restart after the core reset");
+  plan_far(9, 1);
+  emulate(9, 1, 5);
+  wait_streams(1);
+  expect_frame_counters(1, "error_restarts, traffic after the core reset");
+  expect_no_errors("error_restarts, traffic after the core reset");
 endtask
 
 task automatic run_backpressure();

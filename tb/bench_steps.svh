@@ -45,7 +45,7 @@ task automatic expect_registers_after_init(input int tx_slots, input int rx_slot
   u_apb.expect_read(REG_TX_SLOTS, tx_slots, 32'hFFFF_FFFF, {what, ": TX_SLOTS"});
   u_apb.expect_read(REG_RX_SLOTS, rx_slots, 32'hFFFF_FFFF, {what, ": RX_SLOTS"});
   u_apb.expect_read(REG_ERR_CAUSE, 32'h0, 32'hFFFF_FFFF, {what, ": ERR_CAUSE"});
-  u_apb.expect_read(REG_ERR_COUNT, 32'h0, 32'hFFFF_FFFF, {what, ": ERR_COUNT"});
+  u_apb.expect_read(REG_ERR_COUNT, expected_err_count, 32'hFFFF_FFFF, {what, ": ERR_COUNT"});
   u_apb.expect_read(REG_TX_FRAMES, 32'h0, 32'hFFFF_FFFF, {what, ": TX_FRAMES"});
   u_apb.expect_read(REG_RX_FRAMES, 32'h0, 32'hFFFF_FFFF, {what, ": RX_FRAMES"});
   u_apb.expect_read(REG_STATUS, 32'h43, 32'h7F, {what, ": STATUS"});
@@ -62,6 +62,12 @@ task automatic wait_power_on();
   quiet_expected = 1'b1;
 endtask
 
+// Framing errors count up to 16 bits and saturate
+function automatic void count_framing_error();
+  if (expected_err_count < 32'hFFFF)
+    expected_err_count++;
+endfunction
+
 // Write CTRL.INIT, which must complete without PSLVERR, and wait until initialization ends
 task automatic initialize_block(input string what);
   int refused;
@@ -76,6 +82,8 @@ task automatic initialize_block(input string what);
   wait_core_ready(refused);
   if (refused == 0)
     bench_error($sformatf("%s: no access was refused during initialization", what));
+  if (INIT_CLEARS_ERR_COUNT)
+    expected_err_count = 0;
   restart_components();
   core_in_reset = 1'b0;
   quiet_expected = 1'b1;
@@ -252,7 +260,7 @@ endtask
 
 task automatic expect_no_errors(input string what);
   u_apb.expect_read(REG_ERR_CAUSE, 32'h0, 32'hFFFF_FFFF, {what, ": ERR_CAUSE"});
-  u_apb.expect_read(REG_ERR_COUNT, 32'h0, 32'hFFFF_FFFF, {what, ": ERR_COUNT"});
+  u_apb.expect_read(REG_ERR_COUNT, expected_err_count, 32'hFFFF_FFFF, {what, ": ERR_COUNT"});
   u_apb.expect_read(REG_STATUS, 32'h0, 32'h08, {what, ": STATUS.LINK_ERR"});
 endtask
 

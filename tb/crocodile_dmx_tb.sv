@@ -249,7 +249,7 @@ module crocodile_dmx_tb;
     end
     if ($value$plusargs("seed=%d", seed))
       ;
-    bench_note($sformatf("run %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns));
+    bench_note($sformatf("run %s, seed %0d, core clock %0.3f ns, revision %s", test_name, seed, period_ns, REVISION));
     // A run may share another run's case file (+case=NAME)
     case_name = test_name;
     if ($value$plusargs("case=%s", case_name))
@@ -279,6 +279,7 @@ module crocodile_dmx_tb;
       "farend": run_farend();
       "registers": run_registers();
       "apb_reset_clocks": run_apb_reset_clocks();
+      "error_restarts": run_error_restarts();
       default: bench_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
