@@ -988,9 +988,10 @@ A cluster has 12 cells and 1.66 um2. Its tie cell holds all 23 inputs, and
 every output is left open, so no input floats and a cluster draws only
 leakage. To use a cell you cut its inputs from the tie net, connect them to
 their new nets and connect its output, all in metal. The cells are named
-``spare_<cluster>_<kind>_<n>`` (for example ``spare_07_nand2_1``), and each
-tie cell and its net ``spare_<cluster>_tie``. Every script that must tell
-spares apart matches the prefix ``spare_``.
+``spare_<cluster>_<kind>_<n>`` (for example ``spare_07_nand2_1``), each tie
+cell ``spare_<cluster>_tie`` and its net ``spare_<cluster>_low``. A net must
+not share its name with a cell, because a netlist reader then stops. Every
+script that must tell spares apart matches the prefix ``spare_``.
 
 Placement of the clusters
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -304,7 +304,7 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
       incr moved
     }
     set cluster [format %02d $clusters]
-    set tie_net [odb::dbNet_create $block $spare_prefix${cluster}_tie]
+    set tie_net [odb::dbNet_create $block $spare_prefix${cluster}_low]
     foreach member $members {
       lassign $member label name
       set inst [odb::dbInst_create $block [$db findMaster $name] $spare_prefix${cluster}_$label]
