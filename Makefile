@@ -160,4 +160,5 @@ clean:
 	rm -rf $(BUILD)
 -include flow/backend.mk
 include eco/eco.mk
+include eco/metal.mk
 include flow/handoff.mk

@@ -281,3 +281,197 @@ Limitations
 - After a round that moves wires the router's timing uses the kit's
   extraction rules, which read a few ps worse than sign-off's. It is reported
   as an estimate.
+
+Metal-only revision m1
+----------------------
+
+Revision m1 is the stepping's routed layout with a functional change made in
+metal and via layers alone. Its RTL is the stepping's with the define
+``CROCODILE_DMX_M1``, which makes two changes (*Crocodile-DMX interface*,
+section Revisions):
+
+- ``ERR_COUNT`` (``u_config_regs.error_count``) is cleared by the core reset
+  alone, where the stepping clears it on reset or ``init_busy``.
+- The revision byte of ``ID`` reads 0x02. Bit 0 moves from its tie-high cell
+  to its tie-low cell and bit 1 the other way. Both cells of every bit are
+  placed, so only wires change.
+
+Every cell of the stepping, fill included, keeps its master and place. The
+new logic is made from the spare cells that the placement stage spread over
+the core, and the spare map of the stepping's hand-off folder lists them.
+The sign-off configuration of m1 is ``signoff/crocodile_dmx_m1.toml``.
+
+How the edits are found
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``metal_edits.py`` reads the stepping's netlist, its DEF and the cell
+functions of the Liberty, and traces the next-state cones of the 16 counter
+registers back to registers, ports and tie cells. A net of those cones is a
+clear net if its function is ``init_busy`` ORed with a reset function R of
+other sources, or the complement of that. R is taken from the clear net with
+the fewest sources and must be the same for every clear net. In the
+synthesized netlist the clear is an OR2 of the reset and ``init_busy``
+followed by an inverter, and the layout adds buffers to both.
+
+1. Every cone pin that reads a clear net is listed. If ``init_busy`` reaches a
+   cone cell in any other way, the script stops, because no edit of the
+   listed kinds would then give the m1 function.
+2. A cell whose function changes and whose output also feeds other registers
+   is shared. It gets a copy, and the counter's side of its fan-out moves to
+   the copy. The copy is mapped to the cheapest circuit of spare kinds
+   (NAND2, NOR2, AOI22, XOR2, INV, BUF and the cluster's tie-low). A copy
+   whose function is already on a net, such as an inverter behind a copied
+   gate mapped as NAND2 and INV, needs no cell.
+3. Pins that read the clear move to a new net ``m1_reset``, driven by a spare
+   buffer, and pins that read its complement move to ``m1_reset_n``, driven
+   by a spare inverter. Each of the two spares reads the nearest net that
+   carries R.
+4. Each revision bit whose value differs moves its net to the other tie cell.
+
+Each spare is the free spare of the needed kind nearest to the cells it
+joins (the centroid of the pins it drives, or the copied cell), and the log
+states that distance. A spare is free when all its inputs sit on a tie net
+and nothing reads its output. Before it writes the list, the script applies
+it to the netlist in memory and simulates both netlists on 4,096 random
+patterns. Each counter input must then take the stepping's next state with
+``init_busy`` idle, every other register input or output behind an edited
+cell its stepping function, and each revision net its new value. The
+equivalence checker still judges the result.
+
+The edit list ``edits.tsv`` has one row for each pin: the action
+(``disconnect`` or ``connect``), the instance, the pin, the net and the reason.
+
+Layout, views and checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``metal_apply.tcl`` reads the stepping's routed database and applies the
+list through the database, creating the new nets. The spares, their tie nets
+and the revision ties are dont-touch: the script lifts that on the edited
+cells and nets and sets it again afterwards. It sets nothing else. The
+wiring of every net that gains or loses a pin is removed, and those nets
+alone are routed again, globally and then in detail. The script stops if a
+routing violation remains or if any cell differs in master, place or
+orientation from the input. Nets left without a pin, the outputs of the
+revision ties that are no longer read, are removed.
+
+The hand-off views are then written as the stepping's (``flow/finish.tcl``
+and ``flow/timing_view.tcl`` at 943 ps). The hand-off stage checks every
+spare and revision tie against the placement's list. The edit stage
+therefore writes ``spare_cells.txt``, that list with the use of each moved
+revision tie swapped.
+
+The equivalence checker proves the hand-off netlist equal to the synthesis of
+the m1 RTL, with ``scan_en`` held at 0 and the scan outputs taken off, as in
+a stepping round. ``metal_report.py`` compares the DEF of the stepping with
+that of m1. It fails when a cell was added, removed, moved or given another
+master, when the supply wiring changed, when a layer outside ``M1_LAYERS``
+changed, or when the equivalence was not proved.
+
+Running it
+~~~~~~~~~~
+
+``make m1`` builds the stepping first if it is out of date, then the m1
+synthesis in ``build/crocodile_dmx/m1/synth``, the edits, the layout, the
+hand-off views, the equivalence check and the report. To start from another
+routed layout, name its hand-off folder and the placement's spare list::
+
+    make m1 BUILD=/scratch/m1 M1_INPUT_DIR=/builds/r07/final SPARE_LIST=/builds/r07/place/spare_cells.txt
+
+The input folder must hold ``final.odb``, ``final.def``, ``final.v`` and
+``spare_map.csv`` of one hand-off stage. ``make m1-selftest`` builds a small
+netlist with one spare cluster and checks that:
+
+- the complement of the clear and the clear itself move to the two new reset
+  nets, and the shared enable gate is copied into spares while the register
+  that shares it keeps it,
+- the counter takes the stepping's next state with ``init_busy`` idle, the
+  other register keeps its function and the revision reads 0x02, by
+  exhaustive truth tables,
+- the script's own check refuses an edit list that leaves one clear pin,
+- the derivation fails when ``init_busy`` reaches a cone gate outside the
+  clear term, and when no free spare is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File in ``build/crocodile_dmx/m1``
+     - Contents
+   * - ``edits.tsv``, ``edits.log``
+     - the edit list, and the derivation with each spare and its distance
+   * - ``spare_cells.txt``
+     - the placement's spare list with the moved revision ties swapped
+   * - ``layout/``
+     - the edited database, DEF and netlist, the nets routed again, the
+       router's violations and a timing estimate by the kit's extraction
+   * - ``final/``
+     - the hand-off views: GDS, DEF, netlist, LEF, SPEF, Liberty, SDC and
+       the spare map
+   * - ``equivalence.done``, ``equivalence/``
+     - the verdict, and the job and log of the equivalence checker
+   * - ``report.txt``
+     - spares used, nets changed, wire length and shapes by layer, cells
+       added, removed and moved
+
+Results on R07
+~~~~~~~~~~~~~~
+
+The chain has run on the routed base of run R07, the first layout with spare
+cells, in a scratch build (``make m1`` with ``M1_INPUT_DIR`` and
+``SPARE_LIST`` naming R07's hand-off folder and placement list). That layout
+is the base at 1.02 GHz, since R07 has no stepping. The m1 synthesis, the
+edits, the hand-off views, the equivalence check and the report took 3 min
+42 s on 8 threads, and the edits with their routing about 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value on R07
+   * - Clear pins moved
+     - 12 to ``m1_reset_n``, 1 to ``m1_reset``
+   * - Shared cells copied
+     - 1 AND2 (as NAND2 and INV); the inverter behind it needs no cell
+   * - Spares used
+     - 4 in one cluster (BUFx4, two INVx2, NAND2x1), 1.5 to 3.4 um from
+       the cells they drive
+   * - Edits
+     - 64 (34 connect, 30 disconnect), 4 nets created
+   * - Nets routed again
+     - 13, with 0 router violations
+   * - Wire length added
+     - 13.4 um
+   * - Layers touched
+     - M1 to M7 and V1 to V6
+   * - Cells added, removed or moved
+     - 0 of 427,699 (fill and taps included)
+   * - Equivalence with the m1 synthesis
+     - proved
+   * - Timing estimate (kit extraction, 943 ps)
+     - setup +18.2 ps, hold +14.1 ps; paths through the new nets +237 ps
+
+Sign-off's ``frozen`` and ``equiv`` checks were run on that result with a
+scratch configuration like ``signoff/crocodile_dmx_m1.toml`` whose start was
+R07's DEF. R07 names each spare cluster's tie cell and its net alike
+(``spare_00_tie``), which sign-off's netlist reader refuses, so the check read
+copies of both DEFs with the tie nets renamed. Both checks passed: base
+layers, placement, clock tree, pins, pin order, outline and M8, V7, M9 and V8
+unchanged, 0 cells added, removed, resized or moved, 13 nets rerouted as
+the report counts them, and every register, output and macro input proved
+equal to the m1 synthesis. No other sign-off check has run
+on m1, and no m1 layout has been made from a stepping with spares.
+
+Limitations of m1
+~~~~~~~~~~~~~~~~~
+
+- A net that loses or gains a pin is routed again whole. The two clear nets
+  reach M7, so their new wiring changes M5 to M7 and V4 to V6 as well, where
+  a trim of the branches that lead to the moved pins would touch M1 to M4
+  alone. ``[frozen]`` therefore holds only M8, V7, M9 and V8.
+- The derivation handles a change in which the counter's clear loses one of
+  its terms, and copies shared cells only where each input of a copy is an
+  input of the original, the reset or another copy. Spare flops are never
+  used, so no chain changes.
+- The timing of m1 rests on the router's estimate until sign-off times its
+  hand-off views.

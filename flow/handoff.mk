@@ -1,4 +1,4 @@
-# Hand-off views of both revisions
+# Hand-off views of the three revisions
 
 .PHONY: step handoff check-abstract check-abstract-bad
 
@@ -82,14 +82,22 @@ $(HANDOFF)/base/MANIFEST.csv: $(HANDOFF)/commit.txt $(BASE_VIEWS)
 $(HANDOFF)/step/MANIFEST.csv: $(HANDOFF)/commit.txt $(STEP_VIEWS)
 	$(call handoff_folder,step,$(STEP)/final)
 
-handoff: $(HANDOFF)/base/MANIFEST.csv $(HANDOFF)/step/MANIFEST.csv
+# Revision m1 also keeps its change report beside the views
+M1_VIEWS := $(M1)/final/final.def $(foreach corner,$(VIEW_CORNERS),$(M1)/final/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(M1)/final/$(DESIGN).$(mode).sdc)
+
+$(HANDOFF)/m1/MANIFEST.csv: $(HANDOFF)/commit.txt $(M1_VIEWS) $(M1)/report.txt
+	$(call handoff_folder,m1,$(M1)/final)
+	@cp $(M1)/report.txt $(HANDOFF)/m1/metal_change_report.txt
+
+handoff: $(HANDOFF)/base/MANIFEST.csv $(HANDOFF)/step/MANIFEST.csv $(HANDOFF)/m1/MANIFEST.csv
 
 # The abstract of each revision against the floorplan and its netlist's ports
 CHECK_ABSTRACT = python3 scripts/check_abstract.py --settings flow/settings.tcl
 
 check-abstract: handoff
 	@status=0; \
-	for revision in base step; do \
+	for revision in base step m1; do \
 	  $(CHECK_ABSTRACT) $(HANDOFF)/$$revision/$(DESIGN).lef --netlist $(HANDOFF)/$$revision/$(DESIGN).v || status=1; \
 	done; \
 	exit $$status

@@ -26,9 +26,10 @@ step() {
 
 # Sign-off verdict of a run: PARTIAL or OPEN passes, anything else fails
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/crocodile_dmx.toml "$@" --out "${out}" > "${out}.log" 2>&1
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "${config}" "$@" --out "${out}" > "${out}.log" 2>&1
   local status=$?
   tail -n 25 "${out}.log"
   grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)" "${out}.log" && [ ${status} -eq 0 ]
@@ -37,18 +38,22 @@ signoff_step() {
 mkdir -p build/signoff
 
 step "sign-off lock, design, bench, mutants and coverage" \
-  signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
+  signoff_step signoff/crocodile_dmx.toml build/signoff/ci_function --only lock,design,bench,mutants,coverage
+step "sign-off design and bench of revision m1" \
+  signoff_step signoff/crocodile_dmx_m1.toml build/signoff/ci_function_m1 --only design,bench
 step "flow through placement" make place
 step "floorplan and scan plan check" make check
 step "plan check fails on a bad plan" make check-plan-bad
 step "own checks fail on bad cases" make check-backend-bad
 step "abstract check fails on a bad abstract" make check-abstract-bad
 step "stepping ECO selection and report on good and bad cases" make eco-selftest
+step "metal-only change: edit derivation on good and bad cases" make m1-selftest
 step "equivalence of the placed netlist" make equivalence
 step "scan shift through every chain of the placed netlist" \
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/place/place.v SCAN_CHAINS=build/crocodile_dmx/place/scan_chains.txt
 step "scan shift fails on bad chains" make scan-shift-bad SCAN_NETLIST=build/crocodile_dmx/place/place.v SCAN_CHAINS=build/crocodile_dmx/place/scan_chains.txt
 step "four-state reset check" make reset-xcheck
+step "four-state reset check of revision m1" make reset-xcheck REVISION_DEFINES=CROCODILE_DMX_M1
 step "four-state reset check fails on a bad reset" make reset-xcheck-bad
 step "early sign-off of the placed layout" make early
 

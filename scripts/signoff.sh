@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off of both revisions and the project's own checks
+# Full sign-off of the three revisions and the project's own checks
 set -u
 
 cd "$(dirname "$0")/.."
@@ -34,32 +34,37 @@ signoff_verdict() {
 
 mkdir -p build/signoff
 
-step "both revisions to GDS and their hand-off folders" make handoff
+step "the three revisions to GDS and their hand-off folders" make handoff
 
-# Run both sign-offs side by side, seven cores each, then judge each
-echo "signoff: sign-off of both revisions, side by side"
+# Run the three sign-offs side by side, five cores each, then judge each
+echo "signoff: sign-off of the three revisions, side by side"
 start=$(date +%s)
-signoff run signoff/crocodile_dmx.toml -j 7 ${flags} --out build/signoff/crocodile_dmx \
-  > build/signoff/crocodile_dmx.log 2>&1 &
-base_job=$!
-signoff run signoff/crocodile_dmx_eco.toml -j 7 ${flags} --out build/signoff/crocodile_dmx_eco \
-  > build/signoff/crocodile_dmx_eco.log 2>&1 &
-step_job=$!
-wait ${base_job} ${step_job}
-echo "signoff: both sign-offs ended after $(( $(date +%s) - start )) s"
+jobs=()
+for config in crocodile_dmx crocodile_dmx_eco crocodile_dmx_m1; do
+  signoff run signoff/${config}.toml -j 5 ${flags} --out build/signoff/${config} > build/signoff/${config}.log 2>&1 &
+  jobs+=($!)
+done
+wait "${jobs[@]}"
+echo "signoff: the three sign-offs ended after $(( $(date +%s) - start )) s"
 step "sign-off of the base revision" signoff_verdict build/signoff/crocodile_dmx
 step "sign-off of the stepping" signoff_verdict build/signoff/crocodile_dmx_eco
+step "sign-off of revision m1" signoff_verdict build/signoff/crocodile_dmx_m1
 step "clock insertion and skew, SLVT share and utilization of the base" make check-backend
 step "SLVT share of the stepping" python3 scripts/check_slvt.py build/crocodile_dmx/step/final/final.v
-step "abstracts of both revisions against the floorplan" make check-abstract
+step "SLVT share of revision m1" python3 scripts/check_slvt.py build/crocodile_dmx/m1/final/final.v
+step "abstracts of the three revisions against the floorplan" make check-abstract
 step "scan shift through every chain of the base" make scan-shift
 step "scan shift through every chain of the stepping" \
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/step/final/final.v
-step "four-state reset check" make reset-xcheck
+step "scan shift through every chain of revision m1" \
+  make scan-shift SCAN_NETLIST=build/crocodile_dmx/m1/final/final.v
+step "four-state reset check of the base and stepping RTL" make reset-xcheck
+step "four-state reset check of the m1 RTL" make reset-xcheck REVISION_DEFINES=CROCODILE_DMX_M1
 step "proofs of the two mutants that no run reaches" make proofs
 step "the same proofs fail on mutants that change an output" make proofs-bad
 step "block share of the IR drop, base" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx/report.json
 step "block share of the IR drop, stepping" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx_eco/report.json
+step "block share of the IR drop, revision m1" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx_m1/report.json
 
 if [ ${failed} -ne 0 ]; then
   printf 'signoff: failed: %s\n' "${failures[@]}"

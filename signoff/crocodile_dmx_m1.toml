@@ -1,0 +1,37 @@
+# Crocodile-DMX revision m1, 1.06 GHz: the stepping's layout with a functional change in metal and via layers only
+include = ["signoff/crocodile_dmx.limits.toml", "signoff/crocodile_dmx_common.toml"]
+name = "crocodile_dmx-m1"
+design = "designs/crocodile_dmx_m1.json"
+
+[files]
+synth = "build/crocodile_dmx/m1/synth/synth.v"
+def = "build/crocodile_dmx/m1/final/final.def"
+gds = "build/crocodile_dmx/m1/final/final.gds"
+
+# Both modes at the stepping's core clock of 0.943 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { core_clock_target = "943" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { core_clock_target = "943" }
+
+# Every cell, fill included, stays where the stepping has it, so the change is in wires and vias alone. The layers
+# listed here are held unchanged: the nets that the edits touch are routed again whole on M1 to M7, so only the
+# chip's grid layers above them are held.
+[frozen]
+start = "build/crocodile_dmx/step/final/final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "V7", "M9", "V8"]
+reason = "m1 reuses the stepping's masks below the first via: spare cells and the revision ties are rewired in metal, and no cell is added, removed or moved"
+
+[[goal]]
+figure = "period_ns"
+max = 0.943
+
+# The workload runs at the stepping's period, so that power and IR count its activity at 1.06 GHz
+[power]
+workload = "test=workload +period_ns=0.943"
