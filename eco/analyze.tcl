@@ -286,6 +286,161 @@ foreach pin $hold_ends {
   }
 }
 
+# Leakage recovery: measured only when every endpoint has its margins, since the selection recovers only then
+set recovery_rows {}
+set delay_rows {}
+set logic_depth 0
+if {$path_id > 0} {
+  puts "analyze: recovery not measured, $path_id endpoints under a margin"
+} else {
+  # Find the driver and the loads of every signal net outside the clock network
+  set net_driver {}
+  set net_loads {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        dict set net_driver [$net getName] [$term getInst]
+      } elseif {[$term isInputSignal]} {
+        dict lappend net_loads [$net getName] [$term getInst]
+      }
+    }
+  }
+
+  # Count the combinational cells on the longest path through each cell, from a register, macro or port up to the
+  # cell (depth) and from the cell on to an end (height)
+  proc combinational {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && ![regexp {^(SDF|DFF|DHL|DLL|ICG|TIE|FILLER|TAPCELL|DECAP)} [$master getName]]}
+  }
+  proc logic_depth {inst} {
+    global depth net_driver
+    set name [$inst getName]
+    if {[dict exists $depth $name]} {
+      set value [dict get $depth $name]
+      if {$value < 0} {
+        stop_flow "a combinational loop runs through $name"
+      }
+      return $value
+    }
+    dict set depth $name -1
+    set deepest 0
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal]} continue
+      set net [$term getNet]
+      if {$net eq "NULL" || ![dict exists $net_driver [$net getName]]} continue
+      set driver [dict get $net_driver [$net getName]]
+      if {[combinational $driver]} {
+        set deepest [expr {max($deepest, [logic_depth $driver])}]
+      }
+    }
+    dict set depth $name [incr deepest]
+    return $deepest
+  }
+  proc logic_height {inst} {
+    global height net_loads
+    set name [$inst getName]
+    if {[dict exists $height $name]} {
+      set value [dict get $height $name]
+      if {$value < 0} {
+        stop_flow "a combinational loop runs through $name"
+      }
+      return $value
+    }
+    dict set height $name -1
+    set highest 0
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal]} continue
+      set net [$term getNet]
+      if {$net eq "NULL" || ![dict exists $net_loads [$net getName]]} continue
+      foreach load [dict get $net_loads [$net getName]] {
+        if {[combinational $load]} {
+          set highest [expr {max($highest, [logic_height $load])}]
+        }
+      }
+    }
+    dict set height $name [incr highest]
+    return $highest
+  }
+  interp recursionlimit {} 20000
+  set depth {}
+  set height {}
+  set through {}
+  foreach inst [$block getInsts] {
+    if {[combinational $inst]} {
+      set cells [expr {[logic_depth $inst] + [logic_height $inst] - 1}]
+      dict set through [$inst getName] $cells
+      set logic_depth [expr {max($logic_depth, $cells)}]
+    }
+  }
+  puts "analyze: logic depth $logic_depth cells"
+
+  # List LVT logic whose RVT twin has the same outline and pins, spares, revision ties and port buffers aside
+  proc on_port {inst} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getBTermCount] > 0} {
+        return 1
+      }
+    }
+    return 0
+  }
+  proc same_outline {from to} {
+    expr {[$from getWidth] == [$to getWidth] && [pin_names $from] eq [pin_names $to]}
+  }
+  set by_master {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^([A-Z0-9]+?)x(\d+p?\d*f?)_ASAP7_75t_L$} [$master getName] -> function drive]} continue
+    set name [$inst getName]
+    if {[regexp {^(clock|clkbuf|clkload|cts|spare_)} $name] || [string match u_config_regs.u_revision_ties.* $name]} {
+      continue
+    }
+    set target ${function}x${drive}_ASAP7_75t_R
+    if {![dict exists $masters $target] || [barred $target] || [get_lib_cells -quiet */$target] eq ""
+        || ![same_outline $master [dict get $masters $target]] || [on_port $inst]} {
+      continue
+    }
+    set cell [sta::find_instance $name]
+    if {![editable $inst $cell]} continue
+    set fanout 0
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        incr fanout [expr {[llength [[$term getNet] getITerms]] - 1}]
+      }
+    }
+    set outputs [own_outputs $cell]
+    set setup [worst_through $outputs max]
+    lappend recovery_rows [list $name [$master getName] $target $fanout [dict get $through $name] [ps $setup] \
+      [ps [worst_through $outputs min]] [ps [worst_through [driver_outputs $cell] min]]]
+    if {$setup ne "inf"} {
+      dict lappend by_master [$master getName] [list $name $target $fanout]
+    }
+  }
+  puts "analyze: [llength $recovery_rows] LVT logic cells could go to RVT in place"
+
+  # Swap the most loaded cells of each master to RVT in place and read the slack that they lose
+  set samples 6
+  dict for {master cells} $by_master {
+    foreach item [lrange [lsort -integer -decreasing -index 2 $cells] 0 [expr {$samples - 1}]] {
+      lassign $item name target fanout
+      set cell [sta::find_instance $name]
+      set outputs [own_outputs $cell]
+      set drivers [driver_outputs $cell]
+      set setup_before [worst_through $outputs max]
+      set hold_before [worst_through $drivers min]
+      replace_cell $cell $target
+      set setup_after [worst_through $outputs max]
+      set hold_after [worst_through $drivers min]
+      replace_cell $cell $master
+      lappend delay_rows [list $master $target $name $fanout [ps $setup_before] [ps $setup_after] \
+        [ps $hold_before] [ps $hold_after]]
+    }
+  }
+  puts "analyze: [llength $delay_rows] RVT swaps timed in [dict size $by_master] masters"
+}
+lappend summary [list logic_depth $logic_depth]
+
 # Write the tables for the selection
 write_table $timing_dir/summary.tsv {key value} $summary
 write_table $timing_dir/endpoints.tsv {path check endpoint slack} $endpoint_rows
@@ -293,6 +448,9 @@ write_table $timing_dir/stages.tsv {path stage instance master output} $stage_ro
 write_table $timing_dir/options.tsv {instance master option kind width option_width free_left free_right setup_before
   setup_after side_before side_after hold_before hold_after} $option_rows
 write_table $timing_dir/buffers.tsv {endpoint buffer setup_before setup_after hold_before hold_after location} $buffer_rows
+write_table $timing_dir/recovery.tsv {instance master target fanout depth setup hold driver_hold} $recovery_rows
+write_table $timing_dir/swap_delays.tsv {master target instance fanout setup_before setup_after driver_hold_before
+  driver_hold_after} $delay_rows
 foreach row $summary {
   puts "analyze: [join $row { }]"
 }

@@ -20,6 +20,9 @@ ECO_EQUIVALENCE := $(ECO_REFERENCE)/reference.v $(ECO_REFERENCE)/reference_findi
 ECO_ENV = CORE_CLOCK_TARGET=$(STEP_PERIOD) MACRO_VIEWS=$(VIEWS) ECO_THREADS=$(THREADS)
 ECO_EQUIV_DIR := $(shell readlink -m $(ECO))
 ECO_LAST := $(ECO)/round$(lastword $(ECO_ROUNDS))
+ECO_SELECT_KEY = $(ECO_SETUP_MARGIN) $(ECO_ROUNDS)
+ECO_LEAKAGE_LIBS = $(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_*.lib*))
 
 # Layout folder that a round reads, the target that makes it, and the previous round's decision file
 eco_input = $(if $(filter 1,$(1)),$(FINAL),$(ECO)/round$(word $(1),0 1 2 3 4 5 6 7 8)/layout)
@@ -77,7 +80,7 @@ $(2)/timing.done: $(2)/timing.sha
 	fi
 
 $(2)/select.sha: FORCE | $(2)/timing.done
-	$$(call stamp,$(2)/timing.done $(FINAL)/final.def $(3)/final.def $(ECO_PYTHON) $(ECO_SETTINGS),$(ECO_SETUP_MARGIN))
+	$$(call stamp,$(2)/timing.done $(FINAL)/final.def $(3)/final.def $(ECO_PYTHON) $(ECO_SETTINGS),$(ECO_SELECT_KEY))
 
 $(2)/select.done: $(2)/select.sha
 	@rm -f $(2)/next $(2)/changes.tsv $(2)/selection.txt
@@ -89,7 +92,7 @@ $(2)/select.done: $(2)/select.sha
 	  echo "round $(1): selection"; \
 	  python3 eco/selection.py --timing $(2)/timing --base-def $(FINAL)/final.def --input-def $(3)/final.def \
 	    --settings $(ECO_SETTINGS) --setup-margin $(ECO_SETUP_MARGIN) --changes $(2)/changes.tsv \
-	    --log $(2)/selection.txt --next $(2)/next; \
+	    --log $(2)/selection.txt --next $(2)/next $(if $(filter $(1),$(lastword $(ECO_ROUNDS))),--last-round); \
 	fi
 	@sha256sum $(2)/changes.tsv $(2)/next > $$@
 
@@ -151,7 +154,8 @@ $(2)/report.txt: $(2)/equivalence.done $(ECO_PYTHON)
 	    --input-def $(3)/final.def --output-def $(2)/layout/final.def --settings $(ECO_SETTINGS) \
 	    --signoff $(2)/signoff/report.json --before $(2)/timing/summary.tsv \
 	    $$$$(test -L $(2)/layout || echo --after $(2)/layout/timing.tsv) --selection $(2)/selection.txt \
-	    --equivalence $$$$(cat $(2)/equivalence.done) --runtime $(2)/runtime.txt --report $$@.new \
+	    --equivalence $$$$(cat $(2)/equivalence.done) --runtime $(2)/runtime.txt --liberty $(ECO_LEAKAGE_LIBS) \
+	    --report $$@.new \
 	    && mv $$@.new $$@; \
 	fi
 endef
@@ -164,7 +168,8 @@ $(eval $(call eco_signoff,$(ECO)/closing,$(ECO_LAST)/layout,$(ECO_LAST)/layout.d
 
 $(ECO)/summary.txt: $(foreach round,$(ECO_ROUNDS),$(ECO)/round$(round)/report.txt) $(ECO)/closing/signoff.done
 	@python3 eco/summary.py --rounds $(foreach round,$(ECO_ROUNDS),$(ECO)/round$(round)) $(ECO)/closing \
-	  --settings $(ECO_SETTINGS) --setup-margin $(ECO_SETUP_MARGIN) --summary $@.new && mv $@.new $@
+	  --settings $(ECO_SETTINGS) --setup-margin $(ECO_SETUP_MARGIN) --base-def $(FINAL)/final.def \
+	  --final-def $(ECO_LAST)/layout/final.def --liberty $(ECO_LEAKAGE_LIBS) --summary $@.new && mv $@.new $@
 
 $(ECO)/final.odb: $(ECO)/summary.txt
 	@cp $(ECO_LAST)/layout/final.odb $@

@@ -2,11 +2,18 @@
 # Report of a stepping ECO round
 
 import argparse
+import gzip
 import json
+import re
 import sys
 from pathlib import Path
 
 import layout
+
+CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", re.M)
+LEAKAGE_GROUP = re.compile(r"\bleakage_power\s*\(\s*\)\s*\{([^{}]*)\}")
+LEAKAGE_UNIT = re.compile(r"leakage_power_unit\s*:\s*\"?([\d.]+)\s*([munpf]?)W\"?")
+UNIT_TO_PW = {"m": 1e9, "u": 1e6, "n": 1e3, "p": 1.0, "f": 1e-3, "": 1e12}
 
 
 def signoff_figures(file):
@@ -20,6 +27,57 @@ def signoff_figures(file):
         if key not in found:
             raise ValueError(f"{file}: no figure {key}_ns")
     return found
+
+
+def read_leakage(files):
+    """Leakage of each cell in pW: its cell figure, or else the mean of its state-dependent figures."""
+    leakage = {}
+    for file in files:
+        opener = gzip.open if str(file).endswith(".gz") else open
+        with opener(file, "rt") as handle:
+            text = handle.read()
+        unit = LEAKAGE_UNIT.search(text)
+        if not unit:
+            raise ValueError(f"{file}: no leakage_power_unit")
+        scale = float(unit.group(1)) * UNIT_TO_PW[unit.group(2)]
+        starts = list(CELL.finditer(text))
+        for index, start in enumerate(starts):
+            body = text[start.end():starts[index + 1].start() if index + 1 < len(starts) else len(text)]
+            total = re.search(r"\bcell_leakage_power\s*:\s*([-\d.eE+]+)", body)
+            if total:
+                leakage[start.group(1)] = scale * float(total.group(1))
+                continue
+            states = {}
+            for group in LEAKAGE_GROUP.finditer(body):
+                value = re.search(r"\bvalue\s*:\s*\"?([-\d.eE+]+)", group.group(1))
+                when = re.search(r"\bwhen\s*:\s*\"([^\"]*)\"", group.group(1))
+                if value:
+                    key = when.group(1) if when else ""
+                    states[key] = states.get(key, 0.0) + float(value.group(1))
+            if states:
+                conditional = [value for key, value in states.items() if key] or list(states.values())
+                leakage[start.group(1)] = scale * sum(conditional) / len(conditional)
+    return leakage
+
+
+def total_leakage(components, leakage):
+    """Leakage of the standard cells of a layout in pW, and the instances whose master has no figure."""
+    total, missing = 0.0, 0
+    for component in components.values():
+        if layout.physical(component.master):
+            continue
+        if component.master in leakage:
+            total += leakage[component.master]
+        else:
+            missing += 1
+    return total, missing
+
+
+def recovered(before, after):
+    """Instances that went from LVT to RVT between two layouts."""
+    return sorted(name for name, now in after.items()
+                  if name in before and layout.same_footprint_swap(before[name].master, now.master)
+                  and layout.flavour(before[name].master) == "L" and layout.flavour(now.master) == "R")
 
 
 def router_figures(file):
@@ -54,6 +112,7 @@ def main():
     parser.add_argument("--selection", required=True)
     parser.add_argument("--equivalence", choices=("proved", "unchanged"), required=True)
     parser.add_argument("--runtime", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="slow-corner Liberty of the cells, for leakage")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -105,6 +164,17 @@ def main():
         this_round, in_total = len(round_changes[kind]), len(total_changes[kind])
         lines.append(f"  {label:28} {this_round:12d} {share(this_round, instances):>10} {in_total:18d} "
                      f"{share(in_total, instances):>10}")
+    recovered_round, recovered_total = len(recovered(inputs, output)), len(recovered(base, output))
+    lines.append(f"  {'recovered (LVT to RVT)':28} {recovered_round:12d} {share(recovered_round, instances):>10} "
+                 f"{recovered_total:18d} {share(recovered_total, instances):>10}")
+    lines.append("")
+    print("report: reading the leakage of the slow library")
+    leakage = read_leakage(arguments.liberty)
+    leakage_in, missing = total_leakage(inputs, leakage)
+    leakage_out, _ = total_leakage(output, leakage)
+    lines.append(f"Leakage estimate, slow library, standard cells: input {leakage_in / 1e6:.2f} uW, output "
+                 f"{leakage_out / 1e6:.2f} uW ({leakage_out / 1e6 - leakage_in / 1e6:+.2f} uW, "
+                 f"{100 * (leakage_out - leakage_in) / leakage_in:+.2f}%), {missing} instances without a figure")
     lines.append("")
     lines.append(f"Budget: {used} added or moved of {budget} ({share(used, instances)} of the base's "
                  f"{instances} instances, limit {100 * budget_share:.0f}%)")

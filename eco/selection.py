@@ -21,6 +21,7 @@ SMALLEST_GAIN = 0.5
 HOLD_RESERVE = 5.0
 # Hold change too small to count, in ps, so that an edit beside a path that is already short is not refused
 HOLD_NOISE = 0.05
+RECOVERY_HEADER = "instance master target fanout depth setup hold driver_hold".split()
 
 
 @dataclass
@@ -189,6 +190,73 @@ def select(endpoints, stages, options, buffers, limits):
     return choice
 
 
+def swap_delays(rows):
+    """Largest setup slack that one LVT-to-RVT swap took from a timed cell of each master, in ps."""
+    delays = {}
+    for row in rows:
+        before, after = number(row["setup_before"]), number(row["setup_after"])
+        if math.isfinite(before) and math.isfinite(after):
+            delays[row["master"]] = max(delays.get(row["master"], 0.0), before - after)
+    return delays
+
+
+def recovery_threshold(row, delays, floor):
+    """Least setup slack through a cell for its swap to RVT, or None when no swap of its master was timed."""
+    if row["master"] not in delays:
+        return None
+    return floor + int(row["depth"]) * delays[row["master"]]
+
+
+def recovery_refusal(row, delays, floor, hold_margin):
+    """Why an LVT cell may not go to RVT, or None."""
+    if layout.flavour(row["master"]) != "L" or row["target"] != row["master"][:-1] + "R":
+        return "not an LVT cell with its RVT twin"
+    setup = number(row["setup"])
+    if math.isfinite(setup):
+        limit = recovery_threshold(row, delays, floor)
+        if limit is None:
+            return "no swap of its master was timed"
+        if setup < limit:
+            return "setup under its threshold"
+    if number(row["hold"]) < hold_margin:
+        return "hold under the margin"
+    if number(row["driver_hold"]) < hold_margin + HOLD_RESERVE:
+        return "hold through its drivers under the margin and reserve"
+    return None
+
+
+def recover(candidates, delays, floor, hold_margin):
+    """LVT logic that goes to RVT for leakage, and the log of the pass."""
+    changes, log, refused = [], [], {}
+    for row in sorted(candidates, key=lambda item: item["instance"]):
+        reason = recovery_refusal(row, delays, floor, hold_margin)
+        if reason:
+            refused[reason] = refused.get(reason, 0) + 1
+            continue
+        limit = recovery_threshold(row, delays, floor)
+        changes.append(["swap", row["instance"], row["master"], row["target"], "", ""])
+        log.append(f"recovery: {row['instance']} {row['master']} -> {row['target']}, setup {row['setup']} ps "
+                   f"against {'no timed path' if limit is None else f'{limit:.1f} ps'}, hold {row['hold']} ps")
+    for reason, count in sorted(refused.items()):
+        log.append(f"recovery: {count} cells kept on LVT, {reason}")
+    return changes, log
+
+
+def recovery_problems(changes, candidates, delays, floor, hold_margin):
+    """Recovery swaps that the rules of the pass forbid: an unlisted cell, or one under its threshold or margin."""
+    rows = {row["instance"]: row for row in candidates}
+    problems = []
+    for action, instance, master, target, *_ in changes:
+        row = rows.get(instance)
+        if action != "swap" or row is None or (row["master"], row["target"]) != (master, target):
+            problems.append(f"{instance}: {master} -> {target} is no listed LVT-to-RVT swap")
+            continue
+        reason = recovery_refusal(row, delays, floor, hold_margin)
+        if reason:
+            problems.append(f"{instance}: {reason}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--timing", required=True, help="folder of the round's timing tables")
@@ -199,6 +267,7 @@ def main():
     parser.add_argument("--changes", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--next", required=True, help="the decision for the next round: go, or stop with a reason")
+    parser.add_argument("--last-round", action="store_true", help="no round follows, so no leakage recovery")
     arguments = parser.parse_args()
 
     settings = layout.read_settings(*arguments.settings)
@@ -221,6 +290,35 @@ def main():
     timing = arguments.timing
     choice = select(layout.read_table(f"{timing}/endpoints.tsv"), layout.read_table(f"{timing}/stages.tsv"),
                     layout.read_table(f"{timing}/options.tsv"), layout.read_table(f"{timing}/buffers.tsv"), limits)
+
+    # Recover leakage once, in a round that meets both margins and has a round after it to check the result
+    candidates = layout.read_table(f"{timing}/recovery.tsv")
+    delays = swap_delays(layout.read_table(f"{timing}/swap_delays.tsv"))
+    summary = {row["key"]: row["value"] for row in layout.read_table(f"{timing}/summary.tsv")}
+    recovered_before = [name for name in so_far["swapped"]
+                        if layout.flavour(base[name].master) == "L" and layout.flavour(current[name].master) == "R"]
+    if choice.status == "met" and recovered_before:
+        choice.log.append(f"recovery: not run, {len(recovered_before)} cells went to RVT in an earlier round")
+    elif choice.status == "met" and arguments.last_round:
+        choice.log.append("recovery: not run, no round follows to check it")
+    elif choice.status == "met":
+        floor = max(limits.setup_margin, min(float(summary["setup_slow"]), float(summary["setup_fast"])))
+        depth = int(summary["logic_depth"])
+        choice.log.append(f"recovery: {len(candidates)} LVT logic cells, logic depth up to {depth} cells, "
+                          f"threshold {floor:.1f} ps plus the depth through the cell times its master's swap delay")
+        for master, delay in sorted(delays.items(), key=lambda item: -item[1]):
+            choice.log.append(f"recovery: swap delay of {master} {delay:.1f} ps, "
+                              f"threshold {floor + depth * delay:.1f} ps at the full depth")
+        changes, log = recover(candidates, delays, floor, limits.hold_margin)
+        problems = recovery_problems(changes, candidates, delays, floor, limits.hold_margin)
+        if problems:
+            raise SystemExit("selection: recovery broke its own rules: " + "; ".join(problems[:5]))
+        choice.log.extend(log)
+        if changes:
+            choice.changes = changes
+            choice.status = "recovered"
+            choice.log.append(f"status: recovered, {len(changes)} edits, LVT to RVT in place, {len(candidates)} "
+                              f"LVT logic cells listed, setup floor {floor:.1f} ps, SLVT {slvt} of {cells} cells")
     with open(arguments.changes, "w") as handle:
         handle.write("action\tinstance\tmaster\ttarget\tpin\tlocation\n")
         for change in choice.changes:

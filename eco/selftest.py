@@ -6,8 +6,8 @@ import tempfile
 from pathlib import Path
 
 import layout
-from report import verdict
-from selection import Limits, select
+from report import read_leakage, recovered, total_leakage, verdict
+from selection import RECOVERY_HEADER, Limits, recover, recovery_problems, select, swap_delays
 
 HEADER = ("instance master option kind width option_width free_left free_right setup_before setup_after "
           "side_before side_after hold_before hold_after").split()
@@ -79,6 +79,66 @@ beside_short_hold = [option("u_a", "OR3x1_ASAP7_75t_R", "OR3x1_ASAP7_75t_L", "vt
                             hold_after=4.0)]
 choice = select(endpoints, stages, beside_short_hold, [], limits())
 check("a swap that leaves a short hold path as it was is taken", len(choice.changes) == 1, choice.changes)
+
+print("selftest: leakage recovery against its threshold")
+
+
+def candidate(instance, setup, depth=4, hold=30.0, driver_hold=30.0, master="INVx1_ASAP7_75t_L"):
+    values = [instance, master, master[:-1] + "R", "2", str(depth), str(setup), str(hold), str(driver_hold)]
+    return dict(zip(RECOVERY_HEADER, values))
+
+
+# A floor of 30 ps and 20 ps per INVx1 swap give 110 ps at a depth of 4 cells
+delays = swap_delays([{"master": "INVx1_ASAP7_75t_L", "setup_before": "200.0", "setup_after": "180.0"},
+                      {"master": "INVx1_ASAP7_75t_L", "setup_before": "150.0", "setup_after": "140.0"}])
+check("the swap delay of a master is its largest measured loss", delays == {"INVx1_ASAP7_75t_L": 20.0}, delays)
+candidates = [candidate("u_far", 300.0), candidate("u_near", 100.0), candidate("u_deep", 150.0, depth=8),
+              candidate("u_short_hold", 300.0, hold=1.0), candidate("u_driver_hold", 300.0, driver_hold=6.0),
+              candidate("u_untimed", 300.0, master="NAND2x1_ASAP7_75t_L")]
+changes, log = recover(candidates, delays, 30.0, 2.0)
+taken = [change[1] for change in changes]
+check("recovery takes a cell above its threshold as an LVT-to-RVT swap",
+      changes[:1] == [["swap", "u_far", "INVx1_ASAP7_75t_L", "INVx1_ASAP7_75t_R", "", ""]], changes)
+check("recovery refuses a cell under its threshold", "u_near" not in taken, taken)
+check("the threshold grows with the depth through the cell", "u_deep" not in taken, taken)
+check("recovery refuses a cell with hold under the margin", "u_short_hold" not in taken, taken)
+check("recovery refuses a cell whose drivers lack the hold reserve", "u_driver_hold" not in taken, taken)
+check("recovery refuses a master whose swap was never timed", "u_untimed" not in taken, taken)
+check("the selection passes its own recovery check", not recovery_problems(changes, candidates, delays, 30.0, 2.0))
+bad = changes + [["swap", "u_near", "INVx1_ASAP7_75t_L", "INVx1_ASAP7_75t_R", "", ""]]
+problems = recovery_problems(bad, candidates, delays, 30.0, 2.0)
+check("a selection that takes a cell under its threshold fails the check",
+      len(problems) == 1 and problems[0].startswith("u_near"), problems)
+choice = select([], [], [], [], limits())
+check("a round with both margins met is met before recovery", choice.status == "met", choice.status)
+
+print("selftest: leakage of the Liberty and recovered cells")
+liberty = """library (t) {
+  leakage_power_unit : "1nW";
+  cell (INVx1_ASAP7_75t_L) {
+    leakage_power () { value : 3.0; when : "A"; related_pg_pin : VDD; }
+    leakage_power () { value : 0; when : "A"; related_pg_pin : VSS; }
+    leakage_power () { value : 5.0; when : "!A"; related_pg_pin : VDD; }
+  }
+  cell (INVx1_ASAP7_75t_R) {
+    cell_leakage_power : 0.5;
+  }
+}
+"""
+with tempfile.TemporaryDirectory() as folder:
+    file = Path(folder) / "cells.lib"
+    file.write_text(liberty)
+    leakage = read_leakage([file])
+check("leakage is the mean over the listed states, in pW",
+      leakage == {"INVx1_ASAP7_75t_L": 4000.0, "INVx1_ASAP7_75t_R": 500.0}, leakage)
+before = {"u_a": layout.Component("INVx1_ASAP7_75t_L", 0, 0, "N"),
+          "u_b": layout.Component("INVx1_ASAP7_75t_L", 54, 0, "N"),
+          "ram": layout.Component("fakeram_256x64", 0, 540, "N")}
+after = dict(before, u_a=layout.Component("INVx1_ASAP7_75t_R", 0, 0, "N"))
+check("a cell that went from LVT to RVT counts as recovered", recovered(before, after) == ["u_a"],
+      recovered(before, after))
+check("leakage sums the cells and counts those without a figure",
+      (total_leakage(before, leakage), total_leakage(after, leakage)) == ((8000.0, 1), (4500.0, 1)))
 
 print("selftest: the report's limits on a layout over the budget")
 base_rows = [f"    - u_{index} INVx1_ASAP7_75t_R + PLACED ( {index * 270} 0 ) N ;" for index in range(100)]
