@@ -25,9 +25,13 @@ first round, and the checkpoint of the round before for the others.
    other master of its family in place, one at a time, and the slack through
    the cell and through the cells that drive it is read before the original
    master goes back. Each hold endpoint gets a delay buffer in front of it in
-   the same way.
-3. ``selection.py`` chooses the edits and writes them as a change list,
-   ``changes.tsv``.
+   the same way. When no endpoint is under either margin, the script instead
+   lists the LVT logic cells that could go to RVT in place, with the worst
+   slack through each and the logic depth of the longest path through it, and
+   swaps the six most loaded cells of each master to RVT in turn to measure
+   the setup slack that one swap takes.
+3. ``selection.py`` chooses the edits, or the cells for leakage recovery, and
+   writes them as a change list, ``changes.tsv``.
 4. The router applies the list (``apply.tcl``). A threshold swap keeps outline,
    pins and wires, so a round of swaps alone moves nothing and routes nothing.
    A resize that changes the outline, or a new buffer, is legalized with every
@@ -41,7 +45,9 @@ first round, and the checkpoint of the round before for the others.
 6. ``report.py`` writes the round's report and fails the round if it is over
    the budget or the SLVT cap, or if the edits take hold under its margin.
 
-The rounds stop after three, or as soon as a selection finds every endpoint
+A round whose input meets both margins recovers leakage (``recovered``, see
+below) if a round follows it and no round before it has done so. Otherwise
+the rounds stop after three, or as soon as a selection finds every endpoint
 with its margin (``met``) or no edit that helps (``stuck``). The rounds after
 that one are carried over without a run. Sign-off then times the final layout
 once more, unless a round stopped and so timed it already, and
@@ -107,6 +113,83 @@ the best refused ones are written to ``selection.txt`` with their reasons.
      - 32% of the standard cells
      - ``slvt_share_cap`` in ``flow/settings.tcl``
 
+Leakage recovery
+----------------
+
+A layout that meets both margins at 943 ps has setup slack that the stepping
+does not need, and LVT cells that could leak less. In such a round the
+selection swaps LVT logic cells to their RVT twins. A twin has the same
+outline and pins, so no cell moves and no net is routed again. In the slow
+library (100 C) an RVT NAND2x1 leaks 1.0 nW against 7.2 nW for the LVT one,
+taken as the mean over its input states.
+
+Registers, clock gates, tie cells and hold cells are never swapped, and
+neither are macros, taps, fill, spares (``spare_*``), the revision ties
+(``u_config_regs.u_revision_ties.*``), fixed or dont-touch cells, cells of
+the clock network (on a clock net, or named ``clock*``, ``clkbuf*``,
+``clkload*`` or ``cts*``) and any cell on a net with a port.
+
+Threshold
+~~~~~~~~~
+
+A swap slows the cell itself and, through its slower output slew, the stage
+after it. It cannot slow the cells that drive it, because every RVT input
+pin of the kit has 1.9% to 6.2% less capacitance than its LVT twin in the
+slow library, rising and falling alike. A path therefore loses setup slack
+only through the swapped cells on it, at most the sum of their swap delays,
+and every other path stays as it was or gets faster. For a cell c of master m the selection uses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Term
+     - Meaning
+   * - F
+     - the floor: the worst setup slack of the round's input at either
+       corner, as the router times it with sign-off's parasitics, and never
+       less than the setup margin
+   * - k
+     - the number of logic cells on the longest path through c, counted from
+       a register, macro or port to the next one
+   * - d
+     - the swap delay of m: the largest setup slack lost when one of its six
+       most loaded cells (by fanout) was swapped in place
+   * - S
+     - the worst setup slack through c, from any of its outputs
+
+The cell is swapped only if S >= F + k d. To see that this holds every
+path, take any path P whose slack is s and on which n cells are swapped.
+The slack through each of those cells is at most s, and n is at most the k
+of each, so each swap costs at most (s - F) / n and all of them together at
+most s - F. P keeps a slack of at least F. The worst setup slack of the
+layout therefore stays where it was in the estimate, and no cell on a path
+near the worst one is taken.
+
+One threshold for the whole layout, from the largest swap delay and the
+longest logic depth, would be too coarse to use. On R08 it would be 28.7 ps
+plus 22 cells times 59.2 ps (FAx1), 1.33 ns, which is more than the period.
+The depth through each cell and the delay of its own master keep the bound
+while leaving room for short paths.
+
+A swapped cell also needs a hold slack through it of at least the hold
+margin, and through its drivers of at least the hold margin and the reserve
+of 5 ps, because the drivers see less load and get slightly faster.
+
+Convergence
+~~~~~~~~~~~
+
+The setup passes only ever swap towards LVT or SLVT, and recovery only
+towards RVT, so the rounds cannot swing between the two. Recovery runs at
+most once: a round whose input already holds an LVT cell of the base as RVT
+does not recover again, and the last round of ``ECO_ROUNDS`` never recovers,
+because no round after it would check the result. The round after a
+recovery times the swapped layout with sign-off. If a path has fallen under
+the setup margin there, that round's setup passes mend it, and the first of
+them can take the same cell back to LVT. With the three rounds, a base that
+meets the margins is recovered in round 1 and checked in round 2, and
+round 3 and the closing timing follow the usual rules.
+
 Budget
 ------
 
@@ -157,7 +240,9 @@ Each round folder ``build/crocodile_dmx/step/eco/roundN`` holds:
      - sign-off's parasitics and ``report.json`` of the round's input
    * - ``timing/``
      - the router's tables: ``summary.tsv``, ``endpoints.tsv``,
-       ``stages.tsv``, ``options.tsv``, ``buffers.tsv``
+       ``stages.tsv``, ``options.tsv``, ``buffers.tsv``, and for recovery
+       ``recovery.tsv`` (the LVT cells) and ``swap_delays.tsv`` (the timed
+       swaps)
    * - ``changes.tsv``
      - the change list: action (``swap``, ``resize``, ``buffer``), instance,
        master, new master, load pin and place of a new buffer
@@ -169,12 +254,19 @@ Each round folder ``build/crocodile_dmx/step/eco/roundN`` holds:
      - the checkpoint, ``timing.tsv`` of the router after the edits, and
        their reports, or a link to the input when the round made no edit
    * - ``report.txt``
-     - the round's report
+     - the round's report, with the recovered cells and a leakage estimate
    * - ``equivalence/``
      - the equivalence job and its log
 
 ``closing/`` holds the last sign-off timing, and ``summary.txt`` one line for
-each round and the final figures.
+each round and the final figures: sign-off's slack, the edits against the
+base with the budget and the SLVT cap, and the leakage estimate.
+
+The leakage estimate sums the standard cells of a layout with the slow
+library's figures (``ECO_LEAKAGE_LIBS``). A cell without a total figure is
+taken as the mean of its state-dependent figures, so the sum is an estimate
+without activity, and the SRAMs, which have no leakage in their views, are
+left out and counted.
 
 Checks of the scripts
 ---------------------
@@ -191,10 +283,20 @@ own and checks that:
   hold path as it was is taken,
 - added and moved instances are counted from two layouts, and a layout with
   4 of 100 instances added or moved fails the 3% budget, as does one with 33
-  of 103 cells in SLVT.
+  of 103 cells in SLVT,
+- recovery takes an LVT cell whose slack clears its threshold, and keeps on
+  LVT a cell under its threshold, a cell that would clear it at a smaller
+  depth, one with too little hold through it or its drivers, and one whose
+  master has no timed swap,
+- the selection's own check of a recovery passes on that result and fails
+  on a change list that also takes the cell under its threshold,
+- leakage is the mean of a cell's state figures, cells without a figure are
+  counted, and an LVT-to-RVT swap counts as recovered.
 
 With the selection's budget test or cap test taken out, or the report's budget
-test, the self-test fails.
+test, the self-test fails. So it does with the threshold test taken out of
+the recovery, or with the depth taken out of the threshold (4 checks fail in
+each case).
 
 In a round, a stage fails when sign-off leaves no parasitics or report, when
 the change list names an instance or master that the layout lacks, or a swap
@@ -263,6 +365,57 @@ violation, and the whole stage took 32 s. The equivalence checker proved that
 netlist equal to the RTL, and refused a copy in which one AND gate had been
 made an OR gate.
 
+Leakage recovery on R08
+-----------------------
+
+The rounds were run on the routed base of run R08, with spare cells and the
+5.4 um M5 straps, in a scratch build that held copies of its synthesis,
+views, placement and final folders (``make step-eco`` with ``BUILD`` naming
+that build, ``-o`` on its ``final.def`` and ``THREADS=8``). That base meets
+0.943 ns, so round 1 recovered leakage and round 2 timed the result, found
+it met and stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value on R08
+   * - LVT logic cells listed
+     - 706 of 55,701 standard cells
+   * - Longest logic depth
+     - 22 cells
+   * - Swaps timed
+     - 238 in 48 masters, from 6.8 ps (NOR2x1) to 59.2 ps (FAx1)
+   * - Floor F, router with sign-off's parasitics
+     - 28.7 ps
+   * - Cells swapped to RVT
+     - 118 (54 OAI21, 41 INV, 6 OAI22, 5 BUF and 12 others)
+   * - Setup at sign-off, before and after
+     - +42.2 ps, +42.2 ps
+   * - Hold at sign-off, fast corner, before and after
+     - +12.6 ps, +12.6 ps
+   * - Leakage estimate, slow library
+     - 496.81 uW before, 495.58 uW after (-1.23 uW, -0.25%)
+   * - Added or moved instances
+     - 0
+   * - Equivalence with the frozen RTL
+     - proved
+   * - Sign-off's frozen check on round 1's layout
+     - pass, 118 cells resized, none added, removed or moved, no net routed
+       again
+   * - Run time
+     - 17 min 50 s; round 1 took 480 s of sign-off timing, 23 s of timing,
+       13 s of edits and 20 s of equivalence
+
+The worst slack did not move, as the threshold intends. The gain is small
+because most of R08's logic is RVT already (38,276 RVT against 17,197 LVT
+cells, of which 13,852 are scan flops), and the flops give 71% of the
+estimated leakage. The other 588 LVT logic cells had less setup slack than
+their thresholds.
+Only sign-off's slack and frozen checks were run on the result, not a whole
+sign-off of the stepping.
+
 Limitations
 -----------
 
@@ -281,6 +434,12 @@ Limitations
 - After a round that moves wires the router's timing uses the kit's
   extraction rules, which read a few ps worse than sign-off's. It is reported
   as an estimate.
+- The swap delay of a master is measured on its six most loaded cells only.
+  A less loaded cell on a long wire can lose more, and the losses of several
+  swaps on one path are added, not timed together. The sign-off timing of
+  the next round is what judges a recovery.
+- Recovery swaps LVT logic to RVT and nothing else. The scan flops, which
+  are LVT and leak most, and the SLVT cells are left as they are.
 
 Metal-only revision m1
 ----------------------
@@ -347,12 +506,30 @@ Layout, views and checks
 ``metal_apply.tcl`` reads the stepping's routed database and applies the
 list through the database, creating the new nets. The spares, their tie nets
 and the revision ties are dont-touch: the script lifts that on the edited
-cells and nets and sets it again afterwards. It sets nothing else. The
-wiring of every net that gains or loses a pin is removed, and those nets
-alone are routed again, globally and then in detail. The script stops if a
-routing violation remains or if any cell differs in master, place or
-orientation from the input. Nets left without a pin, the outputs of the
-revision ties that are no longer read, are removed.
+cells and nets and sets it again afterwards. It sets nothing else.
+
+The change is held to M1 to M4 and V1 to V3, so that the masks from V4 up are
+reused. A net that only loses pins keeps its wiring. The script decodes the
+wire into segments, vias and patches, removes those that touch a lost pin,
+and then removes each element left joined at one point only, back to the
+junction where the branch met the rest of the net. An element on V4 or above,
+or joined to one, is never removed: where a branch rose to the upper layers,
+its via and the M4 stub under it stay on the old net. The cut is checked
+before it is written. Every kept pin must still be joined, and the branch
+must lie on M1 to M4. A net whose cut fails either test is routed again whole,
+and only if its wiring lies on M1 to M4. The cuts are made before the
+incremental router starts, so that these nets keep their guides.
+
+A net that gains pins, and every new net, is routed again whole with the
+signal layers limited to M2 to M4, and the script stops if one of them held
+wiring above M4 or is routed above it. The router clears the stubs that the
+cuts leave, as dead ends, and merges the segments beside them, which would
+change V4 and M5. The script therefore writes back each cut net's elements on
+V4 and above, and the stubs under them, after the route, and checks the
+layout again with the router. It stops on any violation other than those dead
+ends, or if any cell differs in master, place or orientation from the input.
+Nets left without a pin, the outputs of the revision ties that are no longer
+read, are removed.
 
 The hand-off views are then written as the stepping's (``flow/finish.tcl``
 and ``flow/timing_view.tcl`` at 943 ps). The hand-off stage checks every
@@ -421,7 +598,7 @@ cells, in a scratch build (``make m1`` with ``M1_INPUT_DIR`` and
 ``SPARE_LIST`` naming R07's hand-off folder and placement list). That layout
 is the base at 1.02 GHz, since R07 has no stepping. The m1 synthesis, the
 edits, the hand-off views, the equivalence check and the report took 3 min
-42 s on 8 threads, and the edits with their routing about 40 s.
+41 s on 8 threads, and the edits with their routing 32 s.
 
 .. list-table::
    :header-rows: 1
@@ -438,12 +615,18 @@ edits, the hand-off views, the equivalence check and the report took 3 min
        the cells they drive
    * - Edits
      - 64 (34 connect, 30 disconnect), 4 nets created
+   * - Nets cut back at the moved pins
+     - 5 (``net6597``, ``net5692``, ``_017801_``, ``_017804_``,
+       ``spare_33_tie``)
    * - Nets routed again
-     - 13, with 0 router violations
+     - 10, with 0 router violations; 2 neighbours moved by the router on M2
+       to M4
+   * - Router check with the held wiring put back
+     - 4 dead ends at the stubs of ``net6597``, no other violation
    * - Wire length added
-     - 13.4 um
+     - 19.4 um
    * - Layers touched
-     - M1 to M7 and V1 to V6
+     - M1 to M4 and V1 to V3
    * - Cells added, removed or moved
      - 0 of 427,699 (fill and taps included)
    * - Equivalence with the m1 synthesis
@@ -451,24 +634,29 @@ edits, the hand-off views, the equivalence check and the report took 3 min
    * - Timing estimate (kit extraction, 943 ps)
      - setup +18.2 ps, hold +14.1 ps; paths through the new nets +237 ps
 
-Sign-off's ``frozen`` and ``equiv`` checks were run on that result with a
-scratch configuration like ``signoff/crocodile_dmx_m1.toml`` whose start was
-R07's DEF. R07 names each spare cluster's tie cell and its net alike
+Sign-off's ``frozen``, ``equiv`` and ``drc`` checks were run on that result
+with a scratch configuration like ``signoff/crocodile_dmx_m1.toml`` whose
+start was R07's DEF. R07 names each spare cluster's tie cell and its net alike
 (``spare_00_tie``), which sign-off's netlist reader refuses, so the check read
-copies of both DEFs with the tie nets renamed. Both checks passed: base
-layers, placement, clock tree, pins, pin order, outline and M8, V7, M9 and V8
-unchanged, 0 cells added, removed, resized or moved, 13 nets rerouted as
-the report counts them, and every register, output and macro input proved
-equal to the m1 synthesis. No other sign-off check has run
-on m1, and no m1 layout has been made from a stepping with spares.
+copies of both DEFs with the tie nets renamed. All three checks passed. Base
+layers, placement, clock tree, pins, pin order, outline and every layer from
+V4 to M9 were unchanged, with 0 cells added, removed, resized or moved. Every
+register, output and macro input was proved equal to the m1 synthesis. The
+DRC deck found 0 judged violations, but it ran on 65 of the die's 325
+windows, and the run did not show whether those windows cover the edited
+cluster near (35 um, 72 um). No other sign-off check has run on m1, LVS
+included, and no m1 layout has been made from a stepping with spares.
 
 Limitations of m1
 ~~~~~~~~~~~~~~~~~
 
-- A net that loses or gains a pin is routed again whole. The two clear nets
-  reach M7, so their new wiring changes M5 to M7 and V4 to V6 as well, where
-  a trim of the branches that lead to the moved pins would touch M1 to M4
-  alone. ``[frozen]`` therefore holds only M8, V7, M9 and V8.
+- A cut at a junction on V4 or above leaves a via and a short M4 stub on the
+  old net. The router reports each stub end as a dead end (4 on net6597 in
+  the run below). They are not design-rule faults, and sign-off's DRC judges
+  the layout, but the router's own count is therefore not zero.
+- A net that gains pins is routed again whole, so the change fails if such a
+  net has wiring above M4. The script stops in that case rather than touch
+  the upper masks.
 - The derivation handles a change in which the counter's clear loses one of
   its terms, and copies shared cells only where each input of a copy is an
   input of the original, the reset or another copy. Spare flops are never

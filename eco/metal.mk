@@ -11,8 +11,8 @@ M1_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 M1_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)
 M1_ENV = CORE_CLOCK_TARGET=$(STEP_PERIOD) MACRO_VIEWS=$(VIEWS)
 
-# Layers that the change may touch: every signal layer, since a net that loses pins is routed again whole
-M1_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+# Layers that the change may touch; the edit script routes on M4 and below, and the masks above are reused
+M1_LAYERS := M1 V1 M2 V2 M3 V3 M4
 
 # Synthesis of the m1 RTL, with its equivalence reference
 m1-synth:
@@ -31,7 +31,7 @@ $(M1)/edits.tsv: $(M1)/edits.sha
 	  --edits $@.new --log $(M1)/edits.log
 	@mv $@.new $@
 
-# Edits on the routed database; only the nets that they touch are routed again
+# Edits on the routed database; the nets that they touch are cut back or routed again on M4 and below
 $(M1)/layout.sha: FORCE | $(M1)/edits.tsv $(BUILD)/views/done
 	$(call stamp,$(M1)/edits.tsv $(M1_INPUT_DIR)/final.odb eco/metal_apply.tcl $(BACKEND_SOURCES),$(PNR_VERSION) $(STEP_PERIOD))
 

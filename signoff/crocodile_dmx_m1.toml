@@ -19,13 +19,12 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { core_clock_target = "943" }
 
-# Every cell, fill included, stays where the stepping has it, so the change is in wires and vias alone. The layers
-# listed here are held unchanged: the nets that the edits touch are routed again whole on M1 to M7, so only the
-# chip's grid layers above them are held.
+# Every cell, fill included, stays where the stepping has it, so the change is in wires and vias alone. The change
+# may touch M1 to M4 and V1 to V3 only, so every layer from V4 up is held and its masks are reused.
 [frozen]
 start = "build/crocodile_dmx/step/final/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M8", "V7", "M9", "V8"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "m1 reuses the stepping's masks below the first via: spare cells and the revision ties are rewired in metal, and no cell is added, removed or moved"
 
 [[goal]]
