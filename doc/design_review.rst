@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets. Each fault
 below was shown with a failing case. Rows DR-1 to DR-10 come from the review
 of the first plan, rows RC-1 to RC-5 from a second review of the plan as
-fixed, and rows RV-1 onwards from a review of the routed design. The fixes
+fixed, rows RV-1 to RV-7 from a review of the routed design, and rows RV-8
+onwards from the review of release 1.0 that led to spare cells, the revision
+field and revision m1. The fixes
 are in *Crocodile-DMX plan* and *Crocodile-DMX interface*.
 The run names are those of the testbench, and sign-off stands for the
 sign-off command's own checks.
@@ -302,6 +304,69 @@ its cause and rebuilt from the stage that changed.
      - none needed
      - proof ``rx_frames_mutant`` (every output of ``config_regs`` equal
        below 2^31 commits, and ``RX_FRAMES`` equal to the commit count)
+   * - RV-8
+     - Release 1.0 held no spare cells. A functional fix found after the
+       base layers are made, such as RV-10, needed every mask again.
+     - serious
+     - Spare clusters on a 21.6 um grid over the whole core (65 clusters,
+       780 cells, 108 um2), placed before the clock tree, inputs tied, spare
+       flops on the nearest clock leaf, held dont-touch; a spare map in
+       every hand-off folder
+     - the plan check in CI (every cluster complete and fixed, no cell
+       beyond one pitch, with a bad case); the hand-off stage's spare
+       check; revision m1 uses four of them
+   * - RV-9
+     - The revision in ``ID`` was a constant of the read logic, so a
+       metal-only revision could not change it and firmware could not tell
+       it from the stepping.
+     - minor
+     - Bits 7 to 0 of ``ID`` come from a placed tie-high and tie-low cell
+       for each bit, one connected; the interface states them
+     - the ID reads of the runs registers and error_restarts, by revision;
+       revision m1 reads 0x02
+   * - RV-10
+     - ``ERR_COUNT`` could only read 0 or 1. The first framing error stops
+       the link, and the restart must write ``INIT``, which cleared the
+       count. Two framing errors, each followed by the restart sequence:
+       ``ERR_COUNT`` reads 1 after the second, where 2 is wanted.
+     - minor
+     - Revision m1 clears ``ERR_COUNT`` only on a core reset; the base and
+       the stepping keep the function signed off for them. The interface
+       gives both by revision.
+     - run error_restarts (base 1, 0, 1, 0 and m1 1, 1, 2, 2 after each
+       error and restart, then 0 after a core reset); sign-off of m1
+   * - RV-11
+     - Hold cells at SRAM inputs rose from 395 (R04) to 920 (R05) in the
+       cell growth report while the padding that serves the SRAMs fell: the
+       report filed a hold cell under the first cell that its chain drove,
+       and the HB delay cells moved the padding from the flop side of an
+       input's inverter to the pin side.
+     - none
+     - The report sorts each hold cell by the endpoints that it delays:
+       1,515 (126.1 um2) in R04 and 1,101 (81.4 um2) in R05 serve SRAM
+       inputs alone
+     - ``scripts/cell_growth.py`` on both routed DEFs; the runs' records
+   * - RV-12
+     - The worst VDD drop rose from 1.09% (R04) to 1.37% (R05) at the top of
+       the channel between the first two shadow macros: the only VDD strap
+       of the 8.64 um channel stood at its west side, and a BUFx12f leaf
+       buffer sat 3.2 um east of it.
+     - minor
+     - M5 straps over the logic at a pitch of 5.4 um, so every channel has
+       a strap of each net
+     - sign-off's ir check of each revision
+   * - RV-13
+     - The rebuilt base meets 0.943 ns at sign-off (+42.2 ps setup, +12.6 ps
+       hold), so the stepping's rounds chose no edit and its layout equalled
+       the base's byte for byte; sign-off's frozen check cannot compare a
+       layout with itself, and the stepping's setup slack bought nothing.
+     - minor
+     - A round that meets both margins recovers leakage once: LVT logic
+       cells whose slack covers the swap delay times the logic depth
+       through them go to RVT in place (118 cells, -0.25% of the standard
+       cells' leakage, setup slack unchanged)
+     - eco-selftest in CI (with bad cases for the threshold and the depth);
+       sign-off's frozen and slack checks of the stepping
 
 The review also looked for these faults and found none:
 

@@ -20,7 +20,7 @@ register clock is planned at 300 ps at the slow corner and capped at 350 ps,
 with skew within 80 ps. The macro clock pins are balanced with the
 registers.
 
-.. list-table:: Insertion, measured on the routed base of run R05
+.. list-table:: Insertion, measured on the routed base of run R08
    :header-rows: 1
 
    * - Corner
@@ -28,17 +28,17 @@ registers.
      - Latest
      - Skew
    * - Slow
-     - 253 ps
-     - 271 ps
-     - 35 ps
+     - 264 ps
+     - 281 ps
+     - 33 ps
    * - Typical
-     - 195 ps
-     - 210 ps
-     - 30 ps
+     - 205 ps
+     - 217 ps
+     - 23 ps
    * - Fast
-     - 163 ps
-     - 178 ps
-     - 30 ps
+     - 172 ps
+     - 184 ps
+     - 26 ps
 
 The insertion that the hand-off views give is in section *Clock insertion
 at core_clk* below.
@@ -214,8 +214,8 @@ are listed in ``scan_chains.txt`` of each hand-off folder.
 Hand-off views
 --------------
 
-Both revisions are delivered, the base at 1.02 GHz and the stepping at
-1.06 GHz, each as one folder of views. ``make handoff`` writes the views of
+Three revisions are delivered, the base at 1.02 GHz, the stepping at
+1.06 GHz and revision m1 at 1.06 GHz, each as one folder of views. ``make handoff`` writes the views of
 each routed database and then copies them into its folder under
 ``build/crocodile_dmx/handoff/``. The layouts that sign-off reads stay where
 the flow writes them, and the folders hold copies of them.
@@ -235,10 +235,17 @@ the flow writes them, and the folders hold copies of them.
    * - ``step/``
      - Stepping, 1.06 GHz
      - 0.943 ns
-     - The base after the stepping's timing ECO round, with the function,
-       macros, pins and clock tree of the base
+     - The base after the stepping's timing ECO rounds, with the function,
+       macros, pins, clock tree and placement of the base
+   * - ``m1/``
+     - m1, 1.06 GHz
+     - 0.943 ns
+     - The stepping with the change of revision m1 (``ERR_COUNT`` kept
+       across ``INIT``, revision byte 0x02) made in M1 to M4 and V1 to V3
+       alone, on spare cells and the revision ties; every cell and every
+       layer from V4 up as the stepping has them
 
-Both folders hold the same files:
+The folders hold the same files:
 
 .. list-table:: Files of a revision
    :header-rows: 1
@@ -267,6 +274,12 @@ Both folders hold the same files:
    * - ``scan_chains.txt``
      - One line for each scan chain: its number, its length and its flops
        from ``scan_in`` to ``scan_out``
+   * - ``spare_map.csv``
+     - One row for each spare cell and revision tie: instance, cell, place
+       in um and cluster, for a later metal-only change
+   * - ``metal_change_report.txt``
+     - In ``m1/`` only: the spares used, the nets changed, the wire added and
+       the layers touched by the metal-only change
    * - ``MANIFEST.csv``
      - One row for each file above: its name, revision, commit, view,
        corner or mode, and SHA-256 checksum
@@ -333,29 +346,29 @@ Each Liberty view gives the insertion delay from the ``core_clk`` pin as
 the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of that pin,
 against the input transition at the pin. These are the earliest and the
 latest arrival over the register and macro clock pins of ``core_clk``
-(13,704 pins, 42 of them on macros). Your tree builder reads them to
+(13,834 pins in run R08, 42 of them on macros and 130 on spare flops). Your tree builder reads them to
 balance the eight ports on the spine.
 
-.. list-table:: Insertion of the rising edge at a 20 ps input transition (views of run R05)
+.. list-table:: Insertion of the rising edge at a 20 ps input transition (views of run R08)
    :header-rows: 1
 
    * - Corner
      - Earliest
      - Latest
    * - Slow
-     - 227.9 ps
-     - 277.0 ps
+     - 240.2 ps
+     - 284.9 ps
    * - Typical
-     - 175.7 ps
-     - 215.0 ps
+     - 189.8 ps
+     - 222.0 ps
    * - Fast
-     - 145.4 ps
-     - 182.5 ps
+     - 155.3 ps
+     - 188.9 ps
 
-The base and the stepping give the same figures, because the stepping's ECO
-round leaves the clock tree of the base. At the slow corner the latest
+The three revisions give the same figures, because the stepping's ECO
+rounds and the change of m1 leave the clock tree of the base. At the slow corner the latest
 arrival stays within the 350 ps cap over the whole table, which reaches an
-input transition of 319 ps. The figures of a delivered run are read from its
+input transition of 305 ps (324.0 ps there). The figures of a delivered run are read from its
 own views in the same way.
 
 Constraints
@@ -370,7 +383,7 @@ delay counts from the clock arrival at one register of the block, given by
 ``-reference_pin``, whose arrival lies nearest the mean arrival at the
 block's registers at both the slow and the fast corner. The files
 name cells of the netlist, so they serve for timing the block alone or
-flat. For ``shift``, ``core_clk`` runs at 10 ns in both revisions.
+flat. For ``shift``, ``core_clk`` runs at 10 ns in every revision.
 
 Power and estimates
 ~~~~~~~~~~~~~~~~~~~

@@ -12,7 +12,12 @@ to the emulation clock controller.
 The block is one flat level, ``crocodile_dmx``, in ASAP7, with 22 SRAM macros
 and about 50,000 placed cells. The base revision runs ``core_clk`` at
 1.02 GHz (0.980 ns), and the stepping at 1.06 GHz (0.943 ns) is reached by
-a timing ECO round on the frozen base database. What you see at the ports and
+timing ECO rounds on the frozen base database. Revision m1 is the stepping
+with a functional change made in metal alone, on the spare cells and the
+revision ties that the base carries (see *Spare cells and revision ties*).
+The RTL builds it under the define ``CROCODILE_DMX_M1``, and the base and the
+stepping build without it; the interface gives the behaviour of each
+revision. What you see at the ports and
 registers, and the bit layout of every word, is specified in *Crocodile-DMX
 interface*. This page specifies how the block produces it, and derives the
 floorplan, clocking and power grid.
@@ -1047,6 +1052,14 @@ without a change to the clock tree, which is frozen. D, SE and SI are tied
 low and QN is open. The spare flops are in no scan chain. A fix that uses one
 also links it into the chain of its leaf. The scan shift check and the plan
 check pass spare flops outside the chains and fail if one is in a chain.
+
+Sign-off sees each spare flop as a sink of ``core_clk`` whose data, scan
+enable and scan input are held by a tie cell, so it adds clock load but no
+timed path. In run R08 the clock checks (tree, skew, slew, 16 items) and the
+constraint checks (every endpoint constrained, 19 items) passed with the 130
+spare flops on the tree, in both modes. A tied-off clock pin was not chosen:
+using such a flop later would need a new clock connection, which the frozen
+clock tree forbids, and the flop would sit outside the balanced tree.
 
 Protection
 ~~~~~~~~~~

@@ -25,7 +25,7 @@ vars = { core_clock_target = "943" }
 start = "build/crocodile_dmx/step/final/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "m1 reuses the stepping's masks below the first via: spare cells and the revision ties are rewired in metal, and no cell is added, removed or moved"
+reason = "m1 reuses the stepping's base layers and every mask from V4 up: spare cells and the revision ties are rewired on M1 to M4 and V1 to V3, and no cell is added, removed or moved"
 
 [[goal]]
 figure = "period_ns"
