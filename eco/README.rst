@@ -644,15 +644,25 @@ V4 to M9 were unchanged, with 0 cells added, removed, resized or moved. Every
 register, output and macro input was proved equal to the m1 synthesis. The
 DRC deck found 0 judged violations, but it ran on 65 of the die's 325
 windows, and the run did not show whether those windows cover the edited
-cluster near (35 um, 72 um). No other sign-off check has run on m1, LVS
-included, and no m1 layout has been made from a stepping with spares.
+cluster near (35 um, 72 um).
+
+Results on R08
+~~~~~~~~~~~~~~
+
+Run R08 made m1 from the stepping of the release, with ``make m1``. The
+edits were the same in kind: 64 edits, four spares of cluster 33 (2.0 to
+3.6 um from the cells they join), five nets cut back at the moved pins, ten
+routed on M2 to M4 with 0 router violations and no dead end left, 26.0 um of
+wire added, and M1 to M4 with V1 to V3 touched. The equivalence checker
+proved the result equal to the m1 synthesis, and the whole sign-off of m1,
+LVS and DRC included, is in the run's record.
 
 Limitations of m1
 ~~~~~~~~~~~~~~~~~
 
 - A cut at a junction on V4 or above leaves a via and a short M4 stub on the
   old net. The router reports each stub end as a dead end (4 on net6597 in
-  the run below). They are not design-rule faults, and sign-off's DRC judges
+  the run on R07, none on R08). They are not design-rule faults, and sign-off's DRC judges
   the layout, but the router's own count is therefore not zero.
 - A net that gains pins is routed again whole, so the change fails if such a
   net has wiring above M4. The script stops in that case rather than touch

@@ -110,3 +110,43 @@ without the macros.
      - 0
      - 0
      - 8,900
+   * - R07 base with spares (trial)
+     - 9904842
+     - hand-off database, not signed off
+     - 0.980 / 0.943
+     - +55.2 router / not run
+     - 0
+     - +14.1 router
+     - 0
+     - 0 (router)
+     - 8,703 placed
+   * - R08 base
+     - 1c09bad
+     - sign-off, SIGNOFF PASS
+     - 0.980
+     - +69.1
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 9,038
+   * - R08 stepping
+     - bab8c04
+     - sign-off, SIGNOFF PASS
+     - 0.943
+     - +42.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 9,038
+   * - R08 m1
+     - 2271240
+     - sign-off, SIGNOFF PASS
+     - 0.943
+     - +42.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 9,038

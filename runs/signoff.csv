@@ -6,19 +6,39 @@ crocodile_dmx,bench_link_tx_words_per_cycle,1
 crocodile_dmx,bench_skew_stall_cycles,119
 crocodile_dmx,bench_workload_end_ns,12415
 crocodile_dmx,bench_workload_start_ns,8464
-crocodile_dmx,cell_area_um2,8899.87
+crocodile_dmx,cell_area_um2,9038.03
 crocodile_dmx,core_area_um2,28098.7
 crocodile_dmx,die_area_um2,29653.5
 crocodile_dmx,excepted_endpoints,6136
 crocodile_dmx,exceptions,20
-crocodile_dmx,hold_slack_ns,0.012646
+crocodile_dmx,hold_slack_ns,0.012563
 crocodile_dmx,max_delays_ns,10.98
 crocodile_dmx,period_ns,0.98
-crocodile_dmx,power_mw,74.3333
-crocodile_dmx,setup_slack_ns,0.043076
-crocodile_dmx,synth_cells,42802
+crocodile_dmx,power_mw,74.7622
+crocodile_dmx,setup_slack_ns,0.069095
+crocodile_dmx,synth_cells,42875
 crocodile_dmx,timed_endpoints,60366
-crocodile_dmx,wire_length_um,489782
+crocodile_dmx,wire_length_um,491243
+crocodile_dmx-m1,bench_credit_latency_cycles,6
+crocodile_dmx-m1,bench_cycles,12993
+crocodile_dmx-m1,bench_link_rx_words_per_cycle,1
+crocodile_dmx-m1,bench_link_tx_words_per_cycle,1
+crocodile_dmx-m1,bench_skew_stall_cycles,119
+crocodile_dmx-m1,bench_workload_end_ns,12415
+crocodile_dmx-m1,bench_workload_start_ns,8464
+crocodile_dmx-m1,cell_area_um2,9038.03
+crocodile_dmx-m1,core_area_um2,28098.7
+crocodile_dmx-m1,die_area_um2,29653.5
+crocodile_dmx-m1,excepted_endpoints,6136
+crocodile_dmx-m1,exceptions,20
+crocodile_dmx-m1,hold_slack_ns,0.012563
+crocodile_dmx-m1,max_delays_ns,10.943
+crocodile_dmx-m1,period_ns,0.943
+crocodile_dmx-m1,power_mw,75.049
+crocodile_dmx-m1,setup_slack_ns,0.042191
+crocodile_dmx-m1,synth_cells,42847
+crocodile_dmx-m1,timed_endpoints,60366
+crocodile_dmx-m1,wire_length_um,491269
 crocodile_dmx-step,bench_credit_latency_cycles,6
 crocodile_dmx-step,bench_cycles,12993
 crocodile_dmx-step,bench_link_rx_words_per_cycle,1
@@ -26,16 +46,16 @@ crocodile_dmx-step,bench_link_tx_words_per_cycle,1
 crocodile_dmx-step,bench_skew_stall_cycles,119
 crocodile_dmx-step,bench_workload_end_ns,12415
 crocodile_dmx-step,bench_workload_start_ns,8464
-crocodile_dmx-step,cell_area_um2,8899.87
+crocodile_dmx-step,cell_area_um2,9038.03
 crocodile_dmx-step,core_area_um2,28098.7
 crocodile_dmx-step,die_area_um2,29653.5
 crocodile_dmx-step,excepted_endpoints,6136
 crocodile_dmx-step,exceptions,20
-crocodile_dmx-step,hold_slack_ns,0.012646
+crocodile_dmx-step,hold_slack_ns,0.012563
 crocodile_dmx-step,max_delays_ns,10.943
 crocodile_dmx-step,period_ns,0.943
-crocodile_dmx-step,power_mw,74.6041
-crocodile_dmx-step,setup_slack_ns,0.016763
-crocodile_dmx-step,synth_cells,42802
+crocodile_dmx-step,power_mw,75.049
+crocodile_dmx-step,setup_slack_ns,0.042191
+crocodile_dmx-step,synth_cells,42875
 crocodile_dmx-step,timed_endpoints,60366
-crocodile_dmx-step,wire_length_um,489782
+crocodile_dmx-step,wire_length_um,491243
