@@ -36,15 +36,21 @@ mkdir -p build/signoff
 
 step "the three revisions to GDS and their hand-off folders" make handoff
 
-# Run the three sign-offs side by side, five cores each, then judge each
-echo "signoff: sign-off of the three revisions, side by side"
+# Run the sign-offs two at a time, seven cores each, and start the third when either of the first two ends. Three
+# side by side exceeded the machine's 47 GB, and the kernel ended one of them.
+echo "signoff: sign-off of the three revisions, two at a time"
 start=$(date +%s)
-jobs=()
-for config in crocodile_dmx crocodile_dmx_eco crocodile_dmx_m1; do
-  signoff run signoff/${config}.toml -j 5 ${flags} --out build/signoff/${config} > build/signoff/${config}.log 2>&1 &
-  jobs+=($!)
-done
-wait "${jobs[@]}"
+run_signoff() {
+  signoff run signoff/$1.toml -j 7 ${flags} --out build/signoff/$1 > build/signoff/$1.log 2>&1
+}
+run_signoff crocodile_dmx &
+base_job=$!
+run_signoff crocodile_dmx_eco &
+step_job=$!
+wait -n ${base_job} ${step_job}
+run_signoff crocodile_dmx_m1 &
+m1_job=$!
+wait ${base_job} ${step_job} ${m1_job}
 echo "signoff: the three sign-offs ended after $(( $(date +%s) - start )) s"
 step "sign-off of the base revision" signoff_verdict build/signoff/crocodile_dmx
 step "sign-off of the stepping" signoff_verdict build/signoff/crocodile_dmx_eco
