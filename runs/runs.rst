@@ -150,3 +150,23 @@ without the macros.
      - 0
      - 0
      - 9,038
+   * - R09 base and stepping
+     - 78f23e1, clean checkout
+     - make signoff with the release bars, SIGNOFF PASS
+     - 0.980 / 0.943
+     - +69.1 / +42.2
+     - 0 / 0
+     - +12.6 / +12.6
+     - 0
+     - 0
+     - 9,038
+   * - R09 m1
+     - 78f23e1, clean checkout
+     - sign-off ended by the OOM killer in make signoff; then sign-off with the release bars on the same build, SIGNOFF PASS
+     - 0.943
+     - +42.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 9,038
