@@ -500,6 +500,52 @@ equivalence checker still judges the result.
 The edit list ``edits.tsv`` has one row for each pin: the action
 (``disconnect`` or ``connect``), the instance, the pin, the net and the reason.
 
+Spare flops in the scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops stand on clock leaves with D, SI and SE on their cluster's
+tie net, outside the chains. When the edits use a spare flop, the script
+links it into a chain in the same edit list and writes ``scan_chains.txt``
+for the edited netlist, in the format of the clock tree stage. A change that
+uses no spare flop, m1 among them, gets the input chain file unchanged.
+
+The spare follows a chain flop on its own clock leaf. Of those, the script
+takes the nearest one to the spare (by the distance between cell centres,
+then by name) whose two nets that gain a pin lie on ``M1_LAYERS`` in the
+input DEF: the net into its next element, and its SE net. The nearest flop
+keeps the two new links short, and a flop of the same leaf keeps the clock
+skew across them at the leaf's own. The wiring test is needed because
+``metal_apply.tcl`` routes a net that gains pins again whole and stops if it
+has wiring above M4. The next element is the next flop's SI or, after the
+last flop, the input of the buffer in front of the chain's ``scan_out``
+port. The link is cut at that pin, so a hold buffer on the old link stays in
+front of the spare. A link is six rows of the edit list. Here the spare
+follows flop ``u_b``, whose old link reached ``u_c`` through the hold buffer
+output ``hold_b``, and the change drives ``m1_flag`` from the spare (the
+reason column, which names the spare, the chain and the flop it follows, is
+left out)::
+
+    disconnect  spare_00_flop_1  SI  spare_00_low
+    connect     spare_00_flop_1  SI  hold_b
+    disconnect  spare_00_flop_1  SE  spare_00_low
+    connect     spare_00_flop_1  SE  scan_en_leaf
+    disconnect  u_c              SI  hold_b
+    connect     u_c              SI  m1_flag
+
+The SDFH flops have QN only, so every stage of a chain inverts and the chain
+file gives the polarity by the length alone. A link makes the chain one flop
+longer and turns its polarity. Before it writes the files, the script checks
+that every changed chain, as listed, is the shift path of the edited netlist
+from ``scan_in`` to ``scan_out``, through buffers and inverter pairs only,
+with SE on a net that is not tied. The functional simulation above leaves
+out a ``scan_out`` port that a link feeds from the spare.
+
+The script stops on a spare flop that is listed in a chain, whose D, SI or
+SE is off its tie net in the input netlist, whose SI or SE the change has
+taken (the scan mux used as a data mux, for example), or whose output the
+change leaves unread. It also stops when no chain flop is on the spare's
+leaf, and when every chain flop there has a net that fails the wiring test.
+
 Layout, views and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -555,8 +601,21 @@ routed layout, name its hand-off folder and the placement's spare list::
     make m1 BUILD=/scratch/m1 M1_INPUT_DIR=/builds/r07/final SPARE_LIST=/builds/r07/place/spare_cells.txt
 
 The input folder must hold ``final.odb``, ``final.def``, ``final.v`` and
-``spare_map.csv`` of one hand-off stage. ``make m1-selftest`` builds a small
-netlist with one spare cluster and checks that:
+``spare_map.csv`` of one hand-off stage. The chains come from ``M1_CHAINS``,
+the clock tree stage's ``scan_chains.txt`` of the same build unless you name
+another file. The script also writes ``linked_spares.txt``, the spare flops that it
+linked, one a line (empty for m1). The scan shift check fails a spare flop
+in a chain unless that list names it, and fails a listed spare that no
+chain holds::
+
+    make scan-shift SCAN_NETLIST=build/crocodile_dmx/m1/final/final.v \
+      SCAN_CHAINS=build/crocodile_dmx/m1/scan_chains.txt \
+      SCAN_LINKED=build/crocodile_dmx/m1/linked_spares.txt
+
+m1's hand-off folder carries its own chain file.
+
+``make m1-selftest`` builds a small netlist with one spare cluster and
+checks that:
 
 - the complement of the clear and the clear itself move to the two new reset
   nets, and the shared enable gate is copied into spares while the register
@@ -566,7 +625,31 @@ netlist with one spare cluster and checks that:
   exhaustive truth tables,
 - the script's own check refuses an edit list that leaves one clear pin,
 - the derivation fails when ``init_busy`` reaches a cone gate outside the
-  clear term, and when no free spare is left.
+  clear term, and when no free spare is left,
+- with the chains given, the edit list is the same and the chain file is
+  written unchanged.
+
+A second small netlist holds a chain of three flops on one leaf (the last
+link through a hold buffer), an APB chain through an inverter pair and a
+spare cluster with one flop on that leaf and one on another. With a change
+that uses the first spare flop, the self-test checks that:
+
+- the link follows the nearest chain flop of the leaf and gives the six rows
+  above, or moves the ``scan_out`` buffer when the spare is nearest the last
+  flop,
+- the chain file lists the spare in its place, and a bit-level shift of the
+  edited netlist matches the new length and polarity (and not the old),
+- a chain flop whose link net has wiring on M5 is passed over, a leaf with
+  no chain flop left is refused, and the wiring reader gives each via its
+  layers and refuses an unknown via,
+- the script's chain check refuses a description with the spare in the
+  wrong place, an edit list that leaves the next flop on the old link and
+  one that leaves the spare's SE tied,
+- the functional simulation leaves out the ``scan_out`` port fed by the
+  spare, and fails without that exception,
+- a spare flop on a leaf without chain flops, one already in a chain, one
+  whose SI is on a chain net, one whose SI the change has taken and one
+  whose SE is not tied are each refused.
 
 .. list-table::
    :header-rows: 1
@@ -578,6 +661,10 @@ netlist with one spare cluster and checks that:
      - the edit list, and the derivation with each spare and its distance
    * - ``spare_cells.txt``
      - the placement's spare list with the moved revision ties swapped
+   * - ``scan_chains.txt``
+     - the chains of the edited netlist, with each used spare flop linked
+   * - ``linked_spares.txt``
+     - the spare flops linked into a chain, one a line
    * - ``layout/``
      - the edited database, DEF and netlist, the nets routed again, the
        router's violations and a timing estimate by the kit's extraction
@@ -657,6 +744,41 @@ wire added, and M1 to M4 with V1 to V3 touched. The equivalence checker
 proved the result equal to the m1 synthesis, and the whole sign-off of m1,
 LVS and DRC included, is in the run's record.
 
+Trial of a spare flop link
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since m1 uses no spare flop, a link was tried outside ``make`` on the routed
+base built at commit ``3122f6d``. A stand-in change drove a spare inverter
+from ``spare_33_flop_2``, and the script's link put that flop into chain 30
+behind ``u_tx_frame_builder.reading$_SDFFE_PP0P_``, 5.8 um away. Of the 17
+chain flops on its leaf, 8 were passed over for their wiring.
+``metal_apply.tcl`` applied the nine edits to a copy of the database with one
+thread, and the scan shift check ran on its netlist with the new chain file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - Nets routed again
+     - 3 (the spare's output, the old link net ``_012039_`` and the SE net
+       ``net1416``), 0 router violations, every route on M1 to M4
+   * - Tie net cut back
+     - ``spare_33_low``, 66 of 70 wiring elements kept, no dead end
+   * - Cells added, removed or moved
+     - 0 of 426,684 (fill and taps included)
+   * - Timing estimate (kit extraction, 943 ps)
+     - setup +20.5 ps, hold +14.3 ps, scan paths included
+   * - Scan shift, new chain file and the list of linked spares
+     - chain 30 with 441 flops (inverting) and the 31 other chains pass,
+       32 passed and 0 failed. Without the list, the membership test fails
+       because a spare flop is in a chain
+   * - Scan shift, old chain file
+     - chain 30 fails, 670 of 896 bits wrong
+
+Sign-off, equivalence and the hand-off views were not run on the trial.
+
 Limitations of m1
 ~~~~~~~~~~~~~~~~~
 
@@ -669,7 +791,18 @@ Limitations of m1
   the upper masks.
 - The derivation handles a change in which the counter's clear loses one of
   its terms, and copies shared cells only where each input of a copy is an
-  input of the original, the reset or another copy. Spare flops are never
-  used, so no chain changes.
+  input of the original, the reset or another copy. It never takes a spare
+  flop, so the link of a spare flop into a chain has run only in the
+  self-test and in the trial below, and no revision has been signed off
+  with one.
+- On the base built at commit ``3122f6d``, 111 of the 130 spare flops can
+  be linked, 0.4 to 59.8 um (median 5.7 um) from their chain flop. Fifteen
+  stand on a leaf that holds no chain flop, because most flops sit behind
+  clock gates on leaves of their own, and four on a leaf whose chain flops
+  all have a link or SE net with wiring above M4. The script refuses those
+  flops, so a change must pick another spare.
+- The new link from the spare to the next element has no hold buffer of its
+  own. Only the router's estimate has timed it (trial below), and shift-mode
+  hold of such a revision rests on sign-off.
 - The timing of m1 rests on the router's estimate until sign-off times its
   hand-off views.

@@ -9,6 +9,7 @@ M1_SYNTH := $(M1)/synth
 M1_EQUIV_DIR := $(shell readlink -m $(M1))/equivalence
 M1_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 M1_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)
+M1_CHAINS := $(BUILD)/cts/scan_chains.txt
 M1_ENV = CORE_CLOCK_TARGET=$(STEP_PERIOD) MACRO_VIEWS=$(VIEWS)
 
 # Layers that the change may touch; the edit script routes on M4 and below, and the masks above are reused
@@ -18,18 +19,21 @@ M1_LAYERS := M1 V1 M2 V2 M3 V3 M4
 m1-synth:
 	@$(MAKE) --no-print-directory BUILD=$(M1) REVISION_DEFINES=$(M1_DEFINES) synth
 
-# Edit list from the stepping's netlist, placement and spare map
+# Edit list and scan chains from the stepping's netlist, placement, spare map and chains; a spare flop that the
+# change uses is linked into a chain here
 $(M1)/edits.sha: FORCE | $(M1_INPUT_DIR)/final.def
 	$(call stamp,$(M1_INPUT_DIR)/final.v $(M1_INPUT_DIR)/final.def $(M1_INPUT_DIR)/spare_map.csv $(SPARE_LIST) \
-	  eco/metal_edits.py rtl/config_regs.sv,$(M1_DEFINES))
+	  $(M1_CHAINS) $(M1_TECH_LEF) eco/metal_edits.py rtl/config_regs.sv,$(M1_DEFINES) $(M1_LAYERS))
 
-$(M1)/edits.tsv: $(M1)/edits.sha
+$(M1)/edits.tsv $(M1)/scan_chains.txt $(M1)/linked_spares.txt &: $(M1)/edits.sha
 	@echo "m1: edit list from $(M1_INPUT_DIR)"
 	@python3 eco/metal_edits.py --netlist $(M1_INPUT_DIR)/final.v --def $(M1_INPUT_DIR)/final.def --lef $(CELL_LEFS) \
 	  --liberty $(M1_LIBERTY) --rtl rtl/config_regs.sv --define $(M1_DEFINES) \
 	  --spare-map $(M1_INPUT_DIR)/spare_map.csv --spare-list $(SPARE_LIST) --spare-list-out $(M1)/spare_cells.txt \
-	  --edits $@.new --log $(M1)/edits.log
-	@mv $@.new $@
+	  --chains $(M1_CHAINS) --chains-out $(M1)/scan_chains.txt --linked-out $(M1)/linked_spares.txt \
+	  --tech-lef $(M1_TECH_LEF) --layers $(M1_LAYERS) \
+	  --edits $(M1)/edits.tsv.new --log $(M1)/edits.log
+	@mv $(M1)/edits.tsv.new $(M1)/edits.tsv
 
 # Edits on the routed database; the nets that they touch are cut back or routed again on M4 and below
 $(M1)/layout.sha: FORCE | $(M1)/edits.tsv $(BUILD)/views/done
@@ -91,9 +95,10 @@ $(M1)/report.txt: $(M1)/equivalence.done $(M1)/edits.tsv eco/metal_report.py
 	@mv $@.new $@
 
 # The hand-off include comes after this one, so the modes are named here
-m1: $(M1)/report.txt $(foreach corner,$(VIEW_CORNERS),$(M1)/final/$(DESIGN)_$(corner).lib) \
+m1: $(M1)/report.txt $(M1)/scan_chains.txt $(foreach corner,$(VIEW_CORNERS),$(M1)/final/$(DESIGN)_$(corner).lib) \
   $(M1)/final/$(DESIGN).func.sdc $(M1)/final/$(DESIGN).shift.sdc
 
-# The edit derivation must prove a patched netlist and refuse a cone that it cannot handle
+# The edit derivation must prove a patched netlist, refuse a cone that it cannot handle, and link a used spare flop
+# into its chain
 m1-selftest:
 	python3 eco/metal_selftest.py

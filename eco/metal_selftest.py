@@ -86,14 +86,14 @@ def placement(text):
     return '\n'.join(lines) + '\n'
 
 
-def run(folder, name, text):
+def run(folder, name, text, extra=()):
     case = Path(folder) / name
     case.mkdir()
     (case / 'netlist.v').write_text(text)
     (case / 'layout.def').write_text(placement(case / 'netlist.v'))
     command = [sys.executable, str(HERE / 'metal_edits.py'), '--netlist', str(case / 'netlist.v'),
                '--def', str(case / 'layout.def'), '--liberty', *LIBERTY, '--rtl', str(HERE.parent / 'rtl/config_regs.sv'),
-               '--edits', str(case / 'edits.tsv'), '--log', str(case / 'edits.log')]
+               '--edits', str(case / 'edits.tsv'), '--log', str(case / 'edits.log'), *extra]
     result = subprocess.run(command, capture_output=True, text=True)
     log = (case / 'edits.log').read_text() if (case / 'edits.log').exists() else ''
     edits = []
@@ -101,6 +101,227 @@ def run(folder, name, text):
         with open(case / 'edits.tsv', newline='') as handle:
             edits = [tuple(row) for row in csv.reader(handle, delimiter='\t')][1:]
     return result.returncode, log, edits, case
+
+
+# Three chain flops on one clock leaf, a hold buffer on the link from u_b to u_c, an APB chain of one flop, and a
+# spare cluster with one flop on that leaf and one on another
+SCAN_CHAINS = 'chain 0 3 u_a u_b u_c\nchain 1 1 {u_apb.data\\[0\\]$_DFF_P_}\n'
+
+
+def scan_netlist(spare_1='.SE(spare_00_low), .SI(spare_00_low)'):
+    return f"""module crocodile_dmx(core_clk, apb_pclk, scan_en, scan_in, scan_out);
+  input core_clk;
+  input apb_pclk;
+  input scan_en;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  BUFx4_ASAP7_75t_L clock_leaf_0 (.A(core_clk), .Y(clk_leaf_0));
+  BUFx4_ASAP7_75t_L clock_leaf_1 (.A(core_clk), .Y(clk_leaf_1));
+  BUFx2_ASAP7_75t_L scan_en_buffer (.A(scan_en), .Y(scan_en_leaf));
+  HB1xp67_ASAP7_75t_L scan_in_0__buffer (.A(scan_in[0]), .Y(scan_in_0__chain));
+  SDFHx1_ASAP7_75t_L u_a (.CLK(clk_leaf_0), .D(d_a), .SE(scan_en_leaf), .SI(scan_in_0__chain), .QN(q_a));
+  SDFHx1_ASAP7_75t_L u_b (.CLK(clk_leaf_0), .D(q_a), .SE(scan_en_leaf), .SI(q_a), .QN(q_b));
+  HB1xp67_ASAP7_75t_L hold_1 (.A(q_b), .Y(hold_b));
+  SDFHx1_ASAP7_75t_L u_c (.CLK(clk_leaf_0), .D(q_b), .SE(scan_en_leaf), .SI(hold_b), .QN(q_c));
+  INVx1_ASAP7_75t_L u_d (.A(q_c), .Y(d_a));
+  BUFx2_ASAP7_75t_L scan_out_0__buffer (.A(q_c), .Y(scan_out_0__port));
+  assign scan_out[0] = scan_out_0__port;
+  HB1xp67_ASAP7_75t_L scan_in_1__buffer (.A(scan_in[1]), .Y(scan_in_1__chain));
+  SDFHx1_ASAP7_75t_L \\u_apb.data[0]$_DFF_P_  (.CLK(apb_pclk), .D(q_apb), .SE(scan_en_leaf), .SI(scan_in_1__chain), .QN(q_apb));
+  INVx2_ASAP7_75t_L rebuffer_1 (.A(q_apb), .Y(q_apb_n));
+  INVx2_ASAP7_75t_L rebuffer_2 (.A(q_apb_n), .Y(q_apb_p));
+  BUFx2_ASAP7_75t_L scan_out_1__buffer (.A(q_apb_p), .Y(scan_out_1__port));
+  assign scan_out[1] = scan_out_1__port;
+  TIELOx1_ASAP7_75t_L spare_00_tie (.L(spare_00_low));
+  SDFHx1_ASAP7_75t_L spare_00_flop_1 (.CLK(clk_leaf_0), .D(spare_00_low), {spare_1});
+  SDFHx1_ASAP7_75t_L spare_00_flop_2 (.CLK(clk_leaf_1), .D(spare_00_low), .SE(spare_00_low), .SI(spare_00_low));
+  INVx2_ASAP7_75t_L spare_00_inv_1 (.A(spare_00_low));
+endmodule
+"""
+
+
+def scan_places(instances, spare_at):
+    """Chain flops 10 um apart on one row, and the spare cluster below them"""
+    spots = {'u_a': (0.0, 10.0), 'u_b': (10.0, 10.0), 'u_c': (20.0, 10.0)}
+    places = {}
+    for index, (name, (master, _)) in enumerate(sorted(instances.items())):
+        x, y = spare_at if name.startswith('spare_') else spots.get(name, (40.0 + index, 20.0))
+        places[name] = (master, x, y)
+    return places
+
+
+def link(folder, name, cells, spare_at=(12.0, 5.0), netlist_text=None, chains_text=SCAN_CHAINS, flop='spare_00_flop_1',
+         wiring=None, change=()):
+    """Use a spare flop as a change would (D from q_a, QN read by a spare inverter, and any further moves), then
+    link it"""
+    case = Path(folder) / name
+    case.mkdir()
+    (case / 'netlist.v').write_text(netlist_text or scan_netlist())
+    (case / 'chains.txt').write_text(chains_text)
+    instances, assigns, ports = metal_edits.read_netlist(case / 'netlist.v')
+    design = metal_edits.Design(cells, instances, assigns, ports)
+    log = []
+    planner = metal_edits.Planner(design, scan_places(instances, spare_at), log)
+    planner.move(flop, 'D', 'q_a', 'change')
+    planner.move(flop, 'QN', 'm1_flag', 'change')
+    planner.move('spare_00_inv_1', 'A', 'm1_flag', 'change')
+    for instance, pin, net in change:
+        planner.move(instance, pin, net, 'change')
+    change = len(planner.edits)
+    text, chains = metal_edits.read_chains(case / 'chains.txt')
+    layers = wiring or {}
+    linked = metal_edits.link_used_flops(planner, cells, instances, assigns, ports, chains, 'spare_*',
+                                         lambda nets: {net: layers.get(net, {'M2', 'V2', 'M3'}) for net in nets},
+                                         ['M1', 'V1', 'M2', 'V2', 'M3', 'V3', 'M4'])
+    after = metal_edits.Design(cells, metal_edits.apply_edits(instances, planner.edits), assigns, ports)
+    metal_edits.write_chains(case / 'chains_out.txt', text, chains)
+    return {'planner': planner, 'linked': linked, 'edits': planner.edits[change:], 'chains': chains,
+            'before': design, 'after': after, 'instances': instances, 'assigns': assigns, 'ports': ports,
+            'log': log, 'written': (case / 'chains_out.txt').read_text()}
+
+
+def shift(design, chain, bits):
+    """Values at scan_out of a chain, one a cycle before each edge, while the bits shift in with scan_en high"""
+    state = {name: 0 for name in design.instances if metal_edits.inverting_scan_flop(design, name)}
+
+    def value(net, bit):
+        if net == f'scan_in[{chain}]':
+            return bit
+        if design.ports.get(net) == 'input':
+            return 0
+        constant = design.constant(net)
+        if constant is not None:
+            return constant
+        name = design.driver[net][0]
+        if name in state:
+            return 1 - state[name]
+        stage = metal_edits.stage_inversion(design, name)
+        if stage is None:
+            raise AssertionError(f'{name} on a scan path')
+        source = name[1:] if name.startswith('=') else list(design.inputs(name).values())[0]
+        return value(source, bit) ^ stage
+
+    outputs = []
+    for bit in bits:
+        outputs.append(value(f'scan_out[{chain}]', bit))
+        state = {name: value(design.pins(name)['SI'], bit) for name in state}
+    return outputs
+
+
+def shifts_as_described(design, chain, length):
+    """A bit shifted in leaves after length edges, inverted when the length is odd"""
+    bits = [(0, 0, 1, 1)[index % 4] for index in range(length + 8)] + [0, 0, 0, 0, 1] + [0] * (length + 3)
+    outputs = shift(design, chain, bits + [0] * length)
+    return all(outputs[index + length] == bit ^ length % 2 for index, bit in enumerate(bits))
+
+
+def refused(action, text):
+    try:
+        action()
+    except metal_edits.EditError as error:
+        return text in str(error), str(error)
+    return False, 'no error'
+
+
+def scan_tests(folder, cells):
+    print('metal_selftest: a spare flop used by a change joins the chain of its clock leaf')
+    result = link(folder, 'link', cells)
+    check('the used spare flop is linked', result['linked'] == ['spare_00_flop_1'], result['linked'])
+    reason = 'spare_00_flop_1 joins scan chain 0 after u_b'
+    expected = [('disconnect', 'spare_00_flop_1', 'SI', 'spare_00_low', reason),
+                ('connect', 'spare_00_flop_1', 'SI', 'hold_b', reason),
+                ('disconnect', 'spare_00_flop_1', 'SE', 'spare_00_low', reason),
+                ('connect', 'spare_00_flop_1', 'SE', 'scan_en_leaf', reason),
+                ('disconnect', 'u_c', 'SI', 'hold_b', reason),
+                ('connect', 'u_c', 'SI', 'm1_flag', reason)]
+    check('the link follows u_b, the nearest chain flop of the leaf, cut at u_c behind the hold buffer',
+          result['edits'] == expected, result['edits'])
+    check('the chain description lists the spare after u_b',
+          result['written'] == 'chain 0 4 u_a u_b spare_00_flop_1 u_c\nchain 1 1 {u_apb.data\\[0\\]$_DFF_P_}\n',
+          repr(result['written']))
+    check('the chain of four flops is logged as non-inverting', any('chain 0 has 4 flops, non-inverting' in line
+                                                                    for line in result['log']), result['log'])
+    check('the edited netlist shifts chain 0 as its four flops describe',
+          shifts_as_described(result['after'], 0, 4) and not shifts_as_described(result['after'], 0, 3))
+    check('the input netlist shifts chain 0 as its three flops describe', shifts_as_described(result['before'], 0, 3))
+    check('the APB chain through an inverter pair shifts as described', shifts_as_described(result['after'], 1, 1))
+    try:
+        metal_edits.check_scan_chains(result['after'], result['chains'], result['log'])
+        check('the script\'s own chain check passes the link', True)
+    except metal_edits.EditError as error:
+        check('the script\'s own chain check passes the link', False, error)
+
+    print('metal_selftest: the script\'s chain check on a wrong description and a wrong edit list')
+    wrong = [dict(chain) for chain in result['chains']]
+    wrong[0] = dict(wrong[0], names=['u_a', 'spare_00_flop_1', 'u_b', 'u_c'])
+    check('a description with the spare in the wrong place is refused',
+          *refused(lambda: metal_edits.check_scan_chains(result['after'], wrong, []), 'is not reached'))
+    short = [edit for edit in result['planner'].edits if edit[1] != 'u_c']
+    unmoved = metal_edits.Design(cells, metal_edits.apply_edits(result['instances'], short), result['assigns'],
+                                 result['ports'])
+    check('an edit list that leaves u_c on the old link is refused',
+          *refused(lambda: metal_edits.check_scan_chains(unmoved, result['chains'], []), 'is not reached'))
+    no_enable = [edit for edit in result['planner'].edits if edit[2] != 'SE']
+    tied = metal_edits.Design(cells, metal_edits.apply_edits(result['instances'], no_enable), result['assigns'],
+                              result['ports'])
+    check('an edit list that leaves the spare\'s SE tied is refused',
+          *refused(lambda: metal_edits.check_scan_chains(tied, result['chains'], []), 'SE tied'))
+
+    print('metal_selftest: a spare next to the last flop of the chain')
+    result = link(folder, 'link_end', cells, spare_at=(22.0, 5.0))
+    check('the scan_out buffer moves to the spare', ('connect', 'scan_out_0__buffer', 'A', 'm1_flag',
+                                                      'spare_00_flop_1 joins scan chain 0 after u_c') in result['edits'],
+          result['edits'])
+    check('the edited netlist shifts chain 0 with the spare last',
+          result['written'].startswith('chain 0 4 u_a u_b u_c spare_00_flop_1\n')
+          and shifts_as_described(result['after'], 0, 4), repr(result['written']))
+    planner = result['planner']
+    sinks = planner.scan_sinks
+    check('the functional check leaves out the scan output that the spare now feeds',
+          sinks == {('port', 'scan_out[0]')}
+          and refused(lambda: metal_edits.check_edits(result['before'], result['after'], planner.edits, [], 'q_a', 1,
+                                                      {}, [], width=64, skip=sinks), '')[1] == 'no error'
+          and refused(lambda: metal_edits.check_edits(result['before'], result['after'], planner.edits, [], 'q_a', 1,
+                                                      {}, [], width=64), 'scan_out[0]')[0], sinks)
+
+    print('metal_selftest: the wiring of the nets that gain a pin')
+    result = link(folder, 'link_high', cells, wiring={'hold_b': {'M4', 'V4', 'M5'}})
+    check('a chain flop whose link has wiring on M5 is passed over for the next nearest',
+          ('connect', 'spare_00_flop_1', 'SI', 'q_c', 'spare_00_flop_1 joins scan chain 0 after u_c') in result['edits']
+          and shifts_as_described(result['after'], 0, 4), result['edits'])
+    check('a leaf whose every link net has wiring on M5 is refused',
+          *refused(lambda: link(folder, 'link_all_high', cells,
+                                wiring={'hold_b': {'M5'}, 'q_a': {'M5'}, 'q_c': {'V4'}}), 'wiring outside'))
+    case = Path(folder) / 'wiring'
+    case.mkdir()
+    (case / 'tech.lef').write_text('VIA VIA34 Default\n  LAYER M3 ;\n  LAYER M4 ;\n  LAYER V3 ;\nEND VIA34\n'
+                                   'VIA VIA45 Default\n  LAYER M4 ;\n  LAYER M5 ;\n  LAYER V4 ;\nEND VIA45\n')
+    nets = ('NETS 3 ;\n'
+            '    - low ( a A ) ( b Y ) + USE SIGNAL\n      + ROUTED M3 ( 0 0 ) ( * 90 )\n      NEW M3 ( 0 90 ) VIA34 ;\n'
+            '    - high ( c A ) ( d Y ) + USE SIGNAL\n      + ROUTED M4 ( 0 0 ) VIA45\n      NEW M2 ( 0 0 ) RECT ( -9 -9 9 9 ) ;\n'
+            '    - odd ( e A ) ( f Y ) + USE SIGNAL\n      + ROUTED M3 ( 0 0 ) VIA9X ;\nEND NETS\n')
+    (case / 'layout.def').write_text('VIAS 1 ;\n    - via1_2_9_1 + VIARULE M2_M1 + LAYERS M1 V1 M2 ;\nEND VIAS\n' + nets)
+    found = metal_edits.read_wiring_layers(case / 'layout.def', case / 'tech.lef', ['low', 'high'])
+    check('the wiring reader gives each via its cut and both metals',
+          found == {'low': {'M3', 'V3', 'M4'}, 'high': {'M4', 'V4', 'M5', 'M2'}}, found)
+    check('the wiring reader refuses a via that nothing defines',
+          *refused(lambda: metal_edits.read_wiring_layers(case / 'layout.def', case / 'tech.lef', ['odd']), 'VIA9X'))
+
+    print('metal_selftest: spare flops that must not be linked')
+    check('a spare flop on a leaf without chain flops is refused',
+          *refused(lambda: link(folder, 'other_leaf', cells, flop='spare_00_flop_2'), 'no chain flop is on the clock leaf'))
+    check('a spare flop already in a chain is refused',
+          *refused(lambda: link(folder, 'listed', cells,
+                                chains_text='chain 0 4 u_a u_b spare_00_flop_1 u_c\nchain 1 1 {u_apb.data\\[0\\]$_DFF_P_}\n'),
+                   'already used'))
+    check('a spare flop whose SI is already on a chain net is refused',
+          *refused(lambda: link(folder, 'used', cells, netlist_text=scan_netlist('.SE(spare_00_low), .SI(q_b)')),
+                   'already used'))
+    check('a spare flop whose SI the change has taken is refused',
+          *refused(lambda: link(folder, 'taken', cells, change=[('spare_00_flop_1', 'SI', 'q_b')]), 'already used'))
+    check('a spare flop whose SE is not tied is refused',
+          *refused(lambda: link(folder, 'enabled', cells,
+                                netlist_text=scan_netlist('.SE(scan_en_leaf), .SI(spare_00_low)')), 'not on a tie'))
 
 
 def main():
@@ -168,6 +389,17 @@ def main():
         status, log, _, _ = run(folder, 'no_spares', netlist(spares=''))
         check('a layout without free spares fails the derivation', status == 1 and 'free spare' in log,
               log.splitlines()[-1:])
+
+        print('metal_selftest: the chains of a change that uses no spare flop')
+        chains = Path(folder) / 'chains.txt'
+        chains.write_text('chain 0 2 {u_config_regs.error_count\\[0\\]$_SDFFE_PP0P_} '
+                          '{u_config_regs.error_count\\[1\\]$_SDFFE_PP0P_}\n')
+        status, log, chained, case = run(folder, 'good_chains', netlist(),
+                                         ['--chains', str(chains), '--chains-out', str(Path(folder) / 'chains_out.txt')])
+        check('the edit list is the same with the chains given', status == 0 and chained == edits, log)
+        check('the chains are written unchanged', (Path(folder) / 'chains_out.txt').read_bytes() == chains.read_bytes())
+
+        scan_tests(folder, cells)
 
     print(f'{passed} passed, {failed} failed')
     return 1 if failed else 0

@@ -46,14 +46,14 @@ $(HANDOFF)/commit.txt: FORCE
 	echo $$commit > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Files of a revision's folder as source:name:view:corner:mode, from the folder of its views; both revisions keep the
-# chains that the clock tree stage stitched
+# Files of a revision's folder as source:name:view:corner:mode, from the folder of its views and its chain file; the
+# base and the stepping keep the chains that the clock tree stage stitched, m1 those of its change
 handoff_files = $(1)/final.gds:$(DESIGN).gds:layout:: $(1)/final.def:$(DESIGN).def:layout:: \
   $(1)/final.v:$(DESIGN).v:netlist:: $(1)/$(DESIGN).lef:$(DESIGN).lef:abstract:: \
   $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN).$(corner).spef:$(DESIGN).$(corner).spef:parasitics:$(corner):) \
   $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).lib:$(DESIGN)_$(corner).lib:timing:$(corner):func) \
   $(foreach mode,$(VIEW_MODES),$(1)/$(DESIGN).$(mode).sdc:$(DESIGN).$(mode).sdc:constraints::$(mode)) \
-  $(BUILD)/cts/scan_chains.txt:scan_chains.txt:scan::shift $(1)/spare_map.csv:spare_map.csv:spares::
+  $(2):scan_chains.txt:scan::shift $(1)/spare_map.csv:spare_map.csv:spares::
 
 # Copy a revision's views into its folder and list them with their checksums
 define handoff_folder
@@ -61,7 +61,7 @@ define handoff_folder
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	@commit=$$(cat $(HANDOFF)/commit.txt); \
 	echo "file,revision,commit,view,corner,mode,sha256" > $(HANDOFF)/$(1)/manifest.new; \
-	for entry in $(call handoff_files,$(2)); do \
+	for entry in $(call handoff_files,$(2),$(3)); do \
 	  IFS=:; set -- $$entry; unset IFS; \
 	  cp $$1 $(HANDOFF)/$(1)/$$2 || exit 1; \
 	  sum=$$(sha256sum $(HANDOFF)/$(1)/$$2 | cut -d ' ' -f 1); \
@@ -77,17 +77,17 @@ STEP_VIEWS := $(STEP)/final/final.def $(foreach corner,$(VIEW_CORNERS),$(STEP)/f
   $(foreach mode,$(VIEW_MODES),$(STEP)/final/$(DESIGN).$(mode).sdc)
 
 $(HANDOFF)/base/MANIFEST.csv: $(HANDOFF)/commit.txt $(BASE_VIEWS)
-	$(call handoff_folder,base,$(FINAL))
+	$(call handoff_folder,base,$(FINAL),$(BUILD)/cts/scan_chains.txt)
 
 $(HANDOFF)/step/MANIFEST.csv: $(HANDOFF)/commit.txt $(STEP_VIEWS)
-	$(call handoff_folder,step,$(STEP)/final)
+	$(call handoff_folder,step,$(STEP)/final,$(BUILD)/cts/scan_chains.txt)
 
 # Revision m1 also keeps its change report beside the views
 M1_VIEWS := $(M1)/final/final.def $(foreach corner,$(VIEW_CORNERS),$(M1)/final/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(M1)/final/$(DESIGN).$(mode).sdc)
 
-$(HANDOFF)/m1/MANIFEST.csv: $(HANDOFF)/commit.txt $(M1_VIEWS) $(M1)/report.txt
-	$(call handoff_folder,m1,$(M1)/final)
+$(HANDOFF)/m1/MANIFEST.csv: $(HANDOFF)/commit.txt $(M1_VIEWS) $(M1)/report.txt $(M1)/scan_chains.txt
+	$(call handoff_folder,m1,$(M1)/final,$(M1)/scan_chains.txt)
 	@cp $(M1)/report.txt $(HANDOFF)/m1/metal_change_report.txt
 
 handoff: $(HANDOFF)/base/MANIFEST.csv $(HANDOFF)/step/MANIFEST.csv $(HANDOFF)/m1/MANIFEST.csv

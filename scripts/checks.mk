@@ -3,6 +3,7 @@
 CHECKS_DIR := build/scan
 SCAN_NETLIST ?= $(BUILD)/final/final.v
 SCAN_CHAINS ?= $(BUILD)/cts/scan_chains.txt
+SCAN_LINKED ?=
 SCAN_WORK = $(CHECKS_DIR)/shift_$(basename $(notdir $(SCAN_NETLIST)))
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator '$(SIM_NETLIST_RUN)'
 RESET_XCHECK = python3 scripts/reset_xcheck.py --simulator '$(SIM_RUN)'
@@ -19,10 +20,12 @@ endef
 # Flush every chain of the netlist
 scan-shift:
 	@start=$$(date +%s); \
-	$(SCAN_SHIFT) $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_WORK) && \
+	$(SCAN_SHIFT) $(SCAN_NETLIST) --chains $(SCAN_CHAINS) $(if $(SCAN_LINKED),--linked-spares $(SCAN_LINKED)) \
+	  --work $(SCAN_WORK) && \
 	echo "scan-shift: $$(( $$(date +%s) - start )) s"
 
-# Two scan inputs exchanged in a netlist copy, and a chain file with one chain a flop short
+# Two scan inputs exchanged in a netlist copy, a chain file with one chain a flop short, and a spare flop given as
+# linked that no chain holds
 scan-shift-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	python3 scripts/scan_bad_case.py swap $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/bad/swapped.v
@@ -31,6 +34,10 @@ scan-shift-bad:
 	python3 scripts/scan_bad_case.py shorten $(SCAN_CHAINS) $(CHECKS_DIR)/bad/scan_chains_short.txt
 	$(call expect_failure,$(SCAN_SHIFT) $(SCAN_NETLIST) --chains $(CHECKS_DIR)/bad/scan_chains_short.txt \
 	  --work $(CHECKS_DIR)/bad/shift_short,scan shift with the short chain file)
+	grep -o -m 1 'spare_[0-9]*_flop_[0-9]*' $(SCAN_NETLIST) > $(CHECKS_DIR)/bad/linked_unchained.txt
+	$(call expect_failure,$(SCAN_SHIFT) $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --linked-spares $(CHECKS_DIR)/bad/linked_unchained.txt \
+	  --work $(CHECKS_DIR)/bad/shift_unchained,scan shift with a linked spare flop in no chain)
 
 # Control outputs of the RTL from an all-unknown start
 reset-xcheck:

@@ -216,6 +216,7 @@ def main():
                                                                "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--macro-models", default=str(REPO / "models/macros"))
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--linked-spares", help="spare flops that a metal change linked into a chain, one a line")
     args = parser.parse_args()
 
     start = time.time()
@@ -240,7 +241,14 @@ def main():
         spares = {name for name, cell in instances.items() if cell.startswith("SDF") and name.startswith(SPARE_PREFIX)}
         scan_flops = {name for name, cell in instances.items() if cell.startswith("SDF")} - spares
         log(f"netlist: {len(scan_flops)} scan flops, {len(spares)} spare flops outside the chains")
-        listed_spares = sorted(listed & spares)
+        linked = set()
+        if args.linked_spares:
+            if not Path(args.linked_spares).is_file():
+                raise CheckError(f"list of linked spare flops {args.linked_spares} is missing")
+            linked = set(Path(args.linked_spares).read_text().split())
+            log(f"spares: {len(linked)} linked into a chain by a metal change, from {args.linked_spares}")
+        listed_spares = sorted((listed & spares) - linked)
+        missing_links = sorted(linked - (listed & spares))
         unknown = {chain: [name for name in names if not instances.get(name, "").startswith("SDF")]
                    for chain, names in chains.items()}
         unchained = sorted(scan_flops - listed)
@@ -284,6 +292,9 @@ def main():
         if listed_spares:
             failed += 1
             log(f"membership: FAIL: {len(listed_spares)} spare flops in a chain, first {listed_spares[0]}")
+        if missing_links:
+            failed += 1
+            log(f"membership: FAIL: {len(missing_links)} linked spare flops in no chain, first {missing_links[0]}")
     except CheckError as error:
         log(f"scan shift: error: {error}")
         log(f"0 passed, {CHAINS} failed")

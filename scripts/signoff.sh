@@ -63,7 +63,8 @@ step "scan shift through every chain of the base" make scan-shift
 step "scan shift through every chain of the stepping" \
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/step/final/final.v
 step "scan shift through every chain of revision m1" \
-  make scan-shift SCAN_NETLIST=build/crocodile_dmx/m1/final/final.v
+  make scan-shift SCAN_NETLIST=build/crocodile_dmx/m1/final/final.v SCAN_CHAINS=build/crocodile_dmx/m1/scan_chains.txt \
+  SCAN_LINKED=build/crocodile_dmx/m1/linked_spares.txt
 step "four-state reset check of the base and stepping RTL" make reset-xcheck
 step "four-state reset check of the m1 RTL" make reset-xcheck REVISION_DEFINES=CROCODILE_DMX_M1
 step "proofs of the two mutants that no run reaches" make proofs
