@@ -38,22 +38,51 @@ def copy_select_commit(text):
     return replace(text, r"^(\s*)\.enable(\s*)\(commit \| clear\),$", r"\1.enable\2(1'b0 | clear),", 1)
 
 
+# ERR_COUNT without its saturation test, so that it wraps from 0xFFFF to 0
+def err_count_wrap(text):
+    return replace(text, r"^(\s*)else if \(frame_error && error_count != 16'hFFFF\)$",
+                   r"\1else if (frame_error)", 1)
+
+
+# ERR_COUNT bit BIT stuck at 0, for the read and for the increment
+def err_count_bit(text, bit):
+    text = replace(text, r"^  logic \[15:0\] error_count;$",
+                   "  logic [15:0] error_count_q;\n  logic [15:0] error_count;\n"
+                   f"  assign error_count = error_count_q & ~(16'd1 << {bit});", 1)
+    return replace(text, r"^(\s*)error_count(\s*)<=", r"\1error_count_q\2<=", 2)
+
+
+# ERR_COUNT cleared by initialization in every revision, or by a core reset only
+def err_count_clear(text, term):
+    return replace(text, r"^(\s*)if \(reset \|\| \(init_busy && !ERROR_COUNT_KEPT\)\)$", rf"\1if ({term})", 1)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a changed copy of an RTL file.")
-    parser.add_argument("change", choices=["rx-frames-bit", "copy-select-clear", "copy-select-commit"])
+    parser.add_argument("change", choices=["rx-frames-bit", "copy-select-clear", "copy-select-commit",
+                                           "err-count-wrap", "err-count-bit", "err-count-init-clears",
+                                           "err-count-init-kept"])
     parser.add_argument("source")
     parser.add_argument("output")
-    parser.add_argument("--bit", type=int, default=31)
+    parser.add_argument("--bit", type=int)
     arguments = parser.parse_args()
 
     with open(arguments.source) as handle:
         text = handle.read()
     if arguments.change == "rx-frames-bit":
-        text = rx_frames_bit(text, arguments.bit)
+        text = rx_frames_bit(text, 31 if arguments.bit is None else arguments.bit)
     elif arguments.change == "copy-select-clear":
         text = copy_select_clear(text)
-    else:
+    elif arguments.change == "copy-select-commit":
         text = copy_select_commit(text)
+    elif arguments.change == "err-count-wrap":
+        text = err_count_wrap(text)
+    elif arguments.change == "err-count-bit":
+        text = err_count_bit(text, 7 if arguments.bit is None else arguments.bit)
+    elif arguments.change == "err-count-init-clears":
+        text = err_count_clear(text, "reset || init_busy")
+    else:
+        text = err_count_clear(text, "reset")
     with open(arguments.output, "w") as handle:
         handle.write(text)
     print(f"mutate: {arguments.change} of {arguments.source} written to {arguments.output}")

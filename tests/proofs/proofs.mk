@@ -1,4 +1,4 @@
-# Proofs for mutants that no bench run can catch
+# Proofs for mutants that no bench run can catch, and for ERR_COUNT
 
 PROOF_DIR ?= $(if $(BUILD),$(BUILD),build/crocodile_dmx)/proofs
 PROOF_SRC := tests/proofs
@@ -18,7 +18,8 @@ endef
 .PHONY: proofs proofs-bad
 
 # RX_FRAMES with bit 31 stuck at 0 agrees with the register as written until 2^31 commits; bank 0 with the
-# clear term of its copy-select clock gate stuck at 0 agrees with the bank as written on every output
+# clear term of its copy-select clock gate stuck at 0 agrees with the bank as written on every output; ERR_COUNT
+# reads as its reference in the base and in m1
 proofs:
 	@mkdir -p $(PROOF_DIR)/rx_frames $(PROOF_DIR)/copy_select $(PROOF_DIR)/copy_select_reach
 	@python3 $(PROOF_SRC)/mutate.py rx-frames-bit rtl/config_regs.sv $(PROOF_DIR)/rx_frames/config_regs_mutant.sv
@@ -34,13 +35,37 @@ proofs:
 	@echo "proof copy_select_clear: covering the checked cases"
 	@$(call proof_run,$(PROOF_DIR)/copy_select_reach,copy_select_clear.sby,reach) || { tail -5 $(PROOF_DIR)/copy_select_reach/sby.log; exit 1; }
 	@grep -h "reached cover\|DONE" $(PROOF_DIR)/copy_select_reach/sby.log
+	@for task in base m1 base_reach m1_reach; do mkdir -p $(PROOF_DIR)/err_count_$$task; \
+	  cp rtl/config_regs.sv $(PROOF_DIR)/err_count_$$task/config_regs.sv; done
+	@echo "proof err_count base: running"
+	@$(call proof_run,$(PROOF_DIR)/err_count_base,err_count.sby,base) || { tail -5 $(PROOF_DIR)/err_count_base/sby.log; exit 1; }
+	@grep -h "summary: successful\|Elapsed clock\|DONE" $(PROOF_DIR)/err_count_base/sby.log
+	@echo "proof err_count m1: running"
+	@$(call proof_run,$(PROOF_DIR)/err_count_m1,err_count.sby,m1) || { tail -5 $(PROOF_DIR)/err_count_m1/sby.log; exit 1; }
+	@grep -h "summary: successful\|Elapsed clock\|DONE" $(PROOF_DIR)/err_count_m1/sby.log
+	@echo "proof err_count base: covering the saturation"
+	@$(call proof_run,$(PROOF_DIR)/err_count_base_reach,err_count.sby,base_reach) || { tail -5 $(PROOF_DIR)/err_count_base_reach/sby.log; exit 1; }
+	@grep -h "reached cover\|Elapsed clock\|DONE" $(PROOF_DIR)/err_count_base_reach/sby.log
+	@echo "proof err_count m1: covering the saturation and a count kept through initialization"
+	@$(call proof_run,$(PROOF_DIR)/err_count_m1_reach,err_count.sby,m1_reach) || { tail -5 $(PROOF_DIR)/err_count_m1_reach/sby.log; exit 1; }
+	@grep -h "reached cover\|Elapsed clock\|DONE" $(PROOF_DIR)/err_count_m1_reach/sby.log
 
-# The same proofs on mutants that do change an output: RX_FRAMES bit 0 stuck at 0, and the commit term of the
-# copy-select clock gate stuck at 0
+# The same proofs on mutants that do change an output: RX_FRAMES bit 0 stuck at 0, the commit term of the
+# copy-select clock gate stuck at 0, and four changes of ERR_COUNT
 proofs-bad:
 	@mkdir -p $(PROOF_DIR)/bad/rx_frames $(PROOF_DIR)/bad/copy_select
+	@mkdir -p $(PROOF_DIR)/bad/err_count_wrap $(PROOF_DIR)/bad/err_count_bit $(PROOF_DIR)/bad/err_count_init_clears \
+	  $(PROOF_DIR)/bad/err_count_init_kept
 	@python3 $(PROOF_SRC)/mutate.py rx-frames-bit rtl/config_regs.sv $(PROOF_DIR)/bad/rx_frames/config_regs_mutant.sv --bit 0
 	$(call proof_must_fail,$(PROOF_DIR)/bad/rx_frames,rx_frames_mutant.sby,,proof rx_frames_mutant with bit 0 stuck)
 	@cp rtl/rx_bank.sv $(PROOF_DIR)/bad/copy_select/rx_bank.sv
 	@python3 $(PROOF_SRC)/mutate.py copy-select-commit rtl/rx_bank.sv $(PROOF_DIR)/bad/copy_select/rx_bank_mutant.sv
 	$(call proof_must_fail,$(PROOF_DIR)/bad/copy_select,copy_select_clear.sby,bad,proof copy_select_clear with the commit term stuck)
+	@python3 $(PROOF_SRC)/mutate.py err-count-wrap rtl/config_regs.sv $(PROOF_DIR)/bad/err_count_wrap/config_regs.sv
+	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_wrap,err_count.sby,base_bad,proof err_count base with the count wrapping)
+	@python3 $(PROOF_SRC)/mutate.py err-count-init-kept rtl/config_regs.sv $(PROOF_DIR)/bad/err_count_init_kept/config_regs.sv
+	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_init_kept,err_count.sby,base_bad,proof err_count base with the count kept through INIT)
+	@python3 $(PROOF_SRC)/mutate.py err-count-bit rtl/config_regs.sv $(PROOF_DIR)/bad/err_count_bit/config_regs.sv
+	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_bit,err_count.sby,m1_bad,proof err_count m1 with bit 7 stuck)
+	@python3 $(PROOF_SRC)/mutate.py err-count-init-clears rtl/config_regs.sv $(PROOF_DIR)/bad/err_count_init_clears/config_regs.sv
+	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_init_clears,err_count.sby,m1_bad,proof err_count m1 with the count cleared by INIT)
