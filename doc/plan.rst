@@ -1050,8 +1050,12 @@ every other flop, so each ends on the nearest leaf of the built tree (130
 flops on 63 leaves in R07). A spare flop that a fix uses is then clocked
 without a change to the clock tree, which is frozen. D, SE and SI are tied
 low and QN is open. The spare flops are in no scan chain. A fix that uses one
-also links it into the chain of its leaf. The scan shift check and the plan
-check pass spare flops outside the chains and fail if one is in a chain.
+also links it into the chain of its leaf: the metal change's edit script puts
+it behind the nearest chain flop of that leaf, joins its SE to that flop's
+scan-enable net and writes the new chain file with the list of linked
+spares (Stepping ECO, section Spare flops in the scan chains). The plan check
+fails if a spare flop is in a chain. The scan shift check fails a spare flop
+in a chain unless the list of linked spares names it.
 
 Sign-off sees each spare flop as a sink of ``core_clk`` whose data, scan
 enable and scan input are held by a tie cell, so it adds clock load but no

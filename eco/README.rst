@@ -748,7 +748,7 @@ Trial of a spare flop link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Since m1 uses no spare flop, a link was tried outside ``make`` on the routed
-base built at commit ``3122f6d``. A stand-in change drove a spare inverter
+base of run R10 (commit ``3122f6d``). A stand-in change drove a spare inverter
 from ``spare_33_flop_2``, and the script's link put that flop into chain 30
 behind ``u_tx_frame_builder.reading$_SDFFE_PP0P_``, 5.8 um away. Of the 17
 chain flops on its leaf, 8 were passed over for their wiring.
@@ -795,7 +795,7 @@ Limitations of m1
   flop, so the link of a spare flop into a chain has run only in the
   self-test and in the trial below, and no revision has been signed off
   with one.
-- On the base built at commit ``3122f6d``, 111 of the 130 spare flops can
+- On the routed base of run R10, 111 of the 130 spare flops can
   be linked, 0.4 to 59.8 um (median 5.7 um) from their chain flop. Fifteen
   stand on a leaf that holds no chain flop, because most flops sit behind
   clock gates on leaves of their own, and four on a leaf whose chain flops

@@ -170,3 +170,13 @@ without the macros.
      - 0
      - 0
      - 9,038
+   * - R10
+     - 3122f6d, clean checkout
+     - make signoff with the release bars, SIGNOFF PASS for the base, the stepping and m1, 18 of 18 own checks
+     - 0.980 / 0.943 / 0.943
+     - +69.1 / +42.2 / +42.2
+     - 0 / 0 / 0
+     - +12.6 / +12.6 / +12.6
+     - 0
+     - 0
+     - 9,038

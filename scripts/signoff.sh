@@ -67,8 +67,8 @@ step "scan shift through every chain of revision m1" \
   SCAN_LINKED=build/crocodile_dmx/m1/linked_spares.txt
 step "four-state reset check of the base and stepping RTL" make reset-xcheck
 step "four-state reset check of the m1 RTL" make reset-xcheck REVISION_DEFINES=CROCODILE_DMX_M1
-step "proofs of the two mutants that no run reaches" make proofs
-step "the same proofs fail on mutants that change an output" make proofs-bad
+step "proofs of the two mutants that no run reaches and of ERR_COUNT" make proofs
+step "the same proofs fail on mutants that change an output or the count" make proofs-bad
 step "block share of the IR drop, base" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx/report.json
 step "block share of the IR drop, stepping" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx_eco/report.json
 step "block share of the IR drop, revision m1" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx_m1/report.json
