@@ -5,7 +5,7 @@ PROOF_SRC := tests/proofs
 
 # Run one proof task: work folder, .sby file, task
 define proof_run
-	cd $(PROOF_SRC) && PROOF_WORK=$(abspath $(1)) sby -f -d $(abspath $(1))/run $(2) $(3) > $(abspath $(1))/sby.log 2>&1
+	(cd $(PROOF_SRC) && PROOF_WORK=$(abspath $(1)) sby -f -d $(abspath $(1))/run $(2) $(3) > $(abspath $(1))/sby.log 2>&1)
 endef
 
 # A bad input must end in a failed proof (exit 2), not in an error or an undecided proof
