@@ -41,6 +41,8 @@ step "sign-off lock, design, bench, mutants and coverage" \
   signoff_step signoff/crocodile_dmx.toml build/signoff/ci_function --only lock,design,bench,mutants,coverage
 step "sign-off design and bench of revision m1" \
   signoff_step signoff/crocodile_dmx_m1.toml build/signoff/ci_function_m1 --only design,bench
+step "sign-off planted faults of revision m1" \
+  signoff_step signoff/crocodile_dmx_m1.toml build/signoff/ci_faults_m1 --only faults
 step "flow through placement" make place
 step "floorplan and scan plan check" make check
 step "plan check fails on a bad plan" make check-plan-bad

@@ -34,3 +34,20 @@ max = 0.943
 # The workload runs at the stepping's period, so that power and IR count its activity at 1.06 GHz
 [power]
 workload = "test=workload +period_ns=0.943"
+
+# Faults in the logic that m1 changes, each of which a bench run or the ERR_COUNT proof must catch
+[[fault]]
+name = "m1_init_clears"
+patch = "tests/faults/m1_init_clears.patch"
+fails = "bench:run/test=error_restarts,case=framing_errors"
+
+[[fault]]
+name = "m1_revision_01"
+patch = "tests/faults/m1_revision_01.patch"
+fails = "bench"
+
+[[fault]]
+name = "err_count_wraps"
+patch = "tests/faults/err_count_wraps.patch"
+command = "make proofs"
+says = "DONE (FAIL"
