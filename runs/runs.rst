@@ -180,3 +180,13 @@ without the macros.
      - 0
      - 0
      - 9,038
+   * - R11
+     - 51f7f97, clean checkout
+     - make signoff of main after release 1.1, with the release bars, SIGNOFF PASS for the three revisions (m1 with its planted faults), 18 of 18 own checks; layouts as R10
+     - 0.980 / 0.943 / 0.943
+     - +69.1 / +42.2 / +42.2
+     - 0 / 0 / 0
+     - +12.6 / +12.6 / +12.6
+     - 0
+     - 0
+     - 9,038
