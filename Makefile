@@ -2,6 +2,15 @@
 
 DESIGN := crocodile_dmx
 BUILD := build/$(DESIGN)
+
+# A variant of the flow builds a revision from its own RTL in a folder of its own, with the settings of
+# flow/variants/NAME.tcl over flow/settings.tcl: make VARIANT=fast place
+VARIANT ?=
+VARIANT_SETTINGS :=
+ifneq ($(VARIANT),)
+BUILD := build/$(DESIGN)/$(VARIANT)
+include flow/variants/$(VARIANT).mk
+endif
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -33,7 +42,7 @@ endef
 
 # SRAM views without internal power
 $(BUILD)/views/inputs.sha: FORCE
-	$(call stamp,flow/macro_views.tcl flow/settings.tcl,$(FLOW_HOME))
+	$(call stamp,flow/macro_views.tcl flow/settings.tcl $(VARIANT_SETTINGS),$(FLOW_HOME))
 
 $(BUILD)/views/done: $(BUILD)/views/inputs.sha
 	tclsh flow/macro_views.tcl $(VIEWS)
@@ -41,7 +50,7 @@ $(BUILD)/views/done: $(BUILD)/views/inputs.sha
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE | $(BUILD)/views/done
-	$(call stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/reference.tcl flow/settings.tcl constraints/func.sdc $(VIEWS)/*.lib,$(SYNTH_VERSION) $(REVISION_DEFINES))
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/reference.tcl flow/settings.tcl $(VARIANT_SETTINGS) constraints/func.sdc $(VIEWS)/*.lib,$(SYNTH_VERSION) $(REVISION_DEFINES))
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	@echo "synthesis of $(DESIGN)"
@@ -57,7 +66,7 @@ synth: $(BUILD)/synth/synth.v
 
 # Floorplan, with the scan swap
 $(BUILD)/floorplan/inputs.sha: FORCE | $(BUILD)/synth/synth.v
-	$(call stamp,$(BUILD)/synth/synth.v flow/floorplan.tcl flow/common.tcl flow/settings.tcl constraints/func.sdc,$(PNR_VERSION))
+	$(call stamp,$(BUILD)/synth/synth.v flow/floorplan.tcl flow/common.tcl flow/settings.tcl $(VARIANT_SETTINGS) constraints/func.sdc,$(PNR_VERSION))
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
 	$(call run_stage,floorplan,SYNTH_DIR=$(BUILD)/synth)
@@ -66,7 +75,7 @@ floorplan: $(BUILD)/floorplan/floorplan.odb
 
 # Power grid
 $(BUILD)/pdn/inputs.sha: FORCE | $(BUILD)/floorplan/floorplan.odb
-	$(call stamp,$(BUILD)/floorplan/floorplan.odb flow/pdn.tcl flow/common.tcl flow/settings.tcl,$(PNR_VERSION))
+	$(call stamp,$(BUILD)/floorplan/floorplan.odb flow/pdn.tcl flow/common.tcl flow/settings.tcl $(VARIANT_SETTINGS),$(PNR_VERSION))
 
 $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha
 	$(call run_stage,pdn,FLOORPLAN_DIR=$(BUILD)/floorplan)
@@ -75,7 +84,7 @@ pdn: $(BUILD)/pdn/pdn.odb
 
 # Placement, with the scan chains
 $(BUILD)/place/inputs.sha: FORCE | $(BUILD)/pdn/pdn.odb
-	$(call stamp,$(BUILD)/pdn/pdn.odb flow/place.tcl flow/common.tcl flow/settings.tcl constraints/func.sdc,$(PNR_VERSION))
+	$(call stamp,$(BUILD)/pdn/pdn.odb flow/place.tcl flow/common.tcl flow/settings.tcl $(VARIANT_SETTINGS) constraints/func.sdc,$(PNR_VERSION))
 
 $(BUILD)/place/place.def: $(BUILD)/place/inputs.sha
 	$(call run_stage,place,PDN_DIR=$(BUILD)/pdn)
@@ -94,7 +103,7 @@ endef
 
 # Floorplan and scan plan check on the placed design
 $(BUILD)/check/inputs.sha: FORCE | $(BUILD)/place/place.def
-	$(call stamp,$(BUILD)/place/place.def scripts/check_plan.py flow/settings.tcl,)
+	$(call stamp,$(BUILD)/place/place.def scripts/check_plan.py flow/settings.tcl $(VARIANT_SETTINGS),)
 
 $(BUILD)/check/report.txt: $(BUILD)/check/inputs.sha
 	python3 scripts/check_plan.py --def $(BUILD)/place/place.def --settings flow/settings.tcl --report $@

@@ -1,8 +1,8 @@
 # Clock tree, routing, hand-off views, ECO and the back end's own checks
 
-.PHONY: cts route eco base-views check-backend check-backend-bad
+.PHONY: cts route eco base-views check-backend check-backend-bad timing-classes
 
-BACKEND_SOURCES := flow/backend_common.tcl flow/backend_settings.tcl flow/common.tcl flow/settings.tcl constraints/func.sdc
+BACKEND_SOURCES := flow/backend_common.tcl flow/backend_settings.tcl flow/common.tcl flow/settings.tcl $(VARIANT_SETTINGS) constraints/func.sdc
 VIEW_CORNERS := slow typical fast
 FINAL := $(BUILD)/final
 CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
@@ -91,3 +91,14 @@ check-backend-bad:
 	else echo "check_utilization failed the crowded core, as expected"; fi
 	@if python3 scripts/check_ir_share.py $(CASES)/ir_over_share.json; then echo "check_ir_share passed a drop over the share"; \
 	  exit 1; else echo "check_ir_share failed the drop over the share, as expected"; fi
+
+# Setup endpoints by class at a stage (place, cts or final), for a run's record: make timing-classes CLASS_STAGE=cts
+CLASS_STAGE ?= place
+class_odb = $(BUILD)/$(1)/$(if $(filter final,$(1)),final,$(1)).odb
+timing-classes:
+	@STAGE_ODB=$(call class_odb,$(CLASS_STAGE)) MACRO_VIEWS=$(VIEWS) REPORT=$(BUILD)/$(CLASS_STAGE)/timing_classes.txt \
+	  CLOCK_TREE=$(if $(filter place,$(CLASS_STAGE)),0,1) \
+	  SPEF=$(if $(filter final,$(CLASS_STAGE)),$(FINAL)/$(DESIGN).slow.spef) \
+	  $(call PNR_RUN,$(BUILD)/$(CLASS_STAGE)/timing_classes) flow/timing_classes.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/$(CLASS_STAGE)/timing_classes.log; exit 1; }
+	@cat $(BUILD)/$(CLASS_STAGE)/timing_classes.txt

@@ -43,3 +43,11 @@ set pin_edge_keepout 0.1
 # sign-off's; a larger one pads many narrow ends and spends the 3% budget.
 set eco_budget_share 0.03
 set eco_hold_margin 2
+
+# A variant of the flow sets some of the back end's settings anew in a file of its own
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  set variant_backend [file join [file dirname [info script]] variants $::env(FLOW_VARIANT)_backend.tcl]
+  if {[file exists $variant_backend]} {
+    source $variant_backend
+  }
+}

@@ -106,3 +106,8 @@ set spare_tie_cell TIELOx1_ASAP7_75t_L
 # Revision ties: a tie-high and a tie-low cell for each bit of the revision byte, one of them used
 set revision_width 8
 set revision_tie_pattern {u_revision_ties\.g_bit\\?\[([0-9]+)\\?\]\.u_(?:high|low)$}
+
+# A variant of the flow, such as the fast grade, sets some of the above anew in a file of its own
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source [file join [file dirname [info script]] variants $::env(FLOW_VARIANT).tcl]
+}

@@ -1,0 +1,5 @@
+# Fast grade: revision m1's function at 1.20 GHz, in the base's outline and pins, from a flow run of its own
+
+# Core clock of every stage, synthesis included
+set core_clock_target 833
+set clock_periods_ps {833}

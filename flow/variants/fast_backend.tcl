@@ -1,0 +1,1 @@
+# Fast grade: back-end settings
