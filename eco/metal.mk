@@ -64,7 +64,8 @@ $(M1)/final/$(DESIGN)_%.lib: $(M1)/final/final.def
 	@STAGE_DIR=$(M1)/final CORNER=$* $(M1_ENV) \
 	  $(call PNR_RUN,$(M1)/final/view_$*) flow/timing_view.tcl > /dev/null 2>&1 || { tail -30 $(M1)/final/view_$*.log; exit 1; }
 
-$(M1)/final/$(DESIGN).%.sdc: $(M1)/final/final.def constraints/%.sdc flow/timing_view.tcl
+$(foreach view,$(MODE_VIEWS),$(M1)/final/$(DESIGN).$(view).sdc): $(M1)/final/$(DESIGN).%.sdc: $(M1)/final/final.def \
+  $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) flow/timing_view.tcl
 	$(call mode_constraints,$(M1)/final,$(STEP_PERIOD))
 
 # Equivalence of the edited netlist with the m1 synthesis; the checker wants a real folder, inputs one folder below
@@ -94,9 +95,8 @@ $(M1)/report.txt: $(M1)/equivalence.done $(M1)/edits.tsv eco/metal_report.py
 	  --equivalence $$(cat $(M1)/equivalence.done) --timing $(M1)/layout/timing.tsv --report $@.new
 	@mv $@.new $@
 
-# The hand-off include comes after this one, so the modes are named here
 m1: $(M1)/report.txt $(M1)/scan_chains.txt $(foreach corner,$(VIEW_CORNERS),$(M1)/final/$(DESIGN)_$(corner).lib) \
-  $(M1)/final/$(DESIGN).func.sdc $(M1)/final/$(DESIGN).shift.sdc
+  $(foreach view,$(MODE_VIEWS),$(M1)/final/$(DESIGN).$(view).sdc)
 
 # The edit derivation must prove a patched netlist, refuse a cone that it cannot handle, and link a used spare flop
 # into its chain

@@ -4,6 +4,9 @@
 
 BACKEND_SOURCES := flow/backend_common.tcl flow/backend_settings.tcl flow/common.tcl flow/settings.tcl $(VARIANT_SETTINGS) constraints/func.sdc
 VIEW_CORNERS := slow typical fast
+# Constraints of each mode at each corner, as sign-off times them: mode.corner
+VIEW_MODES := func shift
+MODE_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode).$(corner)))
 FINAL := $(BUILD)/final
 CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_128x64.lef fakeregfile_64x64.lef fakeram_256x64.lef)

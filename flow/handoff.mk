@@ -1,9 +1,9 @@
-# Hand-off views of the three revisions
+# Hand-off views of the four revisions
 
-.PHONY: step handoff check-abstract check-abstract-bad
+.PHONY: step views fast-views handoff check-abstract check-abstract-bad
 
-BASE_PERIOD := 980
-VIEW_MODES := func shift
+# Core clock of the revision that the flow builds: the base, or a variant's period from its own include
+FLOW_PERIOD ?= 980
 HANDOFF := $(BUILD)/handoff
 
 # Stepping views from the ECO database, written as the base's are
@@ -22,21 +22,29 @@ $(STEP)/final/$(DESIGN)_%.lib: $(STEP)/final/final.def
 	@STAGE_DIR=$(STEP)/final CORNER=$* CORE_CLOCK_TARGET=$(STEP_PERIOD) MACRO_VIEWS=$(VIEWS) \
 	  $(call PNR_RUN,$(STEP)/final/view_$*) flow/timing_view.tcl > /dev/null 2>&1 || { tail -30 $(STEP)/final/view_$*.log; exit 1; }
 
-# Constraints of each mode at the revision's period, written by the router from the layout
+# Constraints of a mode at one corner and the revision's period, written by the router from the layout with that
+# corner alone, as sign-off times each corner: the stem is mode.corner
 define mode_constraints
-	@STAGE_DIR=$(1) MODE=$* CORE_CLOCK_TARGET=$(2) MACRO_VIEWS=$(VIEWS) \
+	@STAGE_DIR=$(1) MODE=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) CORE_CLOCK_TARGET=$(2) \
+	  MACRO_VIEWS=$(VIEWS) \
 	  $(call PNR_RUN,$(1)/sdc_$*) flow/timing_view.tcl > /dev/null 2>&1 || { tail -30 $(1)/sdc_$*.log; exit 1; }
 	@grep -h "^view: " $(1)/sdc_$*.log
 endef
 
-$(FINAL)/$(DESIGN).%.sdc: $(FINAL)/final.def constraints/%.sdc flow/timing_view.tcl
-	$(call mode_constraints,$(FINAL),$(BASE_PERIOD))
+MODE_SOURCES := $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) flow/timing_view.tcl
+mode_files = $(foreach view,$(MODE_VIEWS),$(1)/$(DESIGN).$(view).sdc)
 
-$(STEP)/final/$(DESIGN).%.sdc: $(STEP)/final/final.def constraints/%.sdc flow/timing_view.tcl
+$(call mode_files,$(FINAL)): $(FINAL)/$(DESIGN).%.sdc: $(FINAL)/final.def $(MODE_SOURCES)
+	$(call mode_constraints,$(FINAL),$(FLOW_PERIOD))
+
+$(call mode_files,$(STEP)/final): $(STEP)/final/$(DESIGN).%.sdc: $(STEP)/final/final.def $(MODE_SOURCES)
 	$(call mode_constraints,$(STEP)/final,$(STEP_PERIOD))
 
+# Every view of the revision that the flow builds: the base, or a variant in its own folder
+views: base-views $(call mode_files,$(FINAL))
+
 step: $(STEP)/final/final.def $(foreach corner,$(VIEW_CORNERS),$(STEP)/final/$(DESIGN)_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(STEP)/final/$(DESIGN).$(mode).sdc)
+  $(call mode_files,$(STEP)/final)
 
 # Commit of the checkout, marked when the tree differs from it
 $(HANDOFF)/commit.txt: FORCE
@@ -52,7 +60,8 @@ handoff_files = $(1)/final.gds:$(DESIGN).gds:layout:: $(1)/final.def:$(DESIGN).d
   $(1)/final.v:$(DESIGN).v:netlist:: $(1)/$(DESIGN).lef:$(DESIGN).lef:abstract:: \
   $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN).$(corner).spef:$(DESIGN).$(corner).spef:parasitics:$(corner):) \
   $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).lib:$(DESIGN)_$(corner).lib:timing:$(corner):func) \
-  $(foreach mode,$(VIEW_MODES),$(1)/$(DESIGN).$(mode).sdc:$(DESIGN).$(mode).sdc:constraints::$(mode)) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(1)/$(DESIGN).$(mode).$(corner).sdc:$(DESIGN).$(mode).$(corner).sdc:constraints:$(corner):$(mode))) \
   $(2):scan_chains.txt:scan::shift $(1)/spare_map.csv:spare_map.csv:spares::
 
 # Copy a revision's views into its folder and list them with their checksums
@@ -72,9 +81,9 @@ define handoff_folder
 endef
 
 BASE_VIEWS := $(FINAL)/final.def $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(FINAL)/$(DESIGN).$(mode).sdc)
+  $(call mode_files,$(FINAL))
 STEP_VIEWS := $(STEP)/final/final.def $(foreach corner,$(VIEW_CORNERS),$(STEP)/final/$(DESIGN)_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(STEP)/final/$(DESIGN).$(mode).sdc)
+  $(call mode_files,$(STEP)/final)
 
 $(HANDOFF)/base/MANIFEST.csv: $(HANDOFF)/commit.txt $(BASE_VIEWS)
 	$(call handoff_folder,base,$(FINAL),$(BUILD)/cts/scan_chains.txt)
@@ -84,20 +93,30 @@ $(HANDOFF)/step/MANIFEST.csv: $(HANDOFF)/commit.txt $(STEP_VIEWS)
 
 # Revision m1 also keeps its change report beside the views
 M1_VIEWS := $(M1)/final/final.def $(foreach corner,$(VIEW_CORNERS),$(M1)/final/$(DESIGN)_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(M1)/final/$(DESIGN).$(mode).sdc)
+  $(call mode_files,$(M1)/final)
 
 $(HANDOFF)/m1/MANIFEST.csv: $(HANDOFF)/commit.txt $(M1_VIEWS) $(M1)/report.txt $(M1)/scan_chains.txt
 	$(call handoff_folder,m1,$(M1)/final,$(M1)/scan_chains.txt)
 	@cp $(M1)/report.txt $(HANDOFF)/m1/metal_change_report.txt
 
-handoff: $(HANDOFF)/base/MANIFEST.csv $(HANDOFF)/step/MANIFEST.csv $(HANDOFF)/m1/MANIFEST.csv
+# The fast grade is a variant of the flow with a folder of its own, built by a make of its own
+FAST := build/$(DESIGN)/fast
+FAST_MAKE = $(MAKE) --no-print-directory VARIANT=fast
+
+fast-views:
+	@$(FAST_MAKE) views
+
+$(HANDOFF)/fast/MANIFEST.csv: $(HANDOFF)/commit.txt fast-views
+	$(call handoff_folder,fast,$(FAST)/final,$(FAST)/cts/scan_chains.txt)
+
+handoff: $(HANDOFF)/base/MANIFEST.csv $(HANDOFF)/step/MANIFEST.csv $(HANDOFF)/m1/MANIFEST.csv $(HANDOFF)/fast/MANIFEST.csv
 
 # The abstract of each revision against the floorplan and its netlist's ports
 CHECK_ABSTRACT = python3 scripts/check_abstract.py --settings flow/settings.tcl
 
 check-abstract: handoff
 	@status=0; \
-	for revision in base step m1; do \
+	for revision in base step m1 fast; do \
 	  $(CHECK_ABSTRACT) $(HANDOFF)/$$revision/$(DESIGN).lef --netlist $(HANDOFF)/$$revision/$(DESIGN).v || status=1; \
 	done; \
 	exit $$status
