@@ -220,7 +220,51 @@ set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n}] \
   -region bottom:1-[expr {1 + $corner_pin_span}]
 set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] \
   -region bottom:[expr {2 + $corner_pin_span}]-[expr {$die_middle_x - 1}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1
+
+# Draw each pin's shape where a list puts it: a variant that keeps another revision's pins names the list as pin_list
+proc place_listed_pins {path} {
+  global block
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDefUnits]
+  set handle [open $path]
+  set listed {}
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line]} continue
+    if {[llength $line] != 6} {
+      stop_flow "pin list $path: cannot read the line '$line'"
+    }
+    lassign $line name layer_name x0 y0 x1 y1
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+      stop_flow "pin list $path names $name, which is no port"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      stop_flow "pin list $path puts $name on $layer_name, which is no layer"
+    }
+    foreach old [$port getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    $pin setPlacementStatus PLACED
+    dict set listed $name 1
+  }
+  close $handle
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {![dict exists $listed [$port getName]]} {
+      stop_flow "pin list $path has no place for the port [$port getName]"
+    }
+  }
+  puts "pins: [dict size $listed] placed as listed in [file tail $path]"
+}
+if {[info exists pin_list] && $pin_list ne ""} {
+  place_listed_pins $pin_list
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1
+}
 
 # Swap every scan-capable flop to its scan twin; the reset synchronizers have no twin and stay
 set scan_enable [$block findNet scan_en]

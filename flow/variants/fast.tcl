@@ -3,3 +3,6 @@
 # Core clock of every stage, synthesis included
 set core_clock_target 833
 set clock_periods_ps {833}
+
+# The base's pins, each where the base's final DEF has it, so that the chip places either grade in one footprint
+set pin_list [file join [file dirname [info script]] base_pins.txt]
