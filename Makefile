@@ -22,7 +22,7 @@ include tests/proofs/proofs.mk
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's/[#].*//' -e '/^[[:space:]]*$$/d' $(RTL_LIST) 2>/dev/null)
 VIEWS := $(BUILD)/views
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
 # Revision switch of the RTL: empty for the base and the stepping, CROCODILE_DMX_M1 for the metal-only revision
 REVISION_DEFINES ?=
@@ -149,7 +149,7 @@ equivalence: $(BUILD)/equivalence/pass
 
 # Early sign-off on the placed layout
 early: $(BUILD)/place/place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def --out build/signoff/early$(if $(VARIANT),_$(VARIANT))
 
 # Picture of the placed layout
 picture: build/flow/place.png

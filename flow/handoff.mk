@@ -1,6 +1,6 @@
 # Hand-off views of the four revisions
 
-.PHONY: step views fast-views handoff check-abstract check-abstract-bad
+.PHONY: step views fast-views handoff handoff-released check-released-layouts check-released-layouts-bad check-abstract check-abstract-bad
 
 # Core clock of the revision that the flow builds: the base, or a variant's period from its own include
 FLOW_PERIOD ?= 980
@@ -109,7 +109,24 @@ fast-views:
 $(HANDOFF)/fast/MANIFEST.csv: $(HANDOFF)/commit.txt fast-views
 	$(call handoff_folder,fast,$(FAST)/final,$(FAST)/cts/scan_chains.txt)
 
-handoff: $(HANDOFF)/base/MANIFEST.csv $(HANDOFF)/step/MANIFEST.csv $(HANDOFF)/m1/MANIFEST.csv $(HANDOFF)/fast/MANIFEST.csv
+RELEASED_FOLDERS := $(HANDOFF)/base/MANIFEST.csv $(HANDOFF)/step/MANIFEST.csv $(HANDOFF)/m1/MANIFEST.csv
+handoff-released: $(RELEASED_FOLDERS)
+handoff: $(RELEASED_FOLDERS) $(HANDOFF)/fast/MANIFEST.csv
+
+# The hand-off DEFs of the three revisions of release 1.1 stay as run R11 wrote them: their SHA-256 sums, taken from
+# that run's hand-off folders, are listed in runs/release_1.1_layouts.sha256
+RELEASED_LAYOUTS := runs/release_1.1_layouts.sha256
+check-released-layouts: $(RELEASED_FOLDERS)
+	sha256sum --strict --check $(RELEASED_LAYOUTS)
+
+# The check must fail where the base's DEF is another file
+check-released-layouts-bad:
+	@mkdir -p $(BUILD)
+	@sed 's|$(HANDOFF)/base/$(DESIGN).def|tests/cases/bad_plan.def|' $(RELEASED_LAYOUTS) > $(BUILD)/released_layouts_bad.sha256
+	@if cmp -s $(RELEASED_LAYOUTS) $(BUILD)/released_layouts_bad.sha256; then echo "no DEF was replaced"; exit 1; fi
+	@if sha256sum --strict --check $(BUILD)/released_layouts_bad.sha256; then \
+	  echo "the layout check passed another DEF"; exit 1; \
+	else echo "the layout check failed another DEF, as expected"; fi
 
 # The abstract of each revision against the floorplan and its netlist's ports
 CHECK_ABSTRACT = python3 scripts/check_abstract.py --settings flow/settings.tcl

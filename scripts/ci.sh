@@ -37,6 +37,17 @@ signoff_step() {
 
 mkdir -p build/signoff
 
+# The fast grade's flow through placement runs beside the function checks, which use few cores
+make VARIANT=fast place > build/signoff/ci_fast_place.log 2>&1 &
+fast_place=$!
+fast_place_done() {
+  wait ${fast_place}
+  local status=$?
+  grep -h "^synthesized\|^core \|^timing at\|^spare: [0-9]" build/signoff/ci_fast_place.log
+  [ ${status} -eq 0 ] || tail -n 30 build/signoff/ci_fast_place.log
+  return ${status}
+}
+
 step "sign-off lock, design, bench, mutants and coverage" \
   signoff_step signoff/crocodile_dmx.toml build/signoff/ci_function --only lock,design,bench,mutants,coverage
 step "sign-off design and bench of revision m1" \
@@ -58,6 +69,10 @@ step "four-state reset check" make reset-xcheck
 step "four-state reset check of revision m1" make reset-xcheck REVISION_DEFINES=CROCODILE_DMX_M1
 step "four-state reset check fails on a bad reset" make reset-xcheck-bad
 step "early sign-off of the placed layout" make early
+step "fast grade through placement" fast_place_done
+step "floorplan and scan plan check of the fast grade" make VARIANT=fast check
+step "early sign-off of the fast grade's placed layout" make VARIANT=fast early
+step "the release 1.1 layout check fails on another DEF" make check-released-layouts-bad
 
 if [ ${failed} -ne 0 ]; then
   printf 'ci: failed: %s\n' "${failures[@]}"
