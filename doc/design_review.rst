@@ -369,6 +369,29 @@ its cause and rebuilt from the stage that changed.
        cells' leakage, setup slack unchanged)
      - eco-selftest in CI (with bad cases for the threshold and the depth);
        sign-off's frozen and slack checks of the stepping
+   * - RV-14
+     - The hand-off SDC of each mode was written with the slow and fast
+       corners loaded together, so each port budget counted from one
+       register chosen over both corners, while sign-off times each corner
+       alone and chooses one register for each. The chip read the budgets
+       a few ps off sign-off's at either corner.
+     - minor
+     - Each mode's constraints are written for each corner (slow, typical,
+       fast) in a session that loads that corner alone, for every
+       revision; the integration notes say how the reference register is
+       chosen and how far sign-off's own choice can lie from it
+     - run R12 (the two choices within 0.5 ps at the slow and fast
+       corners); the release run writes the six files of each revision
+   * - RV-15
+     - The fast grade's first layout placed its pins with the pin placer,
+       which orders each edge's pins by the netlist it places, so 1,062 of
+       the base's 1,187 signal pins moved and the chip could not place
+       either grade in one footprint.
+     - serious
+     - The fast grade's floorplan draws each signal pin from a list taken
+       from the base's hand-off DEF (``flow/variants/base_pins.txt``)
+     - sign-off's frozen pins, pin order and outline of the fast grade
+       against the base's final DEF (run R13)
 
 The review also looked for these faults and found none:
 

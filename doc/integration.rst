@@ -40,6 +40,11 @@ registers.
      - 184 ps
      - 26 ps
 
+The fast grade's routed tree, measured the same way (run R13), has a mean
+insertion of 260.1 ps, a latest of 285.5 ps and a skew of 36.6 ps at the
+slow corner, 201.0, 224.5 and 33.6 ps at the typical corner, and 167.6,
+189.6 and 33.9 ps at the fast corner.
+
 The insertion that the hand-off views give is in section *Clock insertion
 at core_clk* below.
 Since all eight ports are the same block, they carry the same insertion
@@ -122,7 +127,10 @@ Pins
      - 68
 
 Pin positions are set by the block's floorplan and are frozen with the
-netlist. The SerDes and PCS should sit to the west of the block, the
+netlist. The fast grade has the base's pins, every shape where the base has
+it, so either grade fits the same footprint and the same chip routes; its
+sign-off holds the outline, the pins and their order against the base's
+final DEF. The SerDes and PCS should sit to the west of the block, the
 emulator fabric and the emulation clock controller to the east.
 
 Timing at the ports
@@ -139,19 +147,24 @@ block's registers:
      - Outside the block
      - At 0.980 ns
      - At 0.943 ns
+     - At 0.833 ns
    * - ``pcs_*``
      - 35%
      - 343 ps
      - 330 ps
+     - 291.6 ps
    * - ``fab_*``
      - 50%
      - 490 ps
      - 471.5 ps
+     - 416.5 ps
    * - ``ctl_*``
      - 55%
      - 539 ps
      - 518.7 ps
+     - 458.2 ps
    * - ``apb_*``
+     - 4 ns
      - 4 ns
      - 4 ns
      - 4 ns
@@ -214,8 +227,9 @@ are listed in ``scan_chains.txt`` of each hand-off folder.
 Hand-off views
 --------------
 
-Three revisions are delivered, the base at 1.02 GHz, the stepping at
-1.06 GHz and revision m1 at 1.06 GHz, each as one folder of views. ``make handoff`` writes the views of
+Four revisions are delivered, the base at 1.02 GHz, the stepping at
+1.06 GHz, revision m1 at 1.06 GHz and the fast grade at 1.20 GHz, each as
+one folder of views. ``make handoff`` writes the views of
 each routed database and then copies them into its folder under
 ``build/crocodile_dmx/handoff/``. The layouts that sign-off reads stay where
 the flow writes them, and the folders hold copies of them.
@@ -244,6 +258,12 @@ the flow writes them, and the folders hold copies of them.
        across ``INIT``, revision byte 0x02) made in M1 to M4 and V1 to V3
        alone, on spare cells and the revision ties; every cell and every
        layer from V4 up as the stepping has them
+   * - ``fast/``
+     - Fast grade, 1.20 GHz
+     - 0.833 ns
+     - m1's function (``ID`` 0x444D5802) implemented anew from the RTL at
+       0.833 ns, in the base's outline with the base's pins; its own
+       placement, clock tree, routing, scan chains and spare map
 
 The folders hold the same files:
 
@@ -269,8 +289,9 @@ The folders hold the same files:
    * - ``crocodile_dmx_slow.lib``, ``crocodile_dmx_typical.lib``,
        ``crocodile_dmx_fast.lib``
      - Liberty timing model of the block in the ``func`` mode at each corner
-   * - ``crocodile_dmx.func.sdc``, ``crocodile_dmx.shift.sdc``
-     - Constraints of the block in each mode, at the revision's period
+   * - ``crocodile_dmx.func.slow.sdc`` and so on, six files
+     - Constraints of the block in each mode (``func``, ``shift``) at each
+       corner (``slow``, ``typical``, ``fast``), at the revision's period
    * - ``scan_chains.txt``
      - One line for each scan chain: its number, its length and its flops
        from ``scan_in`` to ``scan_out``
@@ -365,25 +386,70 @@ balance the eight ports on the spine.
      - 155.3 ps
      - 188.9 ps
 
-The three revisions give the same figures, because the stepping's ECO
-rounds and the change of m1 leave the clock tree of the base. At the slow corner the latest
+The base, the stepping and m1 give the same figures, because the stepping's
+ECO rounds and the change of m1 leave the clock tree of the base. At the slow corner the latest
 arrival stays within the 350 ps cap over the whole table, which reaches an
 input transition of 305 ps (324.0 ps there). The figures of a delivered run are read from its
 own views in the same way.
 
+The fast grade has a clock tree of its own, built by the same scripts with
+the same root, trunk, spine and taps, so its insertion lies close to the
+base's and the chip balances it on the same spine.
+
+.. list-table:: Fast grade: insertion of the rising edge at a 20 ps input transition (views of run R13)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - Slow
+     - 239.9 ps
+     - 289.1 ps
+   * - Typical
+     - 186.1 ps
+     - 228.6 ps
+   * - Fast
+     - 152.5 ps
+     - 194.2 ps
+
+At the slow corner its latest rising arrival stays within the 350 ps cap
+over the whole table, which reaches an input transition of 319 ps (328.1 ps
+there).
+
 Constraints
 ~~~~~~~~~~~
 
-The two SDC files were written by the router after it had read the
-project's constraints of the mode on the routed block with its parasitics.
+Each revision's folder holds six SDC files, one for each mode and corner:
+``crocodile_dmx.MODE.CORNER.sdc`` for the modes ``func`` and ``shift`` and
+the corners ``slow``, ``typical`` and ``fast``. The router wrote each of
+them after it had read the project's constraints of the mode on the routed
+block, in a session that loaded that corner's Liberty and parasitics alone.
 They contain only plain SDC commands, with the revision's period and every
 port budget as numbers. Times are in ps and capacitances in fF, the units
-of the kit's Liberty, and the files set no units of their own. Each port
-delay counts from the clock arrival at one register of the block, given by
-``-reference_pin``, whose arrival lies nearest the mean arrival at the
-block's registers at both the slow and the fast corner. The files
+of the kit's Liberty, and the files set no units of their own. The files
 name cells of the netlist, so they serve for timing the block alone or
-flat. For ``shift``, ``core_clk`` runs at 10 ns in every revision.
+flat.
+
+Each port delay counts from the clock arrival at one register of the block,
+given by ``-reference_pin``. The project's constraints choose it with the
+sign-off command's ``at_mean_arrival``: of the rising-edge registers of the
+clock, the one whose arrival lies nearest the mean arrival at all of them.
+Sign-off times each corner in a session of its own and so chooses that
+register at each corner, and the files are derived the same way, one corner
+at a time with that corner's parasitics from the hand-off SPEF. Use each
+corner's file at that corner. The register differs between the corners
+because the tree's spread differs; the log of each file's session names it
+(``view:`` lines of ``sdc_MODE.CORNER.log`` beside the views). Sign-off
+extracts parasitics of its own, which put the tree a few ps later, and it
+may choose another register near the mean: on the fast grade's layout of
+run R12 the two choices lay within 0.5 ps of each other at the slow and
+the fast corner, so a budget read from a file differs from sign-off's by
+less than that. Until release 1.1 the folder had one file for each mode,
+written with the slow and fast corners loaded together, whose single
+reference pin lay nearest the mean at both, so the budgets read from it
+were a few ps off sign-off's at either corner.
+
+For ``shift``, ``core_clk`` runs at 10 ns in every revision.
 
 Power and estimates
 ~~~~~~~~~~~~~~~~~~~

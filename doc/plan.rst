@@ -457,8 +457,10 @@ Clocking
      - Uncertainty
    * - core_clk
      - ``core_clk``
-     - 0.980 ns base, 0.943 ns stepping; 10 ns in shift
-     - setup 3% of period, hold 8 ps
+     - 0.980 ns base, 0.943 ns stepping and m1, 0.833 ns fast grade; 10 ns
+       in shift
+     - setup 3% of period but at least the base's 29.4 ps (3.1% at
+       0.943 ns, 3.5% at 0.833 ns), hold 8 ps
    * - apb_pclk
      - ``apb_pclk``
      - 10 ns, asynchronous to core_clk
@@ -501,6 +503,38 @@ instances. Vt swaps on the same footprint count against the SLVT cap. The
 stepping's sign-off configuration adds the frozen netlist, clock tree,
 placement, pins, pin order and outline of the base, and a goal of at most
 0.943 ns on the period.
+
+Fast grade
+~~~~~~~~~~
+
+The fast grade, ``crocodile_dmx-fast``, is a fourth revision for the PHY's
+next lane rate: revision m1's function at 0.833 ns (1.20 GHz), in the base's
+outline of 241.38 x 122.85 um with the base's pins in their order, so that
+the chip places either grade in one footprint. It is built from the RTL with
+m1's revision define (``ERR_COUNT`` kept across ``INIT``, ``ID``
+0x444D5802), so the bench runs, cases, mutants and the four-state check of
+m1 apply to it unchanged.
+
+It is implemented anew, not by ECO: the same stage scripts run as a variant
+of the flow (``make VARIANT=fast``) in a build folder of their own, with the
+settings of ``flow/variants/fast.tcl`` over those of the base. Every stage
+from synthesis on constrains 0.833 ns. The setup uncertainty keeps the
+base's 29.4 ps as its floor, so the fast grade carries 3.5% of its period
+rather than 3%; hold keeps 8 ps, and the port budgets keep their shares of
+the period (table below) and the APB's 4 ns. The floorplan draws each pin
+where the base's hand-off DEF has it, from the list in
+``flow/variants/base_pins.txt`` (written by ``scripts/pin_list.py``), because
+the pin placer orders each edge's pins by the netlist it places, and the
+first fast layout, with placed pins, moved 1,062 of the base's 1,187 signal
+pins (run R12). The sign-off configuration holds the outline, pins and pin
+order against the base's final DEF.
+
+Run R12 placed the base's own netlist with the base's settings at 0.833 ns,
+as the first step, and sorted the setup endpoints by class: none failed, at
+placement or after the clock tree, so no class needed a fix at its cause and
+the settings stay the base's but for the period and the pins. The RTL is
+unchanged. The records of runs R12 and R13 give the class tables and the
+cost of the fast grade against the stepping.
 
 Clock tree and insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -573,26 +607,31 @@ budget below is the period less the outside share and the setup uncertainty.
      - Outside
      - Inside at 0.980 ns
      - Inside at 0.943 ns
+     - Inside at 0.833 ns
    * - ``pcs_*``
      - 35%
      - 607.6 ps
      - 584.7 ps
+     - 512.1 ps
    * - ``fab_*``
      - 50%
      - 460.6 ps
      - 443.2 ps
+     - 387.1 ps
    * - ``ctl_*``
      - 55%
      - 411.6 ps
      - 396.1 ps
+     - 345.5 ps
    * - ``apb_*``
      - 4 ns
      - 5.7 ns
      - 5.7 ns
+     - 5.7 ns
 
-The tightest case is a ``ctl_*`` output at 0.943 ns. A flop's clock to
+The tightest case is a ``ctl_*`` output at 0.833 ns. A flop's clock to
 output into 5 fF and a short wire is about 90 ps at SS, which leaves about
-300 ps for the register's offset from the mean arrival and the wire to the
+255 ps for the register's offset from the mean arrival and the wire to the
 pin. The port registers are held within 30 ps of the mean clock arrival.
 Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
 

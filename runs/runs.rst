@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty; before the clock
+(SS, 0.63 V, 100 C) with 5% OCV and a setup uncertainty of 3% of the period
+but at least 29.4 ps; before the clock
 tree it is taken with ideal clocks. Overflow is global-route overflow, and
 DRC counts the router's violations. Area is the placed standard-cell area
 without the macros.
@@ -190,3 +191,33 @@ without the macros.
      - 0
      - 0
      - 9,038
+   * - R12 (base netlist)
+     - 3e7f268, scratch build folder
+     - clock tree: the base's netlist and settings at 0.833 ns, endpoints by class
+     - 0.833
+     - +15.4
+     - 0
+     - +7.6
+     - not run
+     - not run
+     - not taken
+   * - R12 fast
+     - d9c2953
+     - sign-off of the fast grade's first layout: frozen pins and pin order FAIL (pins placed by the placer), record missing, 28 other checks PASS
+     - 0.833
+     - +45.5
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 9,045
+   * - R13 fast
+     - c93d275
+     - fast grade with the base's pins, sign-off with --record, SIGNOFF PASS
+     - 0.833
+     - +40.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 9,018

@@ -19,6 +19,26 @@ crocodile_dmx,setup_slack_ns,0.069095
 crocodile_dmx,synth_cells,42875
 crocodile_dmx,timed_endpoints,60366
 crocodile_dmx,wire_length_um,491243
+crocodile_dmx-fast,bench_credit_latency_cycles,6
+crocodile_dmx-fast,bench_cycles,12993
+crocodile_dmx-fast,bench_link_rx_words_per_cycle,1
+crocodile_dmx-fast,bench_link_tx_words_per_cycle,1
+crocodile_dmx-fast,bench_skew_stall_cycles,119
+crocodile_dmx-fast,bench_workload_end_ns,12415
+crocodile_dmx-fast,bench_workload_start_ns,8464
+crocodile_dmx-fast,cell_area_um2,9018.24
+crocodile_dmx-fast,core_area_um2,28098.7
+crocodile_dmx-fast,die_area_um2,29653.5
+crocodile_dmx-fast,excepted_endpoints,6136
+crocodile_dmx-fast,exceptions,20
+crocodile_dmx-fast,hold_slack_ns,0.009765
+crocodile_dmx-fast,max_delays_ns,10.833
+crocodile_dmx-fast,period_ns,0.833
+crocodile_dmx-fast,power_mw,75.9274
+crocodile_dmx-fast,setup_slack_ns,0.040098
+crocodile_dmx-fast,synth_cells,42813
+crocodile_dmx-fast,timed_endpoints,60366
+crocodile_dmx-fast,wire_length_um,503952
 crocodile_dmx-m1,bench_credit_latency_cycles,6
 crocodile_dmx-m1,bench_cycles,12993
 crocodile_dmx-m1,bench_link_rx_words_per_cycle,1
