@@ -90,9 +90,33 @@ of that drop grows with the square of the M8 pitch, and the estimate stays
 within the block's share for an M8 pitch of up to about 21 um. The grid
 above leaves the VDD M7 straps unfed for about 14 um at the north end and
 the VSS straps for about 14 um at the south end. The plan's estimate does not
-show the share met at those ends, and the figure is left to the block's IR
-analysis, which has not yet been run. If your grid differs from this
-assumption, the block's IR analysis must be run again with your feed points.
+show the share met at those ends. Sign-off's static IR analysis with these
+feed points, at the workload's activity and 3 mW for each SRAM, gives the
+block's worst drop:
+
+.. list-table:: Static IR drop and power at the workload (typical corner)
+   :header-rows: 1
+
+   * - Revision
+     - Worst drop
+     - Power
+     - Run
+   * - Base, 0.980 ns
+     - 1.06%
+     - 74.8 mW
+     - R08
+   * - Stepping and m1, 0.943 ns
+     - 1.06%
+     - 75.0 mW
+     - R08
+   * - Fast grade, 0.833 ns
+     - 1.07% (7.46 mV)
+     - 75.9 mW
+     - R13
+
+Of the power, 66.0 mW is the SRAMs' fixed charge in every revision. If your
+grid differs from this assumption, the block's IR analysis must be run again
+with your feed points.
 
 Pins
 ----

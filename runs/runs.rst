@@ -221,3 +221,13 @@ without the macros.
      - 0
      - 0
      - 9,018
+   * - R14
+     - 77ce07f, clean checkout
+     - make signoff with the release bars, SIGNOFF PASS for the base, the stepping, m1 and the fast grade, 25 of 25 steps; three layouts as R11, the fast grade's as R13
+     - 0.980 / 0.943 / 0.943 / 0.833
+     - +69.1 / +42.2 / +42.2 / +40.1
+     - 0 / 0 / 0 / 0
+     - +12.6 / +12.6 / +12.6 / +9.8
+     - 0
+     - 0
+     - 9,038 / 9,038 / 9,038 / 9,018
