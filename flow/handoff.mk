@@ -119,13 +119,17 @@ RELEASED_LAYOUTS := runs/release_1.1_layouts.sha256
 check-released-layouts: $(RELEASED_FOLDERS)
 	sha256sum --strict --check $(RELEASED_LAYOUTS)
 
-# The check must fail where the base's DEF is another file
+# The check must fail where the base's DEF is another file, and name that file's sum as wrong; the other two DEFs
+# need not exist, as in CI
 check-released-layouts-bad:
 	@mkdir -p $(BUILD)
 	@sed 's|$(HANDOFF)/base/$(DESIGN).def|tests/cases/bad_plan.def|' $(RELEASED_LAYOUTS) > $(BUILD)/released_layouts_bad.sha256
 	@if cmp -s $(RELEASED_LAYOUTS) $(BUILD)/released_layouts_bad.sha256; then echo "no DEF was replaced"; exit 1; fi
-	@if sha256sum --strict --check $(BUILD)/released_layouts_bad.sha256; then \
-	  echo "the layout check passed another DEF"; exit 1; \
+	@status=0; sha256sum --strict --check $(BUILD)/released_layouts_bad.sha256 > $(BUILD)/released_layouts_bad.txt 2>&1 \
+	  || status=$$?; \
+	cat $(BUILD)/released_layouts_bad.txt; \
+	if [ $$status -eq 0 ] || ! grep -qx "tests/cases/bad_plan.def: FAILED" $(BUILD)/released_layouts_bad.txt; then \
+	  echo "the layout check did not fail the other DEF"; exit 1; \
 	else echo "the layout check failed another DEF, as expected"; fi
 
 # The abstract of each revision against the floorplan and its netlist's ports

@@ -71,6 +71,9 @@ step "four-state reset check fails on a bad reset" make reset-xcheck-bad
 step "early sign-off of the placed layout" make early
 step "fast grade through placement" fast_place_done
 step "floorplan and scan plan check of the fast grade" make VARIANT=fast check
+step "equivalence of the fast grade's placed netlist" make VARIANT=fast equivalence
+step "scan shift through every chain of the fast grade's placed netlist" \
+  make scan-shift SCAN_NETLIST=build/crocodile_dmx/fast/place/place.v SCAN_CHAINS=build/crocodile_dmx/fast/place/scan_chains.txt
 step "early sign-off of the fast grade's placed layout" make VARIANT=fast early
 step "the release 1.1 layout check fails on another DEF" make check-released-layouts-bad
 
