@@ -1,6 +1,6 @@
 # Clock tree, routing, hand-off views, ECO and the back end's own checks
 
-.PHONY: cts route eco base-views check-backend check-backend-bad timing-classes
+.PHONY: cts route eco base-views check-backend check-backend-bad timing-classes congestion congestion-picture
 
 BACKEND_SOURCES := flow/backend_common.tcl flow/backend_settings.tcl flow/common.tcl flow/settings.tcl $(VARIANT_SETTINGS) constraints/func.sdc
 VIEW_CORNERS := slow typical fast
@@ -105,3 +105,41 @@ timing-classes:
 	  $(call PNR_RUN,$(BUILD)/$(CLASS_STAGE)/timing_classes) flow/timing_classes.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(BUILD)/$(CLASS_STAGE)/timing_classes.log; exit 1; }
 	@cat $(BUILD)/$(CLASS_STAGE)/timing_classes.txt
+
+# Global-route probe of a stage (place or cts), overflow kept, for judging a floorplan: make congestion CONGESTION_STAGE=cts
+CONGESTION_STAGE ?= cts
+congestion:
+	@STAGE_ODB=$(BUILD)/$(CONGESTION_STAGE)/$(CONGESTION_STAGE).odb MACRO_VIEWS=$(VIEWS) \
+	  OUT_DIR=$(BUILD)/$(CONGESTION_STAGE)/congestion CLOCK_TREE=$(if $(filter place,$(CONGESTION_STAGE)),0,1) \
+	  QT_QPA_PLATFORM=offscreen \
+	  $(call PNR_RUN,$(BUILD)/$(CONGESTION_STAGE)/congestion) flow/congestion.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/$(CONGESTION_STAGE)/congestion.log; exit 1; }
+	@sed -n '/^Layer .*Resource .*Demand/,/^Total/p' $(BUILD)/$(CONGESTION_STAGE)/congestion.log > $(BUILD)/$(CONGESTION_STAGE)/congestion/layers.txt
+	@grep -q "^Total" $(BUILD)/$(CONGESTION_STAGE)/congestion/layers.txt || { echo "congestion: no layer table in the log"; exit 1; }
+	@cat $(BUILD)/$(CONGESTION_STAGE)/congestion/layers.txt $(BUILD)/$(CONGESTION_STAGE)/congestion/regions.txt \
+	  $(BUILD)/$(CONGESTION_STAGE)/congestion/timing.txt
+
+# Hold cells by cause at a stage (cts, route or final), with the reports in HOLD_DIR: make hold-causes HOLD_STAGE=route
+HOLD_STAGE ?= final
+HOLD_DIR ?= $(BUILD)/$(HOLD_STAGE)
+hold_spef = $(if $(filter final,$(HOLD_STAGE)),$(FINAL)/$(DESIGN).$(1).spef)
+.PHONY: hold-causes
+hold-causes:
+	@mkdir -p $(HOLD_DIR)
+	@STAGE_ODB=$(call class_odb,$(HOLD_STAGE)) MACRO_VIEWS=$(VIEWS) REPORT=$(HOLD_DIR)/hold_causes.txt THREADS=$(THREADS) \
+	  SPEF_SLOW=$(call hold_spef,slow) SPEF_FAST=$(call hold_spef,fast) PORT_REFERENCE=$(PORT_REFERENCE) \
+	  $(call PNR_RUN,$(HOLD_DIR)/hold_causes) flow/hold_causes.tcl > /dev/null 2>&1 \
+	  || { grep -h "^hold_causes: \|FLOW ERROR\|Error" $(HOLD_DIR)/hold_causes.log; exit 1; }
+	@grep -h "^hold_causes: " $(HOLD_DIR)/hold_causes.log
+	@cat $(HOLD_DIR)/hold_causes.txt
+
+# Congestion picture of a stage's DEF (place, cts or route), drawn by the open GUI over a global route of its own
+CONGESTION_PICTURE_STAGE ?= place
+congestion-picture:
+	@mkdir -p $(BUILD)/$(CONGESTION_PICTURE_STAGE)/congestion
+	LAYOUT_DEF=$(BUILD)/$(CONGESTION_PICTURE_STAGE)/$(CONGESTION_PICTURE_STAGE).def \
+	  PICTURE=$(BUILD)/$(CONGESTION_PICTURE_STAGE)/congestion/congestion.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -no_splash -threads $(THREADS) flow/congestion_picture.tcl \
+	  > $(BUILD)/$(CONGESTION_PICTURE_STAGE)/congestion/picture.log 2>&1
+	@test -s $(BUILD)/$(CONGESTION_PICTURE_STAGE)/congestion/congestion.png \
+	  || { tail -5 $(BUILD)/$(CONGESTION_PICTURE_STAGE)/congestion/picture.log; exit 1; }

@@ -1,7 +1,7 @@
 # Setup endpoints of a stage by class: failing ones, those within 3% of the period, and the worst slack of each
 # class among the endpoints within 15% of the period
 #
-# Usage: STAGE_ODB=... MACRO_VIEWS=... REPORT=... [SPEF=...] laypnr ... flow/timing_classes.tcl
+# Run by make timing-classes, with STAGE_ODB, MACRO_VIEWS, REPORT and SPEF (optional) in the environment
 # Each endpoint counts once, by its worst path. A path belongs to the first class that it fits:
 #   other            reset recovery from the reset pins, and the bounded crossings between the two clocks
 #   port budget      starts at an input or ends at an output port
