@@ -34,6 +34,16 @@ proc read_flow_constraints {} {
   set_wire_rc -clock -layer $clock_wire_layer
 }
 
+# Pick the port budgets' reference register again with the parasitics now loaded, where the settings ask for it.
+# Read before any parasitics, the constraints count the budgets from a register up to 14 ps off the mean arrival
+# that sign-off's extraction gives, which pads input ports and starves output ports of hold.
+proc refresh_port_reference {} {
+  global port_reference_after_parasitics
+  if {[info exists port_reference_after_parasitics] && $port_reference_after_parasitics} {
+    read_flow_constraints
+  }
+}
+
 # Print and keep the slack of a stage at each corner
 proc report_stage_timing {stage_dir label} {
   set summary {}

@@ -451,6 +451,7 @@ write_db $stage_dir/tree.odb
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
+refresh_port_reference
 report_clock_stage $stage_dir tree
 report_stage_timing $stage_dir tree
 

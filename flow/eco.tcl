@@ -47,6 +47,7 @@ if {$read_spefs == 0} {
 } elseif {$read_spefs != [llength $corners]} {
   stop_flow "sign-off's parasitics cover only $read_spefs of the corners $corners"
 }
+refresh_port_reference
 report_stage_timing $stage_dir eco_before
 report_clock_stage $stage_dir eco_before
 

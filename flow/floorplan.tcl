@@ -94,9 +94,11 @@ proc macro_top_y {top height} {
   expr {floor(($top - $height) / $pitch + 1e-9) * $pitch}
 }
 
-# North row: TX slot table and six change FIFOs west of the APB gap at the middle, two FIFOs and the shadow banks east
+# North row: TX slot table and six change FIFOs west of the APB gap, two FIFOs and the shadow banks east. The gap
+# stands at the middle unless the settings place it.
 set spacing [expr {2 * $macro_halo}]
 set core_middle [expr {($core_left + $core_right) / 2.0}]
+set gap_centre [expr {[info exists apb_gap_centre] ? $apb_gap_centre : $core_middle}]
 set tx_table [find_macro *u_tx_slot_table*]
 set fifos [lmap index {0 1 2 3 4 5 6 7} { find_macro *u_change_fifo_${index}.*u_tx_fifo* }]
 set shadows [lmap index {0 1 2 3} { find_macro *u_tx_shadow_${index}.* }]
@@ -104,12 +106,12 @@ set west_group [lrange $fifos 0 5]
 set east_group [concat [lrange $fifos 6 7] $shadows]
 lassign [macro_size [lindex $fifos 0]] fifo_width
 set group_span [expr {3 * (2 * $fifo_width + $channel_width) + 2 * $spacing}]
-set x [snap [expr {$core_middle - $apb_gap / 2.0 - $group_span}] $site_width]
+set x [snap [expr {$gap_centre - $apb_gap / 2.0 - $group_span}] $site_width]
 set west_group_start $x
 foreach {west east} $west_group {
   set x [expr {[put_pair $west $east $x $core_top north] + $spacing}]
 }
-set x [snap [expr {$core_middle + $apb_gap / 2.0}] $site_width]
+set x [snap [expr {$gap_centre + $apb_gap / 2.0}] $site_width]
 foreach {west east} $east_group {
   set x [expr {[put_pair $west $east $x $core_top north] + $spacing}]
 }

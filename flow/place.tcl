@@ -372,9 +372,11 @@ if {[dict size $revision_bits] != $revision_width} {
   stop_flow "[dict size $revision_bits] revision bits found, not $revision_width"
 }
 
-# Put the open tie of each bit on the site beside the used one, right or else left, clear of fixed cells
+# Put the open tie of each bit on the site beside the used one, right or else left, clear of fixed cells. Where
+# neither side is free and the used tie may still move, the pair moves to the nearest free pair of sites, at most 40
+# sites and 8 rows away.
 proc pair_ties {} {
-  global block revision_bits
+  global block revision_bits site_step row_step
   set fixed {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
@@ -386,30 +388,57 @@ proc pair_ties {} {
     set used [dict get $pair used]
     set open [dict get $pair open]
     lassign [$used getLocation] x y
+    set used_width [[$used getMaster] getWidth]
     set open_width [[$open getMaster] getWidth]
-    set top [expr {$y + [[$open getMaster] getHeight]}]
+    set shifts {{0 0 0}}
+    if {[$used getPlacementStatus] ni {FIRM LOCKED}} {
+      set shifts {}
+      for {set row -8} {$row <= 8} {incr row} {
+        for {set step -40} {$step <= 40} {incr step} {
+          lappend shifts [list [expr {abs($step) * $site_step + abs($row) * $row_step}] \
+            [expr {$step * $site_step}] [expr {$row * $row_step}]]
+        }
+      }
+      set shifts [lsort -integer -index 0 $shifts]
+    }
     set place_x ""
-    foreach side_x [list [expr {$x + [[$used getMaster] getWidth]}] [expr {$x - $open_width}]] {
-      set side_right [expr {$side_x + $open_width}]
-      if {![fits $side_x $y $side_right $top]} continue
-      set clear 1
-      foreach box $fixed {
-        lassign $box x0 y0 x1 y1
-        if {$side_x < $x1 && $x0 < $side_right && $y < $y1 && $y0 < $top} {
-          set clear 0
+    set used_y $y
+    foreach candidate $shifts {
+      lassign $candidate distance shift rise
+      set moved [expr {$shift != 0 || $rise != 0}]
+      set used_x [expr {$x + $shift}]
+      set used_y [expr {$y + $rise}]
+      set top [expr {$used_y + [[$open getMaster] getHeight]}]
+      foreach side_x [list [expr {$used_x + $used_width}] [expr {$used_x - $open_width}]] {
+        set left [expr {$moved ? min($used_x, $side_x) : $side_x}]
+        set right [expr {$moved ? max($used_x + $used_width, $side_x + $open_width) : $side_x + $open_width}]
+        if {![fits $left $used_y $right $top]} continue
+        set clear 1
+        foreach box $fixed {
+          lassign $box x0 y0 x1 y1
+          if {$left < $x1 && $x0 < $right && $used_y < $y1 && $y0 < $top} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set place_x $side_x
           break
         }
       }
-      if {$clear} {
-        set place_x $side_x
+      if {$place_x ne ""} {
+        if {$moved} {
+          $used setLocation $used_x $used_y
+        }
         break
       }
     }
     if {$place_x eq ""} {
-      stop_flow "revision bit $bit: no free site beside [$used getName]"
+      stop_flow [format "revision bit %s: no free site beside %s at (%.3f, %.3f)" $bit [$used getName] \
+        [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
     }
     $open setOrient [$used getOrient]
-    $open setLocation $place_x $y
+    $open setLocation $place_x $used_y
   }
 }
 pair_ties

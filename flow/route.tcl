@@ -46,15 +46,18 @@ foreach {layer share} $global_route_adjustments {
 # Global route; any overflow stops the stage
 global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
+refresh_port_reference
 report_stage_timing $stage_dir global_route
 report_clock_stage $stage_dir global_route
 
 # Repair what the routes cost, then route the changes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-set_dont_use $hold_delay_cells
+if {![info exists global_route_hold_repair] || $global_route_hold_repair} {
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  set_dont_use $hold_delay_cells
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -80,6 +83,7 @@ puts "route: $antennas antenna violations after detailed routing"
 # Time the routed wires, repair what they cost and route those changes
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+refresh_port_reference
 report_stage_timing $stage_dir detailed_route
 unset_dont_use $hold_delay_cells
 repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin -route_args [list -droute_end_iter 64]
@@ -87,7 +91,22 @@ set_dont_use $hold_delay_cells
 detailed_route -check_only
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after the repair of routed timing"
+
+# Take out the hold cells that the routed wires leave with the margin in hand, where the settings ask for it. Repair
+# at the global routes and on the routed wires pads many paths that the extracted routes no longer need padded.
+if {[info exists hold_recovery_margin]} {
+  source [file join [file dirname [info script]] hold_recovery.tcl]
+  extract_parasitics -for_timing
+  refresh_port_reference
+  global_route -start_incremental
+  recover_hold_cells $hold_recovery_margin
+  global_route -end_incremental
+  detailed_route -output_drc $stage_dir/recovery_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "route: $violations violations after the hold cell recovery"
+}
 extract_parasitics -for_timing
+refresh_port_reference
 report_stage_timing $stage_dir route
 report_clock_stage $stage_dir route
 

@@ -291,6 +291,7 @@ class AbstractCheck:
         problems = []
         middle_x, middle_y = self.width / 2, self.height / 2
         apb_half = float(self.settings["apb_gap"]) / 2
+        apb_centre = float(self.settings.get("apb_gap_centre", middle_x))
         corner_end = 1.0 + float(self.settings["corner_pin_span"])
         edge_layers = {side: set(tcl_list(self.settings, "pin_layers_horizontal")) for side in ("west", "east")}
         edge_layers.update({side: set(tcl_list(self.settings, "pin_layers_vertical")) for side in ("north", "south")})
@@ -300,7 +301,7 @@ class AbstractCheck:
             (r"fab_in_", "east", lambda at: at > middle_y, "north half"),
             (r"fab_out_", "east", lambda at: at < middle_y, "south half"),
             (r"ctl_", "east", lambda at: abs(at - middle_y) <= 2.0, "within 2 um of the middle"),
-            (r"apb_", "north", lambda at: abs(at - middle_x) <= apb_half, "within the APB gap"),
+            (r"apb_", "north", lambda at: abs(at - apb_centre) <= apb_half, "within the APB gap"),
             (r"core_(clk|rst_n)$", "south", lambda at: at <= corner_end, "southwest corner"),
             (r"(scan_|test_mode$)", "south", lambda at: at < middle_x, "west half"),
         ]

@@ -190,8 +190,14 @@ class PlanCheck:
             problems.append("utilization %.1f%% is not within %.1f of %.1f%%" % (utilization, tolerance, target))
         width, height = x1 - x0, y1 - y0
         aspect = float(self.settings["outline_aspect"])
-        if abs(width / height - aspect) > 0.02 * aspect:
-            problems.append("core %.1f x %.1f um is not %.1f:1" % (width, height, aspect))
+        outline = self.settings.get("outline_aspect_of", "core")
+        if outline == "die":
+            die_x0, die_y0, die_x1, die_y1 = self.layout.die
+            outline_width, outline_height = die_x1 - die_x0, die_y1 - die_y0
+        else:
+            outline_width, outline_height = width, height
+        if abs(outline_width / outline_height - aspect) > 0.02 * aspect:
+            problems.append("%s %.1f x %.1f um is not %.1f:1" % (outline, outline_width, outline_height, aspect))
         self.verdict("utilization", problems, "%.1f%% of a %.1f x %.1f um core" % (utilization, width, height))
 
     def check_orientation(self):
@@ -261,6 +267,7 @@ class PlanCheck:
         x0, y0, x1, y1 = self.layout.die
         middle_x, middle_y = (x0 + x1) / 2.0, (y0 + y1) / 2.0
         apb_half = float(self.settings["apb_gap"]) / 2.0
+        apb_centre = float(self.settings.get("apb_gap_centre", middle_x))
         corner = float(self.settings["corner_pin_span"]) + 2.0
         rules = [
             (r"pcs_tx_", "west", lambda pin: pin["y"] > middle_y, "north half"),
@@ -268,7 +275,7 @@ class PlanCheck:
             (r"fab_in_", "east", lambda pin: pin["y"] > middle_y, "north half"),
             (r"fab_out_", "east", lambda pin: pin["y"] < middle_y, "south half"),
             (r"ctl_", "east", lambda pin: abs(pin["y"] - middle_y) < 0.1 * (y1 - y0), "middle"),
-            (r"apb_", "north", lambda pin: abs(pin["x"] - middle_x) <= apb_half, "middle"),
+            (r"apb_", "north", lambda pin: abs(pin["x"] - apb_centre) <= apb_half, "APB gap"),
             (r"core_(clk|rst_n)$", "south", lambda pin: pin["x"] < x0 + corner, "southwest corner"),
             (r"(scan_|test_mode$)", "south", lambda pin: pin["x"] < middle_x, "west half"),
         ]
