@@ -1,6 +1,6 @@
-# Hand-off views of the four revisions
+# Hand-off views of the five revisions
 
-.PHONY: step views fast-views handoff handoff-released check-released-layouts check-released-layouts-bad check-abstract check-abstract-bad
+.PHONY: step views fast-views compact-views handoff handoff-base handoff-released check-released-layouts check-released-layouts-bad check-abstract check-abstract-bad
 
 # Core clock of the revision that the flow builds: the base, or a variant's period from its own include
 FLOW_PERIOD ?= 980
@@ -109,17 +109,30 @@ fast-views:
 $(HANDOFF)/fast/MANIFEST.csv: $(HANDOFF)/commit.txt fast-views
 	$(call handoff_folder,fast,$(FAST)/final,$(FAST)/cts/scan_chains.txt)
 
-RELEASED_FOLDERS := $(HANDOFF)/base/MANIFEST.csv $(HANDOFF)/step/MANIFEST.csv $(HANDOFF)/m1/MANIFEST.csv
-handoff-released: $(RELEASED_FOLDERS)
-handoff: $(RELEASED_FOLDERS) $(HANDOFF)/fast/MANIFEST.csv
+# So is the compact derivative
+COMPACT := build/$(DESIGN)/compact
+COMPACT_MAKE = $(MAKE) --no-print-directory VARIANT=compact
 
-# The hand-off DEFs of the three revisions of release 1.1 stay as run R11 wrote them: their SHA-256 sums, taken from
-# that run's hand-off folders, are listed in runs/release_1.1_layouts.sha256
-RELEASED_LAYOUTS := runs/release_1.1_layouts.sha256
+compact-views:
+	@$(COMPACT_MAKE) views
+
+$(HANDOFF)/compact/MANIFEST.csv: $(HANDOFF)/commit.txt compact-views
+	$(call handoff_folder,compact,$(COMPACT)/final,$(COMPACT)/cts/scan_chains.txt)
+
+# The base and the two revisions made from its database, then the four revisions of release 1.2
+BASE_FOLDERS := $(HANDOFF)/base/MANIFEST.csv $(HANDOFF)/step/MANIFEST.csv $(HANDOFF)/m1/MANIFEST.csv
+RELEASED_FOLDERS := $(BASE_FOLDERS) $(HANDOFF)/fast/MANIFEST.csv
+handoff-base: $(BASE_FOLDERS)
+handoff-released: $(RELEASED_FOLDERS)
+handoff: $(RELEASED_FOLDERS) $(HANDOFF)/compact/MANIFEST.csv
+
+# The hand-off DEFs of the four revisions of release 1.2 stay as run R14 wrote them (base, stepping and m1 as R11
+# did): their SHA-256 sums, taken from that run's hand-off folders, are listed in runs/release_1.2_layouts.sha256
+RELEASED_LAYOUTS := runs/release_1.2_layouts.sha256
 check-released-layouts: $(RELEASED_FOLDERS)
 	sha256sum --strict --check $(RELEASED_LAYOUTS)
 
-# The check must fail where the base's DEF is another file, and name that file's sum as wrong; the other two DEFs
+# The check must fail where the base's DEF is another file, and name that file's sum as wrong; the other three DEFs
 # need not exist, as in CI
 check-released-layouts-bad:
 	@mkdir -p $(BUILD)
@@ -132,13 +145,15 @@ check-released-layouts-bad:
 	  echo "the layout check did not fail the other DEF"; exit 1; \
 	else echo "the layout check failed another DEF, as expected"; fi
 
-# The abstract of each revision against the floorplan and its netlist's ports
+# The abstract of each revision against its own floorplan settings and its netlist's ports
 CHECK_ABSTRACT = python3 scripts/check_abstract.py --settings flow/settings.tcl
 
 check-abstract: handoff
 	@status=0; \
-	for revision in base step m1 fast; do \
-	  $(CHECK_ABSTRACT) $(HANDOFF)/$$revision/$(DESIGN).lef --netlist $(HANDOFF)/$$revision/$(DESIGN).v || status=1; \
+	for revision in base step m1 fast compact; do \
+	  variant=$$(case $$revision in compact) echo compact;; esac); \
+	  FLOW_VARIANT=$$variant $(CHECK_ABSTRACT) $(HANDOFF)/$$revision/$(DESIGN).lef \
+	    --netlist $(HANDOFF)/$$revision/$(DESIGN).v || status=1; \
 	done; \
 	exit $$status
 

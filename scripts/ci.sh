@@ -37,15 +37,17 @@ signoff_step() {
 
 mkdir -p build/signoff
 
-# The fast grade's flow through placement runs beside the function checks, which use few cores
-make VARIANT=fast place > build/signoff/ci_fast_place.log 2>&1 &
-fast_place=$!
-fast_place_done() {
-  wait ${fast_place}
-  local status=$?
-  grep -h "^synthesized\|^core \|^timing at\|^spare: [0-9]" build/signoff/ci_fast_place.log
-  [ ${status} -eq 0 ] || tail -n 30 build/signoff/ci_fast_place.log
-  return ${status}
+# The flows of the fast grade and then the compact derivative through placement run beside the function checks,
+# which use few cores
+{ make VARIANT=fast place > build/signoff/ci_fast_place.log 2>&1; echo $? > build/signoff/ci_fast_place.status;
+  make VARIANT=compact place > build/signoff/ci_compact_place.log 2>&1; echo $? > build/signoff/ci_compact_place.status; } &
+variant_places=$!
+variant_place_done() {
+  wait ${variant_places}
+  local status=$(cat build/signoff/ci_$1_place.status 2>/dev/null || echo missing)
+  grep -h "^synthesized\|^core \|^timing at\|^spare: [0-9]" build/signoff/ci_$1_place.log
+  [ "${status}" = 0 ] || tail -n 30 build/signoff/ci_$1_place.log
+  [ "${status}" = 0 ]
 }
 
 step "sign-off lock, design, bench, mutants and coverage" \
@@ -69,13 +71,20 @@ step "four-state reset check" make reset-xcheck
 step "four-state reset check of revision m1" make reset-xcheck REVISION_DEFINES=CROCODILE_DMX_M1
 step "four-state reset check fails on a bad reset" make reset-xcheck-bad
 step "early sign-off of the placed layout" make early
-step "fast grade through placement" fast_place_done
+step "fast grade through placement" variant_place_done fast
 step "floorplan and scan plan check of the fast grade" make VARIANT=fast check
 step "equivalence of the fast grade's placed netlist" make VARIANT=fast equivalence
 step "scan shift through every chain of the fast grade's placed netlist" \
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/fast/place/place.v SCAN_CHAINS=build/crocodile_dmx/fast/place/scan_chains.txt
 step "early sign-off of the fast grade's placed layout" make VARIANT=fast early
-step "the release 1.1 layout check fails on another DEF" make check-released-layouts-bad
+step "compact derivative through placement" variant_place_done compact
+step "floorplan and scan plan check of the compact derivative" make VARIANT=compact check
+step "equivalence of the compact derivative's placed netlist" make VARIANT=compact equivalence
+step "scan shift through every chain of the compact derivative's placed netlist" \
+  make scan-shift SCAN_NETLIST=build/crocodile_dmx/compact/place/place.v \
+  SCAN_CHAINS=build/crocodile_dmx/compact/place/scan_chains.txt
+step "early sign-off of the compact derivative's placed layout" make VARIANT=compact early
+step "the release 1.2 layout check fails on another DEF" make check-released-layouts-bad
 
 if [ ${failed} -ne 0 ]; then
   printf 'ci: failed: %s\n' "${failures[@]}"
