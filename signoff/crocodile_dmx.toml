@@ -1,5 +1,5 @@
 # Crocodile-DMX base revision, 1.02 GHz
-include = ["signoff/crocodile_dmx.limits.toml", "signoff/crocodile_dmx_common.toml"]
+include = ["signoff/crocodile_dmx.limits.toml", "signoff/crocodile_dmx_common.toml", "signoff/crocodile_dmx_feed.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Crocodile-DMX stepping, 1.06 GHz, reached by a timing ECO round on the frozen base database
-include = ["signoff/crocodile_dmx.limits.toml", "signoff/crocodile_dmx_common.toml"]
+include = ["signoff/crocodile_dmx.limits.toml", "signoff/crocodile_dmx_common.toml", "signoff/crocodile_dmx_feed.toml"]
 name = "crocodile_dmx-step"
 design = "design.json"
 

@@ -1,5 +1,5 @@
 # Crocodile-DMX fast grade, 1.20 GHz: revision m1's function, implemented anew in the base's outline and pins
-include = ["signoff/crocodile_dmx.limits.toml", "signoff/crocodile_dmx_common.toml"]
+include = ["signoff/crocodile_dmx.limits.toml", "signoff/crocodile_dmx_common.toml", "signoff/crocodile_dmx_feed.toml"]
 name = "crocodile_dmx-fast"
 design = "designs/crocodile_dmx_m1.json"
 

@@ -1,5 +1,5 @@
 # Crocodile-DMX revision m1, 1.06 GHz: the stepping's layout with a functional change in metal and via layers only
-include = ["signoff/crocodile_dmx.limits.toml", "signoff/crocodile_dmx_common.toml"]
+include = ["signoff/crocodile_dmx.limits.toml", "signoff/crocodile_dmx_common.toml", "signoff/crocodile_dmx_feed.toml"]
 name = "crocodile_dmx-m1"
 design = "designs/crocodile_dmx_m1.json"
 
