@@ -2,7 +2,7 @@
 
 # Routes a placed or clock-tree database globally as the routing stage does, lets overflow stand instead of
 # stopping, and writes the worst regions with what sits in them, the density and the setup slack on the global
-# routes. Environment: STAGE_ODB, MACRO_VIEWS, OUT_DIR, CLOCK_TREE (0 or 1).
+# routes (at placement the clock is ideal). Environment: STAGE_ODB, MACRO_VIEWS, OUT_DIR, CLOCK_TREE (0 or 1).
 source [file join [file dirname [info script]] backend_common.tcl]
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
@@ -48,7 +48,8 @@ puts $handle [format "setup WNS %.1f ps, TNS %.1f ps at the slow corner on the g
 close $handle
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
 
-# Worst regions: overflow of the congestion report summed on a 10 um grid, with the units and macros in each tile
+# Worst regions: the congestion report's excess over the adjusted capacity summed on a 10 um grid, with the units
+# and macros in each tile
 set tile [expr {10.0 * $dbu}]
 set overflow [dict create]
 set handle [open $out_dir/congestion.rpt]
@@ -73,7 +74,7 @@ set handle [open $out_dir/regions.txt w]
 puts $handle "congested gcell entries: $entries"
 dict for {key value} $overflow {
   if {[lindex $key 0] eq "layer"} {
-    puts $handle "[lindex $key 1] overflow in the congested gcells: $value"
+    puts $handle "[lindex $key 1] excess over the adjusted capacity: $value tracks"
   }
 }
 foreach {key value} [lrange $tiles 0 19] {
@@ -97,7 +98,7 @@ foreach {key value} [lrange $tiles 0 19] {
     dict incr units $unit
   }
   set ranked [lrange [lsort -integer -decreasing -stride 2 -index 1 $units] 0 5]
-  puts $handle [format "tile x %3d-%3d y %3d-%3d um: overflow %4d; macros %s; cells %s" \
+  puts $handle [format "tile x %3d-%3d y %3d-%3d um: excess %4d; macros %s; cells %s" \
     [expr {$column * 10}] [expr {$column * 10 + 10}] [expr {$row * 10}] [expr {$row * 10 + 10}] $value \
     [expr {[llength $macros] ? [join $macros ,] : "none"}] $ranked]
 }
