@@ -19,6 +19,26 @@ crocodile_dmx,setup_slack_ns,0.069095
 crocodile_dmx,synth_cells,42875
 crocodile_dmx,timed_endpoints,60366
 crocodile_dmx,wire_length_um,491243
+crocodile_dmx-compact,bench_credit_latency_cycles,6
+crocodile_dmx-compact,bench_cycles,12993
+crocodile_dmx-compact,bench_link_rx_words_per_cycle,1
+crocodile_dmx-compact,bench_link_tx_words_per_cycle,1
+crocodile_dmx-compact,bench_skew_stall_cycles,119
+crocodile_dmx-compact,bench_workload_end_ns,12415
+crocodile_dmx-compact,bench_workload_start_ns,8464
+crocodile_dmx-compact,cell_area_um2,8909.97
+crocodile_dmx-compact,core_area_um2,22287.7
+crocodile_dmx-compact,die_area_um2,23679.2
+crocodile_dmx-compact,excepted_endpoints,6136
+crocodile_dmx-compact,exceptions,20
+crocodile_dmx-compact,hold_slack_ns,0.006929
+crocodile_dmx-compact,max_delays_ns,10.833
+crocodile_dmx-compact,period_ns,0.833
+crocodile_dmx-compact,power_mw,75.7079
+crocodile_dmx-compact,setup_slack_ns,0.029306
+crocodile_dmx-compact,synth_cells,42813
+crocodile_dmx-compact,timed_endpoints,60366
+crocodile_dmx-compact,wire_length_um,492508
 crocodile_dmx-fast,bench_credit_latency_cycles,6
 crocodile_dmx-fast,bench_cycles,12993
 crocodile_dmx-fast,bench_link_rx_words_per_cycle,1
