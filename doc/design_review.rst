@@ -7,7 +7,8 @@ below was shown with a failing case. Rows DR-1 to DR-10 come from the review
 of the first plan, rows RC-1 to RC-5 from a second review of the plan as
 fixed, rows RV-1 to RV-7 from a review of the routed design, and rows RV-8
 onwards from the review of release 1.0 that led to spare cells, the revision
-field and revision m1. The fixes
+field and revision m1; rows RV-16 and RV-17 come from the compact
+derivative's layout. The fixes
 are in *Crocodile-DMX plan* and *Crocodile-DMX interface*.
 The run names are those of the testbench, and sign-off stands for the
 sign-off command's own checks.
@@ -392,6 +393,31 @@ its cause and rebuilt from the stage that changed.
        from the base's hand-off DEF (``flow/variants/base_pins.txt``)
      - sign-off's frozen pins, pin order and outline of the fast grade
        against the base's final DEF (run R13)
+   * - RV-16
+     - The flow read its constraints before any parasitics, so the port
+       budgets counted from a register 14 ps after the mean arrival of the
+       extracted tree (fast corner). Hold repair then padded input ports
+       and starved output ports, and the last ECO added 366 cells at input
+       ports of the fast grade.
+     - minor
+     - The compact derivative picks the reference register again wherever
+       parasitics are loaded (``port_reference_after_parasitics``); the
+       released revisions keep their flow, so that their layouts stay as
+       signed off
+     - run R16 (builds b to f), and sign-off's slack and port checks of the
+       compact derivative (run R17)
+   * - RV-17
+     - Two thirds of the fast grade's 4,206 hold cells met hold without
+       them on the routed wires: repair at the clock tree and the global
+       route times the tree on estimated wires, and the routed repair kept
+       12 ps in hand. In the compact outline those cells cost area.
+     - minor
+     - The compact derivative leaves out the global route's hold repair and
+       takes out, after the routed repair, each hold cell whose removal
+       keeps every hold path through it 8 ps above 0 at both corners
+       (``flow/hold_recovery.tcl``): 2,612 hold cells against 4,348
+     - ``make hold-causes`` on each build of run R16; sign-off's hold
+       slack of the compact derivative (run R17)
 
 The review also looked for these faults and found none:
 

@@ -157,6 +157,39 @@ sign-off holds the outline, the pins and their order against the base's
 final DEF. The SerDes and PCS should sit to the west of the block, the
 emulator fabric and the emulation clock controller to the east.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative's die is 217.62 x 108.81 um (23,679 um2) with its
+core 2.16 um inside each edge, against the base's 241.38 x 122.85 um. Every
+pin stays on the base's edge and layer, in the base's order along that
+edge, so the chip connects it as the base; its sign-off holds the pin order
+against the base's final DEF. The positions are new. Each follows from the
+base's by one rule for its edge, measured along the edge from the die's
+southwest corner, and then stands on the nearest free track of its layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Base position to compact position
+     - Largest distance from the rule
+   * - West, east
+     - y' = 0.885714 y (108.81 / 122.85)
+     - 0.57 um (west), 0.23 um (east)
+   * - South
+     - x' = 0.901566 x (217.62 / 241.38)
+     - 0.22 um
+   * - North
+     - x' = x - 1.97 um
+     - 0.05 um
+
+The exact shapes are in the compact folder's DEF and LEF, and in
+``flow/variants/compact_pins.txt``. The APB pins lie between x = 111.1 and
+126.3 um, in the north macro row's gap, whose middle is 9.9 um east of the
+die's middle. The east edge's ``ctl_*`` pins stay within 2 um of its middle
+(54.4 um).
+
 Timing at the ports
 -------------------
 
@@ -251,9 +284,9 @@ are listed in ``scan_chains.txt`` of each hand-off folder.
 Hand-off views
 --------------
 
-Four revisions are delivered, the base at 1.02 GHz, the stepping at
-1.06 GHz, revision m1 at 1.06 GHz and the fast grade at 1.20 GHz, each as
-one folder of views. ``make handoff`` writes the views of
+Five revisions are delivered, the base at 1.02 GHz, the stepping at
+1.06 GHz, revision m1 at 1.06 GHz, the fast grade at 1.20 GHz and the
+compact derivative at 1.20 GHz, each as one folder of views. ``make handoff`` writes the views of
 each routed database and then copies them into its folder under
 ``build/crocodile_dmx/handoff/``. The layouts that sign-off reads stay where
 the flow writes them, and the folders hold copies of them.
@@ -288,6 +321,12 @@ the flow writes them, and the folders hold copies of them.
      - m1's function (``ID`` 0x444D5802) implemented anew from the RTL at
        0.833 ns, in the base's outline with the base's pins; its own
        placement, clock tree, routing, scan chains and spare map
+   * - ``compact/``
+     - Compact derivative, 1.20 GHz
+     - 0.833 ns
+     - The fast grade's function and clock implemented anew in a die of
+       217.62 x 108.81 um, with the base's pins in the base's order on each
+       edge (section *Compact derivative* under *Pins*)
 
 The folders hold the same files:
 

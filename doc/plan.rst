@@ -536,6 +536,101 @@ the settings stay the base's but for the period and the pins. The RTL is
 unchanged. The records of runs R12 and R13 give the class tables and the
 cost of the fast grade against the stepping.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative, ``crocodile_dmx-compact``, is a fifth revision for a
+chip that carries more ports in the same die: the fast grade's function and
+clock (m1's RTL and define, 0.833 ns) in at most 80% of the base's die
+area, 23,700 um2 of 29,654 um2. It keeps the base's edges, and on each edge
+the base's pins, layers and order; the outline and the pin positions are
+new. It is a variant of the same stage scripts (``make VARIANT=compact``)
+with the fast grade's settings and those of
+``flow/variants/compact.tcl`` and ``compact_backend.tcl`` over them.
+
+The outline follows from the areas. With the fast grade's routed cell area
+(9,018 um2), the macros (6,648 um2) and the taps (about 140 um2), a 2:1 die
+of 23,700 um2 inside the base's 2.16 um margins leaves a core of about
+22,300 um2, which the cells and macros fill to about 71% when routed and
+69% when placed. The core is 387 rows (104.49 um) high and 213.30 um wide,
+so the die is 217.62 x 108.81 um, 23,679 um2 and exactly 2:1. The plan
+check holds the derivative to 69% placed utilization within 3 points and to
+a 2:1 die.
+
+.. list-table:: The compact derivative's floorplan against the base's
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Compact
+   * - Die
+     - 241.38 x 122.85 um
+     - 217.62 x 108.81 um
+   * - Core
+     - 237.06 x 118.53 um
+     - 213.30 x 104.49 um
+   * - Placed utilization
+     - 54%
+     - 69%
+   * - Placement density
+     - 0.62
+     - 0.70
+   * - North row
+     - from the APB gap at the middle
+     - from the west: the TX slot table one 8.64 um channel in, the APB
+       gap centred at x = 118.72 um
+   * - Middle band (under the FIFOs, under the shadow banks)
+     - 56.9 um, 51.3 um
+     - 42.9 um, 37.3 um
+
+The macro rows keep the base's order, orientations, halos, channels and
+mouth blockages, because the data flow is the same: the TX path along the
+north half from the sampler at the northeast to the frame builder at the
+northwest, the RX path along the south half from the parser to the
+streamer. Laid from the APB gap at the middle, as in the base, the north row
+would put the TX slot table 1.3 um west of the core, so it is laid from the
+west, and the APB gap stands 9.9 um east of the middle. The row takes 205.6
+um of the core's 213.3 um, which is what bounds the width of this
+arrangement. At 0.62 the placer's target density lay below the feasible
+0.629 (cells over the free core) and a revision tie ended on the TX slot
+table, so the derivative places at 0.70 (run R15).
+
+The pins are mapped from the base's list edge by edge, each edge by one
+rule along it, and then put on a track of their layer in the base's order
+(``scripts/pin_list.py --fit``, ``flow/variants/compact_pins.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Rule along the edge
+     - Why
+   * - West, east
+     - y' = 0.885714 y
+     - the edge shrinks from 122.85 to 108.81 um; halves and the middle
+       keep their pins
+   * - South
+     - x' = 0.901566 x
+     - the test pins stay in the west half and the clock and reset at the
+       southwest corner
+   * - North
+     - x' = x - 1.97 um
+     - the APB pins keep their place in the gap, whose middle moved from
+       120.69 to 118.72 um
+
+The grid keeps the base's straps and pitches. The logic's power is the
+same and the area 20% less, so the load per area is a quarter higher; at
+the base's margin of the static drop (1.07% of the 2% share in the fast
+grade) the same pitches leave room for that, and sign-off's IR check at the
+workload decides it. The chip's M8 straps keep their 20 um pitch; centred
+on the lower die, five of each net cross the block (positions in *Crocodile-DMX
+integration notes*).
+
+The back end picks the port budgets' reference register after the
+parasitics, leaves hold to the clock tree stage and the routed wires, and
+takes out the hold cells that the routed wires leave with 8 ps in hand
+(run R16). The cost against the fast grade is in run R17's record.
+
 Clock tree and insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
