@@ -65,7 +65,8 @@ $(FINAL)/$(DESIGN)_%.lib: $(FINAL)/final.def
 
 base-views: $(FINAL)/final.def $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib)
 
-# Clock insertion and skew at every corner, SLVT share and core utilization
+# Clock insertion and skew at every corner, SLVT share and core utilization; a variant sets its own target
+UTILIZATION_TARGET ?= 54
 define clock_check
 	LAYOUT_DEF=$(1) LAYOUT_SPEF=$(2) CORNER=$(3) MACRO_VIEWS=$(VIEWS) $(4) $(OPENROAD_RUN) scripts/check_clock.tcl
 endef
@@ -77,7 +78,8 @@ check-backend: base-views
 	  grep -q "check_clock: PASS" $(FINAL)/check_clock_$$corner.txt || exit 1; \
 	done
 	python3 scripts/check_slvt.py $(FINAL)/final.v
-	python3 scripts/check_utilization.py $(BUILD)/place/place.def --lef $(CELL_LEFS) $(MACRO_LEFS)
+	python3 scripts/check_utilization.py $(BUILD)/place/place.def --target $(UTILIZATION_TARGET) \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # Each check must fail on its bad case
 CASES := tests/cases
