@@ -231,3 +231,33 @@ without the macros.
      - 0
      - 0
      - 9,038 / 9,038 / 9,038 / 9,018
+   * - R15 compact
+     - 57e2758 with an empty compact_backend.tcl
+     - the fast grade's netlist and settings in the compact outline (23,679 um2) to sign-off: IR FAIL (the base's feed points), record missing, 28 other checks PASS
+     - 0.833
+     - +38.0
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 8,999
+   * - R16 (builds b to f)
+     - a61a4e6, build folders of their own
+     - hold cells by cause and five back-end settings, judged on the hand-off views: 4,348 hold cells to 2,612
+     - 0.833
+     - flow +28.6 (f)
+     - 0
+     - flow +8.6 (f)
+     - 0
+     - 0
+     - not taken
+   * - R17 compact
+     - 9dc8cac
+     - compact derivative, sign-off with --record, SIGNOFF PASS
+     - 0.833
+     - +29.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 8,910
