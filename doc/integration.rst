@@ -113,10 +113,26 @@ block's worst drop:
      - 1.07% (7.46 mV)
      - 75.9 mW
      - R13
+   * - Compact derivative, 0.833 ns
+     - 1.24% (8.67 mV)
+     - 75.7 mW
+     - R17
 
 Of the power, 66.0 mW is the SRAMs' fixed charge in every revision. If your
 grid differs from this assumption, the block's IR analysis must be run again
 with your feed points.
+
+The compact derivative has the same straps at the same pitches and offsets
+from its own west die edge: 20 M7 straps of each net, VDD at
+x = 4.86 + 10.8n um and VSS at x = 10.26 + 10.8n um (n = 0 to 19). Its IR
+analysis assumes the same M8 grid, pitch 20 um per net and centred on its
+108.81 um height, which gives five straps of each net: VDD at y = 9.405,
+29.405, 49.405, 69.405 and 89.405 um, VSS at y = 19.405, 39.405, 59.405,
+79.405 and 99.405 um, 100 crossings for each net. The last VDD strap lies
+19.4 um inside the north edge and the first VSS strap 19.4 um inside the
+south edge; the derivative's worst VDD drop lies in that north strip
+(8.67 mV at (99.4, 100.2) um). A grid with a sixth VDD strap nearer the
+north edge was not tried.
 
 Pins
 ----
@@ -478,6 +494,29 @@ base's and the chip balances it on the same spine.
 At the slow corner its latest rising arrival stays within the 350 ps cap
 over the whole table, which reaches an input transition of 319 ps (328.1 ps
 there).
+
+The compact derivative's tree is built by the same scripts in its smaller
+outline, with the root at the same southwest corner, so its insertion is a
+little shorter than the base's.
+
+.. list-table:: Compact derivative: insertion of the rising edge at a 20 ps input transition (views of run R17)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - Slow
+     - 225.9 ps
+     - 279.6 ps
+   * - Typical
+     - 178.5 ps
+     - 219.1 ps
+   * - Fast
+     - 149.7 ps
+     - 185.2 ps
+
+At the slow corner its latest rising arrival reaches 319.1 ps at the
+table's largest input transition of 319 ps, within the 350 ps cap.
 
 Constraints
 ~~~~~~~~~~~
