@@ -7,8 +7,8 @@ from the clock tree on (``make VARIANT=compact BUILD=...``, eight threads,
 each in a folder of its own), each judged by its hold cells on its hand-off
 views. The hold cells are every cell of the kit's hold-delay masters
 (``HB1xp67`` to ``HB4xp67``) and every buffer that hold repair inserted
-(named ``hold<N>``). The issue's count of 3,633 for the fast grade is the
-first kind alone; with the second the fast grade has 4,206.
+(named ``hold<N>``). Run R13 counted 3,633 hold cells in the fast grade,
+the first kind alone; with the second the fast grade has 4,206.
 
 Causes in the fast grade
 ------------------------
