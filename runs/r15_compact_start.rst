@@ -80,6 +80,38 @@ points, which lie off this outline's M7 straps (``power.sources: ['M7',
 for the revision. Power at the workload was 75.7 mW, cell area 8,999 um2,
 wire length 493,750 um (the fast grade's R13: 503,950 um).
 
+Worst paths at sign-off, setup at SS and hold at FF (``func``, binding
+corners), from sign-off's ``timing/func/SS/setup.rpt`` and
+``timing/func/FF/hold.rpt``. Setup binds inside the sampler, on the
+room count into the sweep's lane select::
+
+   Startpoint: u_tx_sampler.room[7]$_DFF_P_
+   Endpoint: u_tx_sampler.sweep_lanes[7]$_SDFF_PP0_
+                    0.0192    0.0003    0.2708 ^ u_tx_sampler.room[7]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_L)
+       10    7.8420    0.0383    0.0672    0.3380 ^ u_tx_sampler.room[7]$_DFF_P_/QN (SDFHx4_ASAP7_75t_L)
+       43   27.4259    0.0620    0.0489    0.3868 ^ rebuffer2577/Y (BUFx6f_ASAP7_75t_L)
+        ... 15 more stages, AND gates of three to five inputs ...
+        1    0.7298    0.0190    0.0278    0.9931 ^ _067255_/Y (AND3x1_ASAP7_75t_L)
+                                           0.9932   data arrival time
+                                           0.0380   slack (MET)
+
+Hold binds on a scan shift link of the streamer's skid buffer, within one
+clock leaf::
+
+   Startpoint: u_rx_streamer.g_skid[3].data[24]$_DFF_P_
+   Endpoint: u_rx_streamer.g_skid[3].data[58]$_DFF_P_
+                    0.0150    0.0006    0.1542 ^ u_rx_streamer.g_skid[3].data[24]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        2    1.5127    0.0154    0.0303    0.1845 v u_rx_streamer.g_skid[3].data[24]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                    0.0154    0.0000    0.1846 v u_rx_streamer.g_skid[3].data[58]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                    0.0180    0.0026    0.1816 ^ u_rx_streamer.g_skid[3].data[58]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.1896   clock uncertainty
+                                -0.0254    0.1641   clock reconvergence pessimism
+                                 0.0063    0.1705   library hold time
+                                           0.0141   slack (MET)
+
+``r15_compact_final.png`` is this run's routed layout, drawn by
+``flow/picture.tcl`` from its final DEF.
+
 Congestion
 ----------
 
@@ -270,6 +302,5 @@ ask 50 ps of hold at their inputs, a typical-only figure that the layout
 cannot change. The port inputs need theirs for the constraints' minimum
 input delay of 0 ps. Run R16 removes what lies in the layout.
 
-Not checked here: the picture of the routed layout (run R17 has the
-derivative's), and the bench on this layout's netlist other than sign-off's
+Not checked here: the bench on this layout's netlist other than sign-off's
 gate simulation, which passed (throughput 1.0 each way, credit 6 cycles).

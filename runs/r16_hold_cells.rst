@@ -207,7 +207,8 @@ Build f has 40% fewer hold cells and 34% less hold cell area than R15, and
 whose hold the recovery left within the margin: without their cells they
 would fail, and with the capture clock no later than the launch clock they
 would not. The main build of the same settings gave a final DEF
-byte-identical to build f's (SHA-256 ``2fde27b3...``).
+byte-identical to build f's (SHA-256 ``2fde27b3...``), so run R17's
+layout picture is build f's.
 
 The recovery times each removal by the cell's own delay on the path. The
 wire and load changes of a removal are timed only afterwards, by the
