@@ -261,3 +261,13 @@ without the macros.
      - 0
      - 0
      - 8,910
+   * - R18
+     - 6efa6ef, clean checkout
+     - make signoff with the release bars, SIGNOFF PASS for the base, the stepping, m1, the fast grade and the compact derivative, 30 of 30 steps; four layouts as R14, the compact derivative's as R17
+     - 0.980 / 0.943 / 0.943 / 0.833 / 0.833
+     - +69.1 / +42.2 / +42.2 / +40.1 / +29.3
+     - 0 / 0 / 0 / 0 / 0
+     - +12.6 / +12.6 / +12.6 / +9.8 / +6.9
+     - 0
+     - 0
+     - 9,038 / 9,038 / 9,038 / 9,018 / 8,910
