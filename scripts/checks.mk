@@ -51,3 +51,36 @@ reset-xcheck-bad:
 	@if cmp -s rtl/apb_bridge.sv $(CHECKS_DIR)/bad/apb_bridge.sv; then echo "no reset term was removed"; exit 1; fi
 	$(call expect_failure,$(RESET_XCHECK) --work $(CHECKS_DIR)/bad/reset_xcheck \
 	  --replace rtl/apb_bridge.sv=$(CHECKS_DIR)/bad/apb_bridge.sv,reset xcheck on the bridge without its reset)
+
+# Power breakdown of a sign-off run, by class, unit and clock gate
+POWER_REPORT = python3 scripts/power_report.py
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)$(if $(VARIANT),_$(VARIANT))
+NETLIST ?= $(BUILD)/final/final.v
+POWER_BAD := tests/cases/power_bad
+
+# The run must exit 1 and print every message given
+define power_expect_failure
+	@status=0; output=$$($(1) 2>&1) || status=$$?; echo "$$output"; \
+	if [ $$status -ne 1 ]; then echo "power-report-bad: exit $$status, expected a failure (1)"; exit 1; fi; \
+	for message in $(2); do \
+	  if ! echo "$$output" | grep -q -F "$$message"; then echo "power-report-bad: no line says '$$message'"; exit 1; fi; \
+	done; \
+	echo "power-report-bad: $(3) failed as expected"
+endef
+
+.PHONY: power-report power-report-bad
+
+power-report:
+	@start=$$(date +%s); \
+	$(POWER_REPORT) $(SIGNOFF_OUT) $(NETLIST) --report $(SIGNOFF_OUT)/power_report.txt && \
+	echo "power-report: $$(( $$(date +%s) - start )) s"
+
+# A report.json without power figures, an unparsable instances.tsv line, a latch, a flop without CLK activity and one
+# clocked through an AND gate, then a missing netlist
+power-report-bad:
+	$(call power_expect_failure,$(POWER_REPORT) $(POWER_BAD) $(POWER_BAD)/final.v,\
+	  "report.json has no power figures" "instances.tsv line 6 cannot be parsed" \
+	  "instance u_unit.latch (DHLx1_ASAP7_75t_R) has no class" "flop u_unit.flag\$$_DFF_P_ has no activity on CLK" \
+	  "cannot trace the CLK of u_unit.held\$$_DFF_P_",the bad case)
+	$(call power_expect_failure,$(POWER_REPORT) $(POWER_BAD) $(POWER_BAD)/missing.v,\
+	  "cannot read $(POWER_BAD)/missing.v",the missing netlist)
