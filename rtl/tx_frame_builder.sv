@@ -293,6 +293,48 @@ module tx_frame_builder (
     end
   end
 
+`ifdef CROCODILE_DMX_LP_LINK_OUT
+  // Clock each lane of the link word and of the PCS register only on edges where its value changes, since both hold
+  // the marker word through most idle cycles
+  logic [255:0] link_data_next;
+
+  always_comb begin
+    if (schedule_data_valid) begin
+      link_data_next = shadow_data & schedule_mask;
+    end else if (pack_valid) begin
+      link_data_next = overflow_word;
+    end else begin
+      link_data_next = marker_word;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_link_lane
+    logic link_clk;
+    logic pcs_clk;
+
+    clock_gate u_link_clock_gate (
+      .clk         (clk),
+      .enable      (link_data_next[32*lane +: 32] != link_data[32*lane +: 32]),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
+    );
+
+    clock_gate u_pcs_clock_gate (
+      .clk         (clk),
+      .enable      (link_data[32*lane +: 32] != pcs_tx_data[32*lane +: 32]),
+      .test_enable (scan_en),
+      .gated_clk   (pcs_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      link_data[32*lane +: 32] <= link_data_next[32*lane +: 32];
+    end
+
+    always_ff @(posedge pcs_clk) begin
+      pcs_tx_data[32*lane +: 32] <= link_data[32*lane +: 32];
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (schedule_data_valid) begin
       link_data <= shadow_data & schedule_mask;
@@ -302,6 +344,7 @@ module tx_frame_builder (
       link_data <= marker_word;
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (reset || init_busy) begin
@@ -314,9 +357,11 @@ module tx_frame_builder (
   end
 
   // PCS output register at the west edge
+`ifndef CROCODILE_DMX_LP_LINK_OUT
   always_ff @(posedge clk) begin
     pcs_tx_data <= link_data;
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (reset || init_busy) begin
