@@ -49,9 +49,27 @@ module rx_parser #(
   logic [255:0] a_data;
   logic         a_valid;
 
+`ifdef CROCODILE_DMX_LP_LINK_IN
+  // Clock each lane of the link input register only on edges where the PCS word changes it
+  for (genvar lane = 0; lane < 8; lane++) begin : g_link_lane
+    logic a_clk;
+
+    clock_gate u_link_clock_gate (
+      .clk         (clk),
+      .enable      (pcs_rx_data[32*lane +: 32] != a_data[32*lane +: 32]),
+      .test_enable (scan_en),
+      .gated_clk   (a_clk)
+    );
+
+    always_ff @(posedge a_clk) begin
+      a_data[32*lane +: 32] <= pcs_rx_data[32*lane +: 32];
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     a_data <= pcs_rx_data;
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (reset) begin
