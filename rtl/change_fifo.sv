@@ -67,9 +67,26 @@ module change_fifo (
   end
 
   // Register the macro output in the cycle it arrives
+`ifdef CROCODILE_DMX_LP_FIFO_POP
+  // Clock the output register only on edges where the macro's read word changes it, as the word stands still
+  // between pops
+  logic pop_clk;
+
+  clock_gate u_pop_clock_gate (
+    .clk         (clk),
+    .enable      (read_word[38:0] != pop_data),
+    .test_enable (scan_en),
+    .gated_clk   (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk) begin
+    pop_data <= read_word[38:0];
+  end
+`else
   always_ff @(posedge clk) begin
     pop_data <= read_word[38:0];
   end
+`endif
 
   // Check occupancy limits
   always_ff @(posedge clk) begin
