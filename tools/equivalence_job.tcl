@@ -1,7 +1,7 @@
 # Equivalence job of the placed netlist against the RTL
 
-# Usage: tclsh tools/equivalence_job.tcl MACRO_VIEWS REFERENCE_FINDINGS JOB_FILE
-lassign $argv macro_views findings_file job_file
+# Usage: tclsh tools/equivalence_job.tcl MACRO_VIEWS REFERENCE_FINDINGS JOB_FILE [gates_as_enables]
+set options [lassign $argv macro_views findings_file job_file]
 set repo [file dirname [file dirname [file normalize [info script]]]]
 source $repo/flow/settings.tcl
 set libraries [concat $slow_libs [lmap name $macro_names { file normalize $macro_views/$name.lib }]]
@@ -28,6 +28,10 @@ puts $handle "coarse_cells: true"
 puts $handle "clock: \['core_clk', 'apb_pclk'\]"
 puts $handle "control_rule: off"
 puts $handle "constants: {scan_en: 0}"
+# A revision that gates registers which the reference clocks freely proves each library clock gate as an enable
+if {"gates_as_enables" in $options} {
+  puts $handle "clock_gates: as_enables"
+}
 puts $handle "hints: \['in/stages'\]"
 puts $handle "threads: $thread_count"
 puts $handle "budget_wall_s: 3600"
