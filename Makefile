@@ -24,8 +24,11 @@ RTL_FILES = $(shell sed -e 's/[#].*//' -e '/^[[:space:]]*$$/d' $(RTL_LIST) 2>/de
 VIEWS := $(BUILD)/views
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
-# Revision switch of the RTL: empty for the base and the stepping, CROCODILE_DMX_M1 for the metal-only revision
+# Revision switch of the RTL: empty for the base and the stepping, CROCODILE_DMX_M1 for the metal-only revision. The
+# equivalence reference takes the same switches, unless a variant names the revision whose function it keeps.
 REVISION_DEFINES ?=
+REFERENCE_DEFINES ?= $(REVISION_DEFINES)
+REFERENCE_STAMP = $(if $(filter-out $(REVISION_DEFINES),$(REFERENCE_DEFINES))$(filter-out $(REFERENCE_DEFINES),$(REVISION_DEFINES)),reference $(REFERENCE_DEFINES))
 
 .PHONY: all flow synth floorplan pdn place check check-plan-bad equivalence early picture ci signoff clean FORCE
 .DELETE_ON_ERROR:
@@ -50,14 +53,14 @@ $(BUILD)/views/done: $(BUILD)/views/inputs.sha
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE | $(BUILD)/views/done
-	$(call stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/reference.tcl flow/settings.tcl $(VARIANT_SETTINGS) constraints/func.sdc $(VIEWS)/*.lib,$(SYNTH_VERSION) $(REVISION_DEFINES))
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/reference.tcl flow/settings.tcl $(VARIANT_SETTINGS) constraints/func.sdc $(VIEWS)/*.lib,$(SYNTH_VERSION) $(REVISION_DEFINES)$(REFERENCE_STAMP))
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	@echo "synthesis of $(DESIGN)"
 	@start=$$(date +%s); \
 	$(call SYNTH_RUN,$(BUILD)/synth/synth) $(RTL_LIST) $(VIEWS) $(BUILD)/synth $(REVISION_DEFINES) > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }; \
-	$(REFERENCE_RUN) $(RTL_LIST) $(VIEWS) $(BUILD)/synth $(REVISION_DEFINES) > $(BUILD)/synth/reference.log 2>&1 \
+	$(REFERENCE_RUN) $(RTL_LIST) $(VIEWS) $(BUILD)/synth $(REFERENCE_DEFINES) > $(BUILD)/synth/reference.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth/reference.log; exit 1; }; \
 	echo "synth: $$(( $$(date +%s) - start )) s" > $(BUILD)/synth/runtime.txt
 	@$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
@@ -130,7 +133,7 @@ check-plan-bad:
 # Equivalence of the placed netlist with the RTL, scan held off; the checker wants a real folder
 EQUIV_DIR = $(shell readlink -f $(BUILD))/equivalence
 $(BUILD)/equivalence/inputs.sha: FORCE | $(BUILD)/place/place.def
-	$(call stamp,$(BUILD)/place/place.v $(BUILD)/synth/reference.v tools/equivalence_job.tcl tools/strip_scan_outputs.tcl,$(EQUIV_VERSION))
+	$(call stamp,$(BUILD)/place/place.v $(BUILD)/synth/reference.v tools/equivalence_job.tcl tools/strip_scan_outputs.tcl,$(EQUIV_VERSION)$(if $(EQUIV_OPTIONS), $(EQUIV_OPTIONS)))
 
 $(BUILD)/equivalence/pass: $(BUILD)/equivalence/inputs.sha
 	@echo "equivalence of the placed netlist"
@@ -138,7 +141,7 @@ $(BUILD)/equivalence/pass: $(BUILD)/equivalence/inputs.sha
 	@tclsh tools/strip_scan_outputs.tcl $(BUILD)/place/place.v $(EQUIV_DIR)/in/netlist.v
 	@cp $(BUILD)/synth/reference.v $(BUILD)/synth/reference.v.boxes $(EQUIV_DIR)/in/
 	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	@tclsh tools/equivalence_job.tcl $(VIEWS) $(BUILD)/synth/reference_findings.txt $(EQUIV_DIR)/job.yaml
+	@tclsh tools/equivalence_job.tcl $(VIEWS) $(BUILD)/synth/reference_findings.txt $(EQUIV_DIR)/job.yaml $(EQUIV_OPTIONS)
 	@start=$$(date +%s); \
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }; \
 	echo "equivalence: $$(( $$(date +%s) - start )) s" > runtime.txt

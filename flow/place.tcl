@@ -374,9 +374,23 @@ if {[dict size $revision_bits] != $revision_width} {
 
 # Put the open tie of each bit on the site beside the used one, right or else left, clear of fixed cells. Where
 # neither side is free and the used tie may still move, the pair moves to the nearest free pair of sites, at most 40
-# sites and 8 rows away.
+# sites and 8 rows away unless a variant sets its own reach.
+if {![info exists tie_pair_reach]} {
+  set tie_pair_reach {40 8}
+}
+proc row_orient {y} {
+  global block
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      return [$row getOrient]
+    }
+  }
+  stop_flow "no row at y $y"
+}
+
 proc pair_ties {} {
-  global block revision_bits site_step row_step
+  global block revision_bits site_step row_step tie_pair_reach
+  lassign $tie_pair_reach reach_sites reach_rows
   set fixed {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
@@ -393,8 +407,8 @@ proc pair_ties {} {
     set shifts {{0 0 0}}
     if {[$used getPlacementStatus] ni {FIRM LOCKED}} {
       set shifts {}
-      for {set row -8} {$row <= 8} {incr row} {
-        for {set step -40} {$step <= 40} {incr step} {
+      for {set row -$reach_rows} {$row <= $reach_rows} {incr row} {
+        for {set step -$reach_sites} {$step <= $reach_sites} {incr step} {
           lappend shifts [list [expr {abs($step) * $site_step + abs($row) * $row_step}] \
             [expr {$step * $site_step}] [expr {$row * $row_step}]]
         }
@@ -429,6 +443,9 @@ proc pair_ties {} {
       if {$place_x ne ""} {
         if {$moved} {
           $used setLocation $used_x $used_y
+          if {$rise != 0 && [info exists ::hold_tie_pairs] && $::hold_tie_pairs} {
+            $used setOrient [row_orient $used_y]
+          }
         }
         break
       }
@@ -444,6 +461,19 @@ proc pair_ties {} {
 pair_ties
 detailed_placement
 
+# Where a variant holds the pairs at once, each pair is found again on the legal sites and held, so that the
+# legalizer moves the cells under it instead of parting it; a spare can take the open tie's site otherwise
+set hold_pairs [expr {[info exists hold_tie_pairs] && $hold_tie_pairs}]
+if {$hold_pairs} {
+  pair_ties
+  dict for {bit pair} $revision_bits {
+    foreach inst [dict values $pair] {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  detailed_placement
+}
+
 # Hold the legalized spares, then put the open ties back beside their pairs and hold them too
 foreach inst $spare_cells {
   $inst setPlacementStatus FIRM
@@ -451,7 +481,9 @@ foreach inst $spare_cells {
 dict for {bit pair} $revision_bits {
   [dict get $pair used] setPlacementStatus FIRM
 }
-pair_ties
+if {!$hold_pairs} {
+  pair_ties
+}
 dict for {bit pair} $revision_bits {
   [dict get $pair open] setPlacementStatus FIRM
 }

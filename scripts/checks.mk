@@ -41,7 +41,7 @@ scan-shift-bad:
 
 # Control outputs of the RTL from an all-unknown start
 reset-xcheck:
-	$(RESET_XCHECK) --work $(CHECKS_DIR)/reset_xcheck$(if $(REVISION_DEFINES),_m1) \
+	$(RESET_XCHECK) --work $(CHECKS_DIR)/reset_xcheck$(if $(VARIANT),_$(VARIANT),$(if $(REVISION_DEFINES),_m1)) \
 	  $(foreach define,$(REVISION_DEFINES),--define $(define))
 
 # The APB bridge with the reset of its request line removed
