@@ -39,7 +39,14 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # Keep both tie cells of each revision bit, so that metal alone can change the value
 set_dont_touch [get_cells -hierarchical *u_revision_ties*]
 
+# Clock gates on the enables of the registers that a revision names, with the hints that prove them
+if {[info exists clock_gating_registers]} {
+  set_clock_gating -cells $clock_gating_cell -max_bits $clock_gating_max_bits {*}$clock_gating_registers
+}
 synthesize -effort $synth_effort -stages $output/stages
+if {[info exists clock_gating_registers]} {
+  write_hints $output/stages
+}
 write_netlist $output/synth.v
 report_results > $output/results.txt
 report_cell_usage -flat > $output/cell_usage.txt
