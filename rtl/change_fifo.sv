@@ -68,19 +68,12 @@ module change_fifo (
 
   // Register the macro output in the cycle it arrives
 `ifdef CROCODILE_DMX_LP_FIFO_POP
-  // Clock the output register only on edges where the macro's read word changes it, as the word stands still
-  // between pops
-  logic pop_clk;
-
-  clock_gate u_pop_clock_gate (
-    .clk         (clk),
-    .enable      (read_word[38:0] != pop_data),
-    .test_enable (scan_en),
-    .gated_clk   (pop_clk)
-  );
-
-  always_ff @(posedge pop_clk) begin
-    pop_data <= read_word[38:0];
+  // Load the output register only where the macro's read word changes it, as the word stands still between pops;
+  // synthesis gates its clock
+  always_ff @(posedge clk) begin
+    if (read_word[38:0] != pop_data) begin
+      pop_data <= read_word[38:0];
+    end
   end
 `else
   always_ff @(posedge clk) begin

@@ -50,19 +50,12 @@ module rx_parser #(
   logic         a_valid;
 
 `ifdef CROCODILE_DMX_LP_LINK_IN
-  // Clock each lane of the link input register only on edges where the PCS word changes it
-  for (genvar lane = 0; lane < 8; lane++) begin : g_link_lane
-    logic a_clk;
-
-    clock_gate u_link_clock_gate (
-      .clk         (clk),
-      .enable      (pcs_rx_data[32*lane +: 32] != a_data[32*lane +: 32]),
-      .test_enable (scan_en),
-      .gated_clk   (a_clk)
-    );
-
-    always_ff @(posedge a_clk) begin
-      a_data[32*lane +: 32] <= pcs_rx_data[32*lane +: 32];
+  // Load each lane of the link input register only where the PCS word changes it; synthesis gates its clock
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (pcs_rx_data[32*lane +: 32] != a_data[32*lane +: 32]) begin
+        a_data[32*lane +: 32] <= pcs_rx_data[32*lane +: 32];
+      end
     end
   end
 `else

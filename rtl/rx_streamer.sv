@@ -210,30 +210,22 @@ module rx_streamer (
   end
 
 `ifdef CROCODILE_DMX_LP_FABRIC_OUT
-  // Clock each lane of the output register only on edges where the word it may take differs from the one it holds.
-  // The gate leaves the fabric's ready out of its enable, which the register's own select still obeys, to keep
-  // that input's path as it was.
+  // Load each lane of the output register only when a word is on offer (a buffered one, or a good read) and differs
+  // from the lane held, inside the register's own select; synthesis gates its clock
   logic [255:0] out_candidate;
   logic         out_offered;
 
   assign out_candidate = (skid_count != '0) ? skid_oldest : middle_data;
   assign out_offered = (skid_count != '0) | good_read_3;
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_out_lane
-    logic out_clk;
-
-    clock_gate u_out_clock_gate (
-      .clk         (clk),
-      .enable      (out_offered && out_candidate[32*lane +: 32] != fab_out_data[32*lane +: 32]),
-      .test_enable (scan_en),
-      .gated_clk   (out_clk)
-    );
-
-    always_ff @(posedge out_clk) begin
-      if (from_skid) begin
-        fab_out_data[32*lane +: 32] <= skid_oldest[32*lane +: 32];
-      end else if (pass_on) begin
-        fab_out_data[32*lane +: 32] <= middle_data[32*lane +: 32];
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (out_offered && out_candidate[32*lane +: 32] != fab_out_data[32*lane +: 32]) begin
+        if (from_skid) begin
+          fab_out_data[32*lane +: 32] <= skid_oldest[32*lane +: 32];
+        end else if (pass_on) begin
+          fab_out_data[32*lane +: 32] <= middle_data[32*lane +: 32];
+        end
       end
     end
   end

@@ -294,8 +294,8 @@ module tx_frame_builder (
   end
 
 `ifdef CROCODILE_DMX_LP_LINK_OUT
-  // Clock each lane of the link word and of the PCS register only on edges where its value changes, since both hold
-  // the marker word through most idle cycles
+  // Load each lane of the link word and of the PCS register only where its value changes, since both hold the marker
+  // word through most idle cycles; synthesis turns each lane's enable into a clock gate
   logic [255:0] link_data_next;
 
   always_comb begin
@@ -308,30 +308,14 @@ module tx_frame_builder (
     end
   end
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_link_lane
-    logic link_clk;
-    logic pcs_clk;
-
-    clock_gate u_link_clock_gate (
-      .clk         (clk),
-      .enable      (link_data_next[32*lane +: 32] != link_data[32*lane +: 32]),
-      .test_enable (scan_en),
-      .gated_clk   (link_clk)
-    );
-
-    clock_gate u_pcs_clock_gate (
-      .clk         (clk),
-      .enable      (link_data[32*lane +: 32] != pcs_tx_data[32*lane +: 32]),
-      .test_enable (scan_en),
-      .gated_clk   (pcs_clk)
-    );
-
-    always_ff @(posedge link_clk) begin
-      link_data[32*lane +: 32] <= link_data_next[32*lane +: 32];
-    end
-
-    always_ff @(posedge pcs_clk) begin
-      pcs_tx_data[32*lane +: 32] <= link_data[32*lane +: 32];
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (link_data_next[32*lane +: 32] != link_data[32*lane +: 32]) begin
+        link_data[32*lane +: 32] <= link_data_next[32*lane +: 32];
+      end
+      if (link_data[32*lane +: 32] != pcs_tx_data[32*lane +: 32]) begin
+        pcs_tx_data[32*lane +: 32] <= link_data[32*lane +: 32];
+      end
     end
   end
 `else

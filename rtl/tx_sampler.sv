@@ -88,19 +88,12 @@ module tx_sampler (
   end
 
 `ifdef CROCODILE_DMX_LP_BEAT
-  // Clock each lane of the beat register only on edges where the fabric word changes it
-  for (genvar lane = 0; lane < 8; lane++) begin : g_beat_lane
-    logic beat_clk;
-
-    clock_gate u_beat_clock_gate (
-      .clk         (clk),
-      .enable      (fab_in_data[32*lane +: 32] != beat_data[32*lane +: 32]),
-      .test_enable (scan_en),
-      .gated_clk   (beat_clk)
-    );
-
-    always_ff @(posedge beat_clk) begin
-      beat_data[32*lane +: 32] <= fab_in_data[32*lane +: 32];
+  // Load each lane of the beat register only where the fabric word changes it; synthesis gates its clock
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (fab_in_data[32*lane +: 32] != beat_data[32*lane +: 32]) begin
+        beat_data[32*lane +: 32] <= fab_in_data[32*lane +: 32];
+      end
     end
   end
 
@@ -421,24 +414,22 @@ module tx_sampler (
   end
 
 `ifdef CROCODILE_DMX_LP_PUSH
-  // Clock each lane of the push register only on edges where its value changes, since it follows the shadow word
-  // between samples
-  for (genvar lane = 0; lane < 8; lane++) begin : g_push_lane
-    logic [38:0] push_data_next;
-    logic        push_clk;
+  // Load each lane of the push register only where its value changes, since it follows the shadow word between
+  // samples; synthesis gates its clock
+  logic [7:0][38:0] push_data_next;
 
-    assign push_data_next = compare_valid ? {compare_row, compare_data[32*lane +: 32]}
-                                          : {1'b1, sweep_row_data[lane/2], shadow_data[32*lane +: 32]};
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      push_data_next[lane] = compare_valid ? {compare_row, compare_data[32*lane +: 32]}
+                                           : {1'b1, sweep_row_data[lane/2], shadow_data[32*lane +: 32]};
+    end
+  end
 
-    clock_gate u_push_clock_gate (
-      .clk         (clk),
-      .enable      (push_data_next != push_data[lane]),
-      .test_enable (scan_en),
-      .gated_clk   (push_clk)
-    );
-
-    always_ff @(posedge push_clk) begin
-      push_data[lane] <= push_data_next;
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (push_data_next[lane] != push_data[lane]) begin
+        push_data[lane] <= push_data_next[lane];
+      end
     end
   end
 `else
