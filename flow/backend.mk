@@ -145,3 +145,21 @@ congestion-picture:
 	  > $(BUILD)/$(CONGESTION_PICTURE_STAGE)/congestion/picture.log 2>&1
 	@test -s $(BUILD)/$(CONGESTION_PICTURE_STAGE)/congestion/congestion.png \
 	  || { tail -5 $(BUILD)/$(CONGESTION_PICTURE_STAGE)/congestion/picture.log; exit 1; }
+
+# Power estimate of a stage (place or cts) with the workload's activity on that stage's netlist: make VARIANT=lp
+# power-estimate POWER_STAGE=cts. Sign-off's power check runs the workload on the stage's netlist and then stops at
+# the extraction of the unrouted layout; its activity file stands, and the estimate reads it with the wires estimated
+# from placement. Only a configuration with a layout variable (the low-power derivative's) can name a stage.
+POWER_STAGE ?= cts
+POWER_OUT := build/signoff/power_$(if $(VARIANT),$(VARIANT)_)$(POWER_STAGE)
+.PHONY: power-estimate
+power-estimate:
+	@rm -rf $(POWER_OUT)
+	@signoff run $(SIGNOFF_CONFIG) -D layout=$(POWER_STAGE)/$(POWER_STAGE) --only power -j 4 --out $(POWER_OUT) \
+	  > $(POWER_OUT).log 2>&1 || true
+	@test -s $(POWER_OUT)/activity/activity.tcl || { tail -20 $(POWER_OUT).log; echo "power-estimate: no activity"; exit 1; }
+	@STAGE_ODB=$(BUILD)/$(POWER_STAGE)/$(POWER_STAGE).odb MACRO_VIEWS=$(VIEWS) ACTIVITY=$(POWER_OUT)/activity/activity.tcl \
+	  REPORT=$(BUILD)/$(POWER_STAGE)/power_estimate.txt \
+	  $(call PNR_RUN,$(BUILD)/$(POWER_STAGE)/power_estimate) flow/power_estimate.tcl > /dev/null 2>&1 \
+	  || { grep -h "FLOW ERROR\|Error" $(BUILD)/$(POWER_STAGE)/power_estimate.log; exit 1; }
+	@cat $(BUILD)/$(POWER_STAGE)/power_estimate.txt
