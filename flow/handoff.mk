@@ -1,6 +1,6 @@
-# Hand-off views of the five revisions
+# Hand-off views of the six revisions
 
-.PHONY: step views fast-views compact-views handoff handoff-base handoff-released check-released-layouts check-released-layouts-bad check-abstract check-abstract-bad
+.PHONY: step views fast-views compact-views lp-views handoff handoff-base handoff-released check-released-layouts check-released-layouts-bad check-abstract check-abstract-bad
 
 # Core clock of the revision that the flow builds: the base, or a variant's period from its own include
 FLOW_PERIOD ?= 980
@@ -119,20 +119,31 @@ compact-views:
 $(HANDOFF)/compact/MANIFEST.csv: $(HANDOFF)/commit.txt compact-views
 	$(call handoff_folder,compact,$(COMPACT)/final,$(COMPACT)/cts/scan_chains.txt)
 
-# The base and the two revisions made from its database, then the four revisions of release 1.2
+# So is the low-power derivative
+LP := build/$(DESIGN)/lp
+LP_MAKE = $(MAKE) --no-print-directory VARIANT=lp
+
+lp-views:
+	@$(LP_MAKE) views
+
+$(HANDOFF)/lp/MANIFEST.csv: $(HANDOFF)/commit.txt lp-views
+	$(call handoff_folder,lp,$(LP)/final,$(LP)/cts/scan_chains.txt)
+
+# The base and the two revisions made from its database, then the five revisions of release 1.3
 BASE_FOLDERS := $(HANDOFF)/base/MANIFEST.csv $(HANDOFF)/step/MANIFEST.csv $(HANDOFF)/m1/MANIFEST.csv
-RELEASED_FOLDERS := $(BASE_FOLDERS) $(HANDOFF)/fast/MANIFEST.csv
+RELEASED_FOLDERS := $(BASE_FOLDERS) $(HANDOFF)/fast/MANIFEST.csv $(HANDOFF)/compact/MANIFEST.csv
 handoff-base: $(BASE_FOLDERS)
 handoff-released: $(RELEASED_FOLDERS)
-handoff: $(RELEASED_FOLDERS) $(HANDOFF)/compact/MANIFEST.csv
+handoff: $(RELEASED_FOLDERS) $(HANDOFF)/lp/MANIFEST.csv
 
-# The hand-off DEFs of the four revisions of release 1.2 stay as run R14 wrote them (base, stepping and m1 as R11
-# did): their SHA-256 sums, taken from that run's hand-off folders, are listed in runs/release_1.2_layouts.sha256
-RELEASED_LAYOUTS := runs/release_1.2_layouts.sha256
+# The hand-off DEFs of the five revisions of release 1.3 stay as its release run R18 wrote them: the SHA-256 sums in
+# runs/release_1.3_layouts.sha256 are those of the DEFs in R18's hand-off folders, under this checkout's paths. The
+# four of release 1.2 equal run R14's (runs/release_1.2_layouts.sha256).
+RELEASED_LAYOUTS := runs/release_1.3_layouts.sha256
 check-released-layouts: $(RELEASED_FOLDERS)
 	sha256sum --strict --check $(RELEASED_LAYOUTS)
 
-# The check must fail where the base's DEF is another file, and name that file's sum as wrong; the other three DEFs
+# The check must fail where the base's DEF is another file, and name that file's sum as wrong; the other four DEFs
 # need not exist, as in CI
 check-released-layouts-bad:
 	@mkdir -p $(BUILD)
@@ -150,8 +161,8 @@ CHECK_ABSTRACT = python3 scripts/check_abstract.py --settings flow/settings.tcl
 
 check-abstract: handoff
 	@status=0; \
-	for revision in base step m1 fast compact; do \
-	  variant=$$(case $$revision in compact) echo compact;; esac); \
+	for revision in base step m1 fast compact lp; do \
+	  variant=$$(case $$revision in compact|lp) echo $$revision;; esac); \
 	  FLOW_VARIANT=$$variant $(CHECK_ABSTRACT) $(HANDOFF)/$$revision/$(DESIGN).lef \
 	    --netlist $(HANDOFF)/$$revision/$(DESIGN).v || status=1; \
 	done; \

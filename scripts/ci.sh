@@ -37,10 +37,12 @@ signoff_step() {
 
 mkdir -p build/signoff
 
-# The flows of the fast grade and then the compact derivative through placement run beside the function checks,
-# which use few cores
+# The flows of the fast grade, the compact derivative and the low-power derivative through placement run one after
+# the other beside the function checks, which use few cores
+rm -f build/signoff/ci_*_place.status
 { make VARIANT=fast place > build/signoff/ci_fast_place.log 2>&1; echo $? > build/signoff/ci_fast_place.status;
-  make VARIANT=compact place > build/signoff/ci_compact_place.log 2>&1; echo $? > build/signoff/ci_compact_place.status; } &
+  make VARIANT=compact place > build/signoff/ci_compact_place.log 2>&1; echo $? > build/signoff/ci_compact_place.status;
+  make VARIANT=lp place > build/signoff/ci_lp_place.log 2>&1; echo $? > build/signoff/ci_lp_place.status; } &
 variant_places=$!
 variant_place_done() {
   wait ${variant_places}
@@ -84,7 +86,13 @@ step "scan shift through every chain of the compact derivative's placed netlist"
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/compact/place/place.v \
   SCAN_CHAINS=build/crocodile_dmx/compact/place/scan_chains.txt
 step "early sign-off of the compact derivative's placed layout" make VARIANT=compact early
-step "the release 1.2 layout check fails on another DEF" make check-released-layouts-bad
+step "low-power derivative through placement" variant_place_done lp
+step "floorplan and scan plan check of the low-power derivative" make VARIANT=lp check
+step "equivalence of the low-power derivative's placed netlist with the m1 RTL" make VARIANT=lp equivalence
+step "scan shift through every chain of the low-power derivative's placed netlist" \
+  make scan-shift SCAN_NETLIST=build/crocodile_dmx/lp/place/place.v SCAN_CHAINS=build/crocodile_dmx/lp/place/scan_chains.txt
+step "early sign-off of the low-power derivative's placed layout" make VARIANT=lp early
+step "the release 1.3 layout check fails on another DEF" make check-released-layouts-bad
 
 if [ ${failed} -ne 0 ]; then
   printf 'ci: failed: %s\n' "${failures[@]}"

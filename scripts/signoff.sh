@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off of the five revisions and the project's own checks
+# Full sign-off of the six revisions and the project's own checks
 set -u
 
 cd "$(dirname "$0")/.."
@@ -8,6 +8,26 @@ passed=0
 failed=0
 failures=()
 flags=${SIGNOFF_FLAGS:-}
+begin=$(date +%s)
+step_logs=build/signoff/steps
+
+# Clock time and seconds since the start
+now() {
+  echo "$(date +%T) (+$(( $(date +%s) - begin )) s)"
+}
+
+# Count one step's outcome
+count() {
+  local name=$1 status=$2 seconds=$3
+  if [ "${status}" = 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff: ${name} passed in ${seconds} s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "signoff: ${name} FAILED after ${seconds} s"
+  fi
+}
 
 # Run one step and count it
 step() {
@@ -15,14 +35,9 @@ step() {
   shift
   echo "signoff: ${name}"
   local start=$(date +%s)
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "signoff: ${name} passed in $(( $(date +%s) - start )) s"
-  else
-    failed=$((failed + 1))
-    failures+=("${name}")
-    echo "signoff: ${name} FAILED after $(( $(date +%s) - start )) s"
-  fi
+  "$@"
+  local status=$?
+  count "${name}" ${status} $(( $(date +%s) - start ))
 }
 
 # A whole sign-off run passes only on SIGNOFF PASS
@@ -32,76 +47,299 @@ signoff_verdict() {
   grep -q "^SIGNOFF PASS" "${out}.log"
 }
 
+# Steps that run beside others, by tag
+declare -A names=(
+  [base_flow]="the base to GDS, with its views"
+  [fast_flow]="the fast grade to GDS, with its views"
+  [compact_flow]="the compact derivative to GDS, with its views"
+  [lp_flow]="the low-power derivative to GDS, with its views"
+  [lp_equivalence]="equivalence of the low-power derivative's placed netlist with the m1 RTL"
+  [step_flow]="the base, the stepping and m1 to GDS and their hand-off folders"
+  [handoff]="the six hand-off folders"
+  [released_layouts]="hand-off DEFs of the five revisions of release 1.3 equal those of its release run"
+  [abstracts]="abstracts of the six revisions against their floorplans"
+  [reset_base]="four-state reset check of the base and stepping RTL"
+  [reset_m1]="four-state reset check of the m1 RTL, which the fast grade and the compact derivative build too"
+  [reset_lp]="four-state reset check of the low-power derivative's RTL"
+  [proofs]="proofs of the two mutants that no run reaches and of ERR_COUNT"
+  [proofs_bad]="the same proofs fail on mutants that change an output or the count"
+  [backend_base]="clock insertion and skew, SLVT share and utilization of the base"
+  [slvt_step]="SLVT share of the stepping"
+  [slvt_m1]="SLVT share of revision m1"
+  [backend_fast]="clock insertion and skew, SLVT share and utilization of the fast grade"
+  [backend_compact]="clock insertion and skew, SLVT share and utilization of the compact derivative"
+  [backend_lp]="clock insertion and skew, SLVT share and utilization of the low-power derivative"
+  [scan_base]="scan shift through every chain of the base"
+  [scan_step]="scan shift through every chain of the stepping"
+  [scan_m1]="scan shift through every chain of revision m1"
+  [scan_fast]="scan shift through every chain of the fast grade"
+  [scan_compact]="scan shift through every chain of the compact derivative"
+  [scan_lp]="scan shift through every chain of the low-power derivative"
+)
+
+# Run a step in the background, its output in a log of its own and its exit status and time in a file
+job() {
+  local tag=$1
+  shift
+  echo "signoff: ${names[${tag}]}: started at $(now)"
+  local start=$(date +%s)
+  "$@" > ${step_logs}/${tag}.log 2>&1
+  local status=$?
+  echo "${status} $(( $(date +%s) - start ))" > ${step_logs}/${tag}.new
+  mv ${step_logs}/${tag}.new ${step_logs}/${tag}.status
+}
+
+# Count a background step from its log and status file; one that left no status did not end
+ran() {
+  local tag=$1 status=missing seconds=0
+  echo "signoff: ${names[${tag}]}"
+  tail -n 30 ${step_logs}/${tag}.log 2>/dev/null
+  if [ -f ${step_logs}/${tag}.status ]; then
+    read -r status seconds < ${step_logs}/${tag}.status
+  else
+    echo "no status: the step did not end"
+  fi
+  count "${names[${tag}]}" "${status}" "${seconds}"
+}
+
+# Exit status of a flow, empty while it runs or waits
+flow_status() {
+  if [ -f ${step_logs}/$1_flow.status ]; then
+    cut -d ' ' -f 1 ${step_logs}/$1_flow.status
+  fi
+}
+
+# A check of a flow's results runs only after that flow passed, since make would otherwise run the flow again
+# beside the sign-offs
+after_flow() {
+  local flow=$1
+  shift
+  if [ "$(flow_status ${flow})" != 0 ]; then
+    echo "not run: the ${flow} flow did not pass"
+    return 1
+  fi
+  "$@"
+}
+
+alive() {
+  [ -n "$1" ] && kill -0 "$1" 2>/dev/null
+}
+
 mkdir -p build/signoff
+rm -rf ${step_logs}
+mkdir -p ${step_logs}
 
-# The flows of the fast grade and then the compact derivative run beside that of the three revisions of release 1.1,
-# each at its pinned eight threads, since both spend much of their time on one core
-echo "signoff: the flows of the fast grade and the compact derivative, beside the base's"
-{ make fast-views > build/signoff/fast_flow.log 2>&1; echo $? > build/signoff/fast_flow.status;
-  make compact-views > build/signoff/compact_flow.log 2>&1; echo $? > build/signoff/compact_flow.status; } &
-variant_flows=$!
-step "the base, the stepping and m1 to GDS and their hand-off folders" make handoff-base
-wait ${variant_flows}
-variant_flow_done() {
-  local status=$(cat build/signoff/$1_flow.status 2>/dev/null || echo missing)
-  tail -n 30 build/signoff/$1_flow.log
-  [ "${status}" = 0 ]
-}
-step "the fast grade to GDS, with its views" variant_flow_done fast
-step "the compact derivative to GDS, with its views" variant_flow_done compact
-step "the five hand-off folders" make handoff
-step "hand-off DEFs of the four revisions of release 1.2 equal those of its release run" make check-released-layouts
+# Thread budget of the machine. A flow takes the thread count that tools/tools.mk pins, a sign-off its jobs and any
+# other check one. At most two sign-offs then run side by side, which also keeps within the machine's 47 GB: three
+# exceeded it, and the kernel ended one of them.
+cores=15
+flow_threads=$(sed -n 's/^THREADS := *\([0-9][0-9]*\) *$/\1/p' tools/tools.mk)
+signoff_jobs=7
+if [ -z "${flow_threads}" ]; then
+  echo "signoff: no thread count of the flow in tools/tools.mk"
+  exit 1
+fi
 
-# Run the sign-offs two at a time, seven cores each, and start the next when one ends. Three side by side exceeded
-# the machine's 47 GB, and the kernel ended one of them.
-echo "signoff: sign-off of the five revisions, two at a time"
-start=$(date +%s)
+# Sign-offs in the order in which they start, and the flows that each needs: its own, the base's, whose macro views
+# every configuration reads, and the one that wrote the DEF that its frozen table starts from. This order ends the
+# last two sign-offs close together.
+configs=(crocodile_dmx crocodile_dmx_compact crocodile_dmx_fast crocodile_dmx_lp crocodile_dmx_m1 crocodile_dmx_eco)
+declare -A needs=(
+  [crocodile_dmx]="base"
+  [crocodile_dmx_compact]="base compact"
+  [crocodile_dmx_fast]="base fast"
+  [crocodile_dmx_lp]="base compact lp"
+  [crocodile_dmx_m1]="base step"
+  [crocodile_dmx_eco]="base step"
+)
+for config in "${configs[@]}"; do
+  rm -f build/signoff/${config}.log build/signoff/${config}/report.json
+done
+
+# One sign-off at its jobs
 run_signoff() {
-  signoff run signoff/$1.toml -j 7 ${flags} --out build/signoff/$1 > build/signoff/$1.log 2>&1
+  local config=$1
+  local start=$(date +%s)
+  echo "signoff: sign-off of ${config} started at $(now)"
+  signoff run signoff/${config}.toml -j ${signoff_jobs} ${flags} --out build/signoff/${config} \
+    > build/signoff/${config}.log 2>&1
+  echo "signoff: sign-off of ${config} ended after $(( $(date +%s) - start )) s, at $(now)"
 }
-for config in crocodile_dmx crocodile_dmx_fast crocodile_dmx_compact crocodile_dmx_eco crocodile_dmx_m1; do
-  while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
-    wait -n
+
+# Flows, one at a time and each at its pinned thread count, since only then do the layouts repeat byte for byte.
+# The short flows of the variants come first, so that their sign-offs are ready early. The hand-off targets would
+# run a failed flow again, and the equivalence checker takes the flow's threads, so they stay in this lane.
+echo "signoff: the flows and the hand-off started at $(now)"
+(
+  job base_flow make views
+  job fast_flow make fast-views
+  job compact_flow make compact-views
+  job lp_flow make lp-views
+  job step_flow make handoff-base
+  job handoff make handoff
+  job released_layouts make check-released-layouts
+  job abstracts make check-abstract
+  job lp_equivalence make VARIANT=lp equivalence
+) &
+flows=$!
+
+# Checks of the RTL, which need no flow, beside the base's flow until its sign-off can start
+echo "signoff: the RTL checks started at $(now)"
+rtl_checks=()
+( job reset_base make reset-xcheck ) &
+rtl_checks+=($!)
+( job reset_m1 make reset-xcheck REVISION_DEFINES=CROCODILE_DMX_M1 ) &
+rtl_checks+=($!)
+( job reset_lp make VARIANT=lp reset-xcheck ) &
+rtl_checks+=($!)
+( job proofs make proofs ) &
+rtl_checks+=($!)
+( job proofs_bad make proofs-bad ) &
+rtl_checks+=($!)
+
+# Checks of the layouts, one at a time beside two sign-offs once the flows have ended
+layout_checks() {
+  job backend_base after_flow base make check-backend
+  job slvt_step python3 scripts/check_slvt.py build/crocodile_dmx/step/final/final.v
+  job slvt_m1 python3 scripts/check_slvt.py build/crocodile_dmx/m1/final/final.v
+  job backend_fast after_flow fast make VARIANT=fast check-backend
+  job backend_compact after_flow compact make VARIANT=compact check-backend
+  job backend_lp after_flow lp make VARIANT=lp check-backend
+  job scan_base make scan-shift
+  job scan_step make scan-shift SCAN_NETLIST=build/crocodile_dmx/step/final/final.v
+  job scan_m1 make scan-shift SCAN_NETLIST=build/crocodile_dmx/m1/final/final.v \
+    SCAN_CHAINS=build/crocodile_dmx/m1/scan_chains.txt SCAN_LINKED=build/crocodile_dmx/m1/linked_spares.txt
+  job scan_fast make scan-shift SCAN_NETLIST=build/crocodile_dmx/fast/final/final.v \
+    SCAN_CHAINS=build/crocodile_dmx/fast/cts/scan_chains.txt
+  job scan_compact make scan-shift SCAN_NETLIST=build/crocodile_dmx/compact/final/final.v \
+    SCAN_CHAINS=build/crocodile_dmx/compact/cts/scan_chains.txt
+  job scan_lp make scan-shift SCAN_NETLIST=build/crocodile_dmx/lp/final/final.v \
+    SCAN_CHAINS=build/crocodile_dmx/lp/cts/scan_chains.txt
+}
+layouts=
+
+# Start each sign-off when its flows have passed and its jobs fit in the budget, and count the background steps as
+# they end
+declare -A running=()
+declare -A counted=()
+queue=("${configs[@]}")
+flows_ended=0
+rtl_ended=0
+layouts_ended=0
+signoffs_started=0
+signoffs_ended=0
+while :; do
+  threads=0
+  if alive ${flows}; then
+    threads=$((threads + flow_threads))
+  elif [ ${flows_ended} -eq 0 ]; then
+    flows_ended=1
+    echo "signoff: the flows and the hand-off ended at $(now)"
+  fi
+  rtl_running=0
+  for pid in "${rtl_checks[@]}"; do
+    if alive ${pid}; then
+      rtl_running=$((rtl_running + 1))
+    fi
   done
-  run_signoff ${config} &
+  threads=$((threads + rtl_running))
+  if [ ${rtl_running} -eq 0 ] && [ ${rtl_ended} -eq 0 ]; then
+    rtl_ended=1
+    echo "signoff: the RTL checks ended at $(now)"
+  fi
+  if alive "${layouts}"; then
+    threads=$((threads + 1))
+  elif [ -n "${layouts}" ] && [ ${layouts_ended} -eq 0 ]; then
+    layouts_ended=1
+    echo "signoff: the checks of the layouts ended at $(now)"
+  fi
+  for config in "${!running[@]}"; do
+    if alive ${running[${config}]}; then
+      threads=$((threads + signoff_jobs))
+    else
+      unset "running[${config}]"
+    fi
+  done
+
+  if [ ${flows_ended} -eq 1 ] && [ -z "${layouts}" ] && [ $((threads + 1)) -le ${cores} ]; then
+    echo "signoff: the checks of the layouts started at $(now)"
+    layout_checks &
+    layouts=$!
+    threads=$((threads + 1))
+  fi
+
+  waiting=()
+  for config in "${queue[@]}"; do
+    state=ready
+    for flow in ${needs[${config}]}; do
+      status=$(flow_status ${flow})
+      if [ -z "${status}" ]; then
+        [ "${state}" = ready ] && state=waiting
+      elif [ "${status}" != 0 ]; then
+        state="not run: the ${flow} flow did not pass"
+      fi
+    done
+    if [ "${state}" = ready ] && [ $((threads + signoff_jobs)) -le ${cores} ]; then
+      if [ ${signoffs_started} -eq 0 ]; then
+        signoffs_started=1
+        echo "signoff: the sign-offs started at $(now)"
+      fi
+      run_signoff ${config} &
+      running[${config}]=$!
+      threads=$((threads + signoff_jobs))
+    elif [ "${state}" = ready ] || [ "${state}" = waiting ]; then
+      waiting+=(${config})
+    else
+      echo "${state}" > build/signoff/${config}.log
+      echo "signoff: sign-off of ${config} ${state}"
+    fi
+  done
+  queue=("${waiting[@]}")
+  if [ ${signoffs_started} -eq 1 ] && [ ${signoffs_ended} -eq 0 ] && [ ${#queue[@]} -eq 0 ] \
+    && [ ${#running[@]} -eq 0 ]; then
+    signoffs_ended=1
+    echo "signoff: the sign-offs ended at $(now)"
+  fi
+
+  for tag in "${!names[@]}"; do
+    if [ -f ${step_logs}/${tag}.status ] && [ -z "${counted[${tag}]:-}" ]; then
+      ran ${tag}
+      counted[${tag}]=1
+    fi
+  done
+
+  if [ ${#queue[@]} -eq 0 ] && [ ${#running[@]} -eq 0 ] && [ ${flows_ended} -eq 1 ] && [ ${rtl_ended} -eq 1 ] \
+    && [ ${layouts_ended} -eq 1 ]; then
+    break
+  fi
+  sleep 10
 done
 wait
-echo "signoff: the five sign-offs ended after $(( $(date +%s) - start )) s"
+
+for tag in "${!names[@]}"; do
+  if [ -z "${counted[${tag}]:-}" ]; then
+    ran ${tag}
+  fi
+done
+
 step "sign-off of the base revision" signoff_verdict build/signoff/crocodile_dmx
 step "sign-off of the stepping" signoff_verdict build/signoff/crocodile_dmx_eco
 step "sign-off of revision m1" signoff_verdict build/signoff/crocodile_dmx_m1
 step "sign-off of the fast grade" signoff_verdict build/signoff/crocodile_dmx_fast
 step "sign-off of the compact derivative" signoff_verdict build/signoff/crocodile_dmx_compact
-step "clock insertion and skew, SLVT share and utilization of the base" make check-backend
-step "SLVT share of the stepping" python3 scripts/check_slvt.py build/crocodile_dmx/step/final/final.v
-step "SLVT share of revision m1" python3 scripts/check_slvt.py build/crocodile_dmx/m1/final/final.v
-step "clock insertion and skew, SLVT share and utilization of the fast grade" make VARIANT=fast check-backend
-step "clock insertion and skew, SLVT share and utilization of the compact derivative" make VARIANT=compact check-backend
-step "abstracts of the five revisions against their floorplans" make check-abstract
-step "scan shift through every chain of the base" make scan-shift
-step "scan shift through every chain of the stepping" \
-  make scan-shift SCAN_NETLIST=build/crocodile_dmx/step/final/final.v
-step "scan shift through every chain of revision m1" \
-  make scan-shift SCAN_NETLIST=build/crocodile_dmx/m1/final/final.v SCAN_CHAINS=build/crocodile_dmx/m1/scan_chains.txt \
-  SCAN_LINKED=build/crocodile_dmx/m1/linked_spares.txt
-step "scan shift through every chain of the fast grade" \
-  make scan-shift SCAN_NETLIST=build/crocodile_dmx/fast/final/final.v SCAN_CHAINS=build/crocodile_dmx/fast/cts/scan_chains.txt
-step "scan shift through every chain of the compact derivative" \
-  make scan-shift SCAN_NETLIST=build/crocodile_dmx/compact/final/final.v \
-  SCAN_CHAINS=build/crocodile_dmx/compact/cts/scan_chains.txt
-step "four-state reset check of the base and stepping RTL" make reset-xcheck
-step "four-state reset check of the m1 RTL, which the fast grade and the compact derivative build too" make reset-xcheck REVISION_DEFINES=CROCODILE_DMX_M1
-step "proofs of the two mutants that no run reaches and of ERR_COUNT" make proofs
-step "the same proofs fail on mutants that change an output or the count" make proofs-bad
+step "sign-off of the low-power derivative" signoff_verdict build/signoff/crocodile_dmx_lp
 step "block share of the IR drop, base" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx/report.json
 step "block share of the IR drop, stepping" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx_eco/report.json
 step "block share of the IR drop, revision m1" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx_m1/report.json
 step "block share of the IR drop, fast grade" python3 scripts/check_ir_share.py build/signoff/crocodile_dmx_fast/report.json
 step "block share of the IR drop, compact derivative" \
   python3 scripts/check_ir_share.py build/signoff/crocodile_dmx_compact/report.json
+step "block share of the IR drop, low-power derivative" \
+  python3 scripts/check_ir_share.py build/signoff/crocodile_dmx_lp/report.json
 
 if [ ${failed} -ne 0 ]; then
   printf 'signoff: failed: %s\n' "${failures[@]}"
 fi
+echo "signoff: total $(( $(date +%s) - begin )) s"
 echo "${passed} passed, ${failed} failed"
 [ ${failed} -eq 0 ]
