@@ -101,6 +101,32 @@ if {[info exists hold_recovery_margin]} {
   global_route -start_incremental
   recover_hold_cells $hold_recovery_margin
   global_route -end_incremental
+
+  # Mend the slew and load of the nets that the removals merged, with every other cell held in place
+  if {[info exists hold_recovery_repair_design] && $hold_recovery_repair_design} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set masters {}
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_design
+    set held {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+          && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        lappend held $inst
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental
+  }
   detailed_route -output_drc $stage_dir/recovery_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route: $violations violations after the hold cell recovery"
