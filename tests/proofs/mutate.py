@@ -2,6 +2,7 @@
 # Mutant and bad-input copies of RTL files for the proofs
 
 import argparse
+import pathlib
 import re
 import sys
 
@@ -57,11 +58,37 @@ def err_count_clear(text, term):
     return replace(text, r"^(\s*)if \(reset \|\| \(init_busy && !ERROR_COUNT_KEPT\)\)$", rf"\1if ({term})", 1)
 
 
+# Renamed copy of a unit, with every low-power switch that it tests defined or none
+def unit_copy(text, module, suffix, gated):
+    text = rename(text, module, f"{module}_{suffix}")
+    switches = sorted(set(re.findall(r"^`ifn?def (CROCODILE_DMX_LP_\w+)$", text, flags=re.MULTILINE)))
+    if not switches:
+        sys.exit(f"mutate: {module} tests no low-power switch")
+    if gated:
+        text = "".join(f"`define {switch}\n" for switch in switches) + text
+        print(f"mutate: {module}_{suffix} defines {' '.join(switches)}")
+    return text
+
+
+# Bit BIT of the held word inverted where the change FIFO compares it with the read word
+def fifo_pop_bit(text, bit):
+    return replace(text, r"\(read_word\[38:0\] != pop_data\)",
+                   rf"(read_word[38:0] != (pop_data ^ (39'd1 << {bit})))", 1)
+
+
+# Bit BIT of the link word inverted where lane 0 compares it with its next value
+def link_out_bit(text, bit):
+    return replace(text, r"\(link_data_next\[32\*lane \+: 32\] != link_data\[32\*lane \+: 32\]\)",
+                   rf"(link_data_next[32*lane +: 32] != "
+                   rf"(link_data[32*lane +: 32] ^ (32'(lane == 0) << {bit})))", 1)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a changed copy of an RTL file.")
     parser.add_argument("change", choices=["rx-frames-bit", "copy-select-clear", "copy-select-commit",
                                            "err-count-wrap", "err-count-bit", "err-count-init-clears",
-                                           "err-count-init-kept"])
+                                           "err-count-init-kept", "lp-gated", "lp-plain", "fifo-pop-bit",
+                                           "link-out-bit"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--bit", type=int)
@@ -79,6 +106,13 @@ def main():
         text = err_count_wrap(text)
     elif arguments.change == "err-count-bit":
         text = err_count_bit(text, 7 if arguments.bit is None else arguments.bit)
+    elif arguments.change in ("lp-gated", "lp-plain"):
+        gated = arguments.change == "lp-gated"
+        text = unit_copy(text, pathlib.Path(arguments.source).stem, "gated" if gated else "plain", gated)
+    elif arguments.change == "fifo-pop-bit":
+        text = fifo_pop_bit(text, 16 if arguments.bit is None else arguments.bit)
+    elif arguments.change == "link-out-bit":
+        text = link_out_bit(text, 0 if arguments.bit is None else arguments.bit)
     elif arguments.change == "err-count-init-clears":
         text = err_count_clear(text, "reset || init_busy")
     else:

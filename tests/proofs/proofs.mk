@@ -15,11 +15,26 @@ define proof_must_fail
 	else echo "$(4): exit $$status, expected a failed proof (2)"; tail -5 $(abspath $(1))/sby.log; exit 1; fi
 endef
 
+# Write the two copies of a unit for lp_gates, with its low-power switches and without: work folder, unit
+define lp_gates_copies
+	@mkdir -p $(1)
+	@python3 $(PROOF_SRC)/mutate.py lp-gated rtl/$(2).sv $(1)/$(2)_gated.sv
+	@python3 $(PROOF_SRC)/mutate.py lp-plain rtl/$(2).sv $(1)/$(2)_plain.sv
+endef
+
+# Run one lp_gates task: task, unit
+define lp_gates_run
+	$(call lp_gates_copies,$(PROOF_DIR)/lp_gates_$(1),$(2))
+	@echo "proof lp_gates $(1): running"
+	@$(call proof_run,$(PROOF_DIR)/lp_gates_$(1),lp_gates.sby,$(1)) || { tail -5 $(PROOF_DIR)/lp_gates_$(1)/sby.log; exit 1; }
+	@grep -h "summary: successful\|Elapsed clock\|DONE" $(PROOF_DIR)/lp_gates_$(1)/sby.log
+endef
+
 .PHONY: proofs proofs-bad
 
 # RX_FRAMES with bit 31 stuck at 0 agrees with the register as written until 2^31 commits; bank 0 with the
 # clear term of its copy-select clock gate stuck at 0 agrees with the bank as written on every output; ERR_COUNT
-# reads as its reference in the base and in m1
+# reads as its reference in the base and in m1; each unit with a low-power switch agrees with the unit without it
 proofs:
 	@mkdir -p $(PROOF_DIR)/rx_frames $(PROOF_DIR)/copy_select $(PROOF_DIR)/copy_select_reach
 	@python3 $(PROOF_SRC)/mutate.py rx-frames-bit rtl/config_regs.sv $(PROOF_DIR)/rx_frames/config_regs_mutant.sv
@@ -49,9 +64,15 @@ proofs:
 	@echo "proof err_count m1: covering the saturation and a count kept through initialization"
 	@$(call proof_run,$(PROOF_DIR)/err_count_m1_reach,err_count.sby,m1_reach) || { tail -5 $(PROOF_DIR)/err_count_m1_reach/sby.log; exit 1; }
 	@grep -h "reached cover\|Elapsed clock\|DONE" $(PROOF_DIR)/err_count_m1_reach/sby.log
+	$(call lp_gates_run,link_out,tx_frame_builder)
+	$(call lp_gates_run,sampler,tx_sampler)
+	$(call lp_gates_run,link_in,rx_parser)
+	$(call lp_gates_run,fifo_pop,change_fifo)
+	$(call lp_gates_run,fabric_out,rx_streamer)
 
 # The same proofs on mutants that do change an output: RX_FRAMES bit 0 stuck at 0, the commit term of the
-# copy-select clock gate stuck at 0, and four changes of ERR_COUNT
+# copy-select clock gate stuck at 0, four changes of ERR_COUNT, and one bit inverted in the load comparator of the
+# change FIFO output and of the link word
 proofs-bad:
 	@mkdir -p $(PROOF_DIR)/bad/rx_frames $(PROOF_DIR)/bad/copy_select
 	@mkdir -p $(PROOF_DIR)/bad/err_count_wrap $(PROOF_DIR)/bad/err_count_bit $(PROOF_DIR)/bad/err_count_init_clears \
@@ -69,3 +90,11 @@ proofs-bad:
 	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_bit,err_count.sby,m1_bad,proof err_count m1 with bit 7 stuck)
 	@python3 $(PROOF_SRC)/mutate.py err-count-init-clears rtl/config_regs.sv $(PROOF_DIR)/bad/err_count_init_clears/config_regs.sv
 	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_init_clears,err_count.sby,m1_bad,proof err_count m1 with the count cleared by INIT)
+	$(call lp_gates_copies,$(PROOF_DIR)/bad/lp_gates_fifo_pop,change_fifo)
+	@python3 $(PROOF_SRC)/mutate.py fifo-pop-bit $(PROOF_DIR)/bad/lp_gates_fifo_pop/change_fifo_gated.sv \
+	  $(PROOF_DIR)/bad/lp_gates_fifo_pop/change_fifo_gated.sv
+	$(call proof_must_fail,$(PROOF_DIR)/bad/lp_gates_fifo_pop,lp_gates.sby,fifo_pop,proof lp_gates fifo_pop with pop_data bit 16 inverted)
+	$(call lp_gates_copies,$(PROOF_DIR)/bad/lp_gates_link_out,tx_frame_builder)
+	@python3 $(PROOF_SRC)/mutate.py link-out-bit $(PROOF_DIR)/bad/lp_gates_link_out/tx_frame_builder_gated.sv \
+	  $(PROOF_DIR)/bad/lp_gates_link_out/tx_frame_builder_gated.sv
+	$(call proof_must_fail,$(PROOF_DIR)/bad/lp_gates_link_out,lp_gates.sby,link_out_bad,proof lp_gates link_out with link_data bit 0 inverted)
