@@ -8,7 +8,8 @@ of the first plan, rows RC-1 to RC-5 from a second review of the plan as
 fixed, rows RV-1 to RV-7 from a review of the routed design, and rows RV-8
 onwards from the review of release 1.0 that led to spare cells, the revision
 field and revision m1; rows RV-16 and RV-17 come from the compact
-derivative's layout. The fixes
+derivative's layout, and rows RV-18 to RV-24 from the power recovery of the
+low-power derivative. The fixes
 are in *Crocodile-DMX plan* and *Crocodile-DMX interface*.
 The run names are those of the testbench, and sign-off stands for the
 sign-off command's own checks.
@@ -418,6 +419,83 @@ its cause and rebuilt from the stage that changed.
        (``flow/hold_recovery.tcl``): 2,612 hold cells against 4,348
      - ``make hold-causes`` on each build of run R16; sign-off's hold
        slack of the compact derivative (run R17)
+   * - RV-18
+     - The link word and the PCS output register of the frame builder took a
+       word on every edge and held the marker word through idle cycles: 512
+       flops clocked on every edge, data changing on 1.5% of them, 0.79 mW (run
+       R19's measurement of the compact derivative).
+     - minor
+     - The switch ``CROCODILE_DMX_LP_LINK_OUT`` (low-power derivative only)
+       loads each lane of ``link_data`` and ``pcs_tx_data`` only where its next
+       value differs from the value held; synthesis gates each lane's clock on
+       that enable
+     - ``lp_gates`` task ``link_out`` (``make proofs``); equivalence of the
+       placed netlist with m1's RTL; sign-off of the low-power derivative (run
+       R21)
+   * - RV-19
+     - The sampler's push register followed the shadow word between samples:
+       312 flops clocked on every edge, data changing on 4.6% of them, 0.51 mW.
+     - minor
+     - The switch ``CROCODILE_DMX_LP_PUSH`` (low-power derivative only) loads
+       each lane of ``push_data`` only where its next value differs from the
+       value held; synthesis gates each lane's clock on that enable
+     - ``lp_gates`` task ``sampler`` (``make proofs``); equivalence of the
+       placed netlist with m1's RTL; sign-off of the low-power derivative (run
+       R21)
+   * - RV-20
+     - The sampler's beat register copied the fabric input on every edge: 256
+       flops, data changing on 3.6% of them, 0.40 mW.
+     - minor
+     - The switch ``CROCODILE_DMX_LP_BEAT`` (low-power derivative only) loads
+       each lane of ``beat_data`` only where its next value differs from the
+       value held; synthesis gates each lane's clock on that enable
+     - ``lp_gates`` task ``sampler`` (``make proofs``); equivalence of the
+       placed netlist with m1's RTL; sign-off of the low-power derivative (run
+       R21)
+   * - RV-21
+     - The parser's link input register copied the PCS word on every edge: 256
+       flops, data changing on 1.5% of them, 0.39 mW.
+     - minor
+     - The switch ``CROCODILE_DMX_LP_LINK_IN`` (low-power derivative only)
+       loads each lane of ``a_data`` only where its next value differs from the
+       value held; synthesis gates each lane's clock on that enable
+     - ``lp_gates`` task ``link_in`` (``make proofs``); equivalence of the
+       placed netlist with m1's RTL; sign-off of the low-power derivative (run
+       R21)
+   * - RV-22
+     - Each change FIFO's output register copied the macro's read word on every
+       edge, which stands still between pops: 8 x 39 flops, data changing on
+       0.2% of them, 0.46 mW.
+     - minor
+     - The switch ``CROCODILE_DMX_LP_FIFO_POP`` (low-power derivative only)
+       loads each lane of ``pop_data`` only where its next value differs from
+       the value held; synthesis gates each lane's clock on that enable
+     - ``lp_gates`` task ``fifo_pop`` (``make proofs``); equivalence of the
+       placed netlist with m1's RTL; sign-off of the low-power derivative (run
+       R21)
+   * - RV-23
+     - The streamer's fabric output register kept its enable as a multiplexer
+       and was clocked on every edge: 256 flops, data changing on 3.6% of them,
+       0.40 mW.
+     - minor
+     - The switch ``CROCODILE_DMX_LP_FABRIC_OUT`` (low-power derivative only)
+       loads each lane of ``fab_out_data`` (when a word is on offer, inside the
+       register's own select, so that ``fab_out_ready`` stays out of the gate's
+       enable) only where its next value differs from the value held; synthesis
+       gates each lane's clock on that enable
+     - ``lp_gates`` task ``fabric_out`` (``make proofs``); equivalence of the
+       placed netlist with m1's RTL; sign-off of the low-power derivative (run
+       R21)
+   * - RV-24
+     - After the hold cell recovery merged the nets of the cells it took out,
+       an HB1xp67 hold cell of the low-power derivative drove two SRAM address
+       pins and a buffer (15.5 fF) to 0.344 ns at the slow corner, over the
+       0.32 ns limit; the last ECO times the fast corner alone (run R20).
+     - minor
+     - The route stage mends slew and load at both corners after the recovery,
+       with the other cells locked (``hold_recovery_repair_design``, low-power
+       derivative only)
+     - sign-off's electrical check of the low-power derivative (run R21)
 
 The review also looked for these faults and found none:
 

@@ -117,6 +117,10 @@ block's worst drop:
      - 1.24% (8.67 mV)
      - 75.7 mW
      - R17
+   * - Low-power derivative, 0.833 ns
+     - 1.11% (7.76 mV)
+     - 72.8 mW
+     - R21
 
 Of the power, 66.0 mW is the SRAMs' fixed charge in every revision. If your
 grid differs from this assumption, the block's IR analysis must be run again
@@ -132,7 +136,8 @@ analysis assumes the same M8 grid, pitch 20 um per net and centred on its
 19.4 um inside the north edge and the first VSS strap 19.4 um inside the
 south edge; the derivative's worst VDD drop lies in that north strip
 (8.67 mV at (99.4, 100.2) um). A grid with a sixth VDD strap nearer the
-north edge was not tried.
+north edge was not tried. The low-power derivative has the compact
+derivative's straps and feed points.
 
 Pins
 ----
@@ -205,6 +210,19 @@ The exact shapes are in the compact folder's DEF and LEF, and in
 126.3 um, in the north macro row's gap, whose middle is 9.9 um east of the
 die's middle. The east edge's ``ctl_*`` pins stay within 2 um of its middle
 (54.4 um).
+
+Low-power derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The low-power derivative is a drop-in for the compact derivative: the same
+die, pins, layers and pin shapes, which its sign-off holds against the
+compact derivative's final DEF, the same function and ``ID`` (0x444D5802),
+the same straps and feed points, and the same port budgets at 0.833 ns. It
+takes 72.8 mW at the workload against 75.7 mW, of which 66.0 mW is the
+SRAMs' fixed charge in both, so its logic takes 6.74 mW against 9.69 mW. Its
+clock tree is its own: the insertion and skew are in section *Clock
+insertion at core_clk*, and a chip that balances the compact derivative on
+the spine must take the low-power derivative's figures from its own views.
 
 Timing at the ports
 -------------------
@@ -300,9 +318,10 @@ are listed in ``scan_chains.txt`` of each hand-off folder.
 Hand-off views
 --------------
 
-Five revisions are delivered, the base at 1.02 GHz, the stepping at
-1.06 GHz, revision m1 at 1.06 GHz, the fast grade at 1.20 GHz and the
-compact derivative at 1.20 GHz, each as one folder of views. ``make handoff`` writes the views of
+Six revisions are delivered, the base at 1.02 GHz, the stepping at
+1.06 GHz, revision m1 at 1.06 GHz, and the fast grade, the compact
+derivative and the low-power derivative at 1.20 GHz, each as one folder of
+views. ``make handoff`` writes the views of
 each routed database and then copies them into its folder under
 ``build/crocodile_dmx/handoff/``. The layouts that sign-off reads stay where
 the flow writes them, and the folders hold copies of them.
@@ -343,6 +362,13 @@ the flow writes them, and the folders hold copies of them.
      - The fast grade's function and clock implemented anew in a die of
        217.62 x 108.81 um, with the base's pins in the base's order on each
        edge (section *Compact derivative* under *Pins*)
+   * - ``lp/``
+     - Low-power derivative, 1.20 GHz
+     - 0.833 ns
+     - A drop-in for the compact derivative with its logic power recovered:
+       the compact derivative's die, pins and pin shapes, its own netlist,
+       placement, clock tree and routing (section *Low-power derivative*
+       under *Pins*)
 
 The folders hold the same files:
 
@@ -517,6 +543,30 @@ little shorter than the base's.
 
 At the slow corner its latest rising arrival reaches 319.1 ps at the
 table's largest input transition of 319 ps, within the 350 ps cap.
+
+The low-power derivative's tree is built by the same scripts over the 56
+new register clock gates. Its spread is larger than the compact
+derivative's (60 ps against 41 ps at the slow corner, run R21), with the
+earliest and the latest sinks behind new gates.
+
+.. list-table:: Low-power derivative: insertion of the rising edge at a 20 ps input transition (views of run R21)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+   * - Slow
+     - 226.4 ps
+     - 301.5 ps
+   * - Typical
+     - 173.5 ps
+     - 231.8 ps
+   * - Fast
+     - 141.9 ps
+     - 196.9 ps
+
+At the slow corner its latest rising arrival reaches 341.0 ps at the
+table's largest input transition of 319 ps, 9 ps within the 350 ps cap.
 
 Constraints
 ~~~~~~~~~~~

@@ -631,6 +631,72 @@ parasitics, leaves hold to the clock tree stage and the routed wires, and
 takes out the hold cells that the routed wires leave with 8 ps in hand
 (run R16). The cost against the fast grade is in run R17's record.
 
+Low-power derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The low-power derivative, ``crocodile_dmx-lp``, is a sixth revision and a
+drop-in for the compact derivative: the same function (``ID`` 0x444D5802),
+clock, die, pins and pin shapes, with its logic power recovered to at most
+8.0 mW at the workload (74.0 mW with the SRAMs' 66 mW), against the compact
+derivative's 9.69 mW. A chip with eight ports pays the logic power eight
+times.
+
+Nine tenths of the compact derivative's logic power is the clock: 5.37 mW in
+the flops, nearly all at their clock pins, and 3.47 mW in the tree (run
+R19). The registers behind the 82 clock gates take 0.99 mW, and the 2,840
+ungated flops 4.37 mW, of which six pipeline and port register groups and
+the eight FIFO output registers take 2.96 mW while their data change on
+0.2 to 4.6% of the edges. The layout cannot gate them, since they have no
+enable, and hold cells (0.07 mW) and repair buffers (0.19 mW) are too small
+to matter. So the RTL gives each of these registers an enable that is its
+next value differing from the value held, one switch for each group
+(``CROCODILE_DMX_LP_*``, set by ``designs/crocodile_dmx_lp.json`` and
+``make VARIANT=lp`` alone), and synthesis turns each 32-bit or 39-bit lane's
+enable into a clock gate: 56 gates for 1,904 flops. The next state is the
+same on every edge, so the netlist is proved equal to m1's RTL with the
+gates as enables, and the ``lp_gates`` proof shows each unit equal with and
+without its switches.
+
+.. list-table:: Register groups gated by the low-power switches
+   :header-rows: 1
+
+   * - Switch
+     - Registers
+     - Flops
+     - Power in the compact derivative
+   * - ``CROCODILE_DMX_LP_LINK_OUT``
+     - ``u_tx_frame_builder.link_data``, ``pcs_tx_data``
+     - 512
+     - 0.79 mW
+   * - ``CROCODILE_DMX_LP_PUSH``
+     - ``u_tx_sampler.push_data``
+     - 312
+     - 0.51 mW
+   * - ``CROCODILE_DMX_LP_BEAT``
+     - ``u_tx_sampler.beat_data``
+     - 256
+     - 0.40 mW
+   * - ``CROCODILE_DMX_LP_LINK_IN``
+     - ``u_rx_parser.a_data``
+     - 256
+     - 0.39 mW
+   * - ``CROCODILE_DMX_LP_FIFO_POP``
+     - ``u_change_fifo_*.pop_data``
+     - 312
+     - 0.46 mW
+   * - ``CROCODILE_DMX_LP_FABRIC_OUT``
+     - ``u_rx_streamer.fab_out_data``
+     - 256
+     - 0.40 mW
+
+The streamer's output register keeps its own select, so that
+``fab_out_ready``, the input of the block's worst setup path, stays out of
+the gate's enable. The floorplan, grid, tree and settings are the compact
+derivative's, with two changes found on the way: the revision tie pairs are
+held as soon as they are paired, with a wider search, and the route stage
+mends slew after the hold cell recovery (RV-24). The figures are in runs
+R19 to R21.
+
 Clock tree and insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

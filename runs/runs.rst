@@ -271,3 +271,33 @@ without the macros.
      - 0
      - 0
      - 9,038 / 9,038 / 9,038 / 9,018 / 8,910
+   * - R19 lp
+     - 9302760
+     - low-power derivative, six register groups gated by clock gates in the RTL: sign-off all but record, 72.62 mW; own equivalence with m1's RTL INCONCLUSIVE
+     - 0.833
+     - +41.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 9,276
+   * - R20 lp
+     - d17bbcc
+     - the same registers loaded by enable and gated by synthesis: equivalence with m1's RTL proved (21 s); sign-off 72.77 mW, failed electrical (one hold cell's slew after the recovery)
+     - 0.833
+     - +33.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,249
+   * - R21 lp
+     - c481808
+     - low-power derivative with the slew repair after the recovery, sign-off with --record, SIGNOFF PASS, 72.77 mW
+     - 0.833
+     - +33.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,257
