@@ -290,6 +290,27 @@ if {$swapped != $flop_count} {
   stop_flow "scan swap found $swapped of $flop_count flops"
 }
 
+# Give the scan enable to every clock gate whose test enable a tie cell holds low, as synthesis leaves the gates that
+# it makes, so that the shift clock passes them
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $scan_enable} continue
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+puts "scan: $opened clock gates with a tied test enable given the scan enable"
+
 # Save the stage
 write_db $stage_dir/floorplan.odb
 write_def $stage_dir/floorplan.def
