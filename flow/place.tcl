@@ -456,6 +456,14 @@ proc pair_ties {} {
     }
     $open setOrient [$used getOrient]
     $open setLocation $place_x $used_y
+
+    # Where the pairs are held at once, a later pair must keep off the sites that this one took
+    if {[info exists ::hold_tie_pairs] && $::hold_tie_pairs} {
+      foreach inst [list $used $open] {
+        set box [$inst getBBox]
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
   }
 }
 pair_ties
