@@ -24,6 +24,27 @@ if {![llength $trunk_nets]} {
 set_net_routing -layers M6-M7 [get_nets $trunk_nets]
 puts "route: [llength $trunk_nets] trunk nets on M6 and M7 with their non-default rule"
 
+# Where a variant asks for it, hold the port buffers through this stage's repairs: in run R22 the setup repair at the
+# global routes took out the buffer of fab_in_last, and sign-off wants a buffer between every port and its logic
+set port_buffers {}
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend port_buffers [$inst getName]
+      }
+    }
+  }
+  set port_buffers [lsort -unique $port_buffers]
+  if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+  }
+  puts "route: [llength $port_buffers] port buffers held through the repairs"
+}
+
 # Keep M5 off each macro's pin edge. A via dropped into a pin there has an M4 enclosure that reaches the macro's
 # own supply rails and obstruction, so the pins are entered on M4 from the channel instead.
 set dbu [$block getDefUnits]
@@ -130,6 +151,9 @@ if {[info exists hold_recovery_margin]} {
   detailed_route -output_drc $stage_dir/recovery_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route: $violations violations after the hold cell recovery"
+}
+if {[llength $port_buffers]} {
+  unset_dont_touch $port_buffers
 }
 extract_parasitics -for_timing
 refresh_port_reference
