@@ -8,7 +8,7 @@ of the first plan, rows RC-1 to RC-5 from a second review of the plan as
 fixed, rows RV-1 to RV-7 from a review of the routed design, and rows RV-8
 onwards from the review of release 1.0 that led to spare cells, the revision
 field and revision m1; rows RV-16 and RV-17 come from the compact
-derivative's layout, and rows RV-18 to RV-24 from the power recovery of the
+derivative's layout, and rows RV-18 to RV-25 from the power recovery of the
 low-power derivative. The fixes
 are in *Crocodile-DMX plan* and *Crocodile-DMX interface*.
 The run names are those of the testbench, and sign-off stands for the
@@ -431,7 +431,7 @@ its cause and rebuilt from the stage that changed.
        that enable
      - ``lp_gates`` task ``link_out`` (``make proofs``); equivalence of the
        placed netlist with m1's RTL; sign-off of the low-power derivative (run
-       R21)
+       R23)
    * - RV-19
      - The sampler's push register followed the shadow word between samples:
        312 flops clocked on every edge, data changing on 4.6% of them, 0.51 mW.
@@ -441,7 +441,7 @@ its cause and rebuilt from the stage that changed.
        value held; synthesis gates each lane's clock on that enable
      - ``lp_gates`` task ``sampler`` (``make proofs``); equivalence of the
        placed netlist with m1's RTL; sign-off of the low-power derivative (run
-       R21)
+       R23)
    * - RV-20
      - The sampler's beat register copied the fabric input on every edge: 256
        flops, data changing on 3.6% of them, 0.40 mW.
@@ -451,7 +451,7 @@ its cause and rebuilt from the stage that changed.
        value held; synthesis gates each lane's clock on that enable
      - ``lp_gates`` task ``sampler`` (``make proofs``); equivalence of the
        placed netlist with m1's RTL; sign-off of the low-power derivative (run
-       R21)
+       R23)
    * - RV-21
      - The parser's link input register copied the PCS word on every edge: 256
        flops, data changing on 1.5% of them, 0.39 mW.
@@ -461,7 +461,7 @@ its cause and rebuilt from the stage that changed.
        value held; synthesis gates each lane's clock on that enable
      - ``lp_gates`` task ``link_in`` (``make proofs``); equivalence of the
        placed netlist with m1's RTL; sign-off of the low-power derivative (run
-       R21)
+       R23)
    * - RV-22
      - Each change FIFO's output register copied the macro's read word on every
        edge, which stands still between pops: 8 x 39 flops, data changing on
@@ -472,7 +472,7 @@ its cause and rebuilt from the stage that changed.
        the value held; synthesis gates each lane's clock on that enable
      - ``lp_gates`` task ``fifo_pop`` (``make proofs``); equivalence of the
        placed netlist with m1's RTL; sign-off of the low-power derivative (run
-       R21)
+       R23)
    * - RV-23
      - The streamer's fabric output register kept its enable as a multiplexer
        and was clocked on every edge: 256 flops, data changing on 3.6% of them,
@@ -485,7 +485,7 @@ its cause and rebuilt from the stage that changed.
        gates each lane's clock on that enable
      - ``lp_gates`` task ``fabric_out`` (``make proofs``); equivalence of the
        placed netlist with m1's RTL; sign-off of the low-power derivative (run
-       R21)
+       R23)
    * - RV-24
      - After the hold cell recovery merged the nets of the cells it took out,
        an HB1xp67 hold cell of the low-power derivative drove two SRAM address
@@ -495,7 +495,18 @@ its cause and rebuilt from the stage that changed.
      - The route stage mends slew and load at both corners after the recovery,
        with the other cells locked (``hold_recovery_repair_design``, low-power
        derivative only)
-     - sign-off's electrical check of the low-power derivative (run R21)
+     - sign-off's electrical check of the low-power derivative (run R23)
+   * - RV-25
+     - The clock gates that synthesis made for the low-power switches came with
+       their test enable tied low, so in shift the 1,904 flops behind them got
+       no clock: the scan shift of run R21's final netlist failed 17 of 32
+       chains, which sign-off, tracing no chain, passed.
+     - serious
+     - The floorplan stage connects ``scan_en`` to the test enable of every
+       clock gate whose test enable a tie cell holds, as the RTL does for its
+       own gates
+     - ``make scan-shift`` on the low-power derivative's placed netlist (CI)
+       and final netlist (``make signoff``), runs R22 and R23
 
 The review also looked for these faults and found none:
 

@@ -118,9 +118,9 @@ block's worst drop:
      - 75.7 mW
      - R17
    * - Low-power derivative, 0.833 ns
-     - 1.11% (7.76 mV)
-     - 72.8 mW
-     - R21
+     - 1.04% (7.31 mV)
+     - 72.9 mW
+     - R23
 
 Of the power, 66.0 mW is the SRAMs' fixed charge in every revision. If your
 grid differs from this assumption, the block's IR analysis must be run again
@@ -218,8 +218,8 @@ The low-power derivative is a drop-in for the compact derivative: the same
 die, pins, layers and pin shapes, which its sign-off holds against the
 compact derivative's final DEF, the same function and ``ID`` (0x444D5802),
 the same straps and feed points, and the same port budgets at 0.833 ns. It
-takes 72.8 mW at the workload against 75.7 mW, of which 66.0 mW is the
-SRAMs' fixed charge in both, so its logic takes 6.74 mW against 9.69 mW. Its
+takes 72.9 mW at the workload against 75.7 mW, of which 66.0 mW is the
+SRAMs' fixed charge in both, so its logic takes 6.91 mW against 9.69 mW. Its
 clock tree is its own: the insertion and skew are in section *Clock
 insertion at core_clk*, and a chip that balances the compact derivative on
 the spine must take the low-power derivative's figures from its own views.
@@ -545,28 +545,28 @@ At the slow corner its latest rising arrival reaches 319.1 ps at the
 table's largest input transition of 319 ps, within the 350 ps cap.
 
 The low-power derivative's tree is built by the same scripts over the 56
-new register clock gates. Its spread is larger than the compact
-derivative's (60 ps against 41 ps at the slow corner, run R21), with the
-earliest and the latest sinks behind new gates.
+new register clock gates. Its spread is close to the compact derivative's
+(41.7 ps against 41.3 ps at the slow corner, run R23), and its latest sink
+about 14 ps later.
 
-.. list-table:: Low-power derivative: insertion of the rising edge at a 20 ps input transition (views of run R21)
+.. list-table:: Low-power derivative: insertion of the rising edge at a 20 ps input transition (views of run R23)
    :header-rows: 1
 
    * - Corner
      - Earliest
      - Latest
    * - Slow
-     - 226.4 ps
-     - 301.5 ps
+     - 238.2 ps
+     - 293.3 ps
    * - Typical
-     - 173.5 ps
-     - 231.8 ps
+     - 184.3 ps
+     - 228.9 ps
    * - Fast
-     - 141.9 ps
-     - 196.9 ps
+     - 151.1 ps
+     - 191.7 ps
 
-At the slow corner its latest rising arrival reaches 341.0 ps at the
-table's largest input transition of 319 ps, 9 ps within the 350 ps cap.
+At the slow corner its latest rising arrival reaches 332.6 ps at the
+table's largest input transition of 319 ps, within the 350 ps cap.
 
 Constraints
 ~~~~~~~~~~~

@@ -692,10 +692,11 @@ without its switches.
 The streamer's output register keeps its own select, so that
 ``fab_out_ready``, the input of the block's worst setup path, stays out of
 the gate's enable. The floorplan, grid, tree and settings are the compact
-derivative's, with two changes found on the way: the revision tie pairs are
-held as soon as they are paired, with a wider search, and the route stage
-mends slew after the hold cell recovery (RV-24). The figures are in runs
-R19 to R21.
+derivative's, with four changes found on the way. The floorplan gives the
+synthesis gates the scan enable (RV-25). The revision tie pairs are held as
+soon as they are paired, with a wider search. The route stage mends slew
+after the hold cell recovery (RV-24) and holds the port buffers through its
+repairs. The figures are in runs R19 to R23.
 
 Clock tree and insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

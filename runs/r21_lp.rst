@@ -1,5 +1,9 @@
-R21: the low-power derivative, signed off
-========================================
+R21: the low-power derivative, signed off, and its scan miss
+===========================================================
+
+Sign-off passed this layout, but the project's scan shift check failed it
+afterwards (section *Scan miss*), so runs R22 and R23 replaced it. Its figures stand
+for the comparison they were taken for.
 
 ``make VARIANT=lp views`` in the main checkout at commit ``c481808``, eight
 threads (2.4 minutes), then ``signoff run signoff/crocodile_dmx_lp.toml -j 7
@@ -184,3 +188,18 @@ since the recovery judges each removal by the removed cells' own delays.
 
 ``r21_lp_final.png`` is the routed low-power derivative of this run, drawn
 by ``flow/picture.tcl`` from its final DEF.
+
+Scan miss
+---------
+
+``make scan-shift`` on this run's final netlist with its chain file failed
+17 of the 32 chains, every bit unknown::
+
+   chain 1: 440 flops, non-inverting: FAIL: 896 of 896 bits wrong, first at bit 0: expected 0, seen x
+   15 passed, 17 failed
+
+The 56 gates that synthesis made have their test enable (``SE``) tied low,
+so in shift the flops behind them get no clock; the gates that the RTL
+instantiates take ``scan_en``. Sign-off does not trace the chains. The
+floorplan stage now gives ``scan_en`` to every clock gate whose test enable
+a tie cell holds (commit ``e043ea4``; none in the released revisions).

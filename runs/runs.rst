@@ -301,3 +301,23 @@ without the macros.
      - 0
      - 0
      - 9,257
+   * - R22 lp
+     - 361e9ac
+     - the synthesis gates given the scan enable (R21's scan shift had failed 17 chains): 32 chains pass; sign-off failed electrical (a port buffer taken out by the setup repair)
+     - 0.833
+     - +44.3
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 9,284
+   * - R23 lp
+     - 58ec259
+     - low-power derivative with the port buffers held, sign-off with --record, SIGNOFF PASS, 72.93 mW
+     - 0.833
+     - +24.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 9,272

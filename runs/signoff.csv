@@ -66,19 +66,19 @@ crocodile_dmx-lp,bench_link_tx_words_per_cycle,1
 crocodile_dmx-lp,bench_skew_stall_cycles,119
 crocodile_dmx-lp,bench_workload_end_ns,12415
 crocodile_dmx-lp,bench_workload_start_ns,8464
-crocodile_dmx-lp,cell_area_um2,9257.03
+crocodile_dmx-lp,cell_area_um2,9272.09
 crocodile_dmx-lp,core_area_um2,22287.7
 crocodile_dmx-lp,die_area_um2,23679.2
-crocodile_dmx-lp,excepted_endpoints,6140
+crocodile_dmx-lp,excepted_endpoints,6138
 crocodile_dmx-lp,exceptions,20
-crocodile_dmx-lp,hold_slack_ns,0.008435
+crocodile_dmx-lp,hold_slack_ns,0.009023
 crocodile_dmx-lp,max_delays_ns,10.833
 crocodile_dmx-lp,period_ns,0.833
-crocodile_dmx-lp,power_mw,72.7664
-crocodile_dmx-lp,setup_slack_ns,0.033149
+crocodile_dmx-lp,power_mw,72.9323
+crocodile_dmx-lp,setup_slack_ns,0.024087
 crocodile_dmx-lp,synth_cells,45458
-crocodile_dmx-lp,timed_endpoints,60480
-crocodile_dmx-lp,wire_length_um,511214
+crocodile_dmx-lp,timed_endpoints,60479
+crocodile_dmx-lp,wire_length_um,503756
 crocodile_dmx-m1,bench_credit_latency_cycles,6
 crocodile_dmx-m1,bench_cycles,12993
 crocodile_dmx-m1,bench_link_rx_words_per_cycle,1
