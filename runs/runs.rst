@@ -321,3 +321,13 @@ without the macros.
      - 0
      - 0
      - 9,272
+   * - R24
+     - cf74ebc, clean checkout
+     - make signoff with the release bars, SIGNOFF PASS for the base, the stepping, m1, the fast grade, the compact derivative and the low-power derivative, 38 of 38 steps; five layouts as R18, the low-power derivative's as R23
+     - 0.980 / 0.943 / 0.943 / 0.833 / 0.833 / 0.833
+     - +69.1 / +42.2 / +42.2 / +40.1 / +29.3 / +24.1
+     - 0 / 0 / 0 / 0 / 0 / 0
+     - +12.6 / +12.6 / +12.6 / +9.8 / +6.9 / +9.0
+     - 0
+     - 0
+     - 9,038 / 9,038 / 9,038 / 9,018 / 8,910 / 9,272
