@@ -59,6 +59,41 @@ step "sign-off design and bench of revision m1" \
 step "sign-off planted faults of revision m1" \
   signoff_step signoff/crocodile_dmx_m1.toml build/signoff/ci_faults_m1 --only faults
 step "flow through placement" make place
+
+# The early sign-offs (as make early runs them) go in two lanes beside the other checks, each once its placement has
+# ended, and call the sign-off command directly, so that no second make works on a stage's stamps at the same time
+rm -f build/signoff/ci_early_*.status
+place_status() {
+  while [ ! -f build/signoff/ci_$1_place.status ]; do
+    sleep 5
+  done
+  cat build/signoff/ci_$1_place.status
+}
+early_job() {
+  local tag=$1
+  shift
+  if [ "${tag}" != base ] && [ "$(place_status ${tag})" != 0 ]; then
+    echo "not run: the placement failed" > build/signoff/ci_early_${tag}.log
+    echo 1 > build/signoff/ci_early_${tag}.status
+    return
+  fi
+  "$@" > build/signoff/ci_early_${tag}.log 2>&1
+  echo $? > build/signoff/ci_early_${tag}.status
+}
+early_signoff() {
+  signoff run signoff/$1.toml --early build/crocodile_dmx/$2place/place.def --out build/signoff/$3
+}
+{ early_job base early_signoff crocodile_dmx "" early;
+  early_job compact early_signoff crocodile_dmx_compact compact/ early_compact; } &
+{ early_job fast early_signoff crocodile_dmx_fast fast/ early_fast;
+  early_job lp early_signoff crocodile_dmx_lp lp/ early_lp; } &
+early_done() {
+  while [ ! -f build/signoff/ci_early_$1.status ]; do
+    sleep 5
+  done
+  tail -n 25 build/signoff/ci_early_$1.log
+  [ "$(cat build/signoff/ci_early_$1.status)" = 0 ]
+}
 step "floorplan and scan plan check" make check
 step "plan check fails on a bad plan" make check-plan-bad
 step "own checks fail on bad cases" make check-backend-bad
@@ -72,28 +107,29 @@ step "scan shift fails on bad chains" make scan-shift-bad SCAN_NETLIST=build/cro
 step "four-state reset check" make reset-xcheck
 step "four-state reset check of revision m1" make reset-xcheck REVISION_DEFINES=CROCODILE_DMX_M1
 step "four-state reset check fails on a bad reset" make reset-xcheck-bad
-step "early sign-off of the placed layout" make early
+step "early sign-off of the placed layout" early_done base
 step "fast grade through placement" variant_place_done fast
 step "floorplan and scan plan check of the fast grade" make VARIANT=fast check
 step "equivalence of the fast grade's placed netlist" make VARIANT=fast equivalence
 step "scan shift through every chain of the fast grade's placed netlist" \
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/fast/place/place.v SCAN_CHAINS=build/crocodile_dmx/fast/place/scan_chains.txt
-step "early sign-off of the fast grade's placed layout" make VARIANT=fast early
+step "early sign-off of the fast grade's placed layout" early_done fast
 step "compact derivative through placement" variant_place_done compact
 step "floorplan and scan plan check of the compact derivative" make VARIANT=compact check
 step "equivalence of the compact derivative's placed netlist" make VARIANT=compact equivalence
 step "scan shift through every chain of the compact derivative's placed netlist" \
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/compact/place/place.v \
   SCAN_CHAINS=build/crocodile_dmx/compact/place/scan_chains.txt
-step "early sign-off of the compact derivative's placed layout" make VARIANT=compact early
+step "early sign-off of the compact derivative's placed layout" early_done compact
 step "low-power derivative through placement" variant_place_done lp
 step "floorplan and scan plan check of the low-power derivative" make VARIANT=lp check
 step "equivalence of the low-power derivative's placed netlist with the m1 RTL" make VARIANT=lp equivalence
 step "scan shift through every chain of the low-power derivative's placed netlist" \
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/lp/place/place.v SCAN_CHAINS=build/crocodile_dmx/lp/place/scan_chains.txt
-step "early sign-off of the low-power derivative's placed layout" make VARIANT=lp early
+step "early sign-off of the low-power derivative's placed layout" early_done lp
 step "the release 1.3 layout check fails on another DEF" make check-released-layouts-bad
 
+wait
 if [ ${failed} -ne 0 ]; then
   printf 'ci: failed: %s\n' "${failures[@]}"
 fi
