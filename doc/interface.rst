@@ -6,11 +6,15 @@ fully enough to build a testbench or a far-end model from. The words of the
 function are defined in the plan (see the *Function* section there). All
 numbers on this page are exact.
 
-Three revisions share this page. The base and the stepping have the same
+Four functions share this page. The base and the stepping have the same
 function and differ only in their clock. Revision m1 is made from the
 stepping's layout by a change in metal alone, and differs from the other two
 in exactly two points: the revision byte of ``ID`` and the clearing of
-``ERR_COUNT`` (see *Revisions* below).
+``ERR_COUNT`` (see *Revisions* below). The fast grade and the compact and
+low-power derivatives have m1's function. Revision wd is made from the
+low-power derivative's layout by a functional change, and adds a credit
+watchdog to m1's function (register ``CREDIT_TIMEOUT`` and the cause
+``CREDIT_TIMEOUT``) with its own revision byte.
 
 Ports
 -----
@@ -353,6 +357,44 @@ last frame sent. A credit pulse with no frame outstanding sets
 ``ctl_credit_in`` is a pulse: a level held high for several cycles counts
 as several credits.
 
+Credit watchdog
+~~~~~~~~~~~~~~~
+
+Revision wd only. A far end that stops returning credits would otherwise
+leave ``ctl_stall`` high for ever. While ``CREDIT_TIMEOUT`` holds a non-zero
+value T, the block counts the core cycles that a frame of this end waits for
+its credit, and stops the link with a link error when the wait reaches T.
+
+Let cycle m be the cycle in which the frame's marker is on ``pcs_tx_data``.
+``STATUS.CREDIT_OUT`` is set from cycle m+1. The wait count is 0 in cycle
+m+1 and rises by one in each later cycle while ``CREDIT_OUT`` stays set.
+
+- A ``ctl_credit_in`` pulse in any cycle from m+1 to m+T-1 returns the credit
+  in time, and the watchdog does not fire for this frame. (A pulse in cycle m
+  is the previous frame's credit.)
+- Otherwise the watchdog fires in cycle m+T, the firing cycle. From cycle
+  m+T+2 on, ``ERR_CAUSE.CREDIT_TIMEOUT`` is set, ``ERR_COUNT`` has counted
+  the error and ``STATUS.LINK_ERR`` is set. The link then stops as on a
+  framing error: link words are dropped, ``fab_in_ready`` stays low and
+  ``ctl_stall`` stays high until initialization.
+- A ``ctl_credit_in`` pulse in the firing cycle or later does not undo the
+  error. The first such pulse is taken as the credit of the waiting frame:
+  ``CREDIT_OUT`` clears two cycles after it and no ``CREDIT`` cause is set.
+  A further pulse is a ``CREDIT`` error, as for any credit with no frame
+  outstanding.
+
+A watchdog error and a framing error in the same cycle set both causes and
+add one to ``ERR_COUNT``.
+
+With T = 1 the watchdog fires in cycle m+1 for every frame, since no credit
+can arrive in time. The count is held at 0 while ``CREDIT_TIMEOUT`` is 0,
+while the link has stopped on an error, and during a core reset or
+initialization, so the watchdog never fires then. A write to
+``CREDIT_TIMEOUT`` restarts the count at 0 in the cycle after the write, and
+the new value is counted from there: the watchdog then fires T cycles after
+that restart if ``CREDIT_OUT`` stays set. The largest value, 65,535, waits
+65,535 cycles.
+
 A frame of this end starts when its emulation cycle has been sampled and
 the credit of the previous frame has returned, so at most one frame in each
 direction is unacknowledged.
@@ -391,7 +433,8 @@ flight when that starts is ended the same way.
      - ``ID``
      - RO
      - ``0x444D58`` in bits 31 to 8; the revision in bits 7 to 0 (``0x01``
-       in the base and the stepping, ``0x02`` in revision m1)
+       in the base and the stepping, ``0x02`` in revision m1 and the
+       derivatives with its function, ``0x03`` in revision wd)
    * - 0x004
      - ``CTRL``
      - RW
@@ -418,12 +461,14 @@ flight when that starts is ended the same way.
      - RO
      - sticky causes: bit 0 ``HEADER``, 1 ``BANK``, 2 ``MARKER``, 3
        ``SHORT``, 4 ``LONG``, 5 ``EARLY``, 6 ``OVERRUN``, 7 ``CREDIT``, 8
-       ``FAB_LAST``
+       ``FAB_LAST``, 9 ``CREDIT_TIMEOUT`` (revision wd; reads 0 in the
+       others)
    * - 0x018
      - ``ERR_COUNT``
      - RO
-     - framing errors, 16 bits, saturating; ``INIT`` clears it in the
-       base and the stepping, not in revision m1
+     - framing errors, and in revision wd also credit watchdog errors,
+       16 bits, saturating; ``INIT`` clears it in the base and the stepping,
+       not in the other revisions
    * - 0x01C
      - ``TX_FRAMES``
      - RO
@@ -432,6 +477,13 @@ flight when that starts is ended the same way.
      - ``RX_FRAMES``
      - RO
      - frames committed, 32 bits, wrapping
+   * - 0x024
+     - ``CREDIT_TIMEOUT``
+     - RW
+     - revision wd only: bits 15 to 0, the credit watchdog's limit in core
+       cycles, 0 (off) to 65,535 (see *Credit watchdog*). Other bits read 0
+       and are ignored on a write. In the other revisions the address is
+       not listed and gets ``PSLVERR``
    * - 0x800 + 8e
      - TX slot table, entry e, bits 31 to 0
      - RW
@@ -449,8 +501,17 @@ flight when that starts is ended the same way.
      - RW
      - see below
 
-Reset values are zero for ``CTRL``, ``TX_SLOTS``, ``RX_SLOTS`` and the error
-and frame registers. The slot tables have no reset.
+Reset values are zero for ``CTRL``, ``TX_SLOTS``, ``RX_SLOTS``,
+``CREDIT_TIMEOUT`` and the error and frame registers. The slot tables have no
+reset.
+
+``CREDIT_TIMEOUT`` can be written at any time that an access completes
+without ``PSLVERR``, that is whenever the core is out of reset and not
+initializing, whether the link runs or not. Like the other configuration
+registers it lives in the core domain: the APB bridge holds the write data
+stable while its request crosses to the core clock through the two-flop
+synchronizer, and the core takes the data only after it has seen the
+request (see the plan, *Clocking*).
 
 Writing ``CTRL`` with ``INIT`` set starts initialization after the write has
 completed without error: the core writes zeros to every row of the transmit
@@ -458,10 +519,10 @@ shadow and of both receive copies (128 cycles), clears the scheduled and
 spill maps, the change FIFOs, the write buffers and the copy-select and
 pending bits, clears ``TX_EN``, ``RX_EN``, ``ERR_CAUSE``, ``ERR_COUNT``
 (not in revision m1), ``TX_FRAMES``, ``RX_FRAMES`` and the frame sequence
-numbers, and forgets any outstanding credit. ``TX_SLOTS``, ``RX_SLOTS`` and
-the slot tables keep their values. The other bits of that write are ignored.
-A core reset does the same initialization, and also clears ``TX_SLOTS`` and
-``RX_SLOTS``, and ``ERR_COUNT`` in every revision.
+numbers, and forgets any outstanding credit. ``TX_SLOTS``, ``RX_SLOTS``,
+``CREDIT_TIMEOUT`` and the slot tables keep their values. The other bits of that write are ignored.
+A core reset does the same initialization, and also clears ``TX_SLOTS``,
+``RX_SLOTS`` and ``CREDIT_TIMEOUT``, and ``ERR_COUNT`` in every revision.
 
 Revisions
 ~~~~~~~~~
@@ -476,10 +537,18 @@ Revisions
    * - base (1.02 GHz) and stepping (1.06 GHz)
      - ``0x444D5801``
      - cleared by a core reset and by ``INIT``
-   * - m1 (1.06 GHz)
+   * - m1 (1.06 GHz), and the fast grade, compact and low-power
+       derivatives (1.20 GHz)
      - ``0x444D5802``
      - cleared by a core reset only; ``INIT`` leaves it, so that it counts
        every framing error since the core reset
+   * - wd (1.20 GHz)
+     - ``0x444D5803``
+     - as m1, and it also counts credit watchdog errors. Register
+       ``CREDIT_TIMEOUT`` and ``ERR_CAUSE.CREDIT_TIMEOUT`` exist in wd
+       alone. With ``CREDIT_TIMEOUT`` at 0, wd behaves as the low-power
+       derivative cycle for cycle, apart from the ``ID`` byte and the
+       access to 0x024
 
 The first framing error stops the link, and the parser reports no further
 error until an initialization. In the base and the stepping, the restart

@@ -55,7 +55,11 @@ module config_regs (
 );
 
   // Revision m1 keeps the error count across INIT and reads revision 0x02
-`ifdef CROCODILE_DMX_M1
+  // Revision wd adds the credit watchdog to m1 and reads revision 0x03
+`ifdef CROCODILE_DMX_WD
+  localparam logic [7:0] REVISION = 8'h03;
+  localparam logic       ERROR_COUNT_KEPT = 1'b1;
+`elsif CROCODILE_DMX_M1
   localparam logic [7:0] REVISION = 8'h02;
   localparam logic       ERROR_COUNT_KEPT = 1'b1;
 `else
@@ -124,6 +128,13 @@ module config_regs (
   logic [31:0] tx_frames;
   logic [31:0] rx_frames;
   logic [7:0]  revision;
+`ifdef CROCODILE_DMX_WD
+  logic        credit_timeout_write;
+  logic [15:0] credit_timeout;
+  logic [15:0] credit_wait;
+  logic        credit_expired;
+  logic        credit_timeout_cause;
+`endif
 
   // Synchronize the request
   // The synchronizer is not reset, so that a request still high from before
@@ -175,10 +186,17 @@ module config_regs (
       9'd2: register_value = {25'd0, stall, credit_pending, map_busy, link_error, init_busy, rx_idle, tx_idle};
       9'd3: register_value = {23'd0, cfg_tx_slots};
       9'd4: register_value = {23'd0, cfg_rx_slots};
+`ifdef CROCODILE_DMX_WD
+      9'd5: register_value = {22'd0, credit_timeout_cause, error_cause};
+`else
       9'd5: register_value = {23'd0, error_cause};
+`endif
       9'd6: register_value = {16'd0, error_count};
       9'd7: register_value = tx_frames;
       9'd8: register_value = rx_frames;
+`ifdef CROCODILE_DMX_WD
+      9'd9: register_value = {16'd0, credit_timeout};
+`endif
       default: register_hit = 1'b0;
     endcase
   end
@@ -334,7 +352,12 @@ module config_regs (
   end
 
   // Write the control registers
+`ifdef CROCODILE_DMX_WD
+  assign credit_timeout_write = register_write && register_index == 9'd9;
+  assign control_enable = reset || init_busy || enable_write || tx_slots_write || rx_slots_write || credit_timeout_write;
+`else
   assign control_enable = reset || init_busy || enable_write || tx_slots_write || rx_slots_write;
+`endif
 
   clock_gate u_control_clock_gate (
     .clk         (clk),
@@ -357,6 +380,28 @@ module config_regs (
     end
   end
 
+`ifdef CROCODILE_DMX_WD
+  // INIT keeps the watchdog limit, as it keeps the slot counts
+  always_ff @(posedge control_clk) begin
+    if (reset)
+      credit_timeout <= '0;
+    else if (credit_timeout_write)
+      credit_timeout <= access_data[15:0];
+  end
+
+  // Count the cycles that a frame of this end waits for its credit
+  // The count restarts on a write of the limit and holds at zero while the
+  // watchdog is off or the link has stopped, so it fires at most once a stop.
+  always_ff @(posedge clk) begin
+    if (reset || init_busy || !credit_pending || link_error || credit_timeout_write || credit_timeout == 16'd0)
+      credit_wait <= '0;
+    else
+      credit_wait <= credit_wait + 16'd1;
+  end
+
+  assign credit_expired = credit_pending && !link_error && credit_timeout != 16'd0 && credit_wait == credit_timeout;
+`endif
+
   always_ff @(posedge control_clk) begin
     if (reset || init_busy) begin
       cfg_tx_enable <= 1'b0;
@@ -368,8 +413,13 @@ module config_regs (
   end
 
   // Record errors and count frames
+`ifdef CROCODILE_DMX_WD
+  assign statistics_enable = reset || init_busy || frame_error || credit_error || fab_last_error
+                          || marker_sent || frame_committed || credit_expired;
+`else
   assign statistics_enable = reset || init_busy || frame_error || credit_error || fab_last_error
                           || marker_sent || frame_committed;
+`endif
 
   clock_gate u_statistics_clock_gate (
     .clk         (clk),
@@ -391,8 +441,13 @@ module config_regs (
         error_cause[7] <= 1'b1;
       if (fab_last_error)
         error_cause[8] <= 1'b1;
+`ifdef CROCODILE_DMX_WD
+      if (frame_error || credit_error || credit_expired)
+        link_error <= 1'b1;
+`else
       if (frame_error || credit_error)
         link_error <= 1'b1;
+`endif
       if (marker_sent)
         tx_frames <= tx_frames + 32'd1;
       if (frame_committed)
@@ -404,9 +459,22 @@ module config_regs (
   always_ff @(posedge statistics_clk) begin
     if (reset || (init_busy && !ERROR_COUNT_KEPT))
       error_count <= '0;
+`ifdef CROCODILE_DMX_WD
+    else if ((frame_error || credit_expired) && error_count != 16'hFFFF)
+`else
     else if (frame_error && error_count != 16'hFFFF)
+`endif
       error_count <= error_count + 16'd1;
   end
+
+`ifdef CROCODILE_DMX_WD
+  always_ff @(posedge statistics_clk) begin
+    if (reset || init_busy)
+      credit_timeout_cause <= 1'b0;
+    else if (credit_expired)
+      credit_timeout_cause <= 1'b1;
+  end
+`endif
 
   assign link_stop = link_error;
 
