@@ -54,6 +54,45 @@ module lp_gates_fabric_out (
     .stream_done      (plain_stream_done)
   );
 
+  // Start both copies from one arbitrary state. A register left out here starts from a different free value in
+  // each copy.
+  logic first_step;
+
+  start_step u_start_step (
+    .first (first_step)
+  );
+
+  always_comb begin
+    if (first_step) begin
+      assume (u_gated.init_q == u_plain.init_q);
+      assume (u_gated.permit_q == u_plain.permit_q);
+      assume (u_gated.frame_committed == u_plain.frame_committed);
+      assume (u_gated.streaming == u_plain.streaming);
+      assume (u_gated.read_enable == u_plain.read_enable);
+      assume (u_gated.next_row == u_plain.next_row);
+      assume (u_gated.outstanding == u_plain.outstanding);
+      assume (u_gated.read_data_enable == u_plain.read_data_enable);
+      assume (u_gated.good_read_2 == u_plain.good_read_2);
+      assume (u_gated.good_read_3 == u_plain.good_read_3);
+      assume (u_gated.read_row == u_plain.read_row);
+      assume (u_gated.middle_data == u_plain.middle_data);
+      assume (u_gated.g_skid[0].data == u_plain.g_skid[0].data);
+      assume (u_gated.g_skid[1].data == u_plain.g_skid[1].data);
+      assume (u_gated.g_skid[2].data == u_plain.g_skid[2].data);
+      assume (u_gated.g_skid[3].data == u_plain.g_skid[3].data);
+      assume (u_gated.g_skid[4].data == u_plain.g_skid[4].data);
+      assume (u_gated.skid_write == u_plain.skid_write);
+      assume (u_gated.skid_read == u_plain.skid_read);
+      assume (u_gated.skid_count == u_plain.skid_count);
+      assume (u_gated.fab_out_valid == u_plain.fab_out_valid);
+      assume (u_gated.fab_out_last == u_plain.fab_out_last);
+      assume (u_gated.beat == u_plain.beat);
+      assume (u_gated.taken_q == u_plain.taken_q);
+      assume (u_gated.stream_done == u_plain.stream_done);
+      assume (u_gated.fab_out_data == u_plain.fab_out_data);
+    end
+  end
+
   // Outputs
   always_comb begin
     assert (gated_read_enable == plain_read_enable);

@@ -38,6 +38,24 @@ module lp_gates_fifo_pop (
     assume (u_gated.u_tx_fifo.read_data == u_plain.u_tx_fifo.read_data);
   end
 
+  // Start both copies from one arbitrary state. A register left out here starts from a different free value in
+  // each copy.
+  logic first_step;
+
+  start_step u_start_step (
+    .first (first_step)
+  );
+
+  always_comb begin
+    if (first_step) begin
+      assume (u_gated.write_pointer == u_plain.write_pointer);
+      assume (u_gated.read_pointer == u_plain.read_pointer);
+      assume (u_gated.count == u_plain.count);
+      assume (u_gated.nonempty == u_plain.nonempty);
+      assume (u_gated.pop_data == u_plain.pop_data);
+    end
+  end
+
   // Outputs
   always_comb begin
     assert (gated_count == plain_count);

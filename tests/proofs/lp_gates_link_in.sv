@@ -107,6 +107,66 @@ module lp_gates_link_in #(
     assume (u_gated.u_rx_slot_table.read_data == u_plain.u_rx_slot_table.read_data);
   end
 
+  // Start both copies from one arbitrary state. A register left out here starts from a different free value in
+  // each copy.
+  logic first_step;
+
+  start_step u_start_step (
+    .first (first_step)
+  );
+
+  always_comb begin
+    if (first_step) begin
+      assume (u_gated.a_data == u_plain.a_data);
+      assume (u_gated.a_valid == u_plain.a_valid);
+      assume (u_gated.init_q == u_plain.init_q);
+      assume (u_gated.link_stop_q == u_plain.link_stop_q);
+      assume (u_gated.enable_q == u_plain.enable_q);
+      assume (u_gated.commit_seen == u_plain.commit_seen);
+      assume (u_gated.slots_q == u_plain.slots_q);
+      assume (u_gated.listening == u_plain.listening);
+      assume (u_gated.in_frame == u_plain.in_frame);
+      assume (u_gated.after_marker == u_plain.after_marker);
+      assume (u_gated.word_index == u_plain.word_index);
+      assume (u_gated.entry_zero_read == u_plain.entry_zero_read);
+      assume (u_gated.b_word == u_plain.b_word);
+      assume (u_gated.b_start == u_plain.b_start);
+      assume (u_gated.b_scheduled == u_plain.b_scheduled);
+      assume (u_gated.b_overflow == u_plain.b_overflow);
+      assume (u_gated.b_marker == u_plain.b_marker);
+      assume (u_gated.b_causes == u_plain.b_causes);
+      assume (u_gated.b_data == u_plain.b_data);
+      assume (u_gated.b_entry == u_plain.b_entry);
+      assume (u_gated.overflow_words == u_plain.overflow_words);
+      assume (u_gated.c_word == u_plain.c_word);
+      assume (u_gated.c_start == u_plain.c_start);
+      assume (u_gated.c_marker == u_plain.c_marker);
+      assume (u_gated.c_load == u_plain.c_load);
+      assume (u_gated.c_causes == u_plain.c_causes);
+      assume (u_gated.c_first_valid == u_plain.c_first_valid);
+      assume (u_gated.c_second_valid == u_plain.c_second_valid);
+      assume (u_gated.route_scheduled == u_plain.route_scheduled);
+      assume (u_gated.route_data == u_plain.route_data);
+      assume (u_gated.route_entry == u_plain.route_entry);
+      assume (u_gated.route_first_select == u_plain.route_first_select);
+      assume (u_gated.route_second_select == u_plain.route_second_select);
+      assume (u_gated.occupancy[0] == u_plain.occupancy[0]);
+      assume (u_gated.occupancy[1] == u_plain.occupancy[1]);
+      assume (u_gated.occupancy[2] == u_plain.occupancy[2]);
+      assume (u_gated.occupancy[3] == u_plain.occupancy[3]);
+      assume (u_gated.halted == u_plain.halted);
+      assume (u_gated.frame_open == u_plain.frame_open);
+      assume (u_gated.awaiting_commit == u_plain.awaiting_commit);
+      assume (u_gated.expected_sequence == u_plain.expected_sequence);
+      assume (u_gated.frame_error == u_plain.frame_error);
+      assume (u_gated.frame_error_cause == u_plain.frame_error_cause);
+      assume (u_gated.landed_delayed == u_plain.landed_delayed);
+      assume (u_gated.frame_landed == u_plain.frame_landed);
+      assume (u_gated.rx_idle == u_plain.rx_idle);
+      assume (u_gated.rx_running == u_plain.rx_running);
+    end
+  end
+
   // Outputs
   always_comb begin
     assert (gated_rx_table_read_data == plain_rx_table_read_data);

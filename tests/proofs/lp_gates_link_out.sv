@@ -95,6 +95,58 @@ module lp_gates_link_out #(
     assume (u_gated.u_tx_slot_table.read_data == u_plain.u_tx_slot_table.read_data);
   end
 
+  // Start both copies from one arbitrary state. A register left out here starts from a different free value in
+  // each copy.
+  logic first_step;
+
+  start_step u_start_step (
+    .first (first_step)
+  );
+
+  always_comb begin
+    if (first_step) begin
+      assume (u_gated.tx_idle == u_plain.tx_idle);
+      assume (u_gated.map_busy == u_plain.map_busy);
+      assume (u_gated.run_enable == u_plain.run_enable);
+      assume (u_gated.tx_running == u_plain.tx_running);
+      assume (u_gated.map_clear == u_plain.map_clear);
+      assume (u_gated.frame_pending == u_plain.frame_pending);
+      assume (u_gated.frame_active == u_plain.frame_active);
+      assume (u_gated.reading == u_plain.reading);
+      assume (u_gated.reading_map == u_plain.reading_map);
+      assume (u_gated.slot == u_plain.slot);
+      assume (u_gated.token_last == u_plain.token_last);
+      assume (u_gated.table_valid == u_plain.table_valid);
+      assume (u_gated.table_last == u_plain.table_last);
+      assume (u_gated.entry_stage_valid == u_plain.entry_stage_valid);
+      assume (u_gated.entry_stage_last == u_plain.entry_stage_last);
+      assume (u_gated.entry_valid == u_plain.entry_valid);
+      assume (u_gated.entry_last == u_plain.entry_last);
+      assume (u_gated.table_map == u_plain.table_map);
+      assume (u_gated.entry_stage_data == u_plain.entry_stage_data);
+      assume (u_gated.entry_stage_map == u_plain.entry_stage_map);
+      assume (u_gated.entry_data == u_plain.entry_data);
+      assume (u_gated.entry_map == u_plain.entry_map);
+      assume (u_gated.schedule_read_valid == u_plain.schedule_read_valid);
+      assume (u_gated.schedule_data_valid == u_plain.schedule_data_valid);
+      assume (u_gated.schedule_read_lanes == u_plain.schedule_read_lanes);
+      assume (u_gated.schedule_data_lanes == u_plain.schedule_data_lanes);
+      assume (u_gated.grant == u_plain.grant);
+      assume (u_gated.pack_valid == u_plain.pack_valid);
+      assume (u_gated.slot_select == u_plain.slot_select);
+      assume (u_gated.slot_count == u_plain.slot_count);
+      assume (u_gated.sequence_number == u_plain.sequence_number);
+      assume (u_gated.overflow_count == u_plain.overflow_count);
+      assume (u_gated.link_data == u_plain.link_data);
+      assume (u_gated.link_valid == u_plain.link_valid);
+      assume (u_gated.link_marker == u_plain.link_marker);
+      assume (u_gated.pcs_tx_data == u_plain.pcs_tx_data);
+      assume (u_gated.pcs_tx_valid == u_plain.pcs_tx_valid);
+      assume (u_gated.marker_sent == u_plain.marker_sent);
+      assume (u_gated.frame_words == u_plain.frame_words);
+    end
+  end
+
   // Outputs
   always_comb begin
     assert (gated_tx_table_read_data == plain_tx_table_read_data);
@@ -153,6 +205,7 @@ module lp_gates_link_out #(
       assert (u_gated.link_data == u_plain.link_data);
       assert (u_gated.link_valid == u_plain.link_valid);
       assert (u_gated.link_marker == u_plain.link_marker);
+      assert (u_gated.frame_words == u_plain.frame_words);
     end
   end
 

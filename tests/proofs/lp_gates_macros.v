@@ -1,4 +1,4 @@
-// Macro stand-ins with free read data
+// Macro stand-ins with free read data, and the start step
 
 module fakeram_256x64 (
   input  wire        clk,
@@ -42,5 +42,14 @@ module fakeregfile_128x64 (
 );
 
   assign rdata_out = $anyseq;
+
+endmodule
+
+// The slang front end has no $initstate, so the wrappers take it from here
+module start_step (
+  output wire first
+);
+
+  assign first = $initstate;
 
 endmodule

@@ -81,6 +81,56 @@ module lp_gates_sampler (
     assume (u_gated.u_tx_shadow_3.read_data == u_plain.u_tx_shadow_3.read_data);
   end
 
+  // Start both copies from one arbitrary state. A register left out here starts from a different free value in
+  // each copy.
+  logic first_step;
+
+  start_step u_start_step (
+    .first (first_step)
+  );
+
+  always_comb begin
+    if (first_step) begin
+      assume (u_gated.fab_in_ready == u_plain.fab_in_ready);
+      assume (u_gated.beat_count == u_plain.beat_count);
+      assume (u_gated.cycle_open == u_plain.cycle_open);
+      assume (u_gated.beats_complete == u_plain.beats_complete);
+      assume (u_gated.frame_done_seen == u_plain.frame_done_seen);
+      assume (u_gated.sampler_quiet == u_plain.sampler_quiet);
+      assume (u_gated.beat_taken == u_plain.beat_taken);
+      assume (u_gated.beat_first_taken == u_plain.beat_first_taken);
+      assume (u_gated.beat_last_taken == u_plain.beat_last_taken);
+      assume (u_gated.fab_last_error == u_plain.fab_last_error);
+      assume (u_gated.beat_data == u_plain.beat_data);
+      assume (u_gated.beat_row == u_plain.beat_row);
+      assume (u_gated.schedule_map == u_plain.schedule_map);
+      assume (u_gated.compare_data == u_plain.compare_data);
+      assume (u_gated.compare_row == u_plain.compare_row);
+      assume (u_gated.schedule_bits == u_plain.schedule_bits);
+      assume (u_gated.compare_valid == u_plain.compare_valid);
+      assume (u_gated.allocated == u_plain.allocated);
+      assume (u_gated.room == u_plain.room);
+      assume (u_gated.sweep_read == u_plain.sweep_read);
+      assume (u_gated.sweep_lanes == u_plain.sweep_lanes);
+      assume (u_gated.sweep_lanes_read == u_plain.sweep_lanes_read);
+      assume (u_gated.sweep_lanes_data == u_plain.sweep_lanes_data);
+      assume (u_gated.sweep_row == u_plain.sweep_row);
+      assume (u_gated.sweep_row_read == u_plain.sweep_row_read);
+      assume (u_gated.sweep_row_data == u_plain.sweep_row_data);
+      assume (u_gated.spill_map == u_plain.spill_map);
+      assume (u_gated.read_issued == u_plain.read_issued);
+      assume (u_gated.g_shadow_data[0].bank_data == u_plain.g_shadow_data[0].bank_data);
+      assume (u_gated.g_shadow_data[1].bank_data == u_plain.g_shadow_data[1].bank_data);
+      assume (u_gated.g_shadow_data[2].bank_data == u_plain.g_shadow_data[2].bank_data);
+      assume (u_gated.g_shadow_data[3].bank_data == u_plain.g_shadow_data[3].bank_data);
+      assume (u_gated.push == u_plain.push);
+      assume (u_gated.sample_last == u_plain.sample_last);
+      assume (u_gated.cycle_sampled == u_plain.cycle_sampled);
+      assume (u_gated.push_data == u_plain.push_data);
+      assume (u_gated.sweep_clear == u_plain.sweep_clear);
+    end
+  end
+
   // Outputs
   always_comb begin
     assert (gated_fab_in_ready == plain_fab_in_ready);

@@ -72,7 +72,8 @@ proofs:
 
 # The same proofs on mutants that do change an output: RX_FRAMES bit 0 stuck at 0, the commit term of the
 # copy-select clock gate stuck at 0, four changes of ERR_COUNT, and one bit inverted in the load comparator of the
-# change FIFO output and of the link word
+# change FIFO output and of the link word. The link word mutant runs twice: the bounded check without the invariants
+# fails on an output, and the proof fails in its base case.
 proofs-bad:
 	@mkdir -p $(PROOF_DIR)/bad/rx_frames $(PROOF_DIR)/bad/copy_select
 	@mkdir -p $(PROOF_DIR)/bad/err_count_wrap $(PROOF_DIR)/bad/err_count_bit $(PROOF_DIR)/bad/err_count_init_clears \
@@ -97,4 +98,8 @@ proofs-bad:
 	$(call lp_gates_copies,$(PROOF_DIR)/bad/lp_gates_link_out,tx_frame_builder)
 	@python3 $(PROOF_SRC)/mutate.py link-out-bit $(PROOF_DIR)/bad/lp_gates_link_out/tx_frame_builder_gated.sv \
 	  $(PROOF_DIR)/bad/lp_gates_link_out/tx_frame_builder_gated.sv
-	$(call proof_must_fail,$(PROOF_DIR)/bad/lp_gates_link_out,lp_gates.sby,link_out_bad,proof lp_gates link_out with link_data bit 0 inverted)
+	$(call proof_must_fail,$(PROOF_DIR)/bad/lp_gates_link_out,lp_gates.sby,link_out_bad,proof lp_gates link_out_bad with link_data bit 0 inverted)
+	$(call lp_gates_copies,$(PROOF_DIR)/bad/lp_gates_link_out_prove,tx_frame_builder)
+	@python3 $(PROOF_SRC)/mutate.py link-out-bit $(PROOF_DIR)/bad/lp_gates_link_out_prove/tx_frame_builder_gated.sv \
+	  $(PROOF_DIR)/bad/lp_gates_link_out_prove/tx_frame_builder_gated.sv
+	$(call proof_must_fail,$(PROOF_DIR)/bad/lp_gates_link_out_prove,lp_gates.sby,link_out,proof lp_gates link_out with link_data bit 0 inverted)
