@@ -173,4 +173,5 @@ clean:
 -include flow/backend.mk
 include eco/eco.mk
 include eco/metal.mk
+include eco/functional.mk
 include flow/handoff.mk

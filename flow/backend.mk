@@ -37,12 +37,15 @@ route: $(BUILD)/route/fill.odb
 # corner, since the port budgets then count from that corner's mean arrival and the hold misses at the ports show.
 ECO_DIR := $(BUILD)/eco
 ECO_CORNERS ?= fast
+# Revision wd has no flow of its own: its eco stage is the functional patch (eco/functional.mk)
+ifneq ($(VARIANT),wd)
 $(ECO_DIR)/inputs.sha: FORCE | $(BUILD)/route/fill.odb
 	$(call stamp,$(BUILD)/route/fill.odb flow/eco.tcl $(BACKEND_SOURCES),$(PNR_VERSION) $(ECO_CORNERS))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/inputs.sha
 	$(call run_stage,eco,INPUT_ODB=$(BUILD)/route/fill.odb ECO_CORNERS="$(ECO_CORNERS)")
 	@cat $(ECO_DIR)/eco_summary.txt $(ECO_DIR)/timing_eco_after.txt
+endif
 
 eco: $(ECO_DIR)/final.odb
 
