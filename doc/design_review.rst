@@ -9,7 +9,7 @@ fixed, rows RV-1 to RV-7 from a review of the routed design, and rows RV-8
 onwards from the review of release 1.0 that led to spare cells, the revision
 field and revision m1; rows RV-16 and RV-17 come from the compact
 derivative's layout, and rows RV-18 to RV-25 from the power recovery of the
-low-power derivative. The fixes
+low-power derivative, and row RV-26 from the late change of revision wd. The fixes
 are in *Crocodile-DMX plan* and *Crocodile-DMX interface*.
 The run names are those of the testbench, and sign-off stands for the
 sign-off command's own checks.
@@ -507,6 +507,21 @@ its cause and rebuilt from the stage that changed.
        own gates
      - ``make scan-shift`` on the low-power derivative's placed netlist (CI)
        and final netlist (``make signoff``), runs R22 and R23
+   * - RV-26
+     - A far end that stops returning credits leaves ``ctl_stall`` high for
+       ever, and nothing in the block tells a slow far end from one that is
+       gone, so firmware cannot decide when to initialize the link again.
+     - serious
+     - The switch ``CROCODILE_DMX_WD`` (revision wd only) adds the credit
+       watchdog of the interface document (register ``CREDIT_TIMEOUT`` at
+       0x024, cause bit 9, firing cycle m+T), with ``ID`` 0x444D5803. Its
+       cases: the reset value and access, no firing at 0 under the long link
+       delay, the firing cycle and one cycle before, a withheld credit, a
+       credit in and after the firing cycle, initialization after the error,
+       the largest value, and the workload with the watchdog on
+     - the wd bench runs (sign-off of revision wd, function group), the
+       ``wd_*`` faults, the equivalence of the patched netlist, and sign-off
+       of revision wd (run R25)
 
 The review also looked for these faults and found none:
 

@@ -698,6 +698,194 @@ soon as they are paired, with a wider search. The route stage mends slew
 after the hold cell recovery (RV-24) and holds the port buffers through its
 repairs. The figures are in runs R19 to R23.
 
+Revision wd
+~~~~~~~~~~~
+
+Revision wd, ``crocodile_dmx-wd``, is a seventh revision: the low-power
+derivative with the credit watchdog of the interface document (register
+``CREDIT_TIMEOUT`` at 0x024, ``ERR_CAUSE.CREDIT_TIMEOUT``, ``ID``
+0x444D5803). The change came after the low-power derivative was signed
+off, so it is made as a block near tapeout takes it: a functional patch on
+the low-power derivative's routed database, and never a new run of its
+flow. The RTL change sits under ``CROCODILE_DMX_WD`` in ``config_regs``
+(RV-26), which ``make VARIANT=wd`` and ``designs/crocodile_dmx_wd.json``
+alone set. The limit register hangs on the control clock gate and the
+cause bit on the statistics gate, so that each new flop joins a clock leaf
+that exists already. The wait counter runs on the ungated clock and holds at
+0 while the watchdog is off. The limit reaches the counter inside the core
+domain, because the configuration registers live there: the write data
+cross from the APB bridge as for every other register (see *Clocking*), and
+no new crossing is made.
+
+The patch is derived, not written by hand. ``eco/functional_patch.py``
+reads the synthesis of the wd RTL and the low-power derivative's final
+netlist. Registers, clock gates and macros keep their names in both, so the
+script compares every register input, gate enable, macro input and output
+port of the two. It first simulates both on random and biased patterns, and
+then settles each point whose patterns agree exactly, by truth table where
+it has at most 20 inputs and by the solver (``z3``) above that. A point
+that differs takes the synthesis's cone, copied cell by cell, down to the
+nets whose function the routed netlist already carries. The copies are
+named in their unit's hierarchy (``u_config_regs.eco_wd_cell_N``), the
+registers keep the RTL's names, and every unchanged instance keeps its name.
+Cells that nothing reads any longer are removed. Each new flop is a scan
+flop on the clock leaf of the nearest register that the synthesis clocks
+from the same net, and follows the nearest chain flop of that leaf in its
+chain. ``eco/functional_apply.tcl`` applies the list to the routed
+database. It places each new cell at the centre of the pins it joins and
+legalizes with every cell of the low-power derivative locked. It repairs
+slew, setup and hold with every start cell and every unchanged net held,
+destroys the wires of the nets whose pins changed alone, routes those
+incrementally and fills. The result is held by ``[frozen]`` placement,
+clock tree, pins and outline against the low-power derivative's final DEF,
+with the added flops and the removed cells under ``except``, written by
+``eco/frozen_except.py`` from the stage's list.
+
+Clock-tree spread of the low-power derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spread of the low-power derivative's tree is the latest register or
+macro clock arrival at the slow corner less the earliest. It is set by a
+register clock gate that is not one of the 56 that synthesis makes. That gate
+is ``u_tx_sampler.u_schedule_map_clock_gate``, which clocks the 1,024 flops
+of the sampler's scheduled map in the east of the die. In the compact
+derivative the placer puts it among those flops. From run R20 on, the placer
+puts it beside its enable instead. The enable is an OR2 of ``map_busy`` and
+``init_busy`` that drives only the gate, and the pair lands at x = 69 to
+72 um, about 130 um west of the flops. The clock stage splits the sinks into
+tap columns by their placed position, so the gate and the weight of its
+1,024 registers go to the second north tap (``clock_tap_1_north``). The tree
+builder then moves the gate to its flops and drives it from that tap through
+one buffer, over 128 to 151 um. The gate's clock arrives at 223.0 ps in run
+R21 and at 210.6 ps in run R23. In run R19 it arrived at 171.0 ps, because
+there the gate hangs straight from the east north tap.
+
+The tree builder builds one tree for ``core_clk`` (13,780 sinks in the logs
+of runs R21 and R23) and balances the gated branches with the rest, so the
+gated branches are not built as separate trees. It does not delay the other seven
+taps far enough to match the late one. In run R21 the whole second north tap
+goes late with the scheduled map: its mean arrival is 301.1 ps, against
+268.2 to 282.8 ps at the other taps. The builder reported 57.0 ps of skew
+against its 35 ps target and kept the tree. In runs R22 to R24 the same tap
+stands at x = 66.0 um instead of 44.6 um. The branch is therefore 21 um
+shorter and the tap's spine input 7.7 ps earlier, and the builder met its
+target (34.2 ps). The tap moved because from run R22 on the floorplan gives
+the synthesis gates the scan enable (RV-25). That change alters the global
+placement from its first iterations. The cells move by 3.3 um at the median
+and one cell in ten by more than 14.4 um, and the column split moves with
+them.
+
+After routing, the long branch is faster than its estimate (the scheduled
+map's flops arrive 32 ps earlier in run R21). The routed extremes of run R21
+are therefore on other taps: a link word lane on the third north tap
+(``clockgate$_14``, 237.1 ps) and a push lane on the fourth
+(``clockgate$_32``, 297.4 ps). The routed spine reaches the fourth north tap
+16.5 ps after the third, where the estimate put them 3.6 ps apart. These are
+the lanes that the record of run R21 named, but their gates are not the
+cause. In every build each of the 56 synthesis gates stands beside its 32 or
+39 flops, 1.7 to 2.1 um from their centroid at the median and 13.1 um at
+most, with the same fanout as R19's gates. Their branches follow the tap
+they hang on.
+
+The cause was tested by running the clock-tree and route stages again on the
+placed databases of runs R21 and R23. The trials used build folders of their
+own, two threads and each run's own settings, and moved only the
+schedule-map gate to the centroid of its flops. The gate then hangs straight
+from the southeast tap, with its clock at 170.8 ps on R21's placement and
+171.8 ps on R23's. Without the move, the same stages reproduced run R21's
+figures exactly (55.4, 67.6 and 60.3 ps at the clock-tree, global-route and
+routed stages). With the move, the spread falls to 30.3, 48.9 and 39.8 ps on
+R21's placement, and to 36.5, 40.3 and 35.2 ps on R23's. On R23's placement
+the routed insertion also falls, to 268.8 ps at most and 251.3 ps on average,
+against 290.6 and 262.1 ps.
+
+.. list-table:: Clock spread by build, slow corner
+   :header-rows: 1
+   :widths: 13 14 11 22 22 18
+
+   * - Run
+     - Netlist
+     - Spread, clock-tree stage / routed (ps)
+     - Earliest sinks (gate)
+     - Latest sinks (gate)
+     - What differs
+   * - R19
+     - clock gates in the RTL
+     - 32.0 / 34.1
+     - RX slot table clock pins (``u_rx_parser.u_rx_slot_table.u_clock_gate``),
+       250.9 ps; routed not kept
+     - RX bank 1 state write pin (``u_rx_bank_1.u_rx_state.u_write_clock_gate``),
+       282.8 ps; routed not kept
+     - scheduled map on the east north tap, gate clock 171.0 ps; tap means
+       265.0 to 274.0 ps
+   * - R20, R21
+     - synthesis gates, test enable tied low
+     - 55.4 / 60.3
+     - ``u_tx_frame_builder.overflow_count`` on ``clock_tap_2_north``,
+       260.9 ps; routed ``link_data[185]`` (``clockgate$_14``), 237.1 ps
+     - the 1,024 ``schedule_map`` flops, 312.1 to 316.3 ps; routed
+       ``push_data[285]`` (``clockgate$_32``), 297.4 ps
+     - schedule-map gate placed at (69.4, 69.4) um on the tap at
+       x = 44.6 um, gate clock 223.0 ps; builder skew 57.0 ps
+   * - R22, R23, R24
+     - synthesis gates, test enable on ``scan_en``
+     - 35.5 / 41.6 (R22 41.5)
+     - ``fab_out_data[147]`` (``clockgate$_45``), 267.5 ps; routed
+       ``fab_out_data[59]`` (``clockgate$_42``), 249.0 ps
+     - RX bank 2 state read pins (``u_rx_bank_2.u_rx_state.u_read_clock_gate``),
+       303.0 ps; routed RX bank 0 state write pin, 290.6 ps
+     - the same gate placed at (72.0, 68.6) um on the tap at x = 66.0 um,
+       gate clock 210.6 ps, scheduled map 296.9 to 300.8 ps; builder skew
+       34.2 ps
+   * - Trial on R21's placement
+     - as R21
+     - 30.3 / 39.8
+     - ``u_rx_word_router.middle_data`` (``u_rx_word_router.u_middle_clock_gate``),
+       251.1 ps; routed ``fab_out_data[219]`` (``clockgate$_47``), 232.7 ps
+     - RX bank 0 state read pins, 281.3 ps; routed
+       ``u_rx_parser.expected_sequence`` on ``clock_tap_0_north``, 272.5 ps
+     - schedule-map gate at its flops on the southeast tap, gate clock
+       170.8 ps; builder skew 29.0 ps
+   * - Trial on R23's placement
+     - as R23
+     - 36.5 / 35.2
+     - ``u_change_fifo_0.pop_data`` (``clockgate$_19``), 252.8 ps; routed
+       ``spare_14_flop_2`` on ``clock_tap_1_south``, 233.7 ps
+     - RX bank 3 landing read pins (``u_rx_bank_3.u_rx_landing.u_read_clock_gate``),
+       289.2 ps and routed 268.8 ps
+     - schedule-map gate at its flops on the southeast tap, gate clock
+       171.8 ps; builder skew 35.8 ps
+
+The arrivals were taken from the clock-tree stage databases of runs R21 and
+R23 (R24's are identical to R23's), from the routed databases of runs R21,
+R23 and R24, and from run R19's clock-tree stage DEF, the only one of its
+layouts that was kept. Each stage was timed with the flow's own estimate or
+extraction, which reproduced the logged spread to 0.1 ps. The clock-tree
+logs, the tap lists, the placed DEFs of runs R21 and R23 and of the compact
+derivative, and the history of the flow scripts from commit ``9302760`` to
+``cf74ebc`` were read as well. The clock stage's script did not change over
+that span.
+
+The following was not read. Run R19's placed and routed databases and its
+tree builder log were not kept, so the gate's place in R19 before the tree
+was built is inferred from the tap that it hangs on, and R19's routed
+extremes are unknown. Run R20's clock-tree DEF is byte-identical to R21's,
+and R22's logged clock figures equal R23's, so neither has a line of its own.
+Why the placer moved the gate to its enable from run R20 on was not traced.
+The sampler's netlist changed with the push and beat registers loaded by
+enable, but which difference moved the gate was not found. The rule by which
+the tree builder stops delaying the other taps is not given in its log. Only
+clock figures of the trial layouts were read. Their timing and sign-off were
+not run. With run R23's route settings, which hold the port buffers, the R21
+trial stopped at the hold cell recovery (1,750 of 1,751 chosen cells
+removed), so its routed figure uses R21's route settings. R21's own tree,
+routed with R23's settings, gives 46.2 ps, so the routed spread also moves by
+about 14 ps with the route stage alone.
+
+The released layout keeps its tree. In a future build you can have the clock
+stage place each register clock gate at the centroid of its flops before it
+splits the taps, as the trials did.
+
 Clock tree and insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

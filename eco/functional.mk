@@ -1,6 +1,6 @@
 # Revision wd: functional patch of the low-power derivative's routed layout, with make VARIANT=wd
 
-.PHONY: wd wd-patch wd-start wd-equivalence wd-frozen
+.PHONY: wd wd-patch wd-start wd-equivalence wd-frozen wd-check
 
 WD_START := build/crocodile_dmx/lp
 WD_PATCH := $(BUILD)/patch
@@ -18,6 +18,7 @@ wd-start:
 # Patch from the wd synthesis against the routed netlist: cells added, pins moved, cells removed, chains relinked
 $(WD_PATCH)/inputs.sha: FORCE | wd-start $(BUILD)/synth/synth.v
 	$(call stamp,$(WD_START)/final/final.v $(WD_START)/final/final.def $(WD_START)/cts/scan_chains.txt \
+	  $(WD_START)/place/spare_cells.txt \
 	  $(BUILD)/synth/synth.v eco/functional_patch.py eco/metal_edits.py,)
 
 $(WD_PATCH)/patch.tsv: $(WD_PATCH)/inputs.sha
@@ -26,6 +27,7 @@ $(WD_PATCH)/patch.tsv: $(WD_PATCH)/inputs.sha
 	python3 eco/functional_patch.py --routed $(WD_START)/final/final.v --synth $(BUILD)/synth/synth.v \
 	  --def $(WD_START)/final/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(WD_TECH_LIBERTY) \
 	  --macro-liberty $(VIEWS)/*.lib --chains $(WD_START)/cts/scan_chains.txt --chains-out $(WD_PATCH)/scan_chains.txt \
+	  --spare-list $(WD_START)/place/spare_cells.txt --spare-list-out $(WD_PATCH)/spare_cells.txt \
 	  --patch $(WD_PATCH)/patch.tsv.new --netlist-out $(WD_PATCH)/patched.v --log $(WD_PATCH)/patch.log \
 	  | grep -v "^patch: clock: "; \
 	test -s $(WD_PATCH)/patch.tsv.new || exit 1; \
@@ -51,8 +53,8 @@ $(WD_ECO)/final.odb: $(WD_ECO)/inputs.sha
 	@grep -h "^patch: " $(WD_ECO)/apply.log
 	@cat $(WD_ECO)/timing_patch_after.txt
 
-# The hand-off views take the placement's spare list of the start
-SPARE_LIST := $(WD_START)/place/spare_cells.txt
+# The hand-off views check the start's spares, with the revision ties that the patch moved swapped
+SPARE_LIST := $(WD_PATCH)/spare_cells.txt
 
 # Equivalence of the patched netlist with the wd RTL, clock gates proved as enables
 $(WD_EQUIV_DIR)/inputs.sha: FORCE | $(FINAL)/final.def
@@ -83,7 +85,12 @@ wd-frozen: $(WD_ECO)/frozen.toml
 	  echo "wd: $(WD_FROZEN) differs from the stage's list; copy $(WD_ECO)/frozen.toml over it"; exit 1; }
 	@echo "wd: $(WD_FROZEN) lists the stage's changed cells"
 
-wd: wd-equivalence wd-frozen $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib) \
+# Floorplan and scan plan check on the patched layout, its utilization judged against the start's
+wd-check: $(FINAL)/final.def
+	python3 scripts/check_plan.py --def $(FINAL)/final.def --settings flow/settings.tcl \
+	  --routed-start $(WD_START)/final/final.def --report $(BUILD)/check_report.txt
+
+wd: wd-equivalence wd-frozen wd-check $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib) \
   $(foreach view,$(MODE_VIEWS),$(FINAL)/$(DESIGN).$(view).sdc)
 
 endif

@@ -44,6 +44,20 @@ report_clock_stage $stage_dir start
 remove_fillers
 global_route -start_incremental
 set db [ord::get_db]
+# The database escapes a bus index inside a cell name, as synthesis writes the register names
+proc database_name {name} {
+  return [regsub -all {([][])} $name {\\\1}]
+}
+proc find_inst {block name} {
+  set inst [$block findInst [database_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    stop_flow "patch: no instance $name"
+  }
+  return $inst
+}
 set patch [open $::env(PATCH)]
 set counts {add 0 connect 0 disconnect 0 remove 0}
 set held_again {}
@@ -56,14 +70,14 @@ while {[gets $patch line] >= 0} {
       if {$master eq "NULL"} {
         stop_flow "patch: no master $field for $name"
       }
-      set inst [odb::dbInst_create $block $master $name]
+      set inst [odb::dbInst_create $block $master [database_name $name]]
       set x0 [expr {round($value * $dbu - [$master getWidth] / 2.0)}]
       set y0 [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
       $inst setLocation $x0 $y0
       $inst setPlacementStatus PLACED
     }
     connect {
-      set inst [$block findInst $name]
+      set inst [find_inst $block $name]
       set term [$inst findITerm $field]
       if {$term eq "NULL"} {
         stop_flow "patch: $name has no pin $field"
@@ -80,7 +94,7 @@ while {[gets $patch line] >= 0} {
       $term connect $net
     }
     disconnect {
-      set term [[$block findInst $name] findITerm $field]
+      set term [[find_inst $block $name] findITerm $field]
       if {[$term getNet] eq "NULL" || [[$term getNet] getName] ne $value} {
         stop_flow "patch: $name/$field is not on $value"
       }
@@ -91,7 +105,7 @@ while {[gets $patch line] >= 0} {
       $term disconnect
     }
     remove {
-      set inst [$block findInst $name]
+      set inst [find_inst $block $name]
       foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net ne "NULL" && [$net isDoNotTouch]} {

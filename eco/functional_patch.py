@@ -10,7 +10,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from metal_edits import (EditError, Design, read_liberty, read_netlist, read_placement, read_chains, write_chains,  # noqa: E402
-                         chain_token, next_element, scan_reach, inverting_scan_flop, cell_kind, distance, centroid)
+                         chain_token, next_element, scan_reach, inverting_scan_flop, cell_kind, distance, centroid,
+                         write_spare_list)
 
 WIDTH = 4096
 ROUNDS = 24
@@ -309,6 +310,8 @@ def main():
     parser.add_argument('--macro-liberty', nargs='+', default=[])
     parser.add_argument('--chains', required=True, help='scan chains of the routed layout')
     parser.add_argument('--chains-out', required=True)
+    parser.add_argument('--spare-list', required=True, help="the placement's list of spares and revision ties")
+    parser.add_argument('--spare-list-out', required=True)
     parser.add_argument('--ties', default=r'u_revision_ties\.')
     parser.add_argument('--prefix', default='eco_wd')
     parser.add_argument('--patch', required=True)
@@ -706,6 +709,18 @@ def run(args, say):
     say(f'patch: {len(new_cells)} logic cells and {len(flop_cells)} registers added '
         f'({", ".join(f"{count} {kind}" for kind, count in Counter(cell_kind(m) for m, _, _ in new_cells.values()).most_common())}), '
         f'{len(rewired)} pins moved to new functions, {len(removed)} cells removed')
+
+    # Revision ties that gain or lose every reader swap their use in the spare list
+    tie_use = {}
+    for name, (master, pins) in old.instances.items():
+        if not old.ties.search(name):
+            continue
+        for pin, net in pins.items():
+            before, after = bool(old.design.readers.get(net)), bool(design.readers.get(net))
+            if before != after:
+                tie_use[name] = 'used' if after else 'open'
+                say(f'revision tie {name} is now {tie_use[name]}')
+    write_spare_list(args.spare_list, args.spare_list_out, tie_use)
 
     write_chains(args.chains_out, text, chains)
     with open(args.patch, 'w') as handle:

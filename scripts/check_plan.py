@@ -131,7 +131,9 @@ class Layout:
             words = statement.split()
             if len(words) < 2 or words[0] != "-":
                 continue
-            self.nets[words[1]] = re.findall(r"\( (\S+) (\S+) \)", statement)
+            # Pins stand ahead of the first property; a routed net's wiring points follow it
+            connections = re.split(r"\s\+\s", statement, 1)[0]
+            self.nets[words[1]] = re.findall(r"\( (\S+) (\S+) \)", connections)
             for layer in re.findall(r"(?:ROUTED|NEW|FIXED) (M\d|Pad)\b", statement):
                 self.layers_used.add(layer)
 
@@ -143,6 +145,7 @@ class PlanCheck:
         self.layout = layout
         self.settings = settings
         self.sizes = sizes
+        self.start = None
         self.failures = []
         self.lines = []
         margin = float(settings["core_margin"])
@@ -169,6 +172,20 @@ class PlanCheck:
             width, height = height, width
         return (item["x"], item["y"], item["x"] + width, item["y"] + height)
 
+    def cell_area(self, layout, problems):
+        cell_area = 0.0
+        for name, item in layout.components.items():
+            if item["master"] not in self.sizes:
+                problems.append("no size for %s" % item["master"])
+                continue
+            if item["status"] == "UNPLACED":
+                problems.append("%s is not placed" % name)
+            width, height = self.sizes[item["master"]]
+            if item["master"].startswith(("FILLER", "DECAP")):
+                continue
+            cell_area += width * height
+        return cell_area
+
     def check_utilization(self):
         problems = []
         cell_area = 0.0
@@ -186,6 +203,9 @@ class PlanCheck:
         utilization = 100.0 * cell_area / ((x1 - x0) * (y1 - y0))
         target = 100.0 * float(self.settings["target_utilization"])
         tolerance = float(self.settings["utilization_tolerance"])
+        # A layout patched on a routed start is judged against the start, since it has no placement of its own
+        if self.start is not None:
+            target = 100.0 * self.cell_area(self.start, problems) / ((x1 - x0) * (y1 - y0))
         if abs(utilization - target) > tolerance:
             problems.append("utilization %.1f%% is not within %.1f of %.1f%%" % (utilization, tolerance, target))
         width, height = x1 - x0, y1 - y0
@@ -520,6 +540,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
     parser.add_argument("--report", help="file for the verdicts")
+    parser.add_argument("--routed-start", help="routed DEF that a patched layout started from")
     arguments = parser.parse_args()
     os.environ.setdefault("FLOW_HOME", "/opt/orfs/flow")
 
@@ -531,6 +552,9 @@ def main():
     print("check_plan: %d components, %d pins, %d nets" % (len(layout.components), len(layout.pins), len(layout.nets)),
           flush=True)
     check = PlanCheck(layout, settings, sizes)
+    if arguments.routed_start:
+        check.start = Layout(arguments.routed_start)
+        print("check_plan: utilization judged against the routed start %s" % arguments.routed_start, flush=True)
     passed = check.run()
     summary = "check_plan: %s" % ("PASS" if passed else "FAIL (%s)" % ", ".join(check.failures))
     print(summary, flush=True)
