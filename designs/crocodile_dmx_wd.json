@@ -28,9 +28,10 @@
              "tests/cases/registers.hex"],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=schedule_full", "+test=spill_and_lane", "+test=bank_skew", "+test=resets",
-                 "+test=enables", "+test=framing_errors", "+test=backpressure", "+test=farend", "+test=registers",
-                 "+test=apb_reset_clocks +case=registers", "+test=error_restarts +case=framing_errors"]
+    "plusargs": ["+test=workload +credit_timeout=64", "+test=schedule_full", "+test=spill_and_lane", "+test=bank_skew",
+                 "+test=resets", "+test=enables", "+test=framing_errors", "+test=backpressure", "+test=farend",
+                 "+test=registers", "+test=apb_reset_clocks +case=registers",
+                 "+test=error_restarts +case=framing_errors"]
   },
   "spec": "doc/plan.rst",
   "model": "models/reference/dmx_model.py",

@@ -376,7 +376,9 @@ m+1 and rises by one in each later cycle while ``CREDIT_OUT`` stays set.
   m+T+2 on, ``ERR_CAUSE.CREDIT_TIMEOUT`` is set, ``ERR_COUNT`` has counted
   the error and ``STATUS.LINK_ERR`` is set. The link then stops as on a
   framing error: link words are dropped, ``fab_in_ready`` stays low and
-  ``ctl_stall`` stays high until initialization.
+  ``ctl_stall`` stays high until initialization. As after any link error,
+  ``fab_in_ready`` falls one cycle after ``LINK_ERR`` is set, in cycle
+  m+T+3.
 - A ``ctl_credit_in`` pulse in the firing cycle or later does not undo the
   error. The first such pulse is taken as the credit of the waiting frame:
   ``CREDIT_OUT`` clears two cycles after it and no ``CREDIT`` cause is set.

@@ -35,6 +35,22 @@ max = 23700
 figure = "power_mw"
 max = 74.0
 
-# The workload runs at the fast grade's period with the watchdog on, as the bench's workload run sets it
+# The workload runs at the fast grade's period with the watchdog on (CREDIT_TIMEOUT 64, above the credit's round trip)
 [power]
-workload = "test=workload +period_ns=0.833"
+workload = "test=workload,credit_timeout=64 +period_ns=0.833"
+
+# Faults in the watchdog, each of which a wd bench run must catch; sign-off's mutant draw puts none in that logic
+[[fault]]
+name = "wd_fires_late"
+patch = "tests/faults/wd_fires_late.patch"
+fails = "bench:run/test=error_restarts,case=framing_errors"
+
+[[fault]]
+name = "wd_count_misses"
+patch = "tests/faults/wd_count_misses.patch"
+fails = "bench:run/test=error_restarts,case=framing_errors"
+
+[[fault]]
+name = "wd_init_clears_limit"
+patch = "tests/faults/wd_init_clears_limit.patch"
+fails = "bench:run/test=registers"

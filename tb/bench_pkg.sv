@@ -33,11 +33,16 @@ package bench_pkg;
   localparam logic [12:0] REG_ERR_COUNT = 13'h018;
   localparam logic [12:0] REG_TX_FRAMES = 13'h01C;
   localparam logic [12:0] REG_RX_FRAMES = 13'h020;
+  localparam logic [12:0] REG_CREDIT_TIMEOUT = 13'h024;
   localparam logic [12:0] TX_TABLE_BASE = 13'h800;
   localparam logic [12:0] RX_TABLE_BASE = 13'h1000;
 
   // Revision: the ID and whether INIT clears ERR_COUNT
-`ifdef CROCODILE_DMX_M1
+`ifdef CROCODILE_DMX_WD
+  localparam string REVISION = "wd";
+  localparam logic [31:0] ID_VALUE = 32'h444D5803;
+  localparam bit INIT_CLEARS_ERR_COUNT = 1'b0;
+`elsif CROCODILE_DMX_M1
   localparam string REVISION = "m1";
   localparam logic [31:0] ID_VALUE = 32'h444D5802;
   localparam bit INIT_CLEARS_ERR_COUNT = 1'b0;
@@ -68,6 +73,7 @@ package bench_pkg;
   localparam int CAUSE_OVERRUN = 6;
   localparam int CAUSE_CREDIT = 7;
   localparam int CAUSE_FAB_LAST = 8;
+  localparam int CAUSE_CREDIT_TIMEOUT = 9;
 
   // Far-end faults
   localparam int FAULT_NONE = 0;
@@ -122,6 +128,8 @@ package bench_pkg;
   bit link_draining = 1'b0;
   // ERR_COUNT as the revision keeps it: framing errors since the last core reset, or since the last INIT
   int expected_err_count = 0;
+  // CREDIT_TIMEOUT as last written; INIT keeps it and a core reset clears it
+  int expected_credit_timeout = 0;
 
   // Records whose 128 beats were taken, waiting for this end's frame
   int sampled_records [$];

@@ -6,6 +6,7 @@ task automatic core_reset_pulse(input string what);
   core_rst_n = 1'b0;
   core_in_reset = 1'b1;
   expected_err_count = 0;
+  expected_credit_timeout = 0;
   link_running = 1'b0;
   ignore_stall = 1'b1;
   restart_components();
@@ -110,7 +111,23 @@ task automatic run_workload();
   loopback = 1'b1;
   restart_link(0, 1'b1, -1, -1, "workload bring-up");
   start_ns = $time;
+`ifdef CROCODILE_DMX_WD
+  // Write CREDIT_TIMEOUT (+credit_timeout, 0 by default) while the first cycle is sampled, so that the figures
+  // do not move with the access
+  fork
+    emulate(0, record_count, 5);
+    begin
+      int timeout = 0;
+      if ($value$plusargs("credit_timeout=%d", timeout))
+        ;
+      write_credit_timeout(32'(timeout), "workload: CREDIT_TIMEOUT");
+      expect_credit_timeout("workload");
+      bench_note($sformatf("workload: CREDIT_TIMEOUT %0d", expected_credit_timeout));
+    end
+  join
+`else
   emulate(0, record_count, 5);
+`endif
   wait_streams(record_count);
   end_ns = $time;
   expect_frame_counters(record_count, "workload");
@@ -377,6 +394,10 @@ task automatic run_resets();
     @(posedge test_tick);
     waited++;
   end
+`ifdef CROCODILE_DMX_WD
+  // A limit well above the credit's round trip at the long link delay below
+  write_credit_timeout(32'h0000_A5A5, "resets: CREDIT_TIMEOUT before INIT");
+`endif
   initialize_block("INIT after traffic");
   u_far.restart();
   expect_registers_after_init(table_slots[near_table], table_slots[far_table], "after INIT");
@@ -422,6 +443,9 @@ task automatic run_resets();
   u_apb.expect_error(1'b0, REG_CTRL, 32'h0, "restart_long_delay: first access after the core reset");
   wait_core_ready(waited);
   expect_registers_after_init(0, 0, "restart_long_delay: after the core reset");
+`ifdef CROCODILE_DMX_WD
+  watch_longest_wait = 0;
+`endif
   late_words = 0;
   late_credits = 0;
   restart_link(17, 1'b1, -1, -1, "restart_long_delay: restart");
@@ -433,6 +457,13 @@ task automatic run_resets();
   wait_streams(2);
   expect_frame_counters(2, "restart_long_delay");
   expect_no_errors("restart_long_delay");
+`ifdef CROCODILE_DMX_WD
+  // With CREDIT_TIMEOUT at 0 the watchdog stays quiet however long the credit takes
+  if (watch_longest_wait < LONG_LINK_DELAY)
+    bench_error($sformatf("restart_long_delay: the longest credit wait was %0d cycles", watch_longest_wait));
+  bench_note($sformatf("restart_long_delay: credits returned up to %0d cycles after their markers with CREDIT_TIMEOUT 0",
+                       watch_longest_wait));
+`endif
   end_check();
 
   // Ends one cycle apart: the far end has sent its frame of cycle 20, which has landed here while this end
@@ -684,6 +715,9 @@ task automatic run_error_restarts();
 
   // A core reset clears ERR_COUNT in every revision
   wait_far_idle("error_restarts, before the core reset");
+`ifdef CROCODILE_DMX_WD
+  write_credit_timeout(32'h0000_1234, "error_restarts, before the core reset");
+`endif
   core_reset_pulse("after two framing errors");
   wait_core_ready(refused);
   u_apb.expect_read(REG_ERR_COUNT, 32'h0, 32'hFFFF_FFFF, "error_restarts, after the core reset: ERR_COUNT");
@@ -694,6 +728,9 @@ task automatic run_error_restarts();
   wait_streams(1);
   expect_frame_counters(1, "error_restarts, traffic after the core reset");
   expect_no_errors("error_restarts, traffic after the core reset");
+`ifdef CROCODILE_DMX_WD
+  run_watchdog_trials();
+`endif
 endtask
 
 task automatic run_backpressure();
@@ -837,7 +874,13 @@ task automatic run_farend();
 endtask
 
 task automatic run_registers();
+`ifdef CROCODILE_DMX_WD
+  logic [12:0] unlisted [0:7] = '{13'h02C, 13'h028, 13'h03C, 13'h100, 13'h400, 13'h7FC, 13'h1800, 13'h1FFC};
+  logic [31:0] timeouts_written [0:6] = '{32'hFFFF_FFFF, 32'h1234_5678, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h0001_0000,
+                                         32'h8000_0001, 32'h0000_FFFF};
+`else
   logic [12:0] unlisted [0:7] = '{13'h024, 13'h028, 13'h03C, 13'h100, 13'h400, 13'h7FC, 13'h1800, 13'h1FFC};
+`endif
   logic [12:0] read_only [0:5] = '{REG_ID, REG_STATUS, REG_ERR_CAUSE, REG_ERR_COUNT, REG_TX_FRAMES, REG_RX_FRAMES};
   int slots_written [0:6] = '{257, 511, 32'h12345, 255, 256, 0, 1};
   int slots_read [0:6] = '{256, 256, 256, 255, 256, 0, 1};
@@ -901,6 +944,14 @@ task automatic run_registers();
   u_apb.expect_error(1'b0, REG_RX_SLOTS, 32'h0, "RX_SLOTS read while RX runs");
   u_apb.expect_error(1'b1, REG_RX_SLOTS, 32'h5, "RX_SLOTS write while RX runs");
 
+`ifdef CROCODILE_DMX_WD
+  // CREDIT_TIMEOUT takes writes while the link runs, keeps bits 15 to 0 and reads 0 above them; the traffic
+  // below runs at the largest limit
+  foreach (timeouts_written[k]) begin
+    write_credit_timeout(timeouts_written[k], "CREDIT_TIMEOUT write while the link runs");
+    expect_credit_timeout($sformatf("after writing %h", timeouts_written[k]));
+  end
+`endif
   emulate(0, record_count, 5);
   wait_streams(record_count);
   expect_frame_counters(record_count, "registers");
@@ -914,6 +965,13 @@ task automatic run_registers();
   u_apb.expect_read(REG_TX_SLOTS, table_slots[0], 32'hFFFF_FFFF, "TX_SLOTS while TX is idle");
   ready_low_expected = 1'b1;
   wait_core(50);
+`ifdef CROCODILE_DMX_WD
+  // INIT keeps CREDIT_TIMEOUT
+  initialize_block("registers: INIT");
+  expect_registers_after_init(table_slots[0], table_slots[0], "registers: after INIT");
+  bench_note($sformatf("CREDIT_TIMEOUT: %0d writes read back, %0d kept through the traffic and INIT",
+                       $size(timeouts_written), expected_credit_timeout));
+`endif
 endtask
 
 // Register values that the APB reset runs keep track of

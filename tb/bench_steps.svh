@@ -49,6 +49,9 @@ task automatic expect_registers_after_init(input int tx_slots, input int rx_slot
   u_apb.expect_read(REG_TX_FRAMES, 32'h0, 32'hFFFF_FFFF, {what, ": TX_FRAMES"});
   u_apb.expect_read(REG_RX_FRAMES, 32'h0, 32'hFFFF_FFFF, {what, ": RX_FRAMES"});
   u_apb.expect_read(REG_STATUS, 32'h43, 32'h7F, {what, ": STATUS"});
+`ifdef CROCODILE_DMX_WD
+  u_apb.expect_read(REG_CREDIT_TIMEOUT, expected_credit_timeout, 32'hFFFF_FFFF, {what, ": CREDIT_TIMEOUT"});
+`endif
 endtask
 
 // After the power-on reset: the first accesses are refused while the core initializes

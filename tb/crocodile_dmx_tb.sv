@@ -226,6 +226,10 @@ module crocodile_dmx_tb;
         limit_ns = 160_000;
       else if (name == "apb_reset_clocks")
         limit_ns = 1_200_000;
+`ifdef CROCODILE_DMX_WD
+      else if (name == "error_restarts")
+        limit_ns = 400_000;
+`endif
     end
     if ($value$plusargs("watchdog_ns=%d", limit_ns))
       ;
@@ -236,6 +240,9 @@ module crocodile_dmx_tb;
   end
 
   `include "bench_steps.svh"
+`ifdef CROCODILE_DMX_WD
+  `include "bench_watchdog.svh"
+`endif
   `include "bench_runs.svh"
 
   initial begin : main

@@ -26,6 +26,10 @@ module far_end (
   int fault_frame = -1;
   // A frame whose landing the bench does not predict
   int optional_frame = -1;
+  // This end's frame, counted from 0 after a restart, whose credit is never returned
+  int withheld_credit = -1;
+  // Frames from this one on reach a stopped link: they are sent, but must not land
+  int dropped_from = -1;
   // Words of a run that no receiver may take as a frame, sent when set
   int junk_words = 0;
   bit junk = 1'b0;
@@ -129,6 +133,8 @@ module far_end (
     fault = FAULT_NONE;
     fault_frame = -1;
     optional_frame = -1;
+    withheld_credit = -1;
+    dropped_from = -1;
     awaiting_credit = 1'b0;
     stopped = 1'b0;
     sent = 0;
@@ -264,7 +270,8 @@ module far_end (
     int record = plan.pop_front();
     int overflow_count;
     bit faulty = (sent == fault_frame) && fault != FAULT_NONE && fault != FAULT_CREDIT;
-    int expectation = faulty ? FRAME_BAD : (sent == optional_frame ? FRAME_MAY_LAND : FRAME_GOOD);
+    bit dropped = dropped_from >= 0 && sent >= dropped_from;
+    int expectation = (faulty || dropped) ? FRAME_BAD : (sent == optional_frame ? FRAME_MAY_LAND : FRAME_GOOD);
     overflow_count = build_frame(record, (faulty && fault == FAULT_OVERRUN) ? 1000 : pack_depth);
     // The model packs against the smallest depth; a frame packed deeper has its own word count
     if (!(faulty && fault == FAULT_OVERRUN) && pack_depth == FAR_TX_DEPTH && overflow_count != far_overflow_words[record])
@@ -272,7 +279,7 @@ module far_end (
                             record, overflow_count, far_overflow_words[record]));
     if (faulty)
       apply_fault(record);
-    frame_good = !faulty;
+    frame_good = !faulty && !dropped;
     rx_frame_records.push_back(record);
     rx_frame_good.push_back(expectation);
     sending = 1'b1;
@@ -300,7 +307,8 @@ module far_end (
         end
         near_marker_cycle.push_back(cycle - 1);
         near_markers++;
-        credit_due.push_back(cycle - 1 + credit_delay + jitter);
+        if (near_markers - 1 != withheld_credit)
+          credit_due.push_back(cycle - 1 + credit_delay + jitter);
       end
     end
     credit_out = 1'b0;

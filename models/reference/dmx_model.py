@@ -22,7 +22,10 @@ CAUSE_BITS = {
     "OVERRUN": 6,
     "CREDIT": 7,
     "FAB_LAST": 8,
+    "CREDIT_TIMEOUT": 9,
 }
+
+CREDIT_TIMEOUT_MAX = 0xFFFF
 
 
 def bank_of(index):
@@ -328,6 +331,53 @@ def lockstep_trace(cycles, rng, far_ahead=False):
     return ends
 
 
+def watchdog_fire(marker, timeout, credits):
+    """Firing cycle of the credit watchdog for a frame whose marker is on pcs_tx in cycle `marker`, or None.
+
+    `timeout` is CREDIT_TIMEOUT and `credits` the cycles of the ctl_credit_in pulses. A pulse from marker + 1 to
+    marker + timeout - 1 returns the credit in time; a pulse in the marker's own cycle is the previous frame's.
+    """
+    if not 0 <= timeout <= CREDIT_TIMEOUT_MAX:
+        raise ValueError(f"CREDIT_TIMEOUT {timeout} out of range")
+    if timeout == 0:
+        return None
+    if any(marker < credit < marker + timeout for credit in credits):
+        return None
+    return marker + timeout
+
+
+def watchdog_self_test():
+    """The firing rule at its boundaries, with the limits and credit delays that the bench's trials use."""
+    marker = 1000
+    cases = [
+        (10, [marker + 9], None),
+        (10, [marker + 10], marker + 10),
+        (10, [marker + 10, marker + 15], marker + 10),
+        (10, [], marker + 10),
+        (40, [marker + 80], marker + 40),
+        (10, [marker], marker + 10),
+        (10, [marker, marker + 1], None),
+        (1, [marker + 1], marker + 1),
+        (1, [], marker + 1),
+        (2, [marker + 1], None),
+        (0, [], None),
+        (0, [marker + 70000], None),
+        (64, [marker + 6], None),
+        (CREDIT_TIMEOUT_MAX, [], marker + CREDIT_TIMEOUT_MAX),
+        (CREDIT_TIMEOUT_MAX, [marker + CREDIT_TIMEOUT_MAX - 1], None),
+    ]
+    for timeout, credits, expected in cases:
+        fire = watchdog_fire(marker, timeout, credits)
+        assert fire == expected, f"limit {timeout}, credits {credits}: fires at {fire}, expected {expected}"
+    for bad in (-1, CREDIT_TIMEOUT_MAX + 1):
+        try:
+            watchdog_fire(marker, bad, [])
+        except ValueError:
+            continue
+        raise AssertionError(f"limit {bad} accepted")
+    assert CAUSE_BITS["CREDIT_TIMEOUT"] == 9
+
+
 def random_value(rng, old):
     value = rng.getrandbits(32)
     while value == old:
@@ -378,3 +428,5 @@ def self_test(seed=1):
 
     for trial in range(20):
         lockstep_trace(6, random.Random(trial), far_ahead=bool(trial & 1))
+
+    watchdog_self_test()
