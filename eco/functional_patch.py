@@ -318,6 +318,8 @@ def main():
     parser.add_argument('--netlist-out', required=True)
     parser.add_argument('--log', required=True)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--verify', action='store_true',
+                        help='only compare: fail if any compare point of the netlist differs from the synthesis')
     args = parser.parse_args()
     log = []
 
@@ -436,6 +438,11 @@ def run(args, say):
     for reason, count in sorted(decided.items()):
         say(f'compare points: {count} {reason}')
     say(f'changed compare points: {len(changed)}: {", ".join(f"{kind} {name}" for kind, name in changed)}')
+    if args.verify:
+        if changed or added_flops:
+            raise EditError(f'{len(changed)} compare points differ from the synthesis')
+        say(f'verified: every one of {len(new_points)} compare points equals the synthesis')
+        return
 
     # Nets of the routed netlist by signature, for reuse
     by_signature = {}
@@ -499,9 +506,8 @@ def run(args, say):
                     raise EditError(f'revision tie {name} is not in the routed netlist')
                 net_map[net] = target[0]
                 return target[0]
-        key = signature(1, net)
-        if key in by_signature:
-            net_map[net] = by_signature[key]
+        if net in anchors:
+            net_map[net] = anchors[net]
             return net_map[net]
         if net in new_sources and new_sources[net] in old_by_variable:
             net_map[net] = old_by_variable[new_sources[net]]
@@ -523,6 +529,54 @@ def run(args, say):
         new_cells[cell] = (new.design.master(name), pins, unit)
         copied[cell] = name
         return output
+
+    # Anchors: routed nets whose patterns equal a synthesis net of the changed cones, each then proved equal exactly,
+    # since two functions can agree on every pattern and differ on a rare input such as one register address
+    cone_nets, stack = set(), [point_net(new, new_points[key]) for key in changed]
+    while stack:
+        net = stack.pop()
+        if net in cone_nets:
+            continue
+        cone_nets.add(net)
+        source = new.design.driver.get(net)
+        if net in new_sources or source is None or source[0].startswith('=') or not new.design.is_logic(source[0]):
+            continue
+        stack.extend(new.design.inputs(source[0]).values())
+    candidates = []
+    for net in sorted(cone_nets):
+        if net in new_sources and new_sources[net][0].startswith('tie:'):
+            continue
+        if new.design.constant(net) is not None and net not in new_sources:
+            continue
+        if support_variables(new, new_sources, net) & fresh:
+            continue
+        match = by_signature.get(signature(1, net))
+        if match is not None:
+            candidates.append((match, net))
+    anchors, wide_pairs, proved = {}, [], Counter()
+    for old_net, new_net in candidates:
+        union = sorted(support_variables(old, old_sources, old_net) | support_variables(new, new_sources, new_net))
+        if len(union) <= EXHAUSTIVE_LIMIT:
+            columns, full = exhaustive_columns(len(union))
+            values = dict(zip(union, columns))
+            if Evaluator(old, old_sources, values, full).value(old_net) == \
+                    Evaluator(new, new_sources, values, full).value(new_net):
+                anchors[new_net] = old_net
+                proved['by truth table'] += 1
+            else:
+                proved['refused by truth table'] += 1
+        else:
+            wide_pairs.append((old_net, new_net))
+    if wide_pairs:
+        writer = SmtWriter([(old, old_sources), (new, new_sources)])
+        for (old_net, new_net), differ in zip(wide_pairs, solve_points(wide_pairs, writer, args.log + '.anchors.smt2')):
+            if differ:
+                proved['refused by the solver'] += 1
+            else:
+                anchors[new_net] = old_net
+                proved['by the solver'] += 1
+    say(f'anchors: {len(cone_nets)} nets in the changed cones, {len(candidates)} with a routed net of equal patterns; '
+        + ', '.join(f'{count} {how}' for how, count in sorted(proved.items())))
 
     sys.setrecursionlimit(100000)
     rewired = []
