@@ -293,6 +293,64 @@ The emulator fabric has these duties:
   ``fab_in_ready`` rises. The block takes nothing before that, and the
   steps are given in *Crocodile-DMX interface*, section *Restart sequence*.
 
+Revision wd
+-----------
+
+Revision wd is the low-power derivative with a credit watchdog. It is made
+by a functional ECO on the low-power derivative's routed database: the
+watchdog's cells are placed in free sites, and the pins, the outline, the
+place of every cell of the low-power derivative and its clock tree are kept.
+Its sign-off holds these against the low-power derivative's final DEF. wd is
+therefore a drop-in for the low-power derivative and for the compact
+derivative: the same die, pins, layers, pin shapes, straps and feed points,
+and the same port budgets at 0.833 ns. The chip needs no change of
+floorplan, routing or grid to take it. Its timing, power and insertion
+delay are those of its own views in the ``wd/`` folder.
+
+.. wd figures: from run RNN
+
+Firmware sees the changes below. Every other register and every sequence of
+*Crocodile-DMX interface* stays as in the low-power derivative. While
+``CREDIT_TIMEOUT`` is 0, which is its reset value, wd behaves as the
+low-power derivative cycle for cycle, apart from the ``ID`` byte and the
+access to 0x024, so firmware written for the earlier revisions runs
+unchanged.
+
+.. list-table:: Registers of revision wd that differ from the low-power derivative
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Address
+     - Register
+     - In revision wd
+   * - 0x000
+     - ``ID``
+     - reads ``0x444D5803`` (revision byte 0x03)
+   * - 0x014
+     - ``ERR_CAUSE``
+     - bit 9 ``CREDIT_TIMEOUT`` is set when the watchdog fires. The error
+       is counted by ``ERR_COUNT`` and sets ``STATUS.LINK_ERR``, and the
+       link stops as on a framing error until you initialize it with
+       ``CTRL.INIT``
+   * - 0x024
+     - ``CREDIT_TIMEOUT``
+     - new, RW, bits 15 to 0: the number of core cycles that a frame may
+       wait for its credit, 0 (the watchdog is off) to 65,535. Reset value
+       0. ``INIT`` keeps it, and a core reset clears it
+
+On every earlier revision an access to 0x024 gets ``PSLVERR``. Firmware can
+therefore tell wd either from the revision byte of ``ID`` or by reading
+0x024 and checking that the access completes without ``PSLVERR``. The
+limit is counted from the cycle after this end's marker, so it must cover
+the whole credit round trip: the link's latency to the far end, the far
+end's 7 cycles to return the credit, and the latency of the credit's way
+back. A smaller value stops a healthy link. The exact firing cycle is given
+in *Crocodile-DMX interface*, section *Credit watchdog*.
+
+The ``wd/`` hand-off folder holds the same files as ``lp/``, and two more
+that record the ECO, both listed in ``MANIFEST.csv``: ``eco_report.txt``,
+the report of the ECO stage, and ``patch.tsv``, the patch that it applied.
+
 Scan
 ----
 
@@ -318,10 +376,10 @@ are listed in ``scan_chains.txt`` of each hand-off folder.
 Hand-off views
 --------------
 
-Six revisions are delivered, the base at 1.02 GHz, the stepping at
+Seven revisions are delivered, the base at 1.02 GHz, the stepping at
 1.06 GHz, revision m1 at 1.06 GHz, and the fast grade, the compact
-derivative and the low-power derivative at 1.20 GHz, each as one folder of
-views. ``make handoff`` writes the views of
+derivative, the low-power derivative and revision wd at 1.20 GHz, each as
+one folder of views. ``make handoff`` writes the views of
 each routed database and then copies them into its folder under
 ``build/crocodile_dmx/handoff/``. The layouts that sign-off reads stay where
 the flow writes them, and the folders hold copies of them.
@@ -369,6 +427,13 @@ the flow writes them, and the folders hold copies of them.
        the compact derivative's die, pins and pin shapes, its own netlist,
        placement, clock tree and routing (section *Low-power derivative*
        under *Pins*)
+   * - ``wd/``
+     - Revision wd, 1.20 GHz
+     - 0.833 ns
+     - The low-power derivative with the credit watchdog added by a
+       functional ECO on its routed database (``ID`` 0x444D5803); its
+       pins, outline, placement and clock tree, with the added cells in
+       free sites (section *Revision wd*)
 
 The folders hold the same files:
 

@@ -1,6 +1,6 @@
-# Hand-off views of the six revisions
+# Hand-off views of the seven revisions
 
-.PHONY: step views fast-views compact-views lp-views handoff handoff-base handoff-released check-released-layouts check-released-layouts-bad check-abstract check-abstract-bad
+.PHONY: step views fast-views compact-views lp-views wd-views handoff handoff-base handoff-released check-released-layouts check-released-layouts-bad check-abstract check-abstract-bad
 
 # Core clock of the revision that the flow builds: the base, or a variant's period from its own include
 FLOW_PERIOD ?= 980
@@ -64,13 +64,14 @@ handoff_files = $(1)/final.gds:$(DESIGN).gds:layout:: $(1)/final.def:$(DESIGN).d
     $(1)/$(DESIGN).$(mode).$(corner).sdc:$(DESIGN).$(mode).$(corner).sdc:constraints:$(corner):$(mode))) \
   $(2):scan_chains.txt:scan::shift $(1)/spare_map.csv:spare_map.csv:spares::
 
-# Copy a revision's views into its folder and list them with their checksums
+# Copy a revision's views into its folder and list them with their checksums; a fourth argument adds entries of
+# the same form
 define handoff_folder
 	@echo "hand-off folder $(HANDOFF)/$(1)"
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	@commit=$$(cat $(HANDOFF)/commit.txt); \
 	echo "file,revision,commit,view,corner,mode,sha256" > $(HANDOFF)/$(1)/manifest.new; \
-	for entry in $(call handoff_files,$(2),$(3)); do \
+	for entry in $(call handoff_files,$(2),$(3)) $(4); do \
 	  IFS=:; set -- $$entry; unset IFS; \
 	  cp $$1 $(HANDOFF)/$(1)/$$2 || exit 1; \
 	  sum=$$(sha256sum $(HANDOFF)/$(1)/$$2 | cut -d ' ' -f 1); \
@@ -129,21 +130,36 @@ lp-views:
 $(HANDOFF)/lp/MANIFEST.csv: $(HANDOFF)/commit.txt lp-views
 	$(call handoff_folder,lp,$(LP)/final,$(LP)/cts/scan_chains.txt)
 
-# The base and the two revisions made from its database, then the five revisions of release 1.3
+# Revision wd is the low-power derivative's routed database after the watchdog's functional ECO; its make builds lp's
+# layout first. The ECO stage writes the chains that it kept, and the folder also holds the ECO's report and the
+# patch that it applied.
+WD := build/$(DESIGN)/wd
+WD_MAKE = $(MAKE) --no-print-directory VARIANT=wd
+WD_RECORD := $(WD)/eco/report.txt:eco_report.txt:eco:: $(WD)/patch/patch.tsv:patch.tsv:eco::
+
+wd-views:
+	@$(WD_MAKE) wd
+
+$(HANDOFF)/wd/MANIFEST.csv: $(HANDOFF)/commit.txt wd-views
+	$(call handoff_folder,wd,$(WD)/final,$(WD)/eco/scan_chains.txt,$(WD_RECORD))
+
+# The base and the two revisions made from its database, then the six revisions of release 1.4
 BASE_FOLDERS := $(HANDOFF)/base/MANIFEST.csv $(HANDOFF)/step/MANIFEST.csv $(HANDOFF)/m1/MANIFEST.csv
-RELEASED_FOLDERS := $(BASE_FOLDERS) $(HANDOFF)/fast/MANIFEST.csv $(HANDOFF)/compact/MANIFEST.csv
+RELEASED_FOLDERS := $(BASE_FOLDERS) $(HANDOFF)/fast/MANIFEST.csv $(HANDOFF)/compact/MANIFEST.csv \
+  $(HANDOFF)/lp/MANIFEST.csv
 handoff-base: $(BASE_FOLDERS)
 handoff-released: $(RELEASED_FOLDERS)
-handoff: $(RELEASED_FOLDERS) $(HANDOFF)/lp/MANIFEST.csv
+handoff: $(RELEASED_FOLDERS) $(HANDOFF)/wd/MANIFEST.csv
 
-# The hand-off DEFs of the five revisions of release 1.3 stay as its release run R18 wrote them: the SHA-256 sums in
-# runs/release_1.3_layouts.sha256 are those of the DEFs in R18's hand-off folders, under this checkout's paths. The
-# four of release 1.2 equal run R14's (runs/release_1.2_layouts.sha256).
-RELEASED_LAYOUTS := runs/release_1.3_layouts.sha256
+# The hand-off DEFs of the six revisions of release 1.4 stay as its release run R24 wrote them: the SHA-256 sums in
+# runs/release_1.4_layouts.sha256 are those of the DEFs in R24's hand-off folders, under this checkout's paths. The
+# five of release 1.3 equal run R18's (runs/release_1.3_layouts.sha256), and the four of release 1.2 run R14's
+# (runs/release_1.2_layouts.sha256).
+RELEASED_LAYOUTS := runs/release_1.4_layouts.sha256
 check-released-layouts: $(RELEASED_FOLDERS)
 	sha256sum --strict --check $(RELEASED_LAYOUTS)
 
-# The check must fail where the base's DEF is another file, and name that file's sum as wrong; the other four DEFs
+# The check must fail where the base's DEF is another file, and name that file's sum as wrong; the other five DEFs
 # need not exist, as in CI
 check-released-layouts-bad:
 	@mkdir -p $(BUILD)
@@ -161,8 +177,8 @@ CHECK_ABSTRACT = python3 scripts/check_abstract.py --settings flow/settings.tcl
 
 check-abstract: handoff
 	@status=0; \
-	for revision in base step m1 fast compact lp; do \
-	  variant=$$(case $$revision in compact|lp) echo $$revision;; esac); \
+	for revision in base step m1 fast compact lp wd; do \
+	  variant=$$(case $$revision in compact|lp|wd) echo $$revision;; esac); \
 	  FLOW_VARIANT=$$variant $(CHECK_ABSTRACT) $(HANDOFF)/$$revision/$(DESIGN).lef \
 	    --netlist $(HANDOFF)/$$revision/$(DESIGN).v || status=1; \
 	done; \

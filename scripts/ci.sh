@@ -58,6 +58,8 @@ step "sign-off design and bench of revision m1" \
   signoff_step signoff/crocodile_dmx_m1.toml build/signoff/ci_function_m1 --only design,bench
 step "sign-off planted faults of revision m1" \
   signoff_step signoff/crocodile_dmx_m1.toml build/signoff/ci_faults_m1 --only faults
+step "sign-off design and bench of revision wd" \
+  signoff_step signoff/crocodile_dmx_wd.toml build/signoff/ci_function_wd --only design,bench
 step "flow through placement" make place
 
 # The early sign-offs (as make early runs them) go in two lanes beside the other checks, each once its placement has
@@ -127,7 +129,7 @@ step "equivalence of the low-power derivative's placed netlist with the m1 RTL" 
 step "scan shift through every chain of the low-power derivative's placed netlist" \
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/lp/place/place.v SCAN_CHAINS=build/crocodile_dmx/lp/place/scan_chains.txt
 step "early sign-off of the low-power derivative's placed layout" early_done lp
-step "the release 1.3 layout check fails on another DEF" make check-released-layouts-bad
+step "the release 1.4 layout check fails on another DEF" make check-released-layouts-bad
 
 wait
 if [ ${failed} -ne 0 ]; then
