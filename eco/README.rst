@@ -806,3 +806,79 @@ Limitations of m1
   hold of such a revision rests on sign-off.
 - The timing of m1 rests on the router's estimate until sign-off times its
   hand-off views.
+
+Functional patch of revision wd
+-------------------------------
+
+Revision wd is the low-power derivative's routed layout with the credit
+watchdog of the interface document added (RV-26). The change is taken as a
+block near tapeout takes one: a patch derived from the RTL change and
+applied to the routed database, with lp's flow never run again. ``make
+VARIANT=wd wd`` runs every step below; the plan's section *Revision wd*
+gives the reasons, and run R25 the figures.
+
+1. Synthesis of the wd RTL (``CROCODILE_DMX_WD`` over lp's switches) with
+   lp's settings. Its netlist is the source of the patch only.
+2. ``functional_patch.py`` reads that netlist and lp's final netlist, DEF
+   and scan chains. Registers, clock gates and macros keep their names in
+   both, so every register input, clock gate enable, macro input and output
+   port is a compare point. Each is settled on random and biased patterns
+   first, then exactly: by truth table up to 20 inputs, by the solver
+   (``z3``) above that. A point that reads a new register is changed by
+   definition.
+3. Each changed point takes the synthesis's cone, copied cell by cell down
+   to the nets whose function lp already carries. Such a net is found by its
+   patterns and used only once proved equal, by truth table or the solver
+   (four candidates were refused in run R25). Copies are named in their
+   unit's hierarchy (``u_config_regs.eco_wd_cell_N``), new flops keep the
+   RTL's register names and become ``SDFHx1`` scan flops, and cells that
+   nothing reads any longer are removed.
+4. Each new flop joins the clock leaf of the nearest lp register that the
+   synthesis clocks from the same net, and follows the nearest chain flop of
+   that leaf in its chain; the chain file is written for the patched
+   netlist. Revision ties whose readers move swap their use in the spare
+   list.
+5. The script writes ``patch.tsv`` (one row for each cell added or removed
+   and each pin connected or disconnected, with its reason), the patched
+   netlist and the chain file. ``make VARIANT=wd wd-patch`` then compares the
+   patched netlist with the synthesis once more at every point
+   (``--verify``), and ``wd-patch-bad`` shows that comparison failing on a
+   netlist with one register input moved.
+6. ``functional_apply.tcl`` reads lp's routed database, removes the fill,
+   applies the rows, and legalizes the new cells with every lp cell locked.
+   It repairs slew, setup and hold with every lp cell and every net whose
+   pins did not change held, destroys the wires of the nets whose pins
+   changed, routes those incrementally, fills, and writes ``final.odb``,
+   ``final.def`` and ``final.v``. It fails on a router violation or a share
+   of changed lp cells over 3% (``eco_budget_share``).
+7. ``frozen_except.py`` writes ``signoff/crocodile_dmx_wd_frozen.toml`` from
+   the stage's ``patch_cells.tsv``: the added flops, which are new clock tree
+   sinks, and each lp cell removed, moved or resized, with its reason.
+   ``wd-frozen`` fails when the committed file differs from the stage's.
+8. The hand-off views are written as lp's, and the equivalence checker
+   proves the final netlist equal to the wd RTL and, with the watchdog held
+   off, to lp's final netlist (``tools/start_equivalence.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File in ``build/crocodile_dmx/wd``
+     - Contents
+   * - ``patch/patch.tsv``, ``patch/patch.log``, ``patch/verify.log``
+     - the patch, its derivation and the second comparison
+   * - ``patch/patched.v``, ``patch/scan_chains.txt``, ``patch/spare_cells.txt``
+     - the patched netlist, its chains and the spare list
+   * - ``eco/``
+     - the routed database, DEF and netlist, ``patch_cells.tsv``,
+       ``patch_summary.txt``, ``rerouted_nets.txt``, timing and clock
+       reports before and after, and ``report.txt``
+   * - ``equivalence/``, ``equivalence_lp/``
+     - the two equivalence jobs and their logs
+
+Limitations of the patch: it copies a whole cone below a changed point
+where no proved routed net carries the function, so it removes and adds
+more cells than a change made by hand; it never takes a spare cell; it
+handles registers added, not registers removed: it refuses a synthesis
+that has a clock gate lp lacks or lacks a register of lp.
+

@@ -331,3 +331,13 @@ without the macros.
      - 0
      - 0
      - 9,038 / 9,038 / 9,038 / 9,018 / 8,910 / 9,272
+   * - R25 wd
+     - 80b2c24 (layout), 6b22cca (sign-off)
+     - revision wd by functional patch on R23/R24's lp layout, sign-off with --record, SIGNOFF PASS, 72.97 mW, 0.93% of lp's cells changed
+     - 0.833
+     - +23.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 9,302

@@ -119,3 +119,23 @@ crocodile_dmx-step,setup_slack_ns,0.042191
 crocodile_dmx-step,synth_cells,42875
 crocodile_dmx-step,timed_endpoints,60366
 crocodile_dmx-step,wire_length_um,491243
+crocodile_dmx-wd,bench_credit_latency_cycles,6
+crocodile_dmx-wd,bench_cycles,12993
+crocodile_dmx-wd,bench_link_rx_words_per_cycle,1
+crocodile_dmx-wd,bench_link_tx_words_per_cycle,1
+crocodile_dmx-wd,bench_skew_stall_cycles,119
+crocodile_dmx-wd,bench_workload_end_ns,12415
+crocodile_dmx-wd,bench_workload_start_ns,8464
+crocodile_dmx-wd,cell_area_um2,9302.14
+crocodile_dmx-wd,core_area_um2,22287.7
+crocodile_dmx-wd,die_area_um2,23679.2
+crocodile_dmx-wd,excepted_endpoints,6204
+crocodile_dmx-wd,exceptions,20
+crocodile_dmx-wd,hold_slack_ns,0.00897
+crocodile_dmx-wd,max_delays_ns,10.833
+crocodile_dmx-wd,period_ns,0.833
+crocodile_dmx-wd,power_mw,72.9673
+crocodile_dmx-wd,setup_slack_ns,0.023097
+crocodile_dmx-wd,synth_cells,47209
+crocodile_dmx-wd,timed_endpoints,60611
+crocodile_dmx-wd,wire_length_um,509298
