@@ -849,8 +849,13 @@ gives the reasons, and run R25 the figures.
    It repairs slew, setup and hold with every lp cell and every net whose
    pins did not change held, destroys the wires of the nets whose pins
    changed, routes those incrementally, fills, and writes ``final.odb``,
-   ``final.def`` and ``final.v``. It fails on a router violation or a share
-   of changed lp cells over 3% (``eco_budget_share``).
+   ``final.def`` and ``final.v``. Each step ends in a database of its own
+   (``1_placed.odb``, ``2_repaired.odb``, ``3_routed.odb``, then
+   ``final.odb``) for inspection; the incremental global route spans the
+   steps in memory and is not held in a database, so the stage reruns whole
+   from lp's database.
+   It fails on a router violation or a share of changed lp cells over 3%
+   (``eco_budget_share``).
 7. ``frozen_except.py`` writes ``signoff/crocodile_dmx_wd_frozen.toml`` from
    the stage's ``patch_cells.tsv``: the added flops, which are new clock tree
    sinks, and each lp cell removed, moved or resized, with its reason.
@@ -870,7 +875,7 @@ gives the reasons, and run R25 the figures.
    * - ``patch/patched.v``, ``patch/scan_chains.txt``, ``patch/spare_cells.txt``
      - the patched netlist, its chains and the spare list
    * - ``eco/``
-     - the routed database, DEF and netlist, ``patch_cells.tsv``,
+     - the step databases, the routed database, DEF and netlist, ``patch_cells.tsv``,
        ``patch_summary.txt``, ``rerouted_nets.txt``, timing and clock
        reports before and after, and ``report.txt``
    * - ``equivalence/``, ``equivalence_lp/``

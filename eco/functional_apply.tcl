@@ -12,6 +12,16 @@ set dbu [$block getDefUnits]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $place_dont_use_cells
 
+# Each step ends in a database of its own, for inspection and as the record of the step. The incremental global
+# route spans the steps in memory and is not held in a database, so the stage always runs whole from its start.
+set checkpoint_count 0
+proc checkpoint {step} {
+  global stage_dir checkpoint_count
+  incr checkpoint_count
+  write_db $stage_dir/${checkpoint_count}_$step.odb
+  puts "patch: checkpoint ${checkpoint_count}_$step.odb"
+}
+
 # Record the start: every instance with its master and place, and every net with its pins
 set base {}
 foreach inst [$block getInsts] {
@@ -148,6 +158,7 @@ proc unlock_start {block base} {
 lock_start $block $base
 detailed_placement
 unlock_start $block $base
+checkpoint placed
 
 # Route the changed nets globally, so that the repairs see their wires
 global_route -end_incremental
@@ -194,6 +205,7 @@ lock_start $block $base
 detailed_placement
 unlock_start $block $base
 check_placement -verbose
+checkpoint repaired
 
 # Destroy the wires of the nets whose pins changed, and route them again
 set rerouted {}
@@ -214,6 +226,7 @@ set_thread_count $route_threads
 detailed_route -output_drc $stage_dir/patch_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "patch: $violations violations after the incremental route"
+checkpoint routed
 filler_placement $fill_cells
 global_connect
 
