@@ -378,17 +378,26 @@ if {[dict size $revision_bits] != $revision_width} {
 if {![info exists tie_pair_reach]} {
   set tie_pair_reach {40 8}
 }
+# Before legalization a cell's y lies between rows: the nearest row gives the orientation then, and the pair is
+# found again on the legal sites afterwards
 proc row_orient {y} {
   global block
+  set best ""
+  set best_distance ""
   foreach row [$block getRows] {
-    if {[lindex [$row getOrigin] 1] == $y} {
-      return [$row getOrient]
+    set distance [expr {abs([lindex [$row getOrigin] 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
     }
   }
-  stop_flow "no row at y $y"
+  if {$best eq ""} {
+    stop_flow "no row for y $y"
+  }
+  return [$best getOrient]
 }
 
-proc pair_ties {} {
+proc pair_ties {{legal 0}} {
   global block revision_bits site_step row_step tie_pair_reach
   lassign $tie_pair_reach reach_sites reach_rows
   set fixed {}
@@ -398,6 +407,7 @@ proc pair_ties {} {
       lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  set paired {}
   dict for {bit pair} $revision_bits {
     set used [dict get $pair used]
     set open [dict get $pair open]
@@ -427,7 +437,19 @@ proc pair_ties {} {
         set left [expr {$moved ? min($used_x, $side_x) : $side_x}]
         set right [expr {$moved ? max($used_x + $used_width, $side_x + $open_width) : $side_x + $open_width}]
         if {![fits $left $used_y $right $top]} continue
+        # On legal sites, a tie that stays must not sit under a pair placed before it in this pass; before
+        # legalization the legalizer parts such cells
         set clear 1
+        if {$legal && !$moved} {
+          foreach box $paired {
+            lassign $box x0 y0 x1 y1
+            if {$used_x < $x1 && $x0 < $used_x + $used_width && $used_y < $y1 && $y0 < $top} {
+              set clear 0
+              break
+            }
+          }
+          if {!$clear} continue
+        }
         foreach box $fixed {
           lassign $box x0 y0 x1 y1
           if {$left < $x1 && $x0 < $right && $used_y < $y1 && $y0 < $top} {
@@ -462,6 +484,7 @@ proc pair_ties {} {
       foreach inst [list $used $open] {
         set box [$inst getBBox]
         lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend paired [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
@@ -473,7 +496,7 @@ detailed_placement
 # legalizer moves the cells under it instead of parting it; a spare can take the open tie's site otherwise
 set hold_pairs [expr {[info exists hold_tie_pairs] && $hold_tie_pairs}]
 if {$hold_pairs} {
-  pair_ties
+  pair_ties 1
   dict for {bit pair} $revision_bits {
     foreach inst [dict values $pair] {
       $inst setPlacementStatus FIRM
