@@ -14,7 +14,10 @@ in exactly two points: the revision byte of ``ID`` and the clearing of
 low-power derivatives have m1's function. Revision wd is made from the
 low-power derivative's layout by a functional change, and adds a credit
 watchdog to m1's function (register ``CREDIT_TIMEOUT`` and the cause
-``CREDIT_TIMEOUT``) with its own revision byte.
+``CREDIT_TIMEOUT``) with its own revision byte. Revision p512 has wd's
+function for 512 signal words instead of 1,024, for the sixteen-port link
+chip. Where p512 differs, this page says so in place, and *Revisions* lists
+the points.
 
 Ports
 -----
@@ -34,7 +37,8 @@ from ``scan_out`` in shift mode.
    * - ``core_clk``
      - in
      -
-     - Core clock, 0.980 ns (base) or 0.943 ns (stepping)
+     - Core clock, 0.980 ns (base), 0.943 ns (stepping and m1) or
+       0.833 ns (fast grade, compact and low-power derivatives, wd and p512)
    * - ``core_rst_n``
      - in
      - async
@@ -60,7 +64,7 @@ from ``scan_out`` in shift mode.
    * - ``fab_in_last``
      - in
      - core
-     - Marks beat 127 of an emulation cycle
+     - Marks the last beat of an emulation cycle (see *Fabric input*)
    * - ``fab_in_ready``
      - out
      - core
@@ -76,7 +80,7 @@ from ``scan_out`` in shift mode.
    * - ``fab_out_last``
      - out
      - core
-     - Marks beat 127
+     - Marks the last beat of the stream-out
    * - ``fab_out_ready``
      - in
      - core
@@ -171,38 +175,42 @@ Timing at the ports
    * - ``apb_*``
      - 4 ns of the 10 ns APB period
 
-Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. Both
-clocks run at 10 ns in scan shift.
+The shares are the same in every revision, p512 included, and apply to the
+revision's own period. Every port is driven by a ``BUFx4_ASAP7_75t_L`` and
+loaded with 5 fF. Both clocks run at 10 ns in scan shift.
 
 Fabric input
 ------------
 
-An emulation cycle is 128 beats, in order from beat 0. A beat is taken on
-each rising edge with ``fab_in_valid`` and ``fab_in_ready`` both high.
-``fab_in_ready`` is low:
+An emulation cycle is 128 beats, in order from beat 0, and its last beat is
+beat 127. In revision p512 the partition has words 0 to 511, so a cycle is
+64 beats and its last beat is beat 63. A beat is taken on each rising edge
+with ``fab_in_valid`` and ``fab_in_ready`` both high. ``fab_in_ready`` is
+low:
 
 - while the core is in reset or initializing;
 - while the transmit side is not running, that is while ``CTRL.TX_EN`` is
   clear, while TX is idle or while the scheduled map is being built after
   ``CTRL.TX_EN`` was set;
-- from the cycle after beat 127 has been taken until the marker of that
+- from the cycle after the last beat has been taken until the marker of that
   cycle's frame has been sent;
 - while the link has stopped on an error (``STATUS.LINK_ERR``).
 
 The block counts beats itself. ``fab_in_last`` is only checked: when it is
-high on any beat but 127, or low on beat 127, ``ERR_CAUSE.FAB_LAST`` is set
-and the beat is taken as the block counts it. Words are compared as 32-bit
-values with the block's shadow copy, which holds zeros after
-initialization.
+high on any beat but the last, or low on the last beat,
+``ERR_CAUSE.FAB_LAST`` is set and the beat is taken as the block counts it.
+Words are compared as 32-bit values with the block's shadow copy, which
+holds zeros after initialization.
 
 Fabric output
 -------------
 
 After a frame of the far end has been committed, the block streams the whole
-committed state out in 128 beats, beat 0 first, with ``fab_out_last`` on beat
-127. ``fab_out_valid`` stays high once set until the beat is taken; the data
-holds while ``fab_out_ready`` is low. Word w of the stream is the value of
-word w of the far end's partition in the emulation cycle of that frame.
+committed state out in as many beats as an emulation cycle has (64 in p512),
+beat 0 first, with ``fab_out_last`` on the last beat. ``fab_out_valid`` stays
+high once set until the beat is taken; the data holds while
+``fab_out_ready`` is low. Word w of the stream is the value of word w of the
+far end's partition in the emulation cycle of that frame.
 
 Frame n of the far end (the frame of its emulation cycle n) is streamed out
 only once all of these hold:
@@ -210,7 +218,7 @@ only once all of these hold:
 - frame n has landed, and all its entries have been written to the receive
   banks;
 - the stream-out of frame n-1 has finished;
-- this end has taken beat 127 of its own emulation cycle n.
+- this end has taken the last beat of its own emulation cycle n.
 
 The last rule keeps the far end's values of cycle n from reaching this
 partition before it has stepped past cycle n-1 (see the plan, *Lockstep
@@ -253,6 +261,12 @@ Lane i (bits 32i+31 to 32i) of the link word carries the selected word, or
 zero where its valid bit is clear. The word's current value is sent whether
 it changed or not.
 
+In revision p512 the row is bits 9b+5 to 9b. Bit 9b+6 is stored and read
+back like the rest of the entry, but the hardware ignores it, so an entry
+whose row field is 64 or more addresses row (field mod 64). The TX side
+sends that row and the RX side writes it, so both ends of a p512 link treat
+the entry alike. Write rows below 64.
+
 Overflow link word
 ~~~~~~~~~~~~~~~~~~
 
@@ -270,7 +284,9 @@ Overflow link word
 
 An overflow word holds at most two words of any one bank (bank =
 ``index[2:1]``). Its slots hold the words in ascending lane order (lane =
-``index[2:0]``), one word for each granted change FIFO.
+``index[2:0]``), one word for each granted change FIFO. Revision p512 keeps
+the 10-bit index field and sends indices below 512 only, so bit 9 of every
+index it sends is zero.
 
 The change FIFOs are granted in ring order. Each overflow word grants the
 first FIFOs, counted from a ring pointer, that hold a word and whose bank has
@@ -298,7 +314,9 @@ Marker
      - frame sequence number, 0 for the first frame after initialization,
        then counting up by one and wrapping at 65,535
    * - 15 to 0
-     - number of overflow link words in this frame
+     - number of overflow link words in this frame, at most 1,024 (512 in
+       p512), because each carries at least one word and a frame sends a
+       word at most once
 
 Receive checks
 ~~~~~~~~~~~~~~
@@ -332,6 +350,22 @@ equal the far end's TX slot table. Each of the following is a framing error:
      - ``EARLY``
    * - An entry for a bank whose write buffer is full
      - ``OVERRUN``
+   * - Revision p512 only: an overflow word with an index of 512 or more
+       (index bit 9 set) in any slot below its count
+     - ``INDEX``
+
+Slots at and above an overflow word's count are not checked, in any
+revision. The other revisions take every 10-bit index.
+
+The parser checks a frame in arrival order, and the first fault stops the
+link, so nothing after it is checked or reported. ``SHORT`` (the fall of
+``pcs_rx_valid``) and ``LONG`` (a word after the marker) are found in cycles
+that carry no other check and are reported alone. A word with several faults
+sets every cause found in it, and ``ERR_COUNT`` counts one error. The first
+word of an early frame can thus set ``EARLY`` together with ``HEADER``,
+``BANK``, ``MARKER`` or ``INDEX``, and an overflow word can set ``BANK`` and
+``INDEX`` together. ``OVERRUN`` is set only for a word with no other fault,
+because the entries of a faulty word never reach a write buffer.
 
 On a framing error the frame is not committed and its pending bits are
 cleared, no credit is returned, ``ERR_COUNT`` counts it, the cause is set in
@@ -360,10 +394,11 @@ as several credits.
 Credit watchdog
 ~~~~~~~~~~~~~~~
 
-Revision wd only. A far end that stops returning credits would otherwise
-leave ``ctl_stall`` high for ever. While ``CREDIT_TIMEOUT`` holds a non-zero
-value T, the block counts the core cycles that a frame of this end waits for
-its credit, and stops the link with a link error when the wait reaches T.
+Revisions wd and p512 only. A far end that stops returning credits would
+otherwise leave ``ctl_stall`` high for ever. While ``CREDIT_TIMEOUT`` holds a
+non-zero value T, the block counts the core cycles that a frame of this end
+waits for its credit, and stops the link with a link error when the wait
+reaches T.
 
 Let cycle m be the cycle in which the frame's marker is on ``pcs_tx_data``.
 ``STATUS.CREDIT_OUT`` is set from cycle m+1. The wait count is 0 in cycle
@@ -412,7 +447,8 @@ direction is unacknowledged.
 
 Otherwise it is low. ``ctl_stall`` rises in the cycle after beat 0 is taken,
 and falls two cycles after the event that clears the last condition (the
-``ctl_credit_in`` pulse, or the fabric taking beat 127 of the stream-out).
+``ctl_credit_in`` pulse, or the fabric taking the last beat of the
+stream-out).
 
 Registers
 ---------
@@ -436,7 +472,8 @@ flight when that starts is ended the same way.
      - RO
      - ``0x444D58`` in bits 31 to 8; the revision in bits 7 to 0 (``0x01``
        in the base and the stepping, ``0x02`` in revision m1 and the
-       derivatives with its function, ``0x03`` in revision wd)
+       derivatives with its function, ``0x03`` in revision wd, ``0x04`` in
+       revision p512)
    * - 0x004
      - ``CTRL``
      - RW
@@ -453,7 +490,7 @@ flight when that starts is ended the same way.
      - ``TX_SLOTS``
      - RW
      - ``S_tx``, bits 8 to 0, 0 to 256; values above 256 are stored as
-       256
+       256. In p512, 0 to 128; values above 128 are stored as 128
    * - 0x010
      - ``RX_SLOTS``
      - RW
@@ -463,14 +500,14 @@ flight when that starts is ended the same way.
      - RO
      - sticky causes: bit 0 ``HEADER``, 1 ``BANK``, 2 ``MARKER``, 3
        ``SHORT``, 4 ``LONG``, 5 ``EARLY``, 6 ``OVERRUN``, 7 ``CREDIT``, 8
-       ``FAB_LAST``, 9 ``CREDIT_TIMEOUT`` (revision wd; reads 0 in the
-       others)
+       ``FAB_LAST``, 9 ``CREDIT_TIMEOUT`` (revisions wd and p512; reads 0
+       in the others), 10 ``INDEX`` (revision p512; reads 0 in the others)
    * - 0x018
      - ``ERR_COUNT``
      - RO
-     - framing errors, and in revision wd also credit watchdog errors,
-       16 bits, saturating; ``INIT`` clears it in the base and the stepping,
-       not in the other revisions
+     - framing errors, and in revisions wd and p512 also credit watchdog
+       errors, 16 bits, saturating; ``INIT`` clears it in the base and the
+       stepping, not in the other revisions
    * - 0x01C
      - ``TX_FRAMES``
      - RO
@@ -482,10 +519,10 @@ flight when that starts is ended the same way.
    * - 0x024
      - ``CREDIT_TIMEOUT``
      - RW
-     - revision wd only: bits 15 to 0, the credit watchdog's limit in core
-       cycles, 0 (off) to 65,535 (see *Credit watchdog*). Other bits read 0
-       and are ignored on a write. In the other revisions the address is
-       not listed and gets ``PSLVERR``
+     - revisions wd and p512 only: bits 15 to 0, the credit watchdog's
+       limit in core cycles, 0 (off) to 65,535 (see *Credit watchdog*).
+       Other bits read 0 and are ignored on a write. In the other revisions
+       the address is not listed and gets ``PSLVERR``
    * - 0x800 + 8e
      - TX slot table, entry e, bits 31 to 0
      - RW
@@ -503,6 +540,9 @@ flight when that starts is ended the same way.
      - RW
      - see below
 
+Entry e runs from 0 to 255, and from 0 to 127 in revision p512 (see *Slot
+tables*).
+
 Reset values are zero for ``CTRL``, ``TX_SLOTS``, ``RX_SLOTS``,
 ``CREDIT_TIMEOUT`` and the error and frame registers. The slot tables have no
 reset.
@@ -517,12 +557,13 @@ request (see the plan, *Clocking*).
 
 Writing ``CTRL`` with ``INIT`` set starts initialization after the write has
 completed without error: the core writes zeros to every row of the transmit
-shadow and of both receive copies (128 cycles), clears the scheduled and
-spill maps, the change FIFOs, the write buffers and the copy-select and
-pending bits, clears ``TX_EN``, ``RX_EN``, ``ERR_CAUSE``, ``ERR_COUNT``
-(not in revision m1), ``TX_FRAMES``, ``RX_FRAMES`` and the frame sequence
-numbers, and forgets any outstanding credit. ``TX_SLOTS``, ``RX_SLOTS``,
-``CREDIT_TIMEOUT`` and the slot tables keep their values. The other bits of that write are ignored.
+shadow and of both receive copies (128 cycles, 64 in p512), clears the
+scheduled and spill maps, the change FIFOs, the write buffers and the
+copy-select and pending bits, clears ``TX_EN``, ``RX_EN``, ``ERR_CAUSE``,
+``ERR_COUNT`` (only in the base and the stepping), ``TX_FRAMES``,
+``RX_FRAMES`` and the frame sequence numbers, and forgets any outstanding
+credit. ``TX_SLOTS``, ``RX_SLOTS``, ``CREDIT_TIMEOUT`` and the slot tables
+keep their values. The other bits of that write are ignored.
 A core reset does the same initialization, and also clears ``TX_SLOTS``,
 ``RX_SLOTS`` and ``CREDIT_TIMEOUT``, and ``ERR_COUNT`` in every revision.
 
@@ -547,10 +588,13 @@ Revisions
    * - wd (1.20 GHz)
      - ``0x444D5803``
      - as m1, and it also counts credit watchdog errors. Register
-       ``CREDIT_TIMEOUT`` and ``ERR_CAUSE.CREDIT_TIMEOUT`` exist in wd
-       alone. With ``CREDIT_TIMEOUT`` at 0, wd behaves as the low-power
-       derivative cycle for cycle, apart from the ``ID`` byte and the
-       access to 0x024
+       ``CREDIT_TIMEOUT`` and ``ERR_CAUSE.CREDIT_TIMEOUT`` exist in wd and
+       p512 alone. With ``CREDIT_TIMEOUT`` at 0, wd behaves as the
+       low-power derivative cycle for cycle, apart from the ``ID`` byte and
+       the access to 0x024
+   * - p512 (1.20 GHz)
+     - ``0x444D5804``
+     - as wd. ``INDEX`` errors are framing errors and are counted as such
 
 The first framing error stops the link, and the parser reports no further
 error until an initialization. In the base and the stepping, the restart
@@ -558,6 +602,23 @@ therefore clears the count, and ``ERR_COUNT`` can only read 0 or 1. For
 example, after two framing errors, each followed by the restart sequence of
 *Restart sequence*, ``ERR_COUNT`` reads 1 after the second error in the base
 and the stepping, and 2 in revision m1.
+
+Revision p512 has wd's function for words 0 to 511. It differs from wd in
+these points, each given in its section:
+
+- The emulation cycle has half the beats, in and out (*Fabric input*,
+  *Fabric output*), and initialization takes half the cycles.
+- The slot tables have half the entries, and ``TX_SLOTS`` and ``RX_SLOTS``
+  half the range (*Registers*, *Slot tables*).
+- The top bit of each row field of a slot entry is ignored (*Scheduled link
+  word*).
+- Overflow indices stay below 512 in both directions, and a received index
+  of 512 or more is the framing error ``INDEX`` (*Overflow link word*,
+  *Receive checks*).
+- The revision byte of ``ID``.
+
+The link format, the link rate, the fabric bus, the other registers, the
+credits, the stall and the credit watchdog are as in wd.
 
 Bits 7 to 0 of ``ID`` are metal-programmable: each bit is driven by one of a
 tie-high and a tie-low cell that are both placed, so that a metal-only
@@ -568,11 +629,11 @@ Transmit and receive enables
 
 Setting ``TX_EN`` makes TX leave idle: the block builds the scheduled map from
 TX slot table entries 0 to ``S_tx``-1 (``MAP_BUSY`` is set meanwhile, for at
-most ``S_tx`` + 8 cycles), then takes beats. Clearing ``TX_EN`` takes effect
-at a frame boundary: if beat 0 of a cycle has been taken, TX goes idle after
-that cycle's marker has been sent, otherwise at once. ``TX_IDLE`` is set from
-then on, and ``fab_in_ready`` stays low until TX runs again and the map has
-been rebuilt.
+most ``S_tx`` + 8 cycles, which is 264 cycles at most, or 136 in p512), then
+takes beats. Clearing ``TX_EN`` takes effect at a frame boundary: if beat 0
+of a cycle has been taken, TX goes idle after that cycle's marker has been
+sent, otherwise at once. ``TX_IDLE`` is set from then on, and
+``fab_in_ready`` stays low until TX runs again and the map has been rebuilt.
 
 Setting ``RX_EN`` makes RX leave idle; it lands frames that start after
 ``pcs_rx_valid`` has been low for a cycle. Clearing ``RX_EN`` takes effect
@@ -596,6 +657,11 @@ word reads the entry.
 A table and its ``*_SLOTS`` register accept accesses only while that side
 is idle (``TX_IDLE`` or ``RX_IDLE`` set); any access at another time gets
 ``PSLVERR`` and changes nothing.
+
+In revision p512 each table has 128 entries. The addresses of entries 128
+to 255 (0xC00 to 0xFFC in the TX table, 0x1400 to 0x17FC in the RX table)
+are not listed, so an access to one of them gets ``PSLVERR``, whether the
+side is idle or not, and changes nothing, the staging register included.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
