@@ -17,7 +17,8 @@ with a functional change made in metal alone, on the spare cells and the
 revision ties that the base carries (see *Spare cells and revision ties*).
 The RTL builds it under the define ``CROCODILE_DMX_M1``, and the base and the
 stepping build without it; the interface gives the behaviour of each
-revision. What you see at the ports and
+revision. Revision p512 is the same block sized for 512 words, for a
+sixteen-port link chip (see *Revision p512*). What you see at the ports and
 registers, and the bit layout of every word, is specified in *Crocodile-DMX
 interface*. This page specifies how the block produces it, and derives the
 floorplan, clocking and power grid.
@@ -1631,3 +1632,227 @@ slack at 0.943 ns with ideal clocks, and the stall is the bench figure
 Depth 10 comes nearest the planned 50,000 cells. Synthesis gave 41,175 cells
 at depth 8. The first synthesis of the whole RTL gave 44,659 cells at depth
 8, before the transmit side was trimmed.
+
+Revision p512
+-------------
+
+Revision p512, ``crocodile_dmx-p512``, is the port of a sixteen-port link
+chip for partitions that carry at most 512 signal words per emulation cycle.
+It is this block with half the words: the same link format and link rate,
+fabric bus, registers, credits and stall, with memories sized for 512 words.
+Its function is revision wd's (m1's ``ERR_COUNT``, the six low-power
+switches and the credit watchdog) for words 0 to 511. What differs at the
+ports and registers is listed in *Crocodile-DMX interface*, section
+*Revisions*. The seven released revisions are not changed by it.
+
+It is implemented anew from the RTL at 0.833 ns (1.20 GHz) as a variant of
+the flow, ``make VARIANT=p512``, with the design
+``designs/crocodile_dmx_p512.json`` and the sign-off configuration
+``signoff/crocodile_dmx_p512.toml``, and is handed off in the folder
+``p512/``. Its clock constraints follow *Clocking* at that period, as for
+the other revisions at 0.833 ns: a setup uncertainty of 29.4 ps (3.5% of the
+period), 8 ps for hold, and the port budgets of the 0.833 ns column under
+*Port budgets*. The pipeline is the same as in the other revisions.
+
+Size parameter
+~~~~~~~~~~~~~~
+
+The top level has one size parameter, ``WORDS``, 1,024 by default. Only the
+define ``CROCODILE_DMX_P512`` sets it to 512, and
+``designs/crocodile_dmx_p512.json`` gives that define together with all of
+wd's (``CROCODILE_DMX_M1``, the six ``CROCODILE_DMX_LP_*`` switches and
+``CROCODILE_DMX_WD``). Every unit derives its sizes from ``WORDS``, and the
+wrappers ``sram_2p_128x64``, ``sram_2p_64x64`` and ``sram_1p_256x64`` keep
+their names and pick their macro from it. Without the define every unit
+must elaborate to the logic it has now, so that the released revisions
+build as before. ``config_regs`` takes the revision byte 0x04 under
+``CROCODILE_DMX_P512`` ahead of wd's 0x03, because p512's design sets both
+defines, and the revision ties carry it as in every revision.
+
+Sizes
+~~~~~
+
+Word w lives in row k = w / 8, now 0 to 63, with lane, bank and half as in
+*Function*. Fabric beat k carries row k, so an emulation cycle is 64 beats in
+and out, and every bank image holds 64 rows.
+
+.. list-table:: Sizes that follow from WORDS
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1,024 words
+     - 512 words (p512)
+   * - Rows and beats, row address
+     - 128, 7 bits
+     - 64, 6 bits
+   * - Rows of each shadow, receive state and landing image
+     - 128
+     - 64
+   * - Scheduled map
+     - 1,024 bits
+     - 512 bits
+   * - Change FIFO
+     - 64 entries of {row[6:0], value[31:0]}
+     - 32 entries of {row[5:0], value[31:0]}
+   * - Rows that can spill, spill map
+     - 64 to 127, 512 bits
+     - 32 to 63, 256 bits
+   * - Sweeper room, FIFO count at most
+     - 58
+     - 26
+   * - C and P bits of each bank
+     - 256 each
+     - 128 each
+   * - Slot table entries, largest ``S_tx`` and ``S_rx``
+     - 256
+     - 128
+   * - Initialization pass
+     - 128 rows, 128 cycles
+     - 64 rows, 64 cycles
+   * - Longest frame
+     - 1,281 link words
+     - 641 link words
+
+The maps and C and P are flops, so these groups shrink from 3,584 to 1,792
+flops. The commit sets C to C xor P and clears P for all 512 words in one
+cycle. The streamer reads 64 rows and ends the stream-out on beat 63.
+
+Change FIFOs, spill and sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change FIFO wraps one fakeregfile_32x46 and holds the changed words of
+its lane as {row[5:0], value[31:0]} in bits 37 to 0 of the 46-bit word. Bits
+45 to 38 are written as zero and the write mask is tied to ones at the
+wrapper. The pointers are 5 bits, and the count runs from 0 to 32.
+
+A lane pushes at most one word per row, and the FIFOs are empty at beat 0,
+so a FIFO can be full only after 32 pushes, at the end of row 31 at the
+earliest. Only rows 32 to 63 can then hold a spilled word. The spill map
+holds those 32 rows (256 bits), the sweeper reads shadow row 32 + r for map
+row r, and the sampler's assertion checks that no word of rows 0 to 31
+spills.
+
+The room threshold follows from the sweeper's pipeline, which is the same at
+both sizes. A sweep chosen in cycle t is pushed into its FIFO in cycle t+4
+and is in the FIFO's count from cycle t+5. The room flag used in cycle t was
+registered from the count of cycle t-1, which misses the sweeps chosen in
+cycles t-5 to t-1. When the sweep of cycle t is chosen, up to six pushes of
+its lane, its own included, are therefore not in the count that the room
+flag saw, and the sampler pushes nothing during the overflow section. A FIFO
+of D entries has room while its count is at most D - 6, so that those six
+pushes fit: 64 - 6 = 58 in the other revisions and 32 - 6 = 26 in p512.
+
+Slot tables and the row field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot table is a fakeram7_128x64 of 128 entries, addressed by 7 bits.
+The entry layout is unchanged, and each bank's row field keeps its 7 bits in
+the entry. The scheduled map build, the shadow read of a scheduled word and
+the router's row entry use bits 5 to 0 of the field alone. Bit 6 is stored
+and read back, but no logic reads it, so the TX side of an entry and the RX
+side of the same entry at the far end address the same row. The address
+decode in ``config_regs`` refuses entries 128 to 255, as for any unlisted
+address.
+
+Receive side
+~~~~~~~~~~~~
+
+The router takes row = index[8:3] from an overflow slot, with bank and half
+as before. The parser checks index bit 9 of every slot below the count in
+the header decode stage, beside the ``BANK`` check, and a set bit is the
+framing error ``INDEX`` (``ERR_CAUSE`` bit 10). The cause joins the other
+causes of the word in the stage that follows, so it is reported and counted
+as they are (*Crocodile-DMX interface*, section *Receive checks*). A faulty
+word forwards no entry, and the link stops on it as on any framing error.
+The marker is not an overflow word, and the last overflow word
+is checked one cycle before the marker's landing decision, so the credit
+pipeline is unchanged: a marker on ``pcs_rx_data`` in cycle t gives
+``ctl_credit_out`` in cycle t+6, one cycle inside the limit of 7.
+
+Link, lockstep and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame builder forms each overflow index as {0, row[5:0], lane[2:0]}, so
+every index it sends is below 512. The overflow arbiter, the far-end buffer
+model and its law are unchanged, since none of them depends on the number of
+words, and RX_WBUF_DEPTH stays at 10 entries, the same at both ends of a
+p512 link. The throughput stays one link word per cycle in each direction,
+and the credit leaves within 7 cycles.
+
+The lockstep rules hold with beat 63 in place of beat 127. ``ctl_stall``
+falls two cycles after the fabric takes beat 63 of the stream-out, when that
+is the last condition to clear. Building the scheduled map takes at most
+``S_tx`` + 8 cycles, so ``MAP_BUSY`` is set for at most 136 cycles with
+``S_tx`` = 128.
+
+Every overflow word carries at least one word, and a frame sends each
+changed word that is not scheduled once, so a frame holds at most
+``S_tx`` + 512 + 1 link words, which is 641 with ``S_tx`` = 128, against
+256 + 1,024 + 1 = 1,281 in the other revisions. The marker's 16-bit
+overflow count and sequence number, the 32-bit ``TX_FRAMES`` and
+``RX_FRAMES``, the 16-bit ``ERR_COUNT`` and the parser's 9-bit word counter
+therefore keep their widths. The credit watchdog counts from this end's
+marker, and the far end returns the credit within 7 cycles of that marker
+whatever the frame's length, so the shorter emulation cycle changes neither
+the watchdog nor the limit that you choose for it.
+
+The protocol models abstract the number of words away (one signal word, two
+banks of two rows in the landing model), so p512 changes nothing that they
+model.
+
+Memories of p512
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 19 13 17 22
+
+   * - Group
+     - Count
+     - Kit macro
+     - Size (um)
+     - Wrapper
+     - Instances
+   * - Transmit shadow state
+     - 4
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - ``sram_2p_128x64``
+     - ``u_tx_shadow_0`` to ``3``
+   * - Change FIFOs
+     - 8
+     - fakeregfile_32x46
+     - 6.08 x 16.8
+     - ``sram_2p_64x64``
+     - ``u_tx_fifo_0`` to ``7``
+   * - Slot tables
+     - 2
+     - fakeram7_128x64
+     - 16.72 x 21.6
+     - ``sram_1p_256x64``
+     - ``u_tx_slot_table``, ``u_rx_slot_table``
+   * - Receive state
+     - 4
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - ``sram_2p_128x64``
+     - ``u_rx_state_0`` to ``3``
+   * - Receive landing buffer
+     - 4
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - ``sram_2p_128x64``
+     - ``u_rx_landing_0`` to ``3``
+
+The 22 macros take 4,348.4 um2: twelve 64x64 at 234.08 um2, eight 32x46 at
+102.14 um2 and two 128x64 single-port at 361.15 um2. That is 65.4% of the
+base's 6,648 um2, or 2,299.5 um2 less. The two new kinds have the same
+views as the others: typical Liberty only (218 ps clock to output, 50 ps
+setup, 25 fF clock pins, 1.345 pJ per clock edge) and no GDS, so the 10%
+derate and the black boxes in DRC and LVS apply to them as well. The project's
+model of fakeregfile_32x46 returns X on a same-row read and write, as the
+other two-port models do. p512's sign-off configuration charges each of the
+two new kinds the specification's 3 mW, so the 22 macros count 66 mW for
+power and IR, as in every revision. Figures that rest on these views are
+estimates.
