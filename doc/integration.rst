@@ -269,6 +269,7 @@ Link partner and fabric
 
 The two ends of a link must agree on these points:
 
+- Both ends are revision p512, or neither is (section *Revision p512*).
 - RX_WBUF_DEPTH (10 entries) must be the same at both ends. The transmitter
   models the far end's write buffers with its own depth, so a far end with a
   smaller buffer gets ``OVERRUN`` framing errors, and one with a larger
@@ -286,8 +287,9 @@ The two ends of a link must agree on these points:
 The emulator fabric has these duties:
 
 - Keep the emulation clock stopped while ``ctl_stall`` is high.
-- Drive ``fab_in_last`` on beat 127 only. The block counts beats itself and
-  flags a mismatch.
+- Drive ``fab_in_last`` on the last beat of each emulation cycle only, beat
+  127, or beat 63 in p512. The block counts beats itself and flags a
+  mismatch.
 - After a restart (a core reset or initialization at either end, or a
   framing error), send the current emulation cycle again from beat 0, once
   ``fab_in_ready`` rises. The block takes nothing before that, and the
@@ -350,6 +352,64 @@ in *Crocodile-DMX interface*, section *Credit watchdog*.
 The ``wd/`` hand-off folder holds the same files as ``lp/``, and two more
 that record the ECO, both listed in ``MANIFEST.csv``: ``eco_report.txt``,
 the report of the ECO stage, and ``patch.tsv``, the patch that it applied.
+
+Revision p512
+-------------
+
+Revision p512 is the port of the sixteen-port link chip, for partitions that
+carry at most 512 signal words per emulation cycle. It has wd's registers,
+credits, stall and credit watchdog, and the same link format, link rate and
+fabric bus, but it carries words 0 to 511 only. Its emulation cycle is 64
+beats in and out, and its slot tables hold 128 entries, whose row fields
+you write below 64. It runs ``core_clk`` at 0.833 ns, with the port budgets
+of that column in section *Timing at the ports*. The outline, pins, power
+straps and clock insertion given above belong to the 1,024-word revisions,
+and p512's are those of its own layout. The differences at the ports and
+registers are listed in *Crocodile-DMX interface*, section *Revisions*.
+
+Both ends of a p512 link must be p512. The link format is the same at both
+sizes, so a link between a p512 and a 1,024-word port (any other revision)
+starts without complaint, and the block cannot tell that the far end has
+the other size. What each end then sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Direction
+     - What the receiving end sees
+   * - 1,024-word port to p512
+     - The p512 lands overflow words of words 0 to 511. The first overflow
+       word that carries a word of 512 or above is the framing error
+       ``INDEX``, so the p512 stops the link, returns no credit for that
+       frame and holds ``ctl_stall`` high until initialization. The
+       1,024-word port then waits for that credit, and a wd with its
+       watchdog on stops its own link when the limit is reached. A
+       scheduled word whose entry has a row of 64 or more is written into
+       row (row - 64) at the p512, over the wrong words and without an
+       error. A schedule of more than 128 slots cannot be
+       mirrored in the p512's RX table, and the p512 decodes the words past
+       its ``RX_SLOTS`` as headers, which most likely, but not surely, gives
+       a framing error.
+   * - p512 to 1,024-word port
+     - Every frame is well formed. The far end lands words 0 to 511 and
+       never writes words 512 to 1,023, which keep the zeros of its last
+       initialization. It streams out all 128 beats, beats 64 to 127 as
+       zeros, and reports no error. A slot entry that the p512's software
+       wrote with a row of 64 or more is sent from row (row - 64), but the
+       far end writes it into the row as written.
+
+A link carries both directions, so a mixed link shows both rows at once.
+The p512 stops on ``INDEX`` as soon as a word of 512 or above at the other
+end changes outside the schedule, and the 1,024-word end streams zeros for
+the words that it never receives. Firmware must therefore check the size
+before it enables a link. The revision byte of ``ID`` (0x000) tells the
+sizes apart: 0x04 is p512, and 0x01, 0x02 and 0x03 are 1,024-word ports.
+Read ``ID`` at both ends during the restart sequence, before step 5 of
+*Crocodile-DMX interface*, section *Restart sequence*, and set ``RX_EN`` and
+``TX_EN`` only when both ends read 0x04 or neither does. An access to 0x024
+completes without ``PSLVERR`` on p512 as on wd, so that access alone no
+longer tells wd apart. Use the revision byte for that too.
 
 Scan
 ----
