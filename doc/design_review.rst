@@ -9,7 +9,8 @@ fixed, rows RV-1 to RV-7 from a review of the routed design, and rows RV-8
 onwards from the review of release 1.0 that led to spare cells, the revision
 field and revision m1; rows RV-16 and RV-17 come from the compact
 derivative's layout, and rows RV-18 to RV-25 from the power recovery of the
-low-power derivative, and row RV-26 from the late change of revision wd. The fixes
+low-power derivative, row RV-26 from the late change of revision wd, and rows PV-1 to PV-8 from
+the review of revision p512's plan, before its RTL. The fixes
 are in *Crocodile-DMX plan* and *Crocodile-DMX interface*.
 The run names are those of the testbench, and sign-off stands for the
 sign-off command's own checks.
@@ -522,6 +523,97 @@ its cause and rebuilt from the stage that changed.
      - the wd bench runs (sign-off of revision wd, function group), the
        ``wd_*`` faults, the equivalence of the patched netlist, and sign-off
        of revision wd (run R25)
+   * - PV-1
+     - p512's slot tables have 128 entries, but the plan gave no range for
+       ``TX_SLOTS`` and ``RX_SLOTS``. A schedule for a 1,024-word port with
+       S = 200 gave four readings: a wrapping 7-bit table address
+       (``MAP_BUSY`` 208 cycles, frames of 713 words), a 7-bit slot counter
+       that never reaches 199 (the map build hangs), an 8-bit field, or
+       saturation.
+     - serious
+     - Both registers hold 0 to 128 in p512, a larger value is stored as 128
+       and reads back as 128, and an assertion holds both at most 128.
+       Entries 128 to 255 get ``PSLVERR`` and change nothing, the staging
+       register included.
+     - p512 bench: slot-table bounds (128, 129, 255 and 256 written to both
+       registers and read back; entries 127, 128 and 255 written, entry 0
+       unchanged; a frame at ``S_tx`` = 128 with ``MAP_BUSY`` at most 136
+       cycles)
+   * - PV-2
+     - The plan kept the compact grid for p512. 3 mW on a fakeregfile_32x46
+       of 102.14 um2 is 42.0 uA/um2, 2.3 times the base's densest macro, and
+       the plan's own drop model then gives about 24 mV at a FIFO, over the
+       block's 14 mV share and the 21 mV limit.
+     - serious
+     - p512's power grid is derived in its own floorplan section from
+       42.0 uA/um2 over the FIFO macros.
+     - p512's static IR at sign-off with 3 mW per macro (its next run
+       after the trial); the early sign-off of p512's placement in CI
+   * - PV-3
+     - p512 had no outline, macro rows or pins. The base's outline gives it
+       about 43% utilization, and the base's north row rebuilt with p512's
+       macros does not fit a smaller 2:1 outline.
+     - serious
+     - p512's outline, macro columns, channels, keep-outs and pins are
+       derived in *Revision p512: floorplan* for about 70% placed
+       utilization, as the compact derivative's.
+     - the trial placement of p512 (run R28); the plan check on p512's
+       placement (utilization, keep-outs, pin sides, macro orientation)
+   * - PV-4
+     - Choosing the macro by ``WORDS`` in a generate block puts the macro in
+       a new scope even at 1,024 words. The function stays, but instance
+       names change, and a changed netlist moves the released layouts (a
+       shift of 3.3 um in RV-25, pin order in R12), against the frozen base
+       and m1's metal-only change.
+     - serious
+     - Without the define the RTL keeps every instance, register and net
+       name. The other revisions' synthesized netlists must be byte for
+       byte those of release 1.5.
+     - the netlist comparison of the six released syntheses
+       (``runs/netlists_p512.rst``)
+   * - PV-5
+     - The plan said that the parser's 9-bit word counter keeps its width
+       because the longest frame is 641 words, which a 9-bit count cannot
+       hold. If it counted every word and wrapped, word 512 of such a frame
+       would be taken as scheduled word 0.
+     - minor
+     - The counter counts up to 256 and then holds, and compares with
+       ``S_rx``, at most 128, so every later word is decoded as an overflow
+       word or the marker.
+     - p512 bench: a far-end frame of more than 512 link words that lands
+       without error
+   * - PV-6
+     - An overflow word with slots 0, 1 and 512 sets ``BANK`` and ``INDEX``
+       if the faulty slot counts for its bank, and ``INDEX`` alone if not;
+       with a nearly full buffer, ``OVERRUN`` depended on the same reading.
+     - minor
+     - The ``BANK`` check counts every slot below the count by index[2:1],
+       bit 9 regardless. A faulty word forwards no entry, so ``OVERRUN`` is
+       never set with another cause. Every cause of the word is set and
+       ``ERR_COUNT`` rises by one.
+     - p512 bench: ``INDEX`` alone in the first, a middle and the last
+       overflow word, and ``INDEX`` with ``BANK``, each checking
+       ``ERR_CAUSE``, ``ERR_COUNT``, no commit and no credit
+   * - PV-7
+     - The plan said that the far end returns the credit within 7 cycles of
+       this end's marker. The 7 cycles run from the marker's arrival at the
+       far end, so a ``CREDIT_TIMEOUT`` chosen from the sentence fires on a
+       healthy link.
+     - minor
+     - The plan gives the wait as L + 6 + C cycles after this end's marker
+       (link and credit-path latencies) and requires ``CREDIT_TIMEOUT``
+       above L + C + 6.
+     - the watchdog runs of the wd and p512 benches (the boundary both
+       ways under the bench's link delays)
+   * - PV-8
+     - The single-port macro appeared as fakeram_256x64 in the base and
+       fakeram7_128x64 in p512; one of them was thought not to be the kit's.
+     - minor
+     - None needed: both are macros of the ASAP7 kit under these names, of
+       two generators, with the same pin names (checked in their LEF
+       views).
+     - the floorplan stage of the base and of p512, which finds each macro
+       by its master's name
 
 The review also looked for these faults and found none:
 
@@ -538,3 +630,13 @@ The review also looked for these faults and found none:
 The clock insertion was estimated at about 310 ps and not shown to exceed
 350 ps. The IR drop could not be computed before the strap pitches were
 chosen, and the plan now derives them.
+
+The review of p512's plan worked these cases through without a fault: a lane
+with all 64 rows changed, with and without scheduled rows (it spills rows 32
+to 63 at most, never below row 32); the sweeper's room threshold of 26 and a
+lane that sweeps from a full map without running dry; all overflow in one
+bank at depth 10 (119 overflow words for 128 words, as at 1,024 words); the
+credit in cycle t+6 with ``INDEX`` in the last overflow word; the 1,792 flops
+of the maps and the C and P bits, the longest frame of 641 words,
+``MAP_BUSY`` at most 136 cycles, the FIFO entry of 38 bits in 46, and the
+macro area of 4,348.4 um2.

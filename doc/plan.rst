@@ -1752,8 +1752,19 @@ the entry. The scheduled map build, the shadow read of a scheduled word and
 the router's row entry use bits 5 to 0 of the field alone. Bit 6 is stored
 and read back, but no logic reads it, so the TX side of an entry and the RX
 side of the same entry at the far end address the same row. The address
-decode in ``config_regs`` refuses entries 128 to 255, as for any unlisted
-address.
+decode in ``config_regs`` refuses entries 128 to 255 as unlisted addresses:
+the access gets ``PSLVERR``, whether the side is idle or not, and changes
+neither the table nor its staging register.
+
+``TX_SLOTS`` and ``RX_SLOTS`` keep their 9-bit field and hold 0 to 128 in
+p512. A write of a larger value stores 128, as the other revisions store a
+value above 256 as 256, and a read then returns 128. The slot counter, the
+map build and the parser compare with the stored value, so no logic
+addresses an entry above 127, and an assertion in ``config_regs`` checks
+that both stored values stay at most 128. A schedule written for a 1,024-word
+port with more than 128 entries therefore loses its entries 128 and above
+(each of those writes gets ``PSLVERR``), and the side sends or takes 128
+scheduled words.
 
 Receive side
 ~~~~~~~~~~~~
@@ -1763,8 +1774,12 @@ as before. The parser checks index bit 9 of every slot below the count in
 the header decode stage, beside the ``BANK`` check, and a set bit is the
 framing error ``INDEX`` (``ERR_CAUSE`` bit 10). The cause joins the other
 causes of the word in the stage that follows, so it is reported and counted
-as they are (*Crocodile-DMX interface*, section *Receive checks*). A faulty
-word forwards no entry, and the link stops on it as on any framing error.
+as they are (*Crocodile-DMX interface*, section *Receive checks*). The
+``BANK`` check counts every slot below the count by index[2:1], bit 9
+regardless, so an overflow word with slots 0, 1 and 512 sets ``BANK`` and
+``INDEX`` together, and ``ERR_COUNT`` rises by one. A faulty word forwards
+no entry, so ``OVERRUN`` is never set for it, and the link stops on it as on
+any framing error.
 The marker is not an overflow word, and the last overflow word
 is checked one cycle before the marker's landing decision, so the credit
 pipeline is unchanged: a marker on ``pcs_rx_data`` in cycle t gives
@@ -1792,10 +1807,20 @@ changed word that is not scheduled once, so a frame holds at most
 256 + 1,024 + 1 = 1,281 in the other revisions. The marker's 16-bit
 overflow count and sequence number, the 32-bit ``TX_FRAMES`` and
 ``RX_FRAMES``, the 16-bit ``ERR_COUNT`` and the parser's 9-bit word counter
-therefore keep their widths. The credit watchdog counts from this end's
-marker, and the far end returns the credit within 7 cycles of that marker
-whatever the frame's length, so the shorter emulation cycle changes neither
-the watchdog nor the limit that you choose for it.
+therefore keep their widths. The parser's 9-bit word counter counts a
+frame's words up to 256 and then holds, and it compares with ``S_rx``, which
+is at most 128, so every word after the scheduled section of a frame of 641
+words is decoded as an overflow word or the marker. The credit watchdog counts from this end's
+marker, and its limit is set by the round trip of the link, not by the
+frame's length. With this end's marker on ``pcs_tx_data`` in cycle m, the
+credit reaches ``ctl_credit_in`` in cycle m + L + 6 + C, where L is the link
+latency from this end's ``pcs_tx_data`` to the far end's ``pcs_rx_data``
+and C the latency of the credit path from the far end's ``ctl_credit_out`` to
+this end's ``ctl_credit_in`` (*Crocodile-DMX integration notes*). The credit
+is in time when it arrives in cycle m + T - 1 at the latest, so
+``CREDIT_TIMEOUT`` must be above L + C + 6 (at least 7 with the two ends
+wired back to back, L = C = 0). The shorter emulation cycle of p512 changes
+neither this rule nor the watchdog.
 
 The protocol models abstract the number of words away (one signal word, two
 banks of two rows in the landing model), so p512 changes nothing that they
