@@ -3,17 +3,22 @@ R27: the watchdog by a full run of the low-power derivative's flow
 
 For comparison only: revision wd's RTL (``CROCODILE_DMX_WD`` over lp's
 switches) built anew from synthesis to GDS by the low-power derivative's
-whole flow, with lp's settings, die and pins (``make VARIANT=wdflow
-build/crocodile_dmx/wdflow/final/final.def``, ``flow/variants/wdflow.mk``),
-against revision wd, which is lp's routed layout with the same change
-taken by the functional patch. The comparison build is no revision, has no
-hand-off folder and no record, and ``make signoff`` never builds it.
+whole flow, with lp's settings, die and pins, against revision wd, which is
+lp's routed layout with the same change taken by the functional patch. The
+comparison build was no revision and had no hand-off folder and no record,
+and ``make signoff`` never built it.
 
-Commit ``2c6deb8`` with ``flow/variants/wdflow.mk`` and
-``signoff/crocodile_dmx_wdflow.toml`` as committed after it, eight threads,
-then ``signoff run signoff/crocodile_dmx_wdflow.toml -j 7 --out
-build/signoff/crocodile_dmx_wdflow``. Revision wd's figures are those of the
-release run R26.
+The run was made on commit ``2c6deb8`` with three files that commit
+``734a473`` then added with this record: the comparison build's settings
+(``flow/variants/wdflow.mk``), its sign-off configuration
+(``signoff/crocodile_dmx_wdflow.toml``) and the cell count script
+(``scripts/compare_layouts.py``). It ran ``make VARIANT=wdflow
+build/crocodile_dmx/wdflow/final/final.def`` on eight threads, then
+``signoff run signoff/crocodile_dmx_wdflow.toml -j 7 --out
+build/signoff/crocodile_dmx_wdflow``. The comparison build was removed from
+the tree after this run and stands in commit ``734a473``, which you must
+check out to build it again. Revision wd's figures are those of the release
+run R26.
 
 Two faults of the flow, found by this run
 -----------------------------------------
@@ -47,7 +52,8 @@ die area, power) included.
    * - Figure
      - wd, functional patch (R25, R26)
      - Full run of lp's flow (R27)
-   * - lp cells not kept as placed (``scripts/compare_layouts.py``)
+   * - lp cells not kept as placed (``scripts/compare_layouts.py`` of
+       commit ``734a473``)
      - 144 of 55,274 (0.26%): 142 removed, 2 moved; 369 added
      - 55,193 of 55,274 (99.85%); 81 kept
    * - Cells, as the SLVT share counts them

@@ -352,7 +352,7 @@ without the macros.
      - 0
      - 9,038 / 9,038 / 9,038 / 9,018 / 8,910 / 9,272 / 9,302
    * - R27 wdflow
-     - 2c6deb8 + wdflow variant
+     - 734a473 (2c6deb8 with the comparison build, which was removed from the tree after R27)
      - comparison only: wd's RTL by lp's whole flow, sign-off fails only the record check (no record for a comparison), 72.76 mW, 99.85% of lp's cells not kept as placed
      - 0.833
      - +33.9
