@@ -164,8 +164,142 @@ The flop class rises by 0.025 mW with the 33 new flops: the 16 of the wait
 count are clocked on every edge, the limit behind the control gate and the
 cause behind the statistics gate only when those open. IR drop 1.04%.
 
-Wire length 509,298 um against lp's 503,760 um (+1.1%). Which of the 772
-nets routed again account for it was not measured.
+Wire length
+-----------
+
+Sign-off gives 509,298 um of wire against lp's 503,756 um, 5,542 um
+(1.10%) more. ``scripts/compare_net_wire.py`` measures each net's routed
+wire in two DEFs and sorts the nets whose wires changed. It was run on the
+routed DEFs of release 1.5 in run R26's build, lp's (SHA-256
+``78adaccd...``) and wd's (``5a2a6044...``, the layout of this run), with
+no new layout, in 16 s::
+
+   python3 scripts/compare_net_wire.py build/crocodile_dmx/lp/final/final.def \
+     build/crocodile_dmx/wd/final/final.def
+
+Its totals equal sign-off's ``wire_length_um`` of both layouts to the last
+nm, layer by layer (503,756.164 and 509,297.746 um). The figure of
+503,760 um that this record gave for lp at first was rounded.
+
+The 772 nets that the patch stage lists as routed again are, name for
+name, the 369 new nets and the 403 lp nets whose pins changed (142 of them lost every pin with
+the removed cells). The router also moved the wires of 161 lp nets whose
+pins did not change, and 160 of those pass within 2 um of an added cell's
+origin. A net counts in the first class that it matches, in this order:
+clock, the watchdog's registers, the read path (``core_read_data``,
+``core_error``, ``error_cause``, ``error_count``, ``link_error``, the
+revision ties, ``apb_prdata`` and ``apb_pslverr``), repair buffers, other
+patch logic, removed cells.
+
+.. list-table:: Nets whose wire changed, lp (R23/R24) against wd (R25)
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - lp (um)
+     - wd (um)
+     - Change (um)
+   * - New: other patch logic
+     - 243
+     - 0
+     - 2,326.3
+     - +2,326.3
+   * - New: the watchdog's registers (their outputs and inputs)
+     - 66
+     - 0
+     - 1,069.0
+     - +1,069.0
+   * - New: read path
+     - 34
+     - 0
+     - 553.6
+     - +553.6
+   * - New: repair buffers
+     - 26
+     - 0
+     - 884.0
+     - +884.0
+   * - Pins changed: lp nets joined to patch logic
+     - 165
+     - 3,998.5
+     - 5,462.9
+     - +1,464.4
+   * - Pins changed: scan enable and scan links of the watchdog's registers
+     - 8
+     - 202.4
+     - 360.2
+     - +157.8
+   * - Pins changed: read path
+     - 34
+     - 110.1
+     - 223.1
+     - +113.0
+   * - Pins changed: clock nets that gained the 33 flops
+     - 3
+     - 67.3
+     - 162.7
+     - +95.4
+   * - Pins changed: lp nets joined to repair buffers
+     - 17
+     - 470.2
+     - 409.8
+     - -60.4
+   * - Pins changed: lp nets that lost pins of removed cells
+     - 34
+     - 536.1
+     - 409.2
+     - -126.9
+   * - No pins left: outputs of the 142 removed cells (34 on the read path)
+     - 142
+     - 961.6
+     - 0
+     - -961.6
+   * - Same pins, wire moved by the router (13 clock nets, +1.1 um)
+     - 161
+     - 5,079.2
+     - 5,106.2
+     - +26.9
+   * - All
+     - 933
+     - 11,425.3
+     - 16,966.9
+     - +5,541.6
+
+The new nets carry 4,833 um of the 5,542 um. The patch placed each logic
+cell at the centre of the pins that it joins (in wd's DEF, all 312 lie
+between x = 26 and 73 um and y = 62 and 82 um), but several of their inputs
+come from registers that lp placed near the die's edges: the APB write data
+(``access_data`` and the nets into ``tx_stage_low``, which copies it) in
+the north-west corner, and ``init_busy`` and one more buffered signal at
+the east edge. These inputs make the ten largest additions (731 um together), in
+the script's own lines::
+
+   net12155 new          repair buffers      0.000   114.281  +114.281
+   net12157 new          repair buffers      0.000   105.940  +105.940
+   net12156 new          repair buffers      0.000    81.210   +81.210
+   net11415 reconnected  patch logic         1.080    80.538   +79.458
+   _000194_ reconnected  patch logic         3.006    67.650   +64.644
+   _000193_ reconnected  patch logic         7.467    71.172   +63.705
+   _015695_ reconnected  patch logic        25.746    83.390   +57.644
+   net12160 new          repair buffers      0.000    56.336   +56.336
+   _000189_ reconnected  patch logic        31.752    86.308   +54.556
+   _017118_ reconnected  patch logic         0.252    53.582   +53.330
+
+``net12155`` and ``net12157`` run from repair buffers at x = 169 and
+164 um to patch cells at x = 69 um, ``net12156`` from a buffer at
+x = 8 um, ``_000193_`` and ``_000194_`` from ``access_data`` bits at
+x = 8 um, and ``_000189_`` from one at x = 39 um, all three near the north
+edge. The removed cells gave back 962 um. The
+router moved the wires of 13 clock nets whose pins did not change, by
+1.1 um in all. The classes rest on this design's instance names, and the
+distance to an added cell is taken from its origin, not its outline.
+
+The script fails (exit 1) on a DEF that it cannot read. On a copy of wd's
+DEF cut at line 900,000 it stopped with ``no END DESIGN, the file is cut
+short``. The same cut, closed with ``END NETS`` and ``END DESIGN``, gave
+``NETS declares 57152 statements and holds 32904``, a coordinate replaced
+by a letter gave ``net _013898_: unread coordinate Q``, and a missing file
+gave ``cannot read ...: No such file or directory``.
 
 Project's own checks on this layout
 -----------------------------------
