@@ -91,10 +91,40 @@ module err_count #(
   // saturation is reached in a few cycles. The proof script leaves both start values free.
   logic [15:0] count;
 
+`ifdef CROCODILE_DMX_WD
+  // Reference watchdog of revision wd
+  // The wait counts the cycles of a pending credit while the link runs and the limit is not zero, and restarts on
+  // a write of the limit. The limit and its write strobe are taken from config_regs, whose register the bench
+  // reads back. A firing and a framing error in one cycle count once.
+  logic [15:0] credit_wait;
+  logic        stopped;
+  logic        fired;
+
+  assign fired = credit_pending && !stopped && u_config.credit_timeout != 16'd0
+              && credit_wait == u_config.credit_timeout;
+
+  always_ff @(posedge clk) begin
+    if (reset || init_busy || !credit_pending || stopped || u_config.credit_timeout_write
+        || u_config.credit_timeout == 16'd0)
+      credit_wait <= '0;
+    else
+      credit_wait <= credit_wait + 16'd1;
+
+    if (reset || init_busy)
+      stopped <= 1'b0;
+    else if (frame_error || credit_error || fired)
+      stopped <= 1'b1;
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (reset || (init_busy && INIT_CLEARS))
       count <= '0;
+`ifdef CROCODILE_DMX_WD
+    else if ((frame_error || fired) && count != 16'hFFFF)
+`else
     else if (frame_error && count != 16'hFFFF)
+`endif
       count <= count + 16'd1;
   end
 
@@ -128,6 +158,10 @@ module err_count #(
   always_comb begin
     if (first)
       assume (count == u_config.error_count);
+`ifdef CROCODILE_DMX_WD
+    if (first)
+      assume (credit_wait == u_config.credit_wait);
+`endif
   end
 
   // Bridge behaviour
@@ -162,6 +196,23 @@ module err_count #(
   logic saturated = 1'b0;
   logic carried = 1'b0;
 
+`ifdef CROCODILE_DMX_WD
+  logic watchdog_saturated = 1'b0;
+  logic both_counted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      watchdog_saturated <= 1'b0;
+    else if (fired && !frame_error && count == 16'hFFFF)
+      watchdog_saturated <= 1'b1;
+
+    if (reset || init_busy)
+      both_counted <= 1'b0;
+    else if (fired && frame_error && count < 16'hFFFE)
+      both_counted <= 1'b1;
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (reset)
       saturated <= 1'b0;
@@ -179,12 +230,20 @@ module err_count #(
 `ifdef CROCODILE_DMX_M1
     cover (count_read && carried && core_read_data > 32'd15);
 `endif
+`ifdef CROCODILE_DMX_WD
+    cover (count_read && watchdog_saturated && core_read_data == 32'h0000FFFF);
+    cover (count_read && both_counted);
+`endif
   end
 
   // Invariants for the induction
   if (INVARIANTS) begin : g_invariants
     always_comb begin
       assert (u_config.error_count == count);
+`ifdef CROCODILE_DMX_WD
+      assert (u_config.credit_wait == credit_wait);
+      assert (u_config.link_error == stopped);
+`endif
       assert (u_config.u_request_sync.stage_1 == request_q);
       assert (u_config.u_request_sync.stage_2 == request_qq);
       if (request_q)

@@ -45,6 +45,18 @@ def err_count_wrap(text):
                    r"\1else if (frame_error)", 1)
 
 
+# Revision wd's ERR_COUNT without the watchdog's term, so that a firing alone is not counted
+def err_count_wd_misses(text):
+    return replace(text, r"^(\s*)else if \(\(frame_error \|\| credit_expired\) && error_count != 16'hFFFF\)$",
+                   r"\1else if (frame_error && error_count != 16'hFFFF)", 1)
+
+
+# Revision wd's ERR_COUNT without its saturation test, so that it wraps from 0xFFFF to 0
+def err_count_wd_wrap(text):
+    return replace(text, r"^(\s*)else if \(\(frame_error \|\| credit_expired\) && error_count != 16'hFFFF\)$",
+                   r"\1else if (frame_error || credit_expired)", 1)
+
+
 # ERR_COUNT bit BIT stuck at 0, for the read and for the increment
 def err_count_bit(text, bit):
     text = replace(text, r"^  logic \[15:0\] error_count;$",
@@ -87,8 +99,8 @@ def main():
     parser = argparse.ArgumentParser(description="Writes a changed copy of an RTL file.")
     parser.add_argument("change", choices=["rx-frames-bit", "copy-select-clear", "copy-select-commit",
                                            "err-count-wrap", "err-count-bit", "err-count-init-clears",
-                                           "err-count-init-kept", "lp-gated", "lp-plain", "fifo-pop-bit",
-                                           "link-out-bit"])
+                                           "err-count-init-kept", "err-count-wd-misses", "err-count-wd-wrap",
+                                           "lp-gated", "lp-plain", "fifo-pop-bit", "link-out-bit"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--bit", type=int)
@@ -104,6 +116,10 @@ def main():
         text = copy_select_commit(text)
     elif arguments.change == "err-count-wrap":
         text = err_count_wrap(text)
+    elif arguments.change == "err-count-wd-misses":
+        text = err_count_wd_misses(text)
+    elif arguments.change == "err-count-wd-wrap":
+        text = err_count_wd_wrap(text)
     elif arguments.change == "err-count-bit":
         text = err_count_bit(text, 7 if arguments.bit is None else arguments.bit)
     elif arguments.change in ("lp-gated", "lp-plain"):

@@ -34,7 +34,7 @@ endef
 
 # RX_FRAMES with bit 31 stuck at 0 agrees with the register as written until 2^31 commits; bank 0 with the
 # clear term of its copy-select clock gate stuck at 0 agrees with the bank as written on every output; ERR_COUNT
-# reads as its reference in the base and in m1; each unit with a low-power switch agrees with the unit without it
+# reads as its reference in the base, in m1 and in wd; each unit with a low-power switch agrees with the unit without it
 proofs:
 	@mkdir -p $(PROOF_DIR)/rx_frames $(PROOF_DIR)/copy_select $(PROOF_DIR)/copy_select_reach
 	@python3 $(PROOF_SRC)/mutate.py rx-frames-bit rtl/config_regs.sv $(PROOF_DIR)/rx_frames/config_regs_mutant.sv
@@ -50,7 +50,7 @@ proofs:
 	@echo "proof copy_select_clear: covering the checked cases"
 	@$(call proof_run,$(PROOF_DIR)/copy_select_reach,copy_select_clear.sby,reach) || { tail -5 $(PROOF_DIR)/copy_select_reach/sby.log; exit 1; }
 	@grep -h "reached cover\|DONE" $(PROOF_DIR)/copy_select_reach/sby.log
-	@for task in base m1 base_reach m1_reach; do mkdir -p $(PROOF_DIR)/err_count_$$task; \
+	@for task in base m1 wd base_reach m1_reach wd_reach; do mkdir -p $(PROOF_DIR)/err_count_$$task; \
 	  cp rtl/config_regs.sv $(PROOF_DIR)/err_count_$$task/config_regs.sv; done
 	@echo "proof err_count base: running"
 	@$(call proof_run,$(PROOF_DIR)/err_count_base,err_count.sby,base) || { tail -5 $(PROOF_DIR)/err_count_base/sby.log; exit 1; }
@@ -58,12 +58,18 @@ proofs:
 	@echo "proof err_count m1: running"
 	@$(call proof_run,$(PROOF_DIR)/err_count_m1,err_count.sby,m1) || { tail -5 $(PROOF_DIR)/err_count_m1/sby.log; exit 1; }
 	@grep -h "summary: successful\|Elapsed clock\|DONE" $(PROOF_DIR)/err_count_m1/sby.log
+	@echo "proof err_count wd: running"
+	@$(call proof_run,$(PROOF_DIR)/err_count_wd,err_count.sby,wd) || { tail -5 $(PROOF_DIR)/err_count_wd/sby.log; exit 1; }
+	@grep -h "summary: successful\|Elapsed clock\|DONE" $(PROOF_DIR)/err_count_wd/sby.log
 	@echo "proof err_count base: covering the saturation"
 	@$(call proof_run,$(PROOF_DIR)/err_count_base_reach,err_count.sby,base_reach) || { tail -5 $(PROOF_DIR)/err_count_base_reach/sby.log; exit 1; }
 	@grep -h "reached cover\|Elapsed clock\|DONE" $(PROOF_DIR)/err_count_base_reach/sby.log
 	@echo "proof err_count m1: covering the saturation and a count kept through initialization"
 	@$(call proof_run,$(PROOF_DIR)/err_count_m1_reach,err_count.sby,m1_reach) || { tail -5 $(PROOF_DIR)/err_count_m1_reach/sby.log; exit 1; }
 	@grep -h "reached cover\|Elapsed clock\|DONE" $(PROOF_DIR)/err_count_m1_reach/sby.log
+	@echo "proof err_count wd: covering the saturation by a watchdog error and both errors in one cycle"
+	@$(call proof_run,$(PROOF_DIR)/err_count_wd_reach,err_count.sby,wd_reach) || { tail -5 $(PROOF_DIR)/err_count_wd_reach/sby.log; exit 1; }
+	@grep -h "reached cover\|Elapsed clock\|DONE" $(PROOF_DIR)/err_count_wd_reach/sby.log
 	$(call lp_gates_run,link_out,tx_frame_builder)
 	$(call lp_gates_run,sampler,tx_sampler)
 	$(call lp_gates_run,link_in,rx_parser)
@@ -71,13 +77,13 @@ proofs:
 	$(call lp_gates_run,fabric_out,rx_streamer)
 
 # The same proofs on mutants that do change an output: RX_FRAMES bit 0 stuck at 0, the commit term of the
-# copy-select clock gate stuck at 0, four changes of ERR_COUNT, and one bit inverted in the load comparator of the
+# copy-select clock gate stuck at 0, six changes of ERR_COUNT, and one bit inverted in the load comparator of the
 # change FIFO output and of the link word. The link word mutant runs twice: the bounded check without the invariants
 # fails on an output, and the proof fails in its base case.
 proofs-bad:
 	@mkdir -p $(PROOF_DIR)/bad/rx_frames $(PROOF_DIR)/bad/copy_select
 	@mkdir -p $(PROOF_DIR)/bad/err_count_wrap $(PROOF_DIR)/bad/err_count_bit $(PROOF_DIR)/bad/err_count_init_clears \
-	  $(PROOF_DIR)/bad/err_count_init_kept
+	  $(PROOF_DIR)/bad/err_count_init_kept $(PROOF_DIR)/bad/err_count_wd_misses $(PROOF_DIR)/bad/err_count_wd_wrap
 	@python3 $(PROOF_SRC)/mutate.py rx-frames-bit rtl/config_regs.sv $(PROOF_DIR)/bad/rx_frames/config_regs_mutant.sv --bit 0
 	$(call proof_must_fail,$(PROOF_DIR)/bad/rx_frames,rx_frames_mutant.sby,,proof rx_frames_mutant with bit 0 stuck)
 	@cp rtl/rx_bank.sv $(PROOF_DIR)/bad/copy_select/rx_bank.sv
@@ -91,6 +97,10 @@ proofs-bad:
 	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_bit,err_count.sby,m1_bad,proof err_count m1 with bit 7 stuck)
 	@python3 $(PROOF_SRC)/mutate.py err-count-init-clears rtl/config_regs.sv $(PROOF_DIR)/bad/err_count_init_clears/config_regs.sv
 	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_init_clears,err_count.sby,m1_bad,proof err_count m1 with the count cleared by INIT)
+	@python3 $(PROOF_SRC)/mutate.py err-count-wd-misses rtl/config_regs.sv $(PROOF_DIR)/bad/err_count_wd_misses/config_regs.sv
+	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_wd_misses,err_count.sby,wd_bad,proof err_count wd with a watchdog error not counted)
+	@python3 $(PROOF_SRC)/mutate.py err-count-wd-wrap rtl/config_regs.sv $(PROOF_DIR)/bad/err_count_wd_wrap/config_regs.sv
+	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_wd_wrap,err_count.sby,wd_bad,proof err_count wd with the count wrapping)
 	$(call lp_gates_copies,$(PROOF_DIR)/bad/lp_gates_fifo_pop,change_fifo)
 	@python3 $(PROOF_SRC)/mutate.py fifo-pop-bit $(PROOF_DIR)/bad/lp_gates_fifo_pop/change_fifo_gated.sv \
 	  $(PROOF_DIR)/bad/lp_gates_fifo_pop/change_fifo_gated.sv
