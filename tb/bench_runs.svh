@@ -664,6 +664,9 @@ task automatic run_framing_errors();
     ready_low_expected = 1'b1;
     wait_core(50);
   end
+`ifdef CROCODILE_DMX_WD
+  run_stall_held();
+`endif
 endtask
 
 // Framing error, restart, framing error, restart: ERR_COUNT by revision, then a core reset

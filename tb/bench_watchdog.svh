@@ -38,6 +38,75 @@ always @(posedge sample_clk)
     watch_ready_before = fab_in_ready;
   end
 
+// Port levels in each core cycle after this end's last marker, for checks that judge one cycle exactly.
+// Entry k of a level queue holds cycle port_marker + 1 + k.
+int port_marker = -1;
+longint port_cycle = -1;
+logic port_tx_before = 1'b0;
+logic port_rx_before = 1'b0;
+logic port_ready [$];
+logic port_stall [$];
+logic port_tx_valid [$];
+int port_credits [$];
+int port_rx_starts [$];
+
+function automatic void port_clear();
+  port_ready.delete();
+  port_stall.delete();
+  port_tx_valid.delete();
+  port_credits.delete();
+  port_rx_starts.delete();
+endfunction
+
+always @(posedge sample_clk)
+  if (core_cycles != port_cycle) begin
+    port_cycle = core_cycles;
+    if (core_in_reset) begin
+      port_marker = -1;
+      port_clear();
+    end else begin
+      if (port_tx_before === 1'b1 && pcs_tx_valid !== 1'b1) begin
+        port_marker = int'(core_cycles) - 1;
+        port_clear();
+      end
+      if (port_marker >= 0) begin
+        port_ready.push_back(fab_in_ready);
+        port_stall.push_back(ctl_stall);
+        port_tx_valid.push_back(pcs_tx_valid);
+        if (ctl_credit_in === 1'b1)
+          port_credits.push_back(int'(core_cycles));
+        if (port_rx_before !== 1'b1 && pcs_rx_valid === 1'b1)
+          port_rx_starts.push_back(int'(core_cycles));
+      end
+    end
+    port_tx_before = pcs_tx_valid;
+    port_rx_before = pcs_rx_valid;
+  end
+
+// Cycles from first to last in which a level differs from its value in the cycle before, as offsets from the
+// marker; entries up to the first cycle after the marker are not compared
+function automatic string port_changes(input logic levels [$], input int first, input int last);
+  string text = "";
+  for (int cycle = first; cycle <= last; cycle++) begin
+    int k = cycle - port_marker - 1;
+    if (k < 1 || k >= levels.size())
+      continue;
+    if (levels[k] !== levels[k - 1])
+      text = {text, (text == "") ? "" : ", ", $sformatf("m+%0d to %b", cycle - port_marker, levels[k])};
+  end
+  return (text == "") ? "none" : text;
+endfunction
+
+// First cycle from first to last in which a level is not the value given, or -1
+function automatic int port_first_other(input logic levels [$], input logic value, input int first, input int last);
+  for (int cycle = first; cycle <= last; cycle++) begin
+    int k = cycle - port_marker - 1;
+    if (k < 0 || k >= levels.size() || levels[k] !== value)
+      return cycle;
+  end
+  return -1;
+endfunction
+
 // Firing cycle for a marker in cycle marker, or -1 if the watchdog stays quiet, by the reference model's rule
 function automatic int watchdog_fire(input int marker, input int timeout, input int pulses [$]);
   if (timeout == 0)
@@ -241,6 +310,283 @@ task automatic watchdog_cycle(input int record, input string what);
   wait_next_marker(previous, what);
 endtask
 
+// This end sends its frame of cycle 6, whose credit never comes, and the far end sends its frame of cycle 7
+// with a HEADER error in its first overflow word, delay cycles after the marker m. Returns the marker, the
+// cycle in which the bad word is on pcs_rx and the cycle in which fab_in_ready falls.
+task automatic header_error_trial(input int timeout, input int delay, input string what, output int marker,
+                                  output int word, output int fall);
+  int slots = table_slots[record_far_table[7]];
+  int last;
+  write_credit_timeout(32'(timeout), what);
+  u_far.step_delay = delay;
+  watchdog_restart(6, {what, ": restart"});
+  link_running = 1'b0;
+  u_far.withheld_credit = 0;
+  u_far.fault = FAULT_HEADER;
+  u_far.fault_frame = 1;
+  plan_far(6, 2);
+  watchdog_cycle(6, what);
+  marker = port_marker;
+  last = marker + ((timeout > delay + slots) ? timeout : delay + slots) + 20;
+  wait_watch_cycle(last);
+  word = -1;
+  if (port_rx_starts.size() == 0 || port_rx_starts[0] != marker + delay)
+    bench_error($sformatf("%s: the far frame of cycle 7 started in cycle m+%0d, planned for m+%0d", what,
+                          (port_rx_starts.size() > 0) ? port_rx_starts[0] - marker : -1, delay));
+  else
+    word = marker + delay + slots;
+
+  // First fall of fab_in_ready after the marker
+  fall = -1;
+  for (int cycle = marker + 2; cycle <= last && fall < 0; cycle++)
+    if (port_first_other(port_ready, 1'b1, cycle - 1, cycle - 1) < 0 && port_first_other(port_ready, 1'b1, cycle, cycle) >= 0)
+      fall = cycle;
+  if (fall < 0)
+    bench_error($sformatf("%s: fab_in_ready did not fall by cycle m+%0d", what, last - marker));
+  hold_stopped_link();
+  wait_streams(1);
+endtask
+
+// A watchdog error and a framing error in the same cycle. The interface gives no latency from a word on pcs_rx to
+// its framing error, so a framing error alone measures it first. Any link error sets STATUS.LINK_ERR two cycles
+// after its cycle and lowers fab_in_ready one cycle later, so the framing error's cycle is taken as three before
+// the fall that it causes, as the watchdog's firing cycle m+T is three before its fall in m+T+3.
+int framing_lag = -1;
+int framing_delay = -1;
+localparam int FRAMING_TIMEOUT = 120;
+
+task automatic run_framing_same_cycle();
+  string what = "watchdog_framing_same_cycle";
+  int slots = table_slots[record_far_table[7]];
+  int marker;
+  int word;
+  int fall;
+  int count_before;
+  begin_check(what);
+  loopback = 1'b0;
+
+  // Framing error alone, with the watchdog off
+  header_error_trial(0, 40, {what, ", framing error alone"}, marker, word, fall);
+  expect_link_error(CAUSE_HEADER, expected_err_count, {what, ", framing error alone"});
+  if (word >= 0 && fall >= 0) begin
+    framing_lag = fall - word;
+    framing_delay = FRAMING_TIMEOUT + 3 - framing_lag - slots;
+    bench_note($sformatf("%s: framing error alone: bad word on pcs_rx in cycle m+%0d, fab_in_ready low from m+%0d, so the error's cycle is its word's plus %0d",
+                         what, word - marker, fall - marker, framing_lag - 3));
+  end
+  if (framing_delay < 20) begin
+    bench_error($sformatf("%s: a far frame %0d cycles after the marker cannot be placed", what, framing_delay));
+    end_check();
+    return;
+  end
+
+  // The bad word placed so that its error falls in the firing cycle m+T
+  count_before = expected_err_count;
+  header_error_trial(FRAMING_TIMEOUT, framing_delay, what, marker, word, fall);
+  if (fall != marker + FRAMING_TIMEOUT + 3)
+    bench_error($sformatf("%s: fab_in_ready fell in cycle m+%0d, the firing cycle m+%0d puts it in m+%0d", what,
+                          fall - marker, FRAMING_TIMEOUT, FRAMING_TIMEOUT + 3));
+  u_apb.expect_read(REG_ERR_CAUSE, (32'h1 << CAUSE_CREDIT_TIMEOUT) | (32'h1 << CAUSE_HEADER), 32'hFFFF_FFFF,
+                    {what, ": ERR_CAUSE with both causes"});
+  u_apb.expect_read(REG_ERR_COUNT, count_before + 1, 32'hFFFF_FFFF, {what, ": ERR_COUNT one above its count before"});
+  u_apb.expect_read(REG_STATUS, 32'h68, 32'h68, {what, ": STATUS.LINK_ERR, CREDIT_OUT and STALL"});
+  bench_note($sformatf("%s: marker in cycle m = %0d, CREDIT_TIMEOUT %0d, bad word on pcs_rx in m+%0d so that the framing error falls in the firing cycle m+%0d; fab_in_ready low from m+%0d; ERR_COUNT %0d to %0d",
+                       what, marker, FRAMING_TIMEOUT, word - marker, word - marker + framing_lag - 3, fall - marker,
+                       count_before, expected_err_count));
+  end_check();
+endtask
+
+// The framing error one cycle before and one cycle after the firing cycle. Before it, the framing error stops
+// the link first, so the watchdog, whose count is held while the link has stopped, does not fire. After it, the
+// watchdog has stopped the link, but the bad word reached pcs_rx before the firing cycle; whether its error is
+// recorded and counted then is not stated, so those two fields are printed and not judged.
+task automatic run_framing_next_cycles();
+  string what = "watchdog_framing_next_cycles";
+  int marker;
+  int word;
+  int fall;
+  int count_before;
+  logic [31:0] cause;
+  logic [31:0] count;
+  begin_check(what);
+  if (framing_delay < 20) begin
+    bench_error($sformatf("%s: no lag was measured by watchdog_framing_same_cycle", what));
+    end_check();
+    return;
+  end
+
+  // One cycle before the firing cycle
+  count_before = expected_err_count;
+  header_error_trial(FRAMING_TIMEOUT, framing_delay - 1, {what, ", one cycle before"}, marker, word, fall);
+  if (fall != marker + FRAMING_TIMEOUT + 2)
+    bench_error($sformatf("%s, one cycle before: fab_in_ready fell in cycle m+%0d, expected m+%0d", what,
+                          fall - marker, FRAMING_TIMEOUT + 2));
+  expect_link_error(CAUSE_HEADER, count_before + 1, {what, ", one cycle before"});
+  bench_note($sformatf("%s: framing error in cycle m+%0d, firing cycle m+%0d; fab_in_ready low from m+%0d; HEADER alone and ERR_COUNT %0d to %0d",
+                       what, word - marker + framing_lag - 3, FRAMING_TIMEOUT, fall - marker, count_before,
+                       expected_err_count));
+
+  // One cycle after the firing cycle
+  count_before = expected_err_count;
+  header_error_trial(FRAMING_TIMEOUT, framing_delay + 1, {what, ", one cycle after"}, marker, word, fall);
+  if (fall != marker + FRAMING_TIMEOUT + 3)
+    bench_error($sformatf("%s, one cycle after: fab_in_ready fell in cycle m+%0d, expected m+%0d", what,
+                          fall - marker, FRAMING_TIMEOUT + 3));
+  u_apb.read_ok(REG_ERR_CAUSE, cause, {what, ", one cycle after: ERR_CAUSE"});
+  u_apb.read_ok(REG_ERR_COUNT, count, {what, ", one cycle after: ERR_COUNT"});
+  u_apb.expect_read(REG_STATUS, 32'h68, 32'h68, {what, ", one cycle after: STATUS.LINK_ERR, CREDIT_OUT and STALL"});
+  if (cause[CAUSE_CREDIT_TIMEOUT] !== 1'b1 || (cause & ~32'h0000_0201) != 32'h0)
+    bench_error($sformatf("%s, one cycle after: ERR_CAUSE %h, CREDIT_TIMEOUT expected with at most HEADER beside it",
+                          what, cause));
+  if (int'(count) < count_before + 1 || int'(count) > count_before + 2)
+    bench_error($sformatf("%s, one cycle after: ERR_COUNT %0d, %0d or %0d expected", what, count, count_before + 1,
+                          count_before + 2));
+  else
+    expected_err_count = int'(count);
+  bench_note($sformatf("%s: framing error in cycle m+%0d, firing cycle m+%0d; fab_in_ready low from m+%0d; ERR_CAUSE %h and ERR_COUNT %0d to %0d, not judged",
+                       what, word - marker + framing_lag - 3, FRAMING_TIMEOUT, fall - marker, cause, count_before,
+                       count));
+  end_check();
+endtask
+
+// Credits at the limit's boundary, judged at the ports in single cycles: a credit in cycle m+T-1 is in time, and
+// one in the firing cycle m+T is not. The second half reads STATUS with the core clock slowed to 50 ns, so that a
+// read spans a few core cycles, and places two reads on either side of cycle m+T+2. ctl_stall after the late
+// credit is judged by watchdog_stall_held in the framing_errors run, which fails on this RTL, so that this run
+// still shows the planted watchdog faults.
+localparam int PORT_TIMEOUT = 150;
+localparam int PORT_WINDOW = 100;
+
+task automatic run_port_cycles();
+  string what = "watchdog_credit_boundary";
+  real nominal_ns = period_ns;
+  int marker;
+  int stall_fall;
+  int span;
+  int first;
+  int last;
+  int meet;
+  logic [31:0] status_before;
+  logic [31:0] status_after;
+  begin_check(what);
+  loopback = 1'b0;
+  write_credit_timeout(32'(PORT_TIMEOUT), what);
+  u_far.step_delay = 4;
+  watchdog_restart(9, {what, ": restart"});
+  u_far.credit_delay = PORT_TIMEOUT - 1;
+  plan_far(9, 2);
+  watchdog_cycle(9, what);
+  marker = port_marker;
+  u_far.credit_delay = PORT_TIMEOUT;
+  wait_watch_cycle(marker + PORT_TIMEOUT + 10);
+
+  // In time: fab_in_ready stays high, and ctl_stall falls two cycles after the credit
+  if (port_credits.size() != 1 || port_credits[0] != marker + PORT_TIMEOUT - 1)
+    bench_error($sformatf("%s: %0d credit pulses, the first in cycle m+%0d, one in m+%0d planned", what,
+                          port_credits.size(), (port_credits.size() > 0) ? port_credits[0] - marker : -1,
+                          PORT_TIMEOUT - 1));
+  if (port_first_other(port_ready, 1'b1, marker + 2, marker + PORT_TIMEOUT + 10) >= 0)
+    bench_error($sformatf("%s: fab_in_ready changed at %s after a credit in m+%0d with CREDIT_TIMEOUT %0d", what,
+                          port_changes(port_ready, marker + 1, marker + PORT_TIMEOUT + 10), PORT_TIMEOUT - 1,
+                          PORT_TIMEOUT));
+  stall_fall = port_first_other(port_stall, 1'b1, marker + 1, marker + PORT_TIMEOUT + 10);
+  if (stall_fall != marker + PORT_TIMEOUT + 1)
+    bench_error($sformatf("%s: ctl_stall changed at %s, expected to fall in m+%0d", what,
+                          port_changes(port_stall, marker + 1, marker + PORT_TIMEOUT + 10), PORT_TIMEOUT + 1));
+  bench_note($sformatf("%s: marker in cycle m = %0d, CREDIT_TIMEOUT %0d, credit in m+%0d; fab_in_ready high through m+%0d, ctl_stall low from m+%0d",
+                       what, marker, PORT_TIMEOUT, PORT_TIMEOUT - 1, PORT_TIMEOUT + 10, stall_fall - marker));
+  end_check();
+
+  // Late: the watchdog fires in the credit's own cycle and the link stops
+  what = "watchdog_stop_at_ports";
+  begin_check(what);
+  link_running = 1'b0;
+  watchdog_cycle(10, what);
+  marker = port_marker;
+  wait_watch_cycle(marker + PORT_TIMEOUT - 20);
+  period_ns = 50.0;
+  wait_core(2);
+
+  // Measure a read's span in core cycles, then end one read in cycle m+T+2 and start the next in it
+  first = int'(core_cycles);
+  u_apb.expect_read(REG_STATUS, 32'h60, 32'h68, {what, ": STATUS while the frame waits"});
+  span = int'(core_cycles) - first;
+  meet = marker + PORT_TIMEOUT + 2;
+  while (int'(core_cycles) < meet - span)
+    @(posedge test_tick);
+  first = int'(core_cycles);
+  u_apb.read_ok(REG_STATUS, status_before, what);
+  last = int'(core_cycles);
+  u_apb.read_ok(REG_STATUS, status_after, what);
+  period_ns = nominal_ns;
+  if (first < marker + 1 || last != meet)
+    bench_error($sformatf("%s: the read before the change covers cycles m+%0d to m+%0d, planned to end in m+%0d", what,
+                          first - marker, last - 1 - marker, PORT_TIMEOUT + 1));
+  else if ((status_before & 32'h68) != 32'h60)
+    bench_error($sformatf("%s: STATUS %h in a read of cycles m+%0d to m+%0d, LINK_ERR clear and CREDIT_OUT set expected",
+                          what, status_before, first - marker, last - 1 - marker));
+  if ((status_after & 32'h68) != 32'h48)
+    bench_error($sformatf("%s: STATUS %h in a read from cycle m+%0d, LINK_ERR set and CREDIT_OUT clear expected", what,
+                          status_after, last - marker));
+  wait_watch_cycle(marker + PORT_TIMEOUT + PORT_WINDOW);
+
+  // The ports, cycle by cycle
+  if (port_credits.size() != 1 || port_credits[0] != marker + PORT_TIMEOUT)
+    bench_error($sformatf("%s: %0d credit pulses, the first in cycle m+%0d, one in m+%0d planned", what,
+                          port_credits.size(), (port_credits.size() > 0) ? port_credits[0] - marker : -1,
+                          PORT_TIMEOUT));
+  if (port_first_other(port_ready, 1'b1, marker + 2, marker + PORT_TIMEOUT + 2) >= 0
+      || port_first_other(port_ready, 1'b0, marker + PORT_TIMEOUT + 3, marker + PORT_TIMEOUT + PORT_WINDOW) >= 0)
+    bench_error($sformatf("%s: fab_in_ready changed at %s, expected to fall in m+%0d and stay low", what,
+                          port_changes(port_ready, marker + 1, marker + PORT_TIMEOUT + PORT_WINDOW), PORT_TIMEOUT + 3));
+  if (port_first_other(port_tx_valid, 1'b0, marker + 1, marker + PORT_TIMEOUT + PORT_WINDOW) >= 0)
+    bench_error($sformatf("%s: pcs_tx_valid changed at %s, expected low from m+1 to m+%0d", what,
+                          port_changes(port_tx_valid, marker + 1, marker + PORT_TIMEOUT + PORT_WINDOW),
+                          PORT_TIMEOUT + PORT_WINDOW));
+  hold_stopped_link();
+  wait_streams(2);
+  expect_link_error(CAUSE_CREDIT_TIMEOUT, expected_err_count, what);
+  u_apb.expect_read(REG_STATUS, 32'h48, 32'h68, {what, ": STATUS.CREDIT_OUT clear after the late credit"});
+  bench_note($sformatf("%s: marker in cycle m = %0d, CREDIT_TIMEOUT %0d, credit in m+%0d; fab_in_ready low from m+%0d and no frame on pcs_tx through m+%0d; STATUS %h in a read of m+%0d to m+%0d and %h from m+%0d",
+                       what, marker, PORT_TIMEOUT, PORT_TIMEOUT, PORT_TIMEOUT + 3, PORT_TIMEOUT + PORT_WINDOW,
+                       status_before, first - marker, last - 1 - marker, status_after, last - marker));
+  end_check();
+endtask
+
+// ctl_stall while the link stops on a credit that comes in the firing cycle m+T: the credit clears the last
+// condition of the cycle, but the link has stopped, so the stall must stay high
+task automatic run_stall_held();
+  string what = "watchdog_stall_held";
+  int marker;
+  begin_check(what);
+  loopback = 1'b0;
+  write_credit_timeout(32'(PORT_TIMEOUT), what);
+  u_far.step_delay = 4;
+  watchdog_restart(9, {what, ": restart"});
+  link_running = 1'b0;
+  u_far.credit_delay = PORT_TIMEOUT;
+  plan_far(9, 1);
+  watchdog_cycle(9, what);
+  marker = port_marker;
+  wait_watch_cycle(marker + PORT_TIMEOUT + PORT_WINDOW);
+  if (port_credits.size() != 1 || port_credits[0] != marker + PORT_TIMEOUT)
+    bench_error($sformatf("%s: %0d credit pulses, the first in cycle m+%0d, one in m+%0d planned", what,
+                          port_credits.size(), (port_credits.size() > 0) ? port_credits[0] - marker : -1,
+                          PORT_TIMEOUT));
+  if (port_first_other(port_stall, 1'b1, marker + 1, marker + PORT_TIMEOUT + PORT_WINDOW) >= 0)
+    bench_error($sformatf("%s: ctl_stall changed at %s, expected high from m+1 to m+%0d", what,
+                          port_changes(port_stall, marker + 1, marker + PORT_TIMEOUT + PORT_WINDOW),
+                          PORT_TIMEOUT + PORT_WINDOW));
+  hold_stopped_link();
+  wait_streams(1);
+  expect_link_error(CAUSE_CREDIT_TIMEOUT, expected_err_count, what);
+  bench_note($sformatf("%s: marker in cycle m = %0d, CREDIT_TIMEOUT %0d, credit in m+%0d; ctl_stall changed at %s, fab_in_ready at %s",
+                       what, marker, PORT_TIMEOUT, PORT_TIMEOUT,
+                       port_changes(port_stall, marker + 1, marker + PORT_TIMEOUT + PORT_WINDOW),
+                       port_changes(port_ready, marker + 1, marker + PORT_TIMEOUT + PORT_WINDOW)));
+  end_check();
+endtask
+
 task automatic run_watchdog_trials();
   int first;
   int last;
@@ -430,4 +776,8 @@ task automatic run_watchdog_trials();
   bench_note($sformatf("%s: ERR_COUNT %0d after two framing errors, a core reset and seven watchdog errors", what,
                        expected_err_count));
   end_check();
+
+  run_framing_same_cycle();
+  run_framing_next_cycles();
+  run_port_cycles();
 endtask
