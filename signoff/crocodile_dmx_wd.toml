@@ -54,3 +54,13 @@ fails = "bench:run/test=error_restarts,case=framing_errors"
 name = "wd_init_clears_limit"
 patch = "tests/faults/wd_init_clears_limit.patch"
 fails = "bench:run/test=registers"
+
+[[fault]]
+name = "wd_fires_early"
+patch = "tests/faults/wd_fires_early.patch"
+fails = "bench:run/test=error_restarts,case=framing_errors"
+
+[[fault]]
+name = "wd_same_cycle_uncounted"
+patch = "tests/faults/wd_same_cycle_uncounted.patch"
+fails = "bench:run/test=error_restarts,case=framing_errors"
