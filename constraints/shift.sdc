@@ -25,9 +25,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so they get twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_256x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_256x64}]
+# The SRAM views are typical only, so they get twice the derate of the cells. A revision with SRAMs of other sizes
+# names them in macro_names, as its flow settings and its sign-off modes do.
+set sram_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_256x64}
+if {[info exists ::macro_names]} {
+  set sram_cells [lmap sram $::macro_names { string cat */ $sram }]
+}
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells $sram_cells]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells $sram_cells]
 
 # Drivers and loads at every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -9,7 +9,8 @@ VIEW_MODES := func shift
 MODE_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode).$(corner)))
 FINAL := $(BUILD)/final
 CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
-MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_128x64.lef fakeregfile_64x64.lef fakeram_256x64.lef)
+MACRO_NAMES ?= fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
+MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(MACRO_NAMES)))
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 
 # Clock tree

@@ -122,7 +122,8 @@ put_macro $tx_table [snap [expr {$west_group_start - $spacing - $table_width}] $
 # South row: RX slot table beside the parser, then the four banks centred, state and landing facing one channel
 set rx_table [find_macro *u_rx_slot_table*]
 put_macro $rx_table [snap [expr {$core_left + $rx_parser_width}] $site_width] $core_bottom R0
-set bank_span [expr {4 * (2 * $fifo_width + $channel_width) + 3 * $spacing}]
+lassign [macro_size [find_macro *u_rx_bank_0.*u_rx_state*]] bank_width
+set bank_span [expr {4 * (2 * $bank_width + $channel_width) + 3 * $spacing}]
 set x [snap [expr {$core_middle - $bank_span / 2.0}] $site_width]
 foreach index {0 1 2 3} {
   set state [find_macro *u_rx_bank_${index}.*u_rx_state*]
