@@ -1,0 +1,3 @@
+# Revision p512: back-end settings
+
+source [file join [file dirname [info script]] lp_backend.tcl]
