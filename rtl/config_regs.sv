@@ -1,6 +1,14 @@
 // Configuration registers and initialization
 
-module config_regs (
+module config_regs #(
+  parameter int  WORDS = 1024,
+  localparam int ROWS = WORDS / 8,
+  localparam int ROW_WIDTH = $clog2(ROWS),
+  localparam int ENTRIES = WORDS / 4,
+  localparam int TABLE_ADDRESS_WIDTH = $clog2(ENTRIES),
+  localparam bit INDEX_CHECK = WORDS < 1024,
+  localparam int CAUSE_WIDTH = INDEX_CHECK ? 8 : 7
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -17,7 +25,7 @@ module config_regs (
 
   // Initialization and link state
   output logic        init_busy,
-  output logic [6:0]  init_row,
+  output logic [ROW_WIDTH-1:0] init_row,
   output logic        link_stop,
 
   // Configuration
@@ -29,12 +37,12 @@ module config_regs (
   // Slot table access
   output logic        tx_table_enable,
   output logic        tx_table_write,
-  output logic [7:0]  tx_table_address,
+  output logic [TABLE_ADDRESS_WIDTH-1:0] tx_table_address,
   output logic [63:0] tx_table_write_data,
   input  logic [63:0] tx_table_read_data,
   output logic        rx_table_enable,
   output logic        rx_table_write,
-  output logic [7:0]  rx_table_address,
+  output logic [TABLE_ADDRESS_WIDTH-1:0] rx_table_address,
   output logic [63:0] rx_table_write_data,
   input  logic [63:0] rx_table_read_data,
 
@@ -49,14 +57,18 @@ module config_regs (
   input  logic        marker_sent,
   input  logic        frame_committed,
   input  logic        frame_error,
-  input  logic [6:0]  frame_error_cause,
+  input  logic [CAUSE_WIDTH-1:0] frame_error_cause,
   input  logic        credit_error,
   input  logic        fab_last_error
 );
 
   // Revision m1 keeps the error count across INIT and reads revision 0x02
   // Revision wd adds the credit watchdog to m1 and reads revision 0x03
-`ifdef CROCODILE_DMX_WD
+  // Revision p512 is wd for 512 words and reads revision 0x04; its design sets wd's define as well
+`ifdef CROCODILE_DMX_P512
+  localparam logic [7:0] REVISION = 8'h04;
+  localparam logic       ERROR_COUNT_KEPT = 1'b1;
+`elsif CROCODILE_DMX_WD
   localparam logic [7:0] REVISION = 8'h03;
   localparam logic       ERROR_COUNT_KEPT = 1'b1;
 `elsif CROCODILE_DMX_M1
@@ -91,6 +103,7 @@ module config_regs (
   logic [8:0]  register_index;
   logic        table_high;
   logic        register_hit;
+  logic        table_unlisted;
   logic [31:0] register_value;
   logic        slots_refused;
   logic        access_refused;
@@ -128,6 +141,7 @@ module config_regs (
   logic [31:0] tx_frames;
   logic [31:0] rx_frames;
   logic [7:0]  revision;
+  logic        index_cause;
 `ifdef CROCODILE_DMX_WD
   logic        credit_timeout_write;
   logic [15:0] credit_timeout;
@@ -187,9 +201,9 @@ module config_regs (
       9'd3: register_value = {23'd0, cfg_tx_slots};
       9'd4: register_value = {23'd0, cfg_rx_slots};
 `ifdef CROCODILE_DMX_WD
-      9'd5: register_value = {22'd0, credit_timeout_cause, error_cause};
+      9'd5: register_value = {21'd0, index_cause, credit_timeout_cause, error_cause};
 `else
-      9'd5: register_value = {23'd0, error_cause};
+      9'd5: register_value = {21'd0, index_cause, 1'b0, error_cause};
 `endif
       9'd6: register_value = {16'd0, error_count};
       9'd7: register_value = tx_frames;
@@ -203,11 +217,13 @@ module config_regs (
 
   // Refuse unmapped accesses and busy sides
   assign slots_refused = (register_index == 9'd3 && !tx_idle) || (register_index == 9'd4 && !rx_idle);
+  assign table_unlisted = (tx_table_space || rx_table_space) && {1'b0, access_address[10:3]} >= 9'(ENTRIES);
 
   assign access_refused = init_busy
                        || (register_space && (!register_hit || slots_refused))
                        || (tx_table_space && !tx_idle)
                        || (rx_table_space && !rx_idle)
+                       || table_unlisted
                        || (access_address[12:11] == 2'b11);
 
   // Classify the accepted access
@@ -268,10 +284,10 @@ module config_regs (
 
   // Drive the slot tables from the captured access
   assign tx_table_write      = access_write;
-  assign tx_table_address    = access_address[10:3];
+  assign tx_table_address    = access_address[TABLE_ADDRESS_WIDTH+2:3];
   assign tx_table_write_data = {access_data, tx_stage_low};
   assign rx_table_write      = access_write;
-  assign rx_table_address    = access_address[10:3];
+  assign rx_table_address    = access_address[TABLE_ADDRESS_WIDTH+2:3];
   assign rx_table_write_data = {access_data, rx_stage_low};
 
   // Stage the low words
@@ -344,8 +360,8 @@ module config_regs (
         init_row     <= '0;
         init_pending <= 1'b0;
       end else if (init_busy) begin
-        init_row <= init_row + 7'd1;
-        if (init_row == 7'd127)
+        init_row <= init_row + ROW_WIDTH'(1);
+        if (init_row == ROW_WIDTH'(ROWS - 1))
           init_busy <= 1'b0;
       end
     end
@@ -366,7 +382,10 @@ module config_regs (
     .gated_clk   (control_clk)
   );
 
-  assign slots_value = (|access_data[31:9] || (access_data[8] && |access_data[7:0])) ? 9'd256 : access_data[8:0];
+  // Store a slot count above the table size as the table size
+  assign slots_value = (|access_data[31:TABLE_ADDRESS_WIDTH+1]
+                        || (access_data[TABLE_ADDRESS_WIDTH] && |access_data[TABLE_ADDRESS_WIDTH-1:0]))
+                     ? 9'(ENTRIES) : access_data[8:0];
 
   always_ff @(posedge control_clk) begin
     if (reset) begin
@@ -436,7 +455,7 @@ module config_regs (
       rx_frames   <= '0;
     end else begin
       if (frame_error)
-        error_cause[6:0] <= error_cause[6:0] | frame_error_cause;
+        error_cause[6:0] <= error_cause[6:0] | frame_error_cause[6:0];
       if (credit_error)
         error_cause[7] <= 1'b1;
       if (fab_last_error)
@@ -476,6 +495,26 @@ module config_regs (
   end
 `endif
 
+  // Record the INDEX cause, which only a port of fewer than 1,024 words can see
+  if (INDEX_CHECK) begin : g_index_cause
+    always_ff @(posedge statistics_clk) begin
+      if (reset || init_busy)
+        index_cause <= 1'b0;
+      else if (frame_error && frame_error_cause[CAUSE_WIDTH-1])
+        index_cause <= 1'b1;
+    end
+  end else begin : g_no_index_cause
+    assign index_cause = 1'b0;
+  end
+
   assign link_stop = link_error;
+
+  // Check that the slot counts stay within the tables
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (cfg_tx_slots <= 9'(ENTRIES));
+      assert (cfg_rx_slots <= 9'(ENTRIES));
+    end
+  end
 
 endmodule

@@ -1,7 +1,12 @@
 // Crocodile-DMX link port
 
 module crocodile_dmx #(
-  parameter int RX_WBUF_DEPTH = 10
+  parameter int RX_WBUF_DEPTH = 10,
+`ifdef CROCODILE_DMX_P512
+  parameter int WORDS = 512
+`else
+  parameter int WORDS = 1024
+`endif
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -46,6 +51,13 @@ module crocodile_dmx #(
   output logic [31:0]  scan_out
 );
 
+  // Sizes that follow from the number of signal words
+  localparam int ROW_WIDTH = $clog2(WORDS / 8);
+  localparam int TABLE_ADDRESS_WIDTH = $clog2(WORDS / 4);
+  localparam int COUNT_WIDTH = $clog2(WORDS / 16 + 1);
+  localparam int ENTRY_WIDTH = ROW_WIDTH + 32;
+  localparam int CAUSE_WIDTH = (WORDS < 1024) ? 8 : 7;
+
   // Resets
   logic core_reset_n;
   logic core_reset;
@@ -64,7 +76,7 @@ module crocodile_dmx #(
 
   // Configuration and status
   logic        init_busy;
-  logic [6:0]  init_row;
+  logic [ROW_WIDTH-1:0] init_row;
   logic        link_stop;
   logic        cfg_tx_enable;
   logic [8:0]  cfg_tx_slots;
@@ -78,12 +90,12 @@ module crocodile_dmx #(
   // Slot table access
   logic        tx_table_enable;
   logic        tx_table_write;
-  logic [7:0]  tx_table_address;
+  logic [TABLE_ADDRESS_WIDTH-1:0] tx_table_address;
   logic [63:0] tx_table_write_data;
   logic [63:0] tx_table_read_data;
   logic        rx_table_enable;
   logic        rx_table_write;
-  logic [7:0]  rx_table_address;
+  logic [TABLE_ADDRESS_WIDTH-1:0] rx_table_address;
   logic [63:0] rx_table_write_data;
   logic [63:0] rx_table_read_data;
 
@@ -101,7 +113,7 @@ module crocodile_dmx #(
   logic       rx_running;
   logic       frame_landed;
   logic       frame_error;
-  logic [6:0] frame_error_cause;
+  logic [CAUSE_WIDTH-1:0] frame_error_cause;
   logic       frame_committed;
   logic       stream_done;
 
@@ -114,12 +126,12 @@ module crocodile_dmx #(
   logic                cycle_sampled;
   logic                sampler_quiet;
   logic [255:0]        shadow_data;
-  logic [7:0][6:0]     fifo_count;
+  logic [7:0][COUNT_WIDTH-1:0] fifo_count;
   logic [7:0]          fifo_nonempty;
   logic [7:0]          push;
-  logic [7:0][38:0]    push_data;
+  logic [7:0][ENTRY_WIDTH-1:0] push_data;
   logic [7:0]          pop;
-  logic [7:0][38:0]    pop_data;
+  logic [7:0][ENTRY_WIDTH-1:0] pop_data;
   logic                overflow_active;
   logic                overflow_start;
   logic                overflow_done;
@@ -139,17 +151,17 @@ module crocodile_dmx #(
   logic         route_abort;
   logic         route_landed;
   logic [3:0]   insert0_valid;
-  logic [27:0]  insert0_row;
+  logic [4*ROW_WIDTH-1:0] insert0_row;
   logic [7:0]   insert0_halves;
   logic [255:0] insert0_data;
   logic [3:0]   insert1_valid;
-  logic [27:0]  insert1_row;
+  logic [4*ROW_WIDTH-1:0] insert1_row;
   logic [3:0]   insert1_half;
   logic [127:0] insert1_data;
   logic [3:0]   bank_abort;
   logic [3:0]   bank_landed;
   logic         bank_read_enable;
-  logic [6:0]   bank_read_row;
+  logic [ROW_WIDTH-1:0] bank_read_row;
   logic         bank_read_data_enable;
   logic [255:0] bank_read_data;
   logic [3:0]   bank_collision;
@@ -198,7 +210,9 @@ module crocodile_dmx #(
   );
 
   // Control group
-  config_regs u_config_regs (
+  config_regs #(
+    .WORDS (WORDS)
+  ) u_config_regs (
     .clk                 (core_clk),
     .reset               (core_reset),
     .scan_en             (scan_en),
@@ -265,7 +279,9 @@ module crocodile_dmx #(
   );
 
   // Transmit group
-  tx_sampler u_tx_sampler (
+  tx_sampler #(
+    .WORDS (WORDS)
+  ) u_tx_sampler (
     .clk              (core_clk),
     .reset            (core_reset),
     .scan_en          (scan_en),
@@ -297,7 +313,9 @@ module crocodile_dmx #(
     .sweep_clear      (sweep_clear)
   );
 
-  change_fifo u_change_fifo_0 (
+  change_fifo #(
+    .WORDS (WORDS)
+  ) u_change_fifo_0 (
     .clk       (core_clk),
     .reset     (core_reset),
     .scan_en   (scan_en),
@@ -310,7 +328,9 @@ module crocodile_dmx #(
     .pop_data  (pop_data[0])
   );
 
-  change_fifo u_change_fifo_1 (
+  change_fifo #(
+    .WORDS (WORDS)
+  ) u_change_fifo_1 (
     .clk       (core_clk),
     .reset     (core_reset),
     .scan_en   (scan_en),
@@ -323,7 +343,9 @@ module crocodile_dmx #(
     .pop_data  (pop_data[1])
   );
 
-  change_fifo u_change_fifo_2 (
+  change_fifo #(
+    .WORDS (WORDS)
+  ) u_change_fifo_2 (
     .clk       (core_clk),
     .reset     (core_reset),
     .scan_en   (scan_en),
@@ -336,7 +358,9 @@ module crocodile_dmx #(
     .pop_data  (pop_data[2])
   );
 
-  change_fifo u_change_fifo_3 (
+  change_fifo #(
+    .WORDS (WORDS)
+  ) u_change_fifo_3 (
     .clk       (core_clk),
     .reset     (core_reset),
     .scan_en   (scan_en),
@@ -349,7 +373,9 @@ module crocodile_dmx #(
     .pop_data  (pop_data[3])
   );
 
-  change_fifo u_change_fifo_4 (
+  change_fifo #(
+    .WORDS (WORDS)
+  ) u_change_fifo_4 (
     .clk       (core_clk),
     .reset     (core_reset),
     .scan_en   (scan_en),
@@ -362,7 +388,9 @@ module crocodile_dmx #(
     .pop_data  (pop_data[4])
   );
 
-  change_fifo u_change_fifo_5 (
+  change_fifo #(
+    .WORDS (WORDS)
+  ) u_change_fifo_5 (
     .clk       (core_clk),
     .reset     (core_reset),
     .scan_en   (scan_en),
@@ -375,7 +403,9 @@ module crocodile_dmx #(
     .pop_data  (pop_data[5])
   );
 
-  change_fifo u_change_fifo_6 (
+  change_fifo #(
+    .WORDS (WORDS)
+  ) u_change_fifo_6 (
     .clk       (core_clk),
     .reset     (core_reset),
     .scan_en   (scan_en),
@@ -388,7 +418,9 @@ module crocodile_dmx #(
     .pop_data  (pop_data[6])
   );
 
-  change_fifo u_change_fifo_7 (
+  change_fifo #(
+    .WORDS (WORDS)
+  ) u_change_fifo_7 (
     .clk       (core_clk),
     .reset     (core_reset),
     .scan_en   (scan_en),
@@ -416,7 +448,9 @@ module crocodile_dmx #(
     .overflow_done   (overflow_done)
   );
 
-  tx_frame_builder u_tx_frame_builder (
+  tx_frame_builder #(
+    .WORDS (WORDS)
+  ) u_tx_frame_builder (
     .clk                 (core_clk),
     .reset               (core_reset),
     .scan_en             (scan_en),
@@ -453,7 +487,8 @@ module crocodile_dmx #(
 
   // Receive group
   rx_parser #(
-    .RX_WBUF_DEPTH (RX_WBUF_DEPTH)
+    .RX_WBUF_DEPTH (RX_WBUF_DEPTH),
+    .WORDS         (WORDS)
   ) u_rx_parser (
     .clk                 (core_clk),
     .reset               (core_reset),
@@ -488,7 +523,9 @@ module crocodile_dmx #(
     .route_landed        (route_landed)
   );
 
-  rx_word_router u_rx_word_router (
+  rx_word_router #(
+    .WORDS (WORDS)
+  ) u_rx_word_router (
     .clk                 (core_clk),
     .reset               (core_reset),
     .scan_en             (scan_en),
@@ -517,7 +554,8 @@ module crocodile_dmx #(
   );
 
   rx_bank #(
-    .RX_WBUF_DEPTH (RX_WBUF_DEPTH)
+    .RX_WBUF_DEPTH (RX_WBUF_DEPTH),
+    .WORDS         (WORDS)
   ) u_rx_bank_0 (
     .clk              (core_clk),
     .reset            (core_reset),
@@ -525,11 +563,11 @@ module crocodile_dmx #(
     .init_busy        (init_busy),
     .init_row         (init_row),
     .insert0_valid    (insert0_valid[0]),
-    .insert0_row      (insert0_row[6:0]),
+    .insert0_row      (insert0_row[0 +: ROW_WIDTH]),
     .insert0_halves   (insert0_halves[1:0]),
     .insert0_data     (insert0_data[63:0]),
     .insert1_valid    (insert1_valid[0]),
-    .insert1_row      (insert1_row[6:0]),
+    .insert1_row      (insert1_row[0 +: ROW_WIDTH]),
     .insert1_half     (insert1_half[0]),
     .insert1_data     (insert1_data[31:0]),
     .frame_abort      (bank_abort[0]),
@@ -544,7 +582,8 @@ module crocodile_dmx #(
   );
 
   rx_bank #(
-    .RX_WBUF_DEPTH (RX_WBUF_DEPTH)
+    .RX_WBUF_DEPTH (RX_WBUF_DEPTH),
+    .WORDS         (WORDS)
   ) u_rx_bank_1 (
     .clk              (core_clk),
     .reset            (core_reset),
@@ -552,11 +591,11 @@ module crocodile_dmx #(
     .init_busy        (init_busy),
     .init_row         (init_row),
     .insert0_valid    (insert0_valid[1]),
-    .insert0_row      (insert0_row[13:7]),
+    .insert0_row      (insert0_row[ROW_WIDTH +: ROW_WIDTH]),
     .insert0_halves   (insert0_halves[3:2]),
     .insert0_data     (insert0_data[127:64]),
     .insert1_valid    (insert1_valid[1]),
-    .insert1_row      (insert1_row[13:7]),
+    .insert1_row      (insert1_row[ROW_WIDTH +: ROW_WIDTH]),
     .insert1_half     (insert1_half[1]),
     .insert1_data     (insert1_data[63:32]),
     .frame_abort      (bank_abort[1]),
@@ -571,7 +610,8 @@ module crocodile_dmx #(
   );
 
   rx_bank #(
-    .RX_WBUF_DEPTH (RX_WBUF_DEPTH)
+    .RX_WBUF_DEPTH (RX_WBUF_DEPTH),
+    .WORDS         (WORDS)
   ) u_rx_bank_2 (
     .clk              (core_clk),
     .reset            (core_reset),
@@ -579,11 +619,11 @@ module crocodile_dmx #(
     .init_busy        (init_busy),
     .init_row         (init_row),
     .insert0_valid    (insert0_valid[2]),
-    .insert0_row      (insert0_row[20:14]),
+    .insert0_row      (insert0_row[2*ROW_WIDTH +: ROW_WIDTH]),
     .insert0_halves   (insert0_halves[5:4]),
     .insert0_data     (insert0_data[191:128]),
     .insert1_valid    (insert1_valid[2]),
-    .insert1_row      (insert1_row[20:14]),
+    .insert1_row      (insert1_row[2*ROW_WIDTH +: ROW_WIDTH]),
     .insert1_half     (insert1_half[2]),
     .insert1_data     (insert1_data[95:64]),
     .frame_abort      (bank_abort[2]),
@@ -598,7 +638,8 @@ module crocodile_dmx #(
   );
 
   rx_bank #(
-    .RX_WBUF_DEPTH (RX_WBUF_DEPTH)
+    .RX_WBUF_DEPTH (RX_WBUF_DEPTH),
+    .WORDS         (WORDS)
   ) u_rx_bank_3 (
     .clk              (core_clk),
     .reset            (core_reset),
@@ -606,11 +647,11 @@ module crocodile_dmx #(
     .init_busy        (init_busy),
     .init_row         (init_row),
     .insert0_valid    (insert0_valid[3]),
-    .insert0_row      (insert0_row[27:21]),
+    .insert0_row      (insert0_row[3*ROW_WIDTH +: ROW_WIDTH]),
     .insert0_halves   (insert0_halves[7:6]),
     .insert0_data     (insert0_data[255:192]),
     .insert1_valid    (insert1_valid[3]),
-    .insert1_row      (insert1_row[27:21]),
+    .insert1_row      (insert1_row[3*ROW_WIDTH +: ROW_WIDTH]),
     .insert1_half     (insert1_half[3]),
     .insert1_data     (insert1_data[127:96]),
     .frame_abort      (bank_abort[3]),
@@ -624,7 +665,9 @@ module crocodile_dmx #(
     .frame_drained    (bank_drained[3])
   );
 
-  rx_streamer u_rx_streamer (
+  rx_streamer #(
+    .WORDS (WORDS)
+  ) u_rx_streamer (
     .clk              (core_clk),
     .reset            (core_reset),
     .scan_en          (scan_en),

@@ -1,26 +1,29 @@
 // Receive bank
 
 module rx_bank #(
-  parameter int RX_WBUF_DEPTH = 8
+  parameter int  RX_WBUF_DEPTH = 8,
+  parameter int  WORDS = 1024,
+  localparam int ROWS = WORDS / 8,
+  localparam int ROW_WIDTH = $clog2(ROWS)
 ) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
   input  logic        init_busy,
-  input  logic [6:0]  init_row,
+  input  logic [ROW_WIDTH-1:0] init_row,
   input  logic        insert0_valid,
-  input  logic [6:0]  insert0_row,
+  input  logic [ROW_WIDTH-1:0] insert0_row,
   input  logic [1:0]  insert0_halves,
   input  logic [63:0] insert0_data,
   input  logic        insert1_valid,
-  input  logic [6:0]  insert1_row,
+  input  logic [ROW_WIDTH-1:0] insert1_row,
   input  logic        insert1_half,
   input  logic [31:0] insert1_data,
   input  logic        frame_abort,
   input  logic        landed,
   input  logic        commit,
   input  logic        read_enable,
-  input  logic [6:0]  read_row,
+  input  logic [ROW_WIDTH-1:0] read_row,
   input  logic        read_data_enable,
   output logic [63:0] read_data,
   output logic        read_collision,
@@ -34,7 +37,7 @@ module rx_bank #(
 
   // Register initialization controls
   logic       init_q;
-  logic [6:0] init_row_q;
+  logic [ROW_WIDTH-1:0] init_row_q;
   logic       clear;
 
   always_ff @(posedge clk) begin
@@ -88,7 +91,7 @@ module rx_bank #(
   end
 
   // Write buffer entries, each on its own gated clock
-  logic [6:0]  entry_row    [DEPTH];
+  logic [ROW_WIDTH-1:0] entry_row [DEPTH];
   logic [1:0]  entry_halves [DEPTH];
   logic [63:0] entry_data   [DEPTH];
 
@@ -107,7 +110,7 @@ module rx_bank #(
       .gated_clk   (entry_clk)
     );
 
-    logic [6:0]  row;
+    logic [ROW_WIDTH-1:0] row;
     logic [1:0]  halves;
     logic [63:0] data;
 
@@ -129,15 +132,15 @@ module rx_bank #(
   end
 
   // Hold C and P, bit 2k+j for row k half j
-  logic [255:0] copy_select;
-  logic [255:0] pending;
-  logic [255:0] pending_set;
+  logic [2*ROWS-1:0] copy_select;
+  logic [2*ROWS-1:0] pending;
+  logic [2*ROWS-1:0] pending_set;
   logic         copy_select_clk;
   logic         pending_clk;
 
-  for (genvar word = 0; word < 256; word++) begin : g_pending_set
-    assign pending_set[word] = (insert0_valid & (insert0_row == 7'(word / 2)) & insert0_halves[word % 2])
-                             | (insert1_valid & (insert1_row == 7'(word / 2)) & (insert1_half == 1'(word % 2)));
+  for (genvar word = 0; word < 2 * ROWS; word++) begin : g_pending_set
+    assign pending_set[word] = (insert0_valid & (insert0_row == ROW_WIDTH'(word / 2)) & insert0_halves[word % 2])
+                             | (insert1_valid & (insert1_row == ROW_WIDTH'(word / 2)) & (insert1_half == 1'(word % 2)));
   end
 
   clock_gate u_copy_select_clock_gate (
@@ -172,7 +175,7 @@ module rx_bank #(
 
   // Aim the head entry at the copies that C does not name. C is read at the drain
   // rather than at the insert, which is the same because a commit waits for empty buffers.
-  logic [6:0]  head_row;
+  logic [ROW_WIDTH-1:0] head_row;
   logic [1:0]  head_halves;
   logic [63:0] head_data;
   logic [1:0]  head_select;
@@ -189,7 +192,7 @@ module rx_bank #(
   // Register the macro write, or the zero row during initialization
   logic        write_state_enable;
   logic        write_landing_enable;
-  logic [6:0]  write_row;
+  logic [ROW_WIDTH-1:0] write_row;
   logic [1:0]  write_state_mask;
   logic [1:0]  write_landing_mask;
   logic [63:0] write_data;
@@ -233,7 +236,9 @@ module rx_bank #(
   logic [63:0] state_read_data;
   logic [63:0] landing_read_data;
 
-  sram_2p_128x64 u_rx_state (
+  sram_2p_128x64 #(
+    .WORDS (WORDS)
+  ) u_rx_state (
     .clk           (clk),
     .test_enable   (scan_en),
     .read_enable   (read_enable),
@@ -245,7 +250,9 @@ module rx_bank #(
     .write_mask    ({{32{write_state_mask[1]}}, {32{write_state_mask[0]}}})
   );
 
-  sram_2p_128x64 u_rx_landing (
+  sram_2p_128x64 #(
+    .WORDS (WORDS)
+  ) u_rx_landing (
     .clk           (clk),
     .test_enable   (scan_en),
     .read_enable   (read_enable),

@@ -1,7 +1,11 @@
 // Receive link parser
 
 module rx_parser #(
-  parameter int RX_WBUF_DEPTH = 8
+  parameter int  RX_WBUF_DEPTH = 8,
+  parameter int  WORDS = 1024,
+  localparam int TABLE_ADDRESS_WIDTH = $clog2(WORDS / 4),
+  localparam bit INDEX_CHECK = WORDS < 1024,
+  localparam int CAUSE_WIDTH = INDEX_CHECK ? 8 : 7
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -14,7 +18,7 @@ module rx_parser #(
   input  logic         pcs_rx_valid,
   input  logic         rx_table_enable,
   input  logic         rx_table_write,
-  input  logic [7:0]   rx_table_address,
+  input  logic [TABLE_ADDRESS_WIDTH-1:0] rx_table_address,
   input  logic [63:0]  rx_table_write_data,
   output logic [63:0]  rx_table_read_data,
   input  logic         frame_committed,
@@ -22,7 +26,7 @@ module rx_parser #(
   output logic         rx_running,
   output logic         frame_landed,
   output logic         frame_error,
-  output logic [6:0]   frame_error_cause,
+  output logic [CAUSE_WIDTH-1:0] frame_error_cause,
   output logic         route_valid,
   output logic         route_load,
   output logic         route_scheduled,
@@ -168,12 +172,14 @@ module rx_parser #(
     end
   end
 
-  sram_1p_256x64 u_rx_slot_table (
+  sram_1p_256x64 #(
+    .WORDS (WORDS)
+  ) u_rx_slot_table (
     .clk          (clk),
     .test_enable  (scan_en),
     .chip_enable  (rx_table_enable | table_read),
     .write_enable (rx_table_enable & rx_table_write),
-    .address      (rx_table_enable ? rx_table_address : next_index[7:0]),
+    .address      (rx_table_enable ? rx_table_address : next_index[TABLE_ADDRESS_WIDTH-1:0]),
     .write_data   (rx_table_write_data),
     .read_data    (table_data)
   );
@@ -341,16 +347,42 @@ module rx_parser #(
     assign overrun_bank[bank] = (after > (OCCUPANCY_WIDTH + 1)'(RX_WBUF_DEPTH));
   end
 
-  // Stop on the first framing error
-  logic       frame_open;
-  logic       overrun;
-  logic [6:0] causes;
-  logic       error_now;
-  logic       cancel_now;
-  logic       forward;
+  // Check every overflow index against the number of words, beside the bank
+  // check, and let the fault join the other causes of its word in stage C.
+  // A port of 1,024 words takes every 10-bit index.
+  logic [CAUSE_WIDTH-1:0] c_word_causes;
 
-  assign overrun = c_word & (|overrun_bank) & ~(|c_causes);
-  assign causes = c_causes | (7'(overrun) << CAUSE_OVERRUN);
+  if (INDEX_CHECK) begin : g_index_check
+    logic [5:0] index_high;
+    logic       c_index;
+
+    for (genvar slot = 0; slot < 6; slot++) begin : g_slot
+      assign index_high[slot] = slot_valid[slot] & (b_data[42*slot+32 +: 10] >= 10'(WORDS));
+    end
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        c_index <= 1'b0;
+      end else begin
+        c_index <= |index_high;
+      end
+    end
+
+    assign c_word_causes = {c_index, c_causes};
+  end else begin : g_no_index_check
+    assign c_word_causes = c_causes;
+  end
+
+  // Stop on the first framing error
+  logic                   frame_open;
+  logic                   overrun;
+  logic [CAUSE_WIDTH-1:0] causes;
+  logic                   error_now;
+  logic                   cancel_now;
+  logic                   forward;
+
+  assign overrun = c_word & (|overrun_bank) & ~(|c_word_causes);
+  assign causes = c_word_causes | (CAUSE_WIDTH'(overrun) << CAUSE_OVERRUN);
   assign error_now = ~blocked & (|causes);
   assign cancel_now = link_stop_q & ~halted & frame_open;
   assign forward = c_word & ~blocked & ~(|causes);
@@ -407,7 +439,7 @@ module rx_parser #(
       frame_landed <= 1'b0;
     end else begin
       frame_error <= error_now;
-      frame_error_cause <= error_now ? causes : 7'd0;
+      frame_error_cause <= error_now ? causes : '0;
       landed_delayed <= landed_now;
       frame_landed <= landed_delayed;
     end

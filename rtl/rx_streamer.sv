@@ -1,6 +1,10 @@
 // Receive state streamer
 
-module rx_streamer (
+module rx_streamer #(
+  parameter int  WORDS = 1024,
+  localparam int ROWS = WORDS / 8,
+  localparam int ROW_WIDTH = $clog2(ROWS)
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
@@ -10,7 +14,7 @@ module rx_streamer (
   input  logic [3:0]   bank_collision,
   input  logic [255:0] bank_read_data,
   output logic         read_enable,
-  output logic [6:0]   read_row,
+  output logic [ROW_WIDTH-1:0] read_row,
   output logic         read_data_enable,
   output logic         frame_committed,
   output logic [255:0] fab_out_data,
@@ -63,7 +67,7 @@ module rx_streamer (
 
   // Issue reads and repeat a collided row. The collision flags come back from all
   // four banks in the same cycle, so this one path spans the bank row.
-  logic [7:0]                 next_row;
+  logic [ROW_WIDTH:0]         next_row;
   logic [$clog2(CREDITS+1)-1:0] outstanding;
   logic                       collided;
   logic                       issue;
@@ -71,7 +75,7 @@ module rx_streamer (
   logic                       good_read_3;
 
   assign collided = read_enable & (|bank_collision);
-  assign issue = streaming & ~frame_committed & ~collided & ~next_row[7]
+  assign issue = streaming & ~frame_committed & ~collided & ~next_row[ROW_WIDTH]
                & ((outstanding - {{($clog2(CREDITS+1)-1){1'b0}}, taken_q}) < ($clog2(CREDITS+1))'(CREDITS));
 
   always_ff @(posedge clk) begin
@@ -87,7 +91,7 @@ module rx_streamer (
       if (frame_committed) begin
         next_row <= '0;
       end else if (issue) begin
-        next_row <= next_row + 8'd1;
+        next_row <= next_row + (ROW_WIDTH + 1)'(1);
       end
       outstanding <= outstanding + {{($clog2(CREDITS+1)-1){1'b0}}, issue}
                    - {{($clog2(CREDITS+1)-1){1'b0}}, taken_q};
@@ -99,7 +103,7 @@ module rx_streamer (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_row <= next_row[6:0];
+      read_row <= next_row[ROW_WIDTH-1:0];
     end
   end
 
@@ -174,7 +178,7 @@ module rx_streamer (
   end
 
   // Drive the fabric from the output register
-  logic [6:0] beat;
+  logic [ROW_WIDTH-1:0] beat;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -186,8 +190,8 @@ module rx_streamer (
     end else begin
       if (from_skid | pass_on) begin
         fab_out_valid <= 1'b1;
-        fab_out_last <= (beat == 7'd127);
-        beat <= beat + 7'd1;
+        fab_out_last <= (beat == ROW_WIDTH'(ROWS - 1));
+        beat <= beat + ROW_WIDTH'(1);
       end else if (fab_out_ready) begin
         fab_out_valid <= 1'b0;
         fab_out_last <= 1'b0;

@@ -1,6 +1,9 @@
 // Receive word router
 
-module rx_word_router (
+module rx_word_router #(
+  parameter int  WORDS = 1024,
+  localparam int ROW_WIDTH = $clog2(WORDS / 8)
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
@@ -17,11 +20,11 @@ module rx_word_router (
   input  logic         route_abort,
   input  logic         route_landed,
   output logic [3:0]   insert0_valid,
-  output logic [27:0]  insert0_row,
+  output logic [4*ROW_WIDTH-1:0] insert0_row,
   output logic [7:0]   insert0_halves,
   output logic [255:0] insert0_data,
   output logic [3:0]   insert1_valid,
-  output logic [27:0]  insert1_row,
+  output logic [4*ROW_WIDTH-1:0] insert1_row,
   output logic [3:0]   insert1_half,
   output logic [127:0] insert1_data,
   output logic [3:0]   bank_abort,
@@ -87,10 +90,10 @@ module rx_word_router (
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [5:0]  first_select;
     logic [5:0]  second_select;
-    logic [6:0]  first_row;
+    logic [ROW_WIDTH-1:0] first_row;
     logic [1:0]  first_halves;
     logic [31:0] first_word;
-    logic [6:0]  second_row;
+    logic [ROW_WIDTH-1:0] second_row;
     logic        second_half;
     logic [31:0] second_word;
     logic        bank_clk;
@@ -108,12 +111,12 @@ module rx_word_router (
       second_word = '0;
       for (int slot = 0; slot < 6; slot++) begin
         if (first_select[slot]) begin
-          first_row = first_row | middle_data[42*slot+35 +: 7];
+          first_row = first_row | middle_data[42*slot+35 +: ROW_WIDTH];
           first_halves = first_halves | (middle_data[42*slot+32] ? 2'b10 : 2'b01);
           first_word = first_word | middle_data[42*slot +: 32];
         end
         if (second_select[slot]) begin
-          second_row = second_row | middle_data[42*slot+35 +: 7];
+          second_row = second_row | middle_data[42*slot+35 +: ROW_WIDTH];
           second_half = second_half | middle_data[42*slot+32];
           second_word = second_word | middle_data[42*slot +: 32];
         end
@@ -142,16 +145,16 @@ module rx_word_router (
     );
 
     // Take a scheduled row whole, or an overflow word in both halves
-    logic [6:0]  row0;
+    logic [ROW_WIDTH-1:0] row0;
     logic [1:0]  halves0;
     logic [63:0] data0;
-    logic [6:0]  row1;
+    logic [ROW_WIDTH-1:0] row1;
     logic        half1;
     logic [31:0] data1;
 
     always_ff @(posedge bank_clk) begin
       if (middle_scheduled) begin
-        row0 <= middle_entry[9*bank +: 7];
+        row0 <= middle_entry[9*bank +: ROW_WIDTH];
         halves0 <= middle_entry[9*bank+7 +: 2];
         data0 <= middle_data[64*bank +: 64];
       end else begin
@@ -164,10 +167,16 @@ module rx_word_router (
       data1 <= second_word;
     end
 
-    assign insert0_row[7*bank +: 7] = row0;
+    // Leave the top bits of the row field unread below 1,024 words; the slot table stores them for a read back
+    if (ROW_WIDTH < 7) begin : g_row_top
+      logic unused_row_top;
+      assign unused_row_top = ^middle_entry[9*bank+ROW_WIDTH +: 7-ROW_WIDTH];
+    end
+
+    assign insert0_row[ROW_WIDTH*bank +: ROW_WIDTH] = row0;
     assign insert0_halves[2*bank +: 2] = halves0;
     assign insert0_data[64*bank +: 64] = data0;
-    assign insert1_row[7*bank +: 7] = row1;
+    assign insert1_row[ROW_WIDTH*bank +: ROW_WIDTH] = row1;
     assign insert1_half[bank] = half1;
     assign insert1_data[32*bank +: 32] = data1;
   end

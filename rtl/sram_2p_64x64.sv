@@ -1,15 +1,20 @@
 // Two-port 64x64 register file wrapper
 
-module sram_2p_64x64 (
-  input  logic        clk,
-  input  logic        test_enable,
-  input  logic        read_enable,
-  input  logic [5:0]  read_address,
-  output logic [63:0] read_data,
-  input  logic        write_enable,
-  input  logic [5:0]  write_address,
-  input  logic [63:0] write_data,
-  input  logic [63:0] write_mask
+module sram_2p_64x64 #(
+  parameter int  WORDS = 1024,
+  localparam int ROWS = WORDS / 16,
+  localparam int ADDRESS_WIDTH = $clog2(ROWS),
+  localparam int DATA_WIDTH = (ROWS == 32) ? 46 : 64
+) (
+  input  logic                     clk,
+  input  logic                     test_enable,
+  input  logic                     read_enable,
+  input  logic [ADDRESS_WIDTH-1:0] read_address,
+  output logic [DATA_WIDTH-1:0]    read_data,
+  input  logic                     write_enable,
+  input  logic [ADDRESS_WIDTH-1:0] write_address,
+  input  logic [DATA_WIDTH-1:0]    write_data,
+  input  logic [DATA_WIDTH-1:0]    write_mask
 );
 
   logic read_clk;
@@ -30,7 +35,13 @@ module sram_2p_64x64 (
     .gated_clk   (write_clk)
   );
 
+  // Take the 32x46 file for 512 words. The define that sets WORDS picks the macro, because a macro chosen by the
+  // parameter would sit in a generate block and change its name in the released netlists.
+`ifdef CROCODILE_DMX_P512
+  fakeregfile_32x46 u_macro (
+`else
   fakeregfile_64x64 u_macro (
+`endif
     .rclk      (read_clk),
     .wclk      (write_clk),
     .ren_in    (read_enable),

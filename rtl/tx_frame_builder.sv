@@ -1,6 +1,11 @@
 // Transmit frame builder
 
-module tx_frame_builder (
+module tx_frame_builder #(
+  parameter int  WORDS = 1024,
+  localparam int ROW_WIDTH = $clog2(WORDS / 8),
+  localparam int TABLE_ADDRESS_WIDTH = $clog2(WORDS / 4),
+  localparam int ENTRY_WIDTH = ROW_WIDTH + 32
+) (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
@@ -12,7 +17,7 @@ module tx_frame_builder (
 
   input  logic             tx_table_enable,
   input  logic             tx_table_write,
-  input  logic [7:0]       tx_table_address,
+  input  logic [TABLE_ADDRESS_WIDTH-1:0] tx_table_address,
   input  logic [63:0]      tx_table_write_data,
   output logic [63:0]      tx_table_read_data,
 
@@ -33,7 +38,7 @@ module tx_frame_builder (
   output logic [35:0]      entry_data,
 
   input  logic [7:0]       pop,
-  input  logic [7:0][38:0] pop_data,
+  input  logic [7:0][ENTRY_WIDTH-1:0] pop_data,
   input  logic             overflow_done,
   output logic             overflow_start,
   output logic [3:0]       schedule_insert
@@ -133,12 +138,14 @@ module tx_frame_builder (
   end
 
   // Table port, shared with register access while idle
-  sram_1p_256x64 u_tx_slot_table (
+  sram_1p_256x64 #(
+    .WORDS (WORDS)
+  ) u_tx_slot_table (
     .clk          (clk),
     .test_enable  (scan_en),
     .chip_enable  (tx_idle ? tx_table_enable : reading),
     .write_enable (tx_idle && tx_table_write),
-    .address      (tx_idle ? tx_table_address : slot[7:0]),
+    .address      (tx_idle ? tx_table_address : slot[TABLE_ADDRESS_WIDTH-1:0]),
     .write_data   (tx_table_write_data),
     .read_data    (tx_table_read_data)
   );
@@ -243,6 +250,7 @@ module tx_frame_builder (
   end
 
   // Pack the overflow word from the registered FIFO outputs
+  // Each index is {row, lane} with zeros above the row, so it stays below the number of words.
   logic [255:0] overflow_word;
 
   always_comb begin
@@ -252,7 +260,7 @@ module tx_frame_builder (
       for (int fifo = 0; fifo < 8; fifo++) begin
         if (slot_select[position][fifo]) begin
           overflow_word[42*position +: 42] = overflow_word[42*position +: 42]
-            | {pop_data[fifo][38:32], 3'(fifo), pop_data[fifo][31:0]};
+            | {10'({pop_data[fifo][ENTRY_WIDTH-1:32], 3'(fifo)}), pop_data[fifo][31:0]};
         end
       end
     end

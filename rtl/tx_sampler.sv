@@ -1,11 +1,18 @@
 // Transmit sampler
 
-module tx_sampler (
+module tx_sampler #(
+  parameter int  WORDS = 1024,
+  localparam int ROWS = WORDS / 8,
+  localparam int ROW_WIDTH = $clog2(ROWS),
+  localparam int FIFO_DEPTH = ROWS / 2,
+  localparam int COUNT_WIDTH = $clog2(FIFO_DEPTH + 1),
+  localparam int ENTRY_WIDTH = ROW_WIDTH + 32
+) (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
   input  logic             init_busy,
-  input  logic [6:0]       init_row,
+  input  logic [ROW_WIDTH-1:0] init_row,
   input  logic             link_stop,
   input  logic             cfg_tx_enable,
 
@@ -28,18 +35,18 @@ module tx_sampler (
   output logic             sampler_quiet,
   output logic [255:0]     shadow_data,
 
-  input  logic [7:0][6:0]  fifo_count,
+  input  logic [7:0][COUNT_WIDTH-1:0] fifo_count,
   input  logic             overflow_active,
   output logic [7:0]       push,
-  output logic [7:0][38:0] push_data,
+  output logic [7:0][ENTRY_WIDTH-1:0] push_data,
   output logic             sweep_clear
 );
 
   // Fabric input stage
   logic [255:0] beat_data;
   logic         beat_taken;
-  logic [6:0]   beat_row;
-  logic [6:0]   beat_count;
+  logic [ROW_WIDTH-1:0] beat_row;
+  logic [ROW_WIDTH-1:0] beat_count;
   logic         cycle_open;
   logic         beats_complete;
   logic         frame_done_seen;
@@ -52,8 +59,8 @@ module tx_sampler (
   logic ready_next;
 
   assign take = fab_in_valid && fab_in_ready;
-  assign take_first = take && (beat_count == 7'd0);
-  assign take_last = take && (beat_count == 7'd127);
+  assign take_first = take && (beat_count == '0);
+  assign take_last = take && (beat_count == ROW_WIDTH'(ROWS - 1));
   assign cycle_open_next = (cycle_open || take_first) && !frame_done_seen;
   assign beats_complete_next = (beats_complete || take_last) && !frame_done_seen;
   assign ready_next = run_enable && !link_stop && !beats_complete_next
@@ -74,7 +81,7 @@ module tx_sampler (
     end else begin
       fab_in_ready <= ready_next;
       if (take) begin
-        beat_count <= beat_count + 7'd1;
+        beat_count <= beat_count + ROW_WIDTH'(1);
       end
       cycle_open <= cycle_open_next;
       beats_complete <= beats_complete_next;
@@ -83,7 +90,7 @@ module tx_sampler (
       beat_taken <= take;
       beat_first_taken <= take_first;
       beat_last_taken <= take_last;
-      fab_last_error <= take && (fab_in_last != (beat_count == 7'd127));
+      fab_last_error <= take && (fab_in_last != (beat_count == ROW_WIDTH'(ROWS - 1)));
     end
   end
 
@@ -108,7 +115,7 @@ module tx_sampler (
 `endif
 
   // Scheduled map, one bit per word
-  logic [127:0][7:0] schedule_map;
+  logic [ROWS-1:0][7:0] schedule_map;
   logic              schedule_map_clk;
 
   clock_gate u_schedule_map_clock_gate (
@@ -119,12 +126,12 @@ module tx_sampler (
   );
 
   always_ff @(posedge schedule_map_clk) begin
-    for (int row = 0; row < 128; row++) begin
+    for (int row = 0; row < ROWS; row++) begin
       for (int lane = 0; lane < 8; lane++) begin
         if (map_clear || init_busy) begin
           schedule_map[row][lane] <= 1'b0;
         end else if (entry_valid && entry_map
-                     && entry_data[9*(lane/2) +: 7] == 7'(row)
+                     && entry_data[9*(lane/2) +: ROW_WIDTH] == ROW_WIDTH'(row)
                      && entry_data[9*(lane/2) + 7 + lane%2]) begin
           schedule_map[row][lane] <= 1'b1;
         end
@@ -134,7 +141,7 @@ module tx_sampler (
 
   // Compare stage, one cycle after the shadow read of the beat's row
   logic [255:0] compare_data;
-  logic [6:0]   compare_row;
+  logic [ROW_WIDTH-1:0] compare_row;
   logic [7:0]   schedule_bits;
   logic         compare_valid;
   logic         compare_clk;
@@ -164,17 +171,17 @@ module tx_sampler (
   logic [7:0]      changed;
   logic [7:0]      sample_push;
   logic [7:0]      sample_spill;
-  logic [7:0][6:0] allocated;
-  logic [7:0][6:0] allocated_now;
+  logic [7:0][COUNT_WIDTH-1:0] allocated;
+  logic [7:0][COUNT_WIDTH-1:0] allocated_now;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       changed[lane] = shadow_data[32*lane +: 32] != compare_data[32*lane +: 32];
-      allocated_now[lane] = (compare_row == 7'd0) ? 7'd0 : allocated[lane];
+      allocated_now[lane] = (compare_row == '0) ? '0 : allocated[lane];
       sample_push[lane] = compare_valid && changed[lane] && !schedule_bits[lane]
-                       && !allocated_now[lane][6];
+                       && !allocated_now[lane][COUNT_WIDTH-1];
       sample_spill[lane] = compare_valid && changed[lane] && !schedule_bits[lane]
-                        && allocated_now[lane][6];
+                        && allocated_now[lane][COUNT_WIDTH-1];
     end
   end
 
@@ -184,26 +191,30 @@ module tx_sampler (
       allocated <= '0;
     end else if (compare_valid) begin
       for (int lane = 0; lane < 8; lane++) begin
-        allocated[lane] <= allocated_now[lane] + 7'(sample_push[lane]);
+        allocated[lane] <= allocated_now[lane] + COUNT_WIDTH'(sample_push[lane]);
       end
     end
   end
 
   // Sweeper, one row per bank and cycle during the overflow section.
-  // A lane spills only after 64 pushes, at most one per row, so only rows
-  // 64 to 127 can hold spilled words and the spill map covers just those.
-  logic [7:0]          room;
-  logic [63:0][7:0]    spill_map;
-  logic [3:0][63:0]    candidate;
-  logic [3:0][63:0]    candidate_prefix;
-  logic [3:0][63:0]    first;
-  logic [3:0]          found;
-  logic [3:0][5:0]     first_row;
-  logic [7:0]          serve;
-  logic [3:0]          sweep_read;
-  logic [3:0][5:0]     sweep_row;
-  logic [3:0][5:0]     sweep_row_read;
-  logic [3:0][5:0]     sweep_row_data;
+  // A lane spills only after FIFO_DEPTH pushes, at most one per row, so only
+  // the upper half of the rows can hold spilled words and the spill map covers
+  // just those.
+  localparam int SPILL_ROWS = ROWS / 2;
+  localparam int SPILL_ROW_WIDTH = ROW_WIDTH - 1;
+
+  logic [7:0]                          room;
+  logic [SPILL_ROWS-1:0][7:0]          spill_map;
+  logic [3:0][SPILL_ROWS-1:0]          candidate;
+  logic [3:0][SPILL_ROWS-1:0]          candidate_prefix;
+  logic [3:0][SPILL_ROWS-1:0]          first;
+  logic [3:0]                          found;
+  logic [3:0][SPILL_ROW_WIDTH-1:0]     first_row;
+  logic [7:0]                          serve;
+  logic [3:0]                          sweep_read;
+  logic [3:0][SPILL_ROW_WIDTH-1:0]     sweep_row;
+  logic [3:0][SPILL_ROW_WIDTH-1:0]     sweep_row_read;
+  logic [3:0][SPILL_ROW_WIDTH-1:0]     sweep_row_data;
   logic [7:0]          sweep_lanes;
   logic [7:0]          sweep_lanes_read;
   logic [7:0]          sweep_lanes_data;
@@ -211,29 +222,29 @@ module tx_sampler (
   // Leave room for the six pushes that can be in flight
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      room[lane] <= fifo_count[lane] <= 7'd58;
+      room[lane] <= fifo_count[lane] <= COUNT_WIDTH'(FIFO_DEPTH - 6);
     end
   end
 
   // Pick the lowest row with a spilled word whose FIFO has room
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      for (int row = 0; row < 64; row++) begin
+      for (int row = 0; row < SPILL_ROWS; row++) begin
         candidate[bank][row] = (spill_map[row][2*bank] && room[2*bank])
                             || (spill_map[row][2*bank+1] && room[2*bank+1]);
       end
       candidate_prefix[bank] = candidate[bank];
-      for (int span = 1; span < 64; span = span * 2) begin
+      for (int span = 1; span < SPILL_ROWS; span = span * 2) begin
         candidate_prefix[bank] = candidate_prefix[bank] | (candidate_prefix[bank] << span);
       end
-      first[bank] = candidate[bank] & ~(candidate_prefix[bank] << 1) & {64{overflow_active}};
+      first[bank] = candidate[bank] & ~(candidate_prefix[bank] << 1) & {SPILL_ROWS{overflow_active}};
       found[bank] = overflow_active && |candidate[bank];
       first_row[bank] = '0;
       serve[2*bank] = 1'b0;
       serve[2*bank+1] = 1'b0;
-      for (int row = 0; row < 64; row++) begin
+      for (int row = 0; row < SPILL_ROWS; row++) begin
         if (first[bank][row]) begin
-          first_row[bank] = first_row[bank] | 6'(row);
+          first_row[bank] = first_row[bank] | SPILL_ROW_WIDTH'(row);
         end
         serve[2*bank] = serve[2*bank] || (first[bank][row] && spill_map[row][2*bank]);
         serve[2*bank+1] = serve[2*bank+1] || (first[bank][row] && spill_map[row][2*bank+1]);
@@ -274,11 +285,11 @@ module tx_sampler (
   );
 
   always_ff @(posedge spill_map_clk) begin
-    for (int row = 0; row < 64; row++) begin
+    for (int row = 0; row < SPILL_ROWS; row++) begin
       for (int lane = 0; lane < 8; lane++) begin
         if (init_busy) begin
           spill_map[row][lane] <= 1'b0;
-        end else if (compare_valid && compare_row == 7'(64 + row) && sample_spill[lane]) begin
+        end else if (compare_valid && compare_row == ROW_WIDTH'(SPILL_ROWS + row) && sample_spill[lane]) begin
           spill_map[row][lane] <= 1'b1;
         end else if (first[lane/2][row] && room[lane]) begin
           spill_map[row][lane] <= 1'b0;
@@ -289,12 +300,12 @@ module tx_sampler (
 
   // Shadow banks
   logic [3:0]        read_enable;
-  logic [3:0][6:0]   read_address;
+  logic [3:0][ROW_WIDTH-1:0] read_address;
   logic [3:0][63:0]  read_word;
   logic [3:0]        read_issued;
   logic [3:0]        schedule_read;
   logic              write_enable;
-  logic [6:0]        write_address;
+  logic [ROW_WIDTH-1:0] write_address;
   logic [3:0][63:0]  write_data;
 
   // Share the read port between beats, scheduled words and the sweeper
@@ -306,7 +317,7 @@ module tx_sampler (
       if (sweep_read[bank]) begin
         read_address[bank] = {1'b1, sweep_row[bank]};
       end else if (schedule_read[bank]) begin
-        read_address[bank] = entry_data[9*bank +: 7];
+        read_address[bank] = entry_data[9*bank +: ROW_WIDTH];
       end else begin
         read_address[bank] = beat_count;
       end
@@ -323,7 +334,9 @@ module tx_sampler (
     end
   end
 
-  sram_2p_128x64 u_tx_shadow_0 (
+  sram_2p_128x64 #(
+    .WORDS (WORDS)
+  ) u_tx_shadow_0 (
     .clk           (clk),
     .test_enable   (scan_en),
     .read_enable   (read_enable[0]),
@@ -335,7 +348,9 @@ module tx_sampler (
     .write_mask    ({64{1'b1}})
   );
 
-  sram_2p_128x64 u_tx_shadow_1 (
+  sram_2p_128x64 #(
+    .WORDS (WORDS)
+  ) u_tx_shadow_1 (
     .clk           (clk),
     .test_enable   (scan_en),
     .read_enable   (read_enable[1]),
@@ -347,7 +362,9 @@ module tx_sampler (
     .write_mask    ({64{1'b1}})
   );
 
-  sram_2p_128x64 u_tx_shadow_2 (
+  sram_2p_128x64 #(
+    .WORDS (WORDS)
+  ) u_tx_shadow_2 (
     .clk           (clk),
     .test_enable   (scan_en),
     .read_enable   (read_enable[2]),
@@ -359,7 +376,9 @@ module tx_sampler (
     .write_mask    ({64{1'b1}})
   );
 
-  sram_2p_128x64 u_tx_shadow_3 (
+  sram_2p_128x64 #(
+    .WORDS (WORDS)
+  ) u_tx_shadow_3 (
     .clk           (clk),
     .test_enable   (scan_en),
     .read_enable   (read_enable[3]),
@@ -408,7 +427,7 @@ module tx_sampler (
       cycle_sampled <= 1'b0;
     end else begin
       push <= sample_push | sweep_lanes_data;
-      sample_last <= compare_valid && compare_row == 7'd127;
+      sample_last <= compare_valid && compare_row == ROW_WIDTH'(ROWS - 1);
       cycle_sampled <= sample_last;
     end
   end
@@ -416,7 +435,7 @@ module tx_sampler (
 `ifdef CROCODILE_DMX_LP_PUSH
   // Load each lane of the push register only where its value changes, since it follows the shadow word between
   // samples; synthesis gates its clock
-  logic [7:0][38:0] push_data_next;
+  logic [7:0][ENTRY_WIDTH-1:0] push_data_next;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -462,10 +481,10 @@ module tx_sampler (
         assert (!(read_enable[bank] && write_enable && read_address[bank] == write_address));
       end
       assert (!(compare_valid && sweep_lanes_data != '0));
-      assert (!(sample_spill != '0 && !compare_row[6]));
-      if (compare_valid && compare_row == 7'd0) begin
+      assert (!(sample_spill != '0 && !compare_row[ROW_WIDTH-1]));
+      if (compare_valid && compare_row == '0) begin
         for (int lane = 0; lane < 8; lane++) begin
-          assert (fifo_count[lane] == 7'd0 && !push[lane]);
+          assert (fifo_count[lane] == '0 && !push[lane]);
         end
       end
     end

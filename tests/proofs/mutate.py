@@ -72,8 +72,8 @@ def unit_copy(text, module, suffix, gated):
 
 # Bit BIT of the held word inverted where the change FIFO compares it with the read word
 def fifo_pop_bit(text, bit):
-    return replace(text, r"\(read_word\[38:0\] != pop_data\)",
-                   rf"(read_word[38:0] != (pop_data ^ (39'd1 << {bit})))", 1)
+    return replace(text, r"\(read_word\[ENTRY_WIDTH-1:0\] != pop_data\)",
+                   rf"(read_word[ENTRY_WIDTH-1:0] != (pop_data ^ (ENTRY_WIDTH'(1) << {bit})))", 1)
 
 
 # Bit BIT of the link word inverted where lane 0 compares it with its next value

@@ -1,18 +1,21 @@
 // Receive macro that keeps one row, for the proofs
 
-module sram_2p_128x64 (
-  input  logic        clk,
-  input  logic        test_enable,
-  input  logic        read_enable,
-  input  logic [6:0]  read_address,
-  output logic [63:0] read_data,
-  input  logic        write_enable,
-  input  logic [6:0]  write_address,
-  input  logic [63:0] write_data,
-  input  logic [63:0] write_mask
+module sram_2p_128x64 #(
+  parameter int  WORDS = 1024,
+  localparam int ADDRESS_WIDTH = $clog2(WORDS / 8)
+) (
+  input  logic                     clk,
+  input  logic                     test_enable,
+  input  logic                     read_enable,
+  input  logic [ADDRESS_WIDTH-1:0] read_address,
+  output logic [63:0]              read_data,
+  input  logic                     write_enable,
+  input  logic [ADDRESS_WIDTH-1:0] write_address,
+  input  logic [63:0]              write_data,
+  input  logic [63:0]              write_mask
 );
 
-  logic [6:0]  tracked;
+  logic [ADDRESS_WIDTH-1:0] tracked;
   logic [63:0] row_data;
   logic [63:0] other_data;
   logic        unused_test;
