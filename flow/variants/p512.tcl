@@ -19,3 +19,7 @@ set apb_gap_centre 105.04
 
 # The base's pins in the base's order on each edge, mapped onto this die
 set pin_list [file join [file dirname [info script]] p512_pins.txt]
+
+# Power grid: M7 straps at half the compact derivative's pitch, because a change FIFO draws 42 uA/um2, 2.3 times
+# the densest SRAM of the other revisions (the drop at a FIFO is derived in the plan)
+set m7_strap_pitch 5.4
