@@ -545,8 +545,9 @@ its cause and rebuilt from the stage that changed.
        the plan's own drop model then gives about 24 mV at a FIFO, over the
        block's 14 mV share and the 21 mV limit.
      - serious
-     - p512's power grid is derived in its own floorplan section from
-       42.0 uA/um2 over the FIFO macros.
+     - p512's power grid is derived in *Revision p512: floorplan* from
+       42.0 uA/um2 over the FIFO macros: the M7 pitch is halved to 5.4 um
+       per net, which gives 12.2 mV at a FIFO by the same model.
      - p512's static IR at sign-off with 3 mW per macro (its next run
        after the trial); the early sign-off of p512's placement in CI
    * - PV-3
@@ -555,8 +556,9 @@ its cause and rebuilt from the stage that changed.
        macros does not fit a smaller 2:1 outline.
      - serious
      - p512's outline, macro columns, channels, keep-outs and pins are
-       derived in *Revision p512: floorplan* for about 70% placed
-       utilization, as the compact derivative's.
+       derived in *Revision p512: floorplan*. At 70% a 2:1 core is
+       185.4 um wide and the north row needs 196 um, so p512 keeps 2:1 at
+       64% placed utilization (63.5% in run R28).
      - the trial placement of p512 (run R28); the plan check on p512's
        placement (utilization, keep-outs, pin sides, macro orientation)
    * - PV-4

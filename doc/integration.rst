@@ -367,6 +367,16 @@ straps and clock insertion given above belong to the 1,024-word revisions,
 and p512's are those of its own layout. The differences at the ports and
 registers are listed in *Crocodile-DMX interface*, section *Revisions*.
 
+The die of p512 is 200.34 x 100.17 um, with the base's pins in the base's
+order on each edge (``flow/variants/p512_pins.txt``). Its M7 straps are at
+half the other revisions' pitch: 36 straps of each net, VDD at
+x = 4.86 + 5.4n um and VSS at x = 7.56 + 5.4n um (n = 0 to 35) from its west
+die edge. Its IR analysis assumes the M8 grid above, pitch 20 um per net and
+centred on its 100.17 um height: VDD at y = 5.085, 25.085, 45.085, 65.085
+and 85.085 um, VSS at y = 15.085, 35.085, 55.085, 75.085 and 95.085 um. The
+outline comes from the trial placement of run R28 and is proposed, not yet
+signed off.
+
 Both ends of a p512 link must be p512. The link format is the same at both
 sizes, so a link between a p512 and a 1,024-word port (any other revision)
 starts without complaint, and the block cannot tell that the far end has

@@ -1881,3 +1881,281 @@ other two-port models do. p512's sign-off configuration charges each of the
 two new kinds the specification's 3 mW, so the 22 macros count 66 mW for
 power and IR, as in every revision. Figures that rest on these views are
 estimates.
+
+Revision p512: floorplan
+------------------------
+
+The data flow of revision p512 is the base's: the transmit path runs along
+the north half from the fabric pins at the east to the PCS pins at the
+west, the receive path along the south half the other way, APB enters at
+the north and the clock at the southwest corner. The floorplan therefore
+keeps the base's order of macros, their orientations, halos, channels and
+mouth blockages, and only the sizes change. It is drawn by the same stage
+scripts with the settings of ``flow/variants/p512.tcl`` over those of the
+low-power derivative, and the plan check holds the placed layout to them.
+
+SRAM views
+~~~~~~~~~~
+
+Every signal pin of the three kinds (208 on a 64x64, 152 on a 32x46, 138 on
+a 128x64) is on M4 at the west edge in R0, at 0.096, 0.096 and 0.144 um
+spacing. The obstructions reach M4 only, and the supply pins are horizontal
+M4 bars, as on the base's macros. The slot table is the output of another
+generator than the base's ``fakeram_256x64``, but its LEF has the same
+arrangement of pins and supply bars and no units of its own (the
+technology LEF's 1,000 per um apply), and its Liberty has the same units
+(ns, pF, uW) and tables. The Liberty area of ``fakeregfile_32x46``
+(82.4 um2) is smaller than its LEF outline (102.1 um2); the floorplan counts
+the outline. The flow and sign-off read run-time copies of the three views
+without internal power, in ``build/crocodile_dmx/p512/views``.
+
+Cell area
+~~~~~~~~~
+
+The outline was sized before the RTL existed, from the low-power
+derivative's synthesis of release 1.5 (run R26) counted by unit with
+``scripts/unit_area.py``. That script counts each register, clock gate and
+macro by its name and each gate by the units that its outputs reach. Only
+the storage that follows the word count shrinks:
+
+- The scheduled map falls from 1,024 to 512 flops and the spill map from
+  512 to 256.
+- C and P fall from 256 to 128 bits each in every bank, 1,024 flops in all.
+- Every row address, FIFO pointer and count and slot count loses one bit,
+  108 flops in all.
+
+Each flop removed was taken to remove its unit's logic in the unit's own
+ratio of logic to flops, and the watchdog was added as in wd's synthesis
+(33 flops and 26.7 um2 in ``config_regs``). Run R28 then synthesized the
+RTL:
+
+.. list-table:: Synthesized area by unit (um2, flops in brackets)
+   :header-rows: 1
+
+   * - Unit
+     - lp, run R26
+     - p512, estimate
+     - p512, run R28
+   * - ``tx_sampler``
+     - 1,726.0 (2,834)
+     - 1,252 (2,055)
+     - 1,182.7 (2,035)
+   * - ``rx_bank`` (4)
+     - 2,958.4 (5,628)
+     - 2,395 (4,556)
+     - 2,343.2 (4,556)
+   * - ``change_fifo`` (8)
+     - 272.7 (472)
+     - 254 (440)
+     - 254.7 (440)
+   * - ``config_regs``
+     - 140.1 (269)
+     - 165 (299)
+     - 162.9 (302)
+   * - Other units and port gates
+     - 2,235.2 (4,523)
+     - 2,228 (4,509)
+     - 2,195.8 (4,494)
+   * - Total
+     - 7,332.4 (13,726)
+     - 6,294 (11,859)
+     - 6,139.3 (11,827)
+
+The placed cells are the synthesized cells with every flop grown to its
+scan twin (0.0729 um2), 5% for repair, the taps and the spare clusters:
+
+   placed cells = (6,294 + 11,859 x 0.0729) x 1.05 + 102 taps + 58 spares = 7,676 um2
+   cells and macros = 7,676 + 4,348 = 12,024 um2
+
+The same sum gives 8,970 um2 for the low-power derivative, which placed
+8,959 um2 in run R26. Run R28 placed 7,583 um2 of cells.
+
+Outline
+~~~~~~~
+
+At 70% placed utilization the core would be 17,178 um2, which as a 2:1
+rectangle is 185.4 x 92.7 um. That width cannot hold the north macro row,
+laid from the west as in the compact derivative:
+
+.. list-table:: North row, west to east (TX, flush with the north core edge)
+   :header-rows: 1
+
+   * - Item
+     - Width
+   * - West channel, frame builder and PCS output register
+     - 8.69 um
+   * - TX slot table (R0)
+     - 16.72 um
+   * - Spacing
+     - 2.13 um
+   * - FIFO pairs 0/1, 2/3 and 4/5, each 6.08 + 8.64 + 6.08
+     - 66.72 um
+   * - APB gap
+     - 17.28 um
+   * - FIFO pair 6/7
+     - 20.80 um
+   * - Spacing
+     - 2.16 um
+   * - Shadow pairs 0/1 and 2/3, each 8.36 + 8.64 + 8.36
+     - 52.88 um
+   * - East strip, fabric input register and sampler
+     - 8.62 um
+   * - Total
+     - 196.02 um
+
+The macros, channels, spacings and APB gap alone take 187.4 um, so the row
+and not the cell area sets the width. Revision p512 keeps the
+specification's 2:1 rectangle at a lower utilization, rather than 70% in a
+wider die (about 196 x 87 um of core, 2.25:1, some 7% less die area). Every
+revision so far is 2:1, and the plan check holds each to its aspect. Moving
+the TX slot table out of the row, under the first FIFO pair, would fit 2:1
+at 70%, but it puts the table, the first FIFO channel's mouth, the frame
+builder and the PCS output register into one corner, which the overflow
+path already crowds.
+
+With a 2:1 die, as for the compact derivative, the core width is twice the
+core height plus the two 2.16 um margins. 355 rows give a core of
+196.02 x 95.85 um and a die of 200.34 x 100.17 um (20,068 um2, 85% of the
+compact derivative's die and 68% of the base's). The cells and macros were
+estimated to fill 64% of the core, and run R28 placed 63.5%. The plan check
+holds p512 to 64% within 3 points.
+
+.. list-table:: Outline of revision p512
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Core
+     - 196.02 x 95.85 um (355 rows)
+   * - Die
+     - 200.34 x 100.17 um, 2:1
+   * - Placed utilization
+     - 64% (63.5% in run R28)
+   * - APB gap centre
+     - x = 105.04 um, 4.87 um east of the die's middle
+
+Macro rows, channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The north row holds the TX slot table at the northwest beside the frame
+builder, six FIFOs west of the APB gap and two east of it, then the four
+shadow banks towards the sampler at the northeast. The south row holds the
+RX slot table one parser strip (21.6 um) in from the southwest corner and
+the four bank pairs (state in MY, landing in R0), centred on the core.
+Pairs face each other across one channel. Halos of 1.08 um and soft
+blockages 4.32 um deep at the ten pair channel mouths stay as in the base.
+
+The channels are sized as in the base, with one vertical track for every
+pin that faces them at 34.0 usable tracks per um:
+
+.. list-table:: Channel widths
+   :header-rows: 1
+
+   * - Channel
+     - Pins facing it
+     - Derived
+     - Built
+   * - Pair of 64x64 (shadow, or RX state and landing)
+     - 416
+     - 12.2 um
+     - 8.64 um
+   * - Pair of 32x46 (FIFO 2b and 2b+1)
+     - 304
+     - 8.9 um
+     - 8.64 um
+   * - 128x64 slot table
+     - 138
+     - 4.1 um
+     - 8.69 um (TX) and 21.6 um (RX), at the west edge
+
+The 64x64 pairs keep the base's 8.64 um, narrower than derived for the same
+reason as in the base: their nets can leave over the macros on M5 to M7.
+The FIFO channels are within 0.3 um of their derived width.
+
+The south row runs from the RX slot table (x = 23.76 to 40.48 um) to the
+bank pairs (x = 46.22 to 154.14 um), which leaves 44 um at the southeast
+for the streamer and the fabric output register. The middle band is 39.9 um
+high under the shadow banks, 51.1 um under the FIFOs and 52.7 um between
+the slot tables, against 37.3 um under the compact derivative's shadow
+banks.
+
+Pins
+~~~~
+
+Each edge keeps the base's pins, layers and order, mapped from the base's
+list (``scripts/pin_list.py --fit``, ``flow/variants/p512_pins.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Rule along the edge
+     - Why
+   * - West
+     - y' = 0.815385 y - 1.5 um
+     - the edge shrinks from 122.85 to 100.17 um; the shift keeps the last
+       ``pcs_rx_*`` pin below the middle once the pins are spread to the
+       base's spacing
+   * - East
+     - y' = 0.815385 y
+     - halves and the middle keep their pins
+   * - South
+     - x' = 0.829977 x
+     - the test pins stay in the west half and the clock and reset at the
+       southwest corner
+   * - North
+     - x' = x - 15.65 um
+     - the APB pins keep their place in the gap, whose middle moves from
+       120.69 to 105.04 um
+
+The east edge carries the 521 fabric and control pins (two 256-bit buses
+with their valid, last and ready, and three ``ctl_*`` pins), 299 on M4 and
+222 on M6. The 100.17 um edge has 2,087 M4 and 1,565 M6 tracks, so the pins
+take 14% of them. The 259 ``fab_in_*`` pins span 26.4 um of the 46 um north
+of the middle, and the 259 ``fab_out_*`` pins 22.0 um of the south half.
+On the west edge the 514 PCS pins span 19.2 um (``pcs_tx_*``) and 16.4 um
+(``pcs_rx_*``). Pin density bounds neither edge.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the compact derivative's straps but for the M7 pitch, which
+is halved to 5.4 um per net. The densest load is now a change FIFO: 3 mW on
+102.1 um2 is 42.0 uA/um2 at 0.7 V, 2.3 times a 64x64 macro's 18.3 uA/um2.
+By the model of *Power grid* (worst points lined up, each level loaded at
+the macro density across its strip):
+
+.. list-table:: Static drop per rail at a change FIFO (estimates)
+   :header-rows: 1
+
+   * - Level
+     - Compact grid
+     - p512 grid
+   * - M7, 20 um span between M8 crossings
+     - 16.7 mV (pitch 10.8 um)
+     - 8.3 mV (pitch 5.4 um)
+   * - M6, span between M7 straps
+     - 4.4 mV (10.8 um)
+     - 1.1 mV (5.4 um)
+   * - M5 over the macro, 5.4 um span
+     - 1.3 mV
+     - 1.3 mV
+   * - Macro vias, M5 to the M4 bars (3 straps x 11 bars, 11.8 ohm per cut)
+     - 1.5 mV
+     - 1.5 mV
+   * - Total
+     - 23.9 mV of 14 mV
+     - 12.2 mV of 14 mV
+
+M7 dominates, and halving its pitch halves its drop and quarters the M6
+span. A wider M7 strap at the old pitch would halve the M7 drop alone
+(15.5 mV in all). The M7 straps now take 20% of M7, against 10%; the global
+route of run R28 used 11.6% of M7's capacity. The block has 36 M7 straps of
+each net, VDD at x = 4.86 + 5.4n um and VSS at x = 7.56 + 5.4n um
+(n = 0 to 35). The chip's M8 straps keep their 20 um pitch; centred on this
+die, the outermost VDD strap lies 15.1 um from the north edge and the
+outermost VSS strap 15.1 um from the south edge, more than half the pitch,
+as in the other revisions. The feed points in
+``signoff/crocodile_dmx_p512_feed.toml`` are written by
+``scripts/power_sources.py`` from the placed DEF of run R28. Sign-off's IR
+check has not been run on p512.
