@@ -361,3 +361,13 @@ without the macros.
      - 0
      - 0
      - 9,365
+   * - R28 p512
+     - 921dae5
+     - trial to placement and global route of revision p512 in its proposed 2:1 die of 200.34 x 100.17 um; plan check and equivalence pass, early sign-off PARTIAL with every judged check passed; one M2 track over capacity and -100.9 ps (reset bound) on the global routes
+     - 0.833
+     - +22.8
+     - 0
+     - +12.2
+     - 1 (global-route probe)
+     - not run
+     - 7,467
