@@ -59,6 +59,9 @@ module config_regs #(
   input  logic        frame_error,
   input  logic [CAUSE_WIDTH-1:0] frame_error_cause,
   input  logic        credit_error,
+`ifdef CROCODILE_DMX_P512
+  output logic        watchdog_fire,
+`endif
   input  logic        fab_last_error
 );
 
@@ -419,6 +422,12 @@ module config_regs #(
   end
 
   assign credit_expired = credit_pending && !link_error && credit_timeout != 16'd0 && credit_wait == credit_timeout;
+`endif
+
+`ifdef CROCODILE_DMX_P512
+  // Tell the stall of the firing at once. The link stops a cycle later, and a credit taken in between would
+  // otherwise lower the stall for one cycle; revision wd keeps that fall.
+  assign watchdog_fire = credit_expired;
 `endif
 
   always_ff @(posedge control_clk) begin

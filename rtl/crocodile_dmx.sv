@@ -78,6 +78,9 @@ module crocodile_dmx #(
   logic        init_busy;
   logic [ROW_WIDTH-1:0] init_row;
   logic        link_stop;
+`ifdef CROCODILE_DMX_P512
+  logic        watchdog_fire;
+`endif
   logic        cfg_tx_enable;
   logic [8:0]  cfg_tx_slots;
   logic        cfg_rx_enable;
@@ -251,6 +254,9 @@ module crocodile_dmx #(
     .frame_error         (frame_error),
     .frame_error_cause   (frame_error_cause),
     .credit_error        (credit_error),
+`ifdef CROCODILE_DMX_P512
+    .watchdog_fire       (watchdog_fire),
+`endif
     .fab_last_error      (fab_last_error)
   );
 
@@ -259,6 +265,9 @@ module crocodile_dmx #(
     .reset            (core_reset),
     .init_busy        (init_busy),
     .link_stop        (link_stop),
+`ifdef CROCODILE_DMX_P512
+    .watchdog_fire    (watchdog_fire),
+`endif
     .ctl_credit_in    (ctl_credit_in),
     .ctl_credit_out   (ctl_credit_out),
     .ctl_stall        (ctl_stall),

@@ -5,6 +5,9 @@ module lockstep_control (
   input  logic reset,
   input  logic init_busy,
   input  logic link_stop,
+`ifdef CROCODILE_DMX_P512
+  input  logic watchdog_fire,
+`endif
 
   // Stall and credit pins
   input  logic ctl_credit_in,
@@ -117,9 +120,17 @@ module lockstep_control (
 
   // A beat taken at the pins raises the stall at once, because beat_first_taken
   // arrives one cycle after the take.
+`ifdef CROCODILE_DMX_P512
+  // The watchdog's firing holds the stall until the link stop that it causes
+  // arrives, so that a credit in the firing cycle cannot lower it.
+  assign stall_next = init_busy || !tx_running || !rx_running || link_stop || watchdog_fire
+                   || cycle_open_next || credit_outstanding_next || marker_sent
+                   || stream_owed_next != 2'd0 || (fab_in_valid && fab_in_ready);
+`else
   assign stall_next = init_busy || !tx_running || !rx_running || link_stop
                    || cycle_open_next || credit_outstanding_next || marker_sent
                    || stream_owed_next != 2'd0 || (fab_in_valid && fab_in_ready);
+`endif
 
   always_ff @(posedge clk) begin
     if (reset)
