@@ -1822,6 +1822,16 @@ is in time when it arrives in cycle m + T - 1 at the latest, so
 wired back to back, L = C = 0). The shorter emulation cycle of p512 changes
 neither this rule nor the watchdog.
 
+In revision wd, a credit that arrives in the watchdog's firing cycle lowers
+``ctl_stall`` for one cycle, two cycles after the credit. The credit clears
+``CREDIT_OUT`` one cycle before the link stop that the firing causes reaches
+the stall. p512 holds the stall from the firing itself, as *Crocodile-DMX
+interface*, section *Credit watchdog*, requires: ``config_regs`` hands the
+firing to ``lockstep_control`` in the same cycle, ahead of the link stop. The
+define ``CROCODILE_DMX_P512`` switches this, not ``WORDS``, because it is a
+fix and not a size. Revision wd keeps its released RTL and netlist, and with
+them the one-cycle fall.
+
 The protocol models abstract the number of words away (one signal word, two
 banks of two rows in the landing model), so p512 changes nothing that they
 model.
