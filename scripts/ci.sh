@@ -37,15 +37,17 @@ signoff_step() {
 
 mkdir -p build/signoff
 
-# The flows of the fast grade, the compact derivative and the low-power derivative through placement run one after
-# the other beside the function checks, which use few cores
+# The flows of the fast grade, the compact and low-power derivatives and revision p512 through placement run one
+# after the other beside the function checks, which use few cores
 rm -f build/signoff/ci_*_place.status
 { make VARIANT=fast place > build/signoff/ci_fast_place.log 2>&1; echo $? > build/signoff/ci_fast_place.status;
   make VARIANT=compact place > build/signoff/ci_compact_place.log 2>&1; echo $? > build/signoff/ci_compact_place.status;
-  make VARIANT=lp place > build/signoff/ci_lp_place.log 2>&1; echo $? > build/signoff/ci_lp_place.status; } &
-variant_places=$!
+  make VARIANT=lp place > build/signoff/ci_lp_place.log 2>&1; echo $? > build/signoff/ci_lp_place.status;
+  make VARIANT=p512 place > build/signoff/ci_p512_place.log 2>&1; echo $? > build/signoff/ci_p512_place.status; } &
 variant_place_done() {
-  wait ${variant_places}
+  while [ ! -f build/signoff/ci_$1_place.status ]; do
+    sleep 5
+  done
   local status=$(cat build/signoff/ci_$1_place.status 2>/dev/null || echo missing)
   grep -h "^synthesized\|^core \|^timing at\|^spare: [0-9]" build/signoff/ci_$1_place.log
   [ "${status}" = 0 ] || tail -n 30 build/signoff/ci_$1_place.log
@@ -60,6 +62,8 @@ step "sign-off planted faults of revision m1" \
   signoff_step signoff/crocodile_dmx_m1.toml build/signoff/ci_faults_m1 --only faults
 step "sign-off design and bench of revision wd" \
   signoff_step signoff/crocodile_dmx_wd.toml build/signoff/ci_function_wd --only design,bench
+step "sign-off design and bench of revision p512" \
+  signoff_step signoff/crocodile_dmx_p512.toml build/signoff/ci_function_p512 --only design,bench
 step "flow through placement" make place
 
 # The early sign-offs (as make early runs them) go in two lanes beside the other checks, each once its placement has
@@ -88,7 +92,8 @@ early_signoff() {
 { early_job base early_signoff crocodile_dmx "" early;
   early_job compact early_signoff crocodile_dmx_compact compact/ early_compact; } &
 { early_job fast early_signoff crocodile_dmx_fast fast/ early_fast;
-  early_job lp early_signoff crocodile_dmx_lp lp/ early_lp; } &
+  early_job lp early_signoff crocodile_dmx_lp lp/ early_lp;
+  early_job p512 early_signoff crocodile_dmx_p512 p512/ early_p512; } &
 early_done() {
   while [ ! -f build/signoff/ci_early_$1.status ]; do
     sleep 5
@@ -129,6 +134,12 @@ step "equivalence of the low-power derivative's placed netlist with the m1 RTL" 
 step "scan shift through every chain of the low-power derivative's placed netlist" \
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/lp/place/place.v SCAN_CHAINS=build/crocodile_dmx/lp/place/scan_chains.txt
 step "early sign-off of the low-power derivative's placed layout" early_done lp
+step "revision p512 through placement" variant_place_done p512
+step "floorplan and scan plan check of revision p512" make VARIANT=p512 check
+step "equivalence of revision p512's placed netlist" make VARIANT=p512 equivalence
+step "scan shift through every chain of revision p512's placed netlist" \
+  make scan-shift SCAN_NETLIST=build/crocodile_dmx/p512/place/place.v SCAN_CHAINS=build/crocodile_dmx/p512/place/scan_chains.txt
+step "early sign-off of revision p512's placed layout" early_done p512
 step "the release 1.4 layout check fails on another DEF" make check-released-layouts-bad
 
 wait
