@@ -39,7 +39,9 @@ foreach {layer share} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# Route, keeping any overflow
+# Route, keeping any overflow. The router writes no report when nothing is congested, so the last probe's report
+# is removed first.
+file delete -force $out_dir/congestion.rpt
 global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 set handle [open $out_dir/timing.txt w]
@@ -52,9 +54,12 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 # and macros in each tile
 set tile [expr {10.0 * $dbu}]
 set overflow [dict create]
-set handle [open $out_dir/congestion.rpt]
-set report [read $handle]
-close $handle
+set report ""
+if {[file exists $out_dir/congestion.rpt]} {
+  set handle [open $out_dir/congestion.rpt]
+  set report [read $handle]
+  close $handle
+}
 set entries 0
 foreach {match direction amount x0 y0 x1 y1} [regexp -all -inline \
     {violation type: (\S+) congestion\s+srcs:[^\n]*\n\s*comment:[^\n]*congestion:(\d+)\s+bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $report] {
@@ -71,7 +76,7 @@ set tiles [lsort -integer -decreasing -stride 2 -index 1 [dict filter $overflow 
   expr {[lindex $key 0] ne "layer"}
 }]]
 set handle [open $out_dir/regions.txt w]
-puts $handle "congested gcell entries: $entries"
+puts $handle "congested gcell entries: $entries[expr {[file exists $out_dir/congestion.rpt] ? "" : ", no congestion report written"}]"
 dict for {key value} $overflow {
   if {[lindex $key 0] eq "layer"} {
     puts $handle "[lindex $key 1] excess over the adjusted capacity: $value tracks"

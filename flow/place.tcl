@@ -13,8 +13,23 @@ set_dont_use $place_dont_use_cells
 # Buffer the ports; the scan ports are left until the chains exist
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
+# Limit the fill of any band that a variant names, during global placement only: each band is a box in um and the
+# share in percent that cells may take. The legalizer and the spare placement never see these blockages.
+set band_blockages {}
+if {[info exists place_band_limits]} {
+  foreach {x0 y0 x1 y1 share} $place_band_limits {
+    set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setMaxDensity $share
+    lappend band_blockages $blockage
+  }
+}
+
 # Global placement, timing driven
 global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+foreach blockage $band_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 report_design_area
 

@@ -23,3 +23,9 @@ set pin_list [file join [file dirname [info script]] p512_pins.txt]
 # Power grid: M7 straps at half the compact derivative's pitch, because a change FIFO draws 42 uA/um2, 2.3 times
 # the densest SRAM of the other revisions (the drop at a FIFO is derived in the plan)
 set m7_strap_pitch 5.4
+
+# Placement: the scheduled words cross from the shadow read registers (x = 128 to 150 um) to the frame builder's
+# select (x = 76 to 92 um) under the FIFO row, and took 16 of the 22 horizontal tracks of the one gcell that ran over.
+# Cells may fill 75% of that band up to the FIFO halos during global placement, 52% at the target density, which is
+# the mean fill of the free core, so that their own nets find room beside the crossing.
+set place_band_limits {75.0 66.0 128.4 80.09 75}
