@@ -1968,7 +1968,7 @@ scan twin (0.0729 um2), 5% for repair, the taps and the spare clusters:
    cells and macros = 7,676 + 4,348 = 12,024 um2
 
 The same sum gives 8,970 um2 for the low-power derivative, which placed
-8,959 um2 in run R26. Run R28 placed 7,583 um2 of cells.
+8,959 um2 in run R26. Run R28 placed 7,573 um2 of cells.
 
 Outline
 ~~~~~~~
@@ -2017,7 +2017,7 @@ With a 2:1 die, as for the compact derivative, the core width is twice the
 core height plus the two 2.16 um margins. 355 rows give a core of
 196.02 x 95.85 um and a die of 200.34 x 100.17 um (20,068 um2, 85% of the
 compact derivative's die and 68% of the base's). The cells and macros were
-estimated to fill 64% of the core, and run R28 placed 63.5%. The plan check
+estimated to fill 64% of the core, and run R28 placed 63.4%. The plan check
 holds p512 to 64% within 3 points.
 
 .. list-table:: Outline of revision p512
@@ -2030,7 +2030,7 @@ holds p512 to 64% within 3 points.
    * - Die
      - 200.34 x 100.17 um, 2:1
    * - Placed utilization
-     - 64% (63.5% in run R28)
+     - 64% (63.4% in run R28)
    * - APB gap centre
      - x = 105.04 um, 4.87 um east of the die's middle
 
@@ -2078,6 +2078,17 @@ for the streamer and the fabric output register. The middle band is 39.9 um
 high under the shadow banks, 51.1 um under the FIFOs and 52.7 um between
 the slot tables, against 37.3 um under the compact derivative's shadow
 banks.
+
+The scheduled words cross from the shadow read registers at the northeast
+to the frame builder's select under the west FIFOs, so the rows just below
+the FIFO row carry more horizontal wires than any other part of the core.
+During global placement you therefore limit the cells to 75% of the band
+from x = 75.0 to 128.4 um and from y = 66.0 um up to the FIFO halos
+(``place_band_limits``). At the placer's target density of 0.70 that is
+52%, the mean fill of the free core. The limit is a partial blockage that
+the placement script removes before repair and legalization, so the plan
+check does not see it. Without it, run R28's global route had one M2 track
+over capacity in that band, and with it none.
 
 Pins
 ~~~~

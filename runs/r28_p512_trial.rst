@@ -2,8 +2,9 @@ R28: revision p512, trial to placement and global route
 =======================================================
 
 ``make VARIANT=p512 place`` at commit ``921dae5`` (the p512 RTL of
-``eacfb0b`` with the flow variant), eight threads, in a build folder of its
-own, then the global-route probe, the timing classes and the pictures of
+``eacfb0b`` with the flow variant), and again at ``c2b33b6`` with the fill
+limit on the crossing band (section *Overflow at the crossing band*),
+eight threads, in a build folder of its own, then the global-route probe, the timing classes and the pictures of
 the placed layout (``make VARIANT=p512 congestion timing-classes
 CLASS_STAGE=place CONGESTION_STAGE=place picture congestion-picture``), the
 plan check, the equivalence of the placed netlist and the early sign-off.
@@ -20,7 +21,8 @@ instead of 70%.
 .. figure:: r28_p512_place.png
    :width: 600
 
-   Run R28's placed layout: TX row at the north, RX row at the south.
+   Run R28's placed layout with the crossing band of the second part below:
+   TX row at the north, RX row at the south.
 
 Synthesis
 ---------
@@ -128,12 +130,8 @@ Placement and global route
 The one gcell over capacity is in the tile at x = 110 to 120 um,
 y = 70 to 80 um, just below FIFO 6 and east of the APB gap, where the probe
 counts 273 cells of ``u_rx_bank_0``. Layer use on the global routes is M2
-32.6%, M3 29.8%, M4 44.2%, M5 12.7%, M6 42.5% and M7 11.6%.
-
-.. figure:: r28_p512_congestion.png
-   :width: 600
-
-   Routing congestion of run R28's placed layout, from a global route.
+32.6%, M3 29.8%, M4 44.2%, M5 12.7%, M6 42.5% and M7 11.6%. The section
+*Overflow at the crossing band* below finds its cause and removes it.
 
 Setup endpoints by class at placement (failing / within 3% of the period /
 worst slack in ps), by ``make timing-classes CLASS_STAGE=place``:
@@ -206,41 +204,161 @@ kept.
 Checks
 ------
 
+The checks below were run again on the kept placement.
+
 ``make VARIANT=p512 check``::
 
-   check utilization      pass 63.5% of a 196.0 x 95.9 um core
+   check utilization      pass 63.4% of a 196.0 x 95.9 um core
    check orientation      pass 22 macros upright (R0 or MY)
    check macro_rows       pass 13 north flush, 9 south flush
    check keepouts         pass halos of 1.08 um clear, 10 soft channel blockages
    check pin_sides        pass 1187 signal pins on their edges
    check layers           pass pins, grid and wires on M1 to M7, routing up to M7
    check scan_chains      pass 32 chains, core 378 to 379 flops, APB 84 flops
-   check spares           pass 49 clusters of 12 cells, every cell within 15.5 um of one
+   check spares           pass 49 clusters of 12 cells, every cell within 15.6 um of one
    check_plan: PASS
 
-``make VARIANT=p512 equivalence`` proved the placed netlist equal to the
-p512 RTL, with the clock gates as enables and ``scan_en`` held at 0.
+``make VARIANT=p512 equivalence`` proved the trial's placed netlist equal
+to the p512 RTL, with the clock gates as enables and ``scan_en`` held at 0.
+It was not run again on the kept placement, whose repairs differ.
 
 ``signoff run signoff/crocodile_dmx_p512.toml --early
 build/crocodile_dmx/p512/place/place.def --out build/signoff/p512_early -j 4``
-(2.3 minutes)::
+(2.1 minutes)::
 
    N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  placement    2 of 2 items passed, 5 s
-   PASS  constrained  19 of 19 items passed, 137 s
-   PASS  exceptions   3 of 3 items passed, 137 s
-   PASS  sdc          21 of 21 items passed, 138 s
+   PASS  constrained  19 of 19 items passed, 122 s
+   PASS  exceptions   3 of 3 items passed, 123 s
+   PASS  sdc          21 of 21 items passed, 123 s
    SIGNOFF PARTIAL crocodile_dmx-p512 (not signed off): 4 passed; not applicable: lock; ...
 
 The SDC check passed with the 10% derate on the two new SRAM kinds, which
 the configuration names through ``macro_names``.
 
+Overflow at the crossing band
+-----------------------------
+
+The router's report names one gcell, and the layer table puts its track on
+M2::
+
+   violation type: Horizontal congestion
+     comment: capacity:22 usage:23 congestion:1
+     bbox = (112.2900, 70.1100) - (112.8600, 70.6800) on Layer -
+   M2   223964   72970   32.58%   1 / 0 / 1
+
+The gcell is 10.5 um below the southwest corner of FIFO 6 and clear of
+every halo and mouth blockage. The tightest area that the router's log
+names, (134.5, 9.1) to (136.8, 11.4) um at 119%, is a fill figure and no
+overflow. It lies over ``u_rx_bank_3``'s state macro next to its pin edge
+in the south row, and it is unchanged after the fix.
+
+Of the 23 nets through the gcell, 16 have no pin in it. They are the
+scheduled words' crossing: the shadow read registers
+(``u_tx_sampler.g_shadow_data[*].bank_data``, x = 128 to 150 um,
+y = 67 to 75 um), their rebuffers, and their sinks in the frame
+builder's select, in the rows at y = 70.2 to 70.7 um between x = 76 and
+92 um, where 69 ``OA332`` gates stand packed. The other 7 are local nets of a cluster of
+``u_rx_bank_0`` (``copy_select[88]``, ``pending[88]``, their ``OA211``,
+``OA331`` and ``NAND2`` gates), whose cells fill 82% of a 5.5 x 1.7 um box
+around the gcell against the placer's 0.70. The straps are not the cause.
+The VDD M5 strap at x = 112.86 um puts an M2 to M5 via stack on every VDD
+rail at the gcell's east edge, but its M2 pads sit on the followpin rails,
+which take those M2 tracks anyway, as at every strap of the core. The
+density retry of 0.62 moved the overflow to the tile at x = 80 to 90 um,
+where the select gates at the other end of the same crossing stand. That
+fits a band that is short of tracks along its length rather than one
+crowded spot.
+
+The fix holds the fill of that band during global placement only. A
+partial placement blockage over x = 75.0 to 128.4 um (from the select
+gates to FIFO 7's west edge, where the shadow read registers begin) and
+y = 66.0 um up to the FIFO halos at 80.09 um lets cells take 75% of it,
+which at the target density of 0.70 is 52%, the mean fill of the free
+core. The blockage is removed before repair, legalization and the spare
+placement, so the DEF, the plan check and the spares see none of it
+(``place_band_limits`` in the p512 settings; a variant that names no band
+places exactly as before, and the base's placed DEF kept its sha256
+``012ec07a...2e89``).
+
+Three placements were run, each with the global-route probe:
+
+- ``-routability_driven`` global placement, to swell the cells where the
+  global route runs over. The placer's routing estimate (top 1% at 1.30 of
+  the target) led to no swelling, and the placed DEF was byte for byte the
+  trial's. It was not kept.
+- The band up to y = 75.0 um only. The crossing's gcell cleared, but one
+  track moved just north of the band (93.48, 76.38) um, below FIFO 5, and
+  one M6 track over the pin edge of shadow bank 0 (144.21, 87.78) um: 2
+  tracks over.
+- The band up to the FIFO halos, which covers the whole dark band of the
+  congestion picture under the FIFO row. It is kept.
+
+.. list-table:: Run R28 before and after the band, 0.833 ns, slow corner, ideal clocks
+   :header-rows: 1
+
+   * - Figure
+     - Trial
+     - Band to y = 75.0 um
+     - Band to the FIFO halos (kept)
+   * - Tracks over the adjusted capacity on the global routes
+     - 1 (M2)
+     - 2 (M2, M6)
+     - 0
+   * - Placed setup WNS, TNS
+     - +22.8 ps, 0
+     - +33.7 ps, 0
+     - +15.8 ps, 0
+   * - Placed hold WNS
+     - +12.2 ps
+     - +11.9 ps
+     - +13.0 ps
+   * - Setup WNS, TNS on the global routes
+     - -100.9 ps, -8,903.0 ps
+     - -64.7 ps, -415.8 ps
+     - -42.3 ps, -241.7 ps
+   * - Worst ``core_clk`` register path on the global routes
+     - -6.7 ps
+     - not reported
+     - -3.6 ps
+   * - Cells placed (probe), cells over the free core
+     - 7,467 um2, 51.7%
+     - 7,457 um2, 51.6%
+     - 7,454 um2, 51.6%
+   * - Wire on the global routes
+     - 498,789 um
+     - 495,229 um
+     - 497,920 um
+
+The kept placement's layer use on the global routes is M2 33.1%, M3 29.6%,
+M4 44.2%, M5 12.5%, M6 42.5% and M7 11.3%. Its worst path on the global
+routes is still the reset bound, now ``core_rst_n`` to
+``u_rx_parser.c_second_valid[1]`` at -42.3 ps, and the worst register path
+is ``u_rx_bank_0.head[1]`` to ``u_rx_bank_0.write_state_enable`` at
+-3.6 ps. The placed WNS fell by 7 ps, to 1.9% of the period, and the worst
+placed endpoint is the same bank path. Timing classes at placement (failing
+/ within 3% / worst slack in ps): port budgets 0 / 0 / +36.9, SRAM inputs
+0 / 0 / +97.9, inside a unit 0 / 2 / +15.8, across units 0 / 0 / +65.7.
+
+.. figure:: r28_p512_congestion.png
+   :width: 600
+
+   Routing congestion of run R28's kept placement, from a global route.
+
+The probe left the trial's congestion report in place when the router wrote
+none, and so counted the second placement's two gcells for the third. It
+now removes the old report before routing and says when none was written.
+
 Not run or not met
 ------------------
 
-- The global route has one track over capacity, not 0.
-- The ``core_clk`` path above misses by 6.7 ps on the global routes, and
-  the reset bound by 100.9 ps; neither was repaired here.
+- The global route of the kept placement has no track over capacity. The
+  band was judged at placement only, and the clock tree and its repairs
+  can still move cells into it, because the later stages know no band.
+- The equivalence of the kept placement's netlist was not proved again.
+- On the global routes the bank path above misses by 3.6 ps and the reset
+  bound by 42.3 ps; neither was repaired here. The scheduled words'
+  crossing still wants its register at the frame builder's end.
 - No clock tree, detailed route, hand-off views or full sign-off was run, so
   hold, clock insertion and skew, routed timing, power, static IR, DRC and
   LVS of p512 are unknown. The grid's drop at the FIFOs (12.2 mV) is an

@@ -362,12 +362,12 @@ without the macros.
      - 0
      - 9,365
    * - R28 p512
-     - 921dae5
-     - trial to placement and global route of revision p512 in its proposed 2:1 die of 200.34 x 100.17 um; plan check and equivalence pass, early sign-off PARTIAL with every judged check passed; one M2 track over capacity and -100.9 ps (reset bound) on the global routes
+     - 921dae5, band at c2b33b6
+     - trial to placement and global route of revision p512 in its proposed 2:1 die of 200.34 x 100.17 um; the trial's one M2 track over capacity (+22.8 ps placed, -100.9 ps on the global routes) cleared by a fill limit of 75% on the crossing band under the FIFO row during global placement; plan check and early sign-off PARTIAL with every judged check passed, equivalence proved on the trial's netlist only; -42.3 ps (reset bound) on the global routes
      - 0.833
-     - +22.8
+     - +15.8
      - 0
-     - +12.2
-     - 1 (global-route probe)
+     - +13.0
+     - 0 (global-route probe)
      - not run
-     - 7,467
+     - 7,454
