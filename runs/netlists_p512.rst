@@ -61,6 +61,10 @@ and the check ended with::
    build/crocodile_dmx/lp/synth/synth.v: OK
    build/crocodile_dmx/wd/synth/synth.v: OK
 
+The script ran again at commit ``f7e2e58``, which holds the stall through
+the credit watchdog's firing in p512 alone, and all six sums were equal once
+more.
+
 The unchanged RTL of commit ``3cdda97`` gave the same six sums before the
 work began, so the synthesis is repeatable on this machine. The first small
 step, ``WORDS`` passed from the top through ``change_fifo`` into
@@ -97,9 +101,36 @@ at wd's netlist, ``sha256sum --strict --check`` reported
 Revision p512
 -------------
 
-``make VARIANT=p512 synth`` at the same commit gave 37,565 cells, 11,827
-registers and 10,238.5 um2, with 1,181 SLVT cells (3.1% of 37,543 logic
-cells). Its worst slack before any repair, with ideal clocks and wires by
-fan-out at 0.833 ns, is -215.9 ps, against -218.1 ps for revision wd's
-synthesis at the same period. The netlist holds twelve fakeregfile_64x64,
+``make VARIANT=p512 synth`` gave these figures. The worst slack is taken
+before any repair, with ideal clocks and wires by fan-out, at 0.833 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Cells
+     - Registers
+     - Area (um2)
+     - SLVT cells
+     - Worst slack
+   * - ``43af75c``
+     - 37,565
+     - 11,827
+     - 10,238.5
+     - 1,181 (3.1%)
+     - -215.9 ps
+   * - ``f7e2e58``
+     - 37,609
+     - 11,827
+     - 10,238.8
+     - 1,064 (2.8%)
+     - -215.9 ps
+   * - wd, for comparison
+     - 47,231
+     - 13,759
+     - 13,923.9
+     - 1,329 (2.8%)
+     - -218.1 ps
+
+The SLVT share counts the logic cells without the tie cells and macros. The netlist holds twelve fakeregfile_64x64,
 eight fakeregfile_32x46 and two fakeram7_128x64.
