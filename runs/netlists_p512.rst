@@ -132,5 +132,6 @@ before any repair, with ideal clocks and wires by fan-out, at 0.833 ns.
      - 1,329 (2.8%)
      - -218.1 ps
 
-The SLVT share counts the logic cells without the tie cells and macros. The netlist holds twelve fakeregfile_64x64,
-eight fakeregfile_32x46 and two fakeram7_128x64.
+The SLVT share counts the standard cells, without the 22 macros. The
+netlist holds twelve fakeregfile_64x64, eight fakeregfile_32x46 and two
+fakeram7_128x64.
