@@ -80,6 +80,7 @@ module crocodile_dmx #(
   logic        link_stop;
 `ifdef CROCODILE_DMX_P512
   logic        watchdog_fire;
+  logic        frame_error_running;
 `endif
   logic        cfg_tx_enable;
   logic [8:0]  cfg_tx_slots;
@@ -190,6 +191,13 @@ module crocodile_dmx #(
   assign core_reset = !core_reset_n;
   assign apb_reset  = !apb_reset_n;
 
+`ifdef CROCODILE_DMX_P512
+  // Report a framing error only while the link runs. The parser hears of a
+  // stop by the credit watchdog two cycles late, and an error that it finds
+  // in between belongs to a link that has stopped already.
+  assign frame_error_running = frame_error && !link_stop;
+`endif
+
   // APB domain
   apb_bridge u_apb_bridge (
     .clk               (apb_pclk),
@@ -251,7 +259,11 @@ module crocodile_dmx #(
     .stall               (ctl_stall),
     .marker_sent         (marker_sent),
     .frame_committed     (frame_committed),
+`ifdef CROCODILE_DMX_P512
+    .frame_error         (frame_error_running),
+`else
     .frame_error         (frame_error),
+`endif
     .frame_error_cause   (frame_error_cause),
     .credit_error        (credit_error),
 `ifdef CROCODILE_DMX_P512
