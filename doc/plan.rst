@@ -1832,6 +1832,14 @@ define ``CROCODILE_DMX_P512`` switches this, not ``WORDS``, because it is a
 fix and not a size. Revision wd keeps its released RTL and netlist, and with
 them the one-cycle fall.
 
+The parser hears of a stop by the watchdog two cycles after the firing, so
+in revision wd a framing error that it finds in those two cycles is still
+recorded and counted beside ``CREDIT_TIMEOUT``. In p512 a framing error
+reaches ``config_regs`` only while the link runs, under the same define, so
+that the watchdog's stop is the last error until initialization, as for a
+framing error. A framing error in the same cycle as the firing still sets
+both causes and counts one error. Revision wd keeps its double count.
+
 The protocol models abstract the number of words away (one signal word, two
 banks of two rows in the landing model), so p512 changes nothing that they
 model.
