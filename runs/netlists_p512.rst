@@ -62,8 +62,9 @@ and the check ended with::
    build/crocodile_dmx/wd/synth/synth.v: OK
 
 The script ran again at commit ``f7e2e58``, which holds the stall through
-the credit watchdog's firing in p512 alone, and all six sums were equal once
-more.
+the credit watchdog's firing in p512 alone, and at ``7135ebf``, which drops a
+framing error found after the watchdog's stop in p512 alone. All six sums
+were equal each time.
 
 The unchanged RTL of commit ``3cdda97`` gave the same six sums before the
 work began, so the synthesis is repeatable on this machine. The first small
@@ -125,6 +126,12 @@ before any repair, with ideal clocks and wires by fan-out, at 0.833 ns.
      - 10,238.8
      - 1,064 (2.8%)
      - -215.9 ps
+   * - ``7135ebf``
+     - 38,084
+     - 11,827
+     - 10,251.5
+     - 1,355 (3.6%)
+     - -215.9 ps
    * - wd, for comparison
      - 47,231
      - 13,759
@@ -132,6 +139,8 @@ before any repair, with ideal clocks and wires by fan-out, at 0.833 ns.
      - 1,329 (2.8%)
      - -218.1 ps
 
-The SLVT share counts the standard cells, without the 22 macros. The
+The SLVT share counts the standard cells, without the 22 macros. The gate
+that ``7135ebf`` adds moved the synthesis to 475 more cells; why one gate
+moved it that far was not traced. The
 netlist holds twelve fakeregfile_64x64, eight fakeregfile_32x46 and two
 fakeram7_128x64.
