@@ -23,6 +23,7 @@ CAUSE_BITS = {
     "CREDIT": 7,
     "FAB_LAST": 8,
     "CREDIT_TIMEOUT": 9,
+    "INDEX": 10,
 }
 
 CREDIT_TIMEOUT_MAX = 0xFFFF
@@ -40,18 +41,38 @@ def row_of(index):
     return index >> 3
 
 
+class Size:
+    """Word count of a revision and the sizes that follow from it."""
+
+    def __init__(self, words=WORDS):
+        assert words in (512, 1024), f"no revision has {words} words"
+        self.words = words
+        self.rows = words // LANES
+        self.max_slots = MAX_SLOTS * words // WORDS
+        # Received overflow indices at or above this are the framing error INDEX
+        self.index_limit = words
+        self.prefix = "" if words == WORDS else f"p{words}_"
+
+
+FULL_SIZE = Size(WORDS)
+
+
 class FramingError(Exception):
-    def __init__(self, cause, detail=""):
-        super().__init__(f"{cause}: {detail}")
+    def __init__(self, cause, detail="", others=()):
+        causes = [cause] + [other for other in others if other != cause]
+        super().__init__(f"{' and '.join(causes)}: {detail}")
         self.cause = cause
+        self.causes = set(causes)
 
 
 class SlotTable:
     """S entries of 64 bits; entry bits 9b+6..9b give bank b's row, 9b+7 and 9b+8 its valid bits."""
 
-    def __init__(self, entries, slots=None):
+    def __init__(self, entries, slots=None, size=FULL_SIZE):
+        self.size = size
         self.entries = [int(entry) & ((1 << 64) - 1) for entry in entries]
-        self.slots = len(self.entries) if slots is None else min(int(slots), MAX_SLOTS)
+        assert len(self.entries) <= size.max_slots
+        self.slots = len(self.entries) if slots is None else min(int(slots), size.max_slots)
         assert self.slots <= len(self.entries)
 
     @staticmethod
@@ -72,9 +93,13 @@ class SlotTable:
         return fields
 
     def slot_words(self, slot):
-        """Word indices carried by scheduled word `slot`, as (lane, index) pairs."""
+        """Word indices carried by scheduled word `slot`, as (lane, index) pairs.
+
+        The row field keeps 7 bits, and a revision with fewer rows reads it modulo its row count.
+        """
         carried = []
-        for bank, (row, valid_low, valid_high) in enumerate(self.decode(self.entries[slot])):
+        for bank, (field, valid_low, valid_high) in enumerate(self.decode(self.entries[slot])):
+            row = field % self.size.rows
             if valid_low:
                 carried.append((2 * bank, 8 * row + 2 * bank))
             if valid_high:
@@ -91,18 +116,19 @@ class SlotTable:
 class Sampler:
     """Transmit side: shadow comparison and classification of changed words."""
 
-    def __init__(self):
+    def __init__(self, size=FULL_SIZE):
+        self.size = size
         self.initialize()
         self.scheduled = set()
 
     def initialize(self):
-        self.shadow = [0] * WORDS
+        self.shadow = [0] * self.size.words
 
     def set_schedule(self, table):
         self.scheduled = table.scheduled_map()
 
     def sample(self, image):
-        changed = [index for index in range(WORDS) if image[index] != self.shadow[index]]
+        changed = [index for index in range(self.size.words) if image[index] != self.shadow[index]]
         self.shadow = list(image)
         unscheduled = [index for index in changed if index not in self.scheduled]
         return changed, unscheduled
@@ -195,12 +221,13 @@ def build_frame(table, image, overflow_indices, sequence, depth):
 class Receiver:
     """Receive side: parses frames against the RX table and keeps the committed image."""
 
-    def __init__(self, depth):
+    def __init__(self, depth, size=FULL_SIZE):
         self.depth = depth
+        self.size = size
         self.initialize()
 
     def initialize(self):
-        self.image = [0] * WORDS
+        self.image = [0] * self.size.words
         self.sequence = 0
 
     def receive(self, table, words):
@@ -224,14 +251,24 @@ class Receiver:
                 break
             if not 1 <= header <= OVERFLOW_PER_WORD:
                 raise FramingError("HEADER", f"header {header:x} at word {position}")
+            # BANK counts every slot below the count by index[2:1], whatever the index's top bit
             count = [0] * BANKS
+            out_of_range = []
             for slot in range(header):
                 field = (word >> (42 * slot)) & ((1 << 42) - 1)
                 index = field >> 32
                 count[bank_of(index)] += 1
+                if index >= self.size.index_limit:
+                    out_of_range.append(index)
                 pending[index] = field & 0xFFFFFFFF
+            causes = []
             if max(count) > WORDS_PER_BANK_IN_OVERFLOW:
-                raise FramingError("BANK", f"{max(count)} words for one bank at word {position}")
+                causes.append("BANK")
+            if out_of_range:
+                causes.append("INDEX")
+            if causes:
+                raise FramingError(causes[0], f"{max(count)} words for one bank, indices {out_of_range} at word {position}",
+                                   causes[1:])
             buffers.step(count)
             overflow_words += 1
             position += 1
@@ -249,17 +286,18 @@ class Receiver:
 class End:
     """One end of the link: transmit sampler and far-end-style frame builder over one schedule."""
 
-    def __init__(self, depth):
-        self.sampler = Sampler()
+    def __init__(self, depth, size=FULL_SIZE):
+        self.size = size
+        self.sampler = Sampler(size)
         self.depth = depth
-        self.table = SlotTable([], 0)
+        self.table = SlotTable([], 0, size)
         self.sequence = 0
-        self.image = [0] * WORDS
+        self.image = [0] * size.words
 
     def initialize(self):
         self.sampler.initialize()
         self.sequence = 0
-        self.image = [0] * WORDS
+        self.image = [0] * self.size.words
 
     def set_schedule(self, table):
         self.table = table
@@ -385,20 +423,20 @@ def random_value(rng, old):
     return value
 
 
-def self_test(seed=1):
+def self_test(seed=1, size=FULL_SIZE):
     """Checks the model against itself: frames decode to the sent image, injected faults to their cause."""
     rng = random.Random(seed)
     depth = 8
     entries = []
     for _ in range(16):
-        entries.append(SlotTable.make_entry([(rng.randrange(ROWS), 1, rng.randrange(2)) for _ in range(BANKS)]))
-    table = SlotTable(entries)
-    sender = End(4)
+        entries.append(SlotTable.make_entry([(rng.randrange(size.rows), 1, rng.randrange(2)) for _ in range(BANKS)]))
+    table = SlotTable(entries, size=size)
+    sender = End(4, size)
     sender.set_schedule(table)
-    receiver = Receiver(depth)
-    image = [0] * WORDS
+    receiver = Receiver(depth, size)
+    image = [0] * size.words
     for cycle in range(6):
-        for index in rng.sample(range(WORDS), 200 if cycle else 600):
+        for index in rng.sample(range(size.words), (200 if cycle else 600) * size.words // WORDS):
             image[index] = random_value(rng, image[index])
         _, _, words, _ = sender.cycle(image)
         receiver.receive(table, words)
@@ -408,8 +446,8 @@ def self_test(seed=1):
     base = list(image)
     for index in range(0, 64, 8):
         base[index] = random_value(rng, base[index])
-    sender_copy = End(4)
-    sender_copy.set_schedule(SlotTable([], 0))
+    sender_copy = End(4, size)
+    sender_copy.set_schedule(SlotTable([], 0, size))
     _, _, words, _ = sender_copy.cycle(base)
     three = overflow_word([(0, 1), (1, 2), (8, 3)])
     faults["BANK"] = [three, marker_word(0, 1)]
@@ -420,13 +458,42 @@ def self_test(seed=1):
     faults["OVERRUN"] = [overflow_word([(0, 1), (1, 2)])] * (depth + 2) + [marker_word(0, depth + 2)]
     for cause, frame in faults.items():
         try:
-            Receiver(depth).receive(SlotTable([], 0), frame)
+            Receiver(depth, size).receive(SlotTable([], 0, size), frame)
         except FramingError as error:
             assert error.cause == cause, f"{cause} reported as {error.cause}"
         else:
             raise AssertionError(f"{cause} not detected")
 
+    if size.index_limit < 1 << 10:
+        index_self_test(size, depth)
+
     for trial in range(20):
         lockstep_trace(6, random.Random(trial), far_ahead=bool(trial & 1))
 
     watchdog_self_test()
+
+
+def index_self_test(size, depth):
+    """Indices at and above the word count, alone and with BANK, and the row field read modulo the rows."""
+    limit = size.index_limit
+    cases = [
+        ([(limit, 1)], {"INDEX"}),
+        ([(2, 1), (limit + 5, 2), (1023, 3)], {"INDEX"}),
+        ([(0, 1), (1, 2), (limit, 3)], {"BANK", "INDEX"}),
+        ([(0, 1), (1, 2), (8, 3)], {"BANK"}),
+    ]
+    for slots, expected in cases:
+        try:
+            Receiver(depth, size).receive(SlotTable([], 0, size), [overflow_word(slots), marker_word(0, 1)])
+        except FramingError as error:
+            assert error.causes == expected, f"slots {slots}: {error.causes}, expected {expected}"
+        else:
+            raise AssertionError(f"slots {slots}: no framing error")
+
+    # A slot at or above the count is not checked
+    word = overflow_word([(3, 1), (4, 2)]) | (limit << (42 * 2 + 32))
+    Receiver(depth, size).receive(SlotTable([], 0, size), [word, marker_word(0, 1)])
+
+    # Row fields of 64 and more address the row modulo the row count at both ends
+    aliased = SlotTable([SlotTable.make_entry([(size.rows + 3, 1, 1)] * BANKS)], size=size)
+    assert {index for _, index in aliased.slot_words(0)} == set(range(24, 32))
