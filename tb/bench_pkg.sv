@@ -4,11 +4,21 @@
 
 package bench_pkg;
 
+  // Revision p512 has 512 words in 64 rows, slot tables of 128 entries, and cases of its own
+`ifdef CROCODILE_DMX_P512
+  localparam int WORDS = 512;
+  localparam int ROWS = 64;
+  localparam int MAX_SLOTS = 128;
+  localparam string CASE_PREFIX = "p512_";
+`else
   localparam int WORDS = 1024;
   localparam int ROWS = 128;
+  localparam int MAX_SLOTS = 256;
+  localparam string CASE_PREFIX = "";
+`endif
   localparam int BANKS = 4;
   localparam int MAX_TABLES = 8;
-  localparam int MAX_RECORDS = 40;
+  localparam int MAX_RECORDS = 48;
   localparam int CASE_WORDS = 1 << 15;
   localparam logic [31:0] CASE_MAGIC = 32'h444D5843;
   localparam logic [31:0] CASE_END = 32'h454E4421;
@@ -38,7 +48,11 @@ package bench_pkg;
   localparam logic [12:0] RX_TABLE_BASE = 13'h1000;
 
   // Revision: the ID and whether INIT clears ERR_COUNT
-`ifdef CROCODILE_DMX_WD
+`ifdef CROCODILE_DMX_P512
+  localparam string REVISION = "p512";
+  localparam logic [31:0] ID_VALUE = 32'h444D5804;
+  localparam bit INIT_CLEARS_ERR_COUNT = 1'b0;
+`elsif CROCODILE_DMX_WD
   localparam string REVISION = "wd";
   localparam logic [31:0] ID_VALUE = 32'h444D5803;
   localparam bit INIT_CLEARS_ERR_COUNT = 1'b0;
@@ -74,6 +88,7 @@ package bench_pkg;
   localparam int CAUSE_CREDIT = 7;
   localparam int CAUSE_FAB_LAST = 8;
   localparam int CAUSE_CREDIT_TIMEOUT = 9;
+  localparam int CAUSE_INDEX = 10;
 
   // Far-end faults
   localparam int FAULT_NONE = 0;
@@ -88,6 +103,13 @@ package bench_pkg;
   localparam int FAULT_EARLY_AFTER_CREDIT = 9;
   localparam int FAULT_OVERRUN = 10;
   localparam int FAULT_CREDIT = 11;
+  // Revision p512: an overflow index of 512 or more in the first, a middle or the last overflow word, with BANK
+  // in the same word, or in the word that would overrun a bank
+  localparam int FAULT_INDEX_FIRST = 12;
+  localparam int FAULT_INDEX_MIDDLE = 13;
+  localparam int FAULT_INDEX_LAST = 14;
+  localparam int FAULT_INDEX_BANK = 15;
+  localparam int FAULT_INDEX_OVERRUN = 16;
 
   // Fabric modes
   localparam int READY_ALWAYS = 0;
@@ -131,7 +153,7 @@ package bench_pkg;
   // CREDIT_TIMEOUT as last written; INIT keeps it and a core reset clears it
   int expected_credit_timeout = 0;
 
-  // Records whose 128 beats were taken, waiting for this end's frame
+  // Records whose beats were all taken, waiting for this end's frame
   int sampled_records [$];
   // Records of frames on pcs_rx and whether each must land
   localparam int FRAME_BAD = 0;
@@ -183,12 +205,17 @@ package bench_pkg;
     return record_far_end[record] ? far_image[record][index] : near_image[record][index];
   endfunction
 
+  // Row of bank b in a slot entry. The field keeps 7 bits, and revision p512 takes it modulo its 64 rows.
+  function automatic int entry_row(logic [63:0] entry, int b);
+    return int'(entry[9*b +: 7]) % ROWS;
+  endfunction
+
   // Scheduled words: entry bits 9b+6..9b give bank b's row, 9b+7 and 9b+8 its two valid bits
   function automatic logic [255:0] scheduled_word(int table_id, int slot, int record, bit far);
     logic [255:0] word = '0;
     logic [63:0] entry = table_entry[table_id][slot];
     for (int b = 0; b < BANKS; b++) begin
-      int row = int'(entry[9*b +: 7]);
+      int row = entry_row(entry, b);
       if (entry[9*b + 7])
         word[64*b +: 32] = far ? far_image[record][8*row + 2*b] : near_image[record][8*row + 2*b];
       if (entry[9*b + 8])

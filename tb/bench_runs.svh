@@ -36,11 +36,15 @@ task automatic apb_reset_during_access(input bit write_access, input logic [12:0
   apb_presetn = 1'b1;
 endtask
 
-// Expect exactly one ERR_CAUSE bit, the error count, and a stopped link
-task automatic expect_link_error(input int cause, input int count, input string what);
-  u_apb.expect_read(REG_ERR_CAUSE, 32'h1 << cause, 32'hFFFF_FFFF, {what, ": ERR_CAUSE"});
+// Expect exactly these ERR_CAUSE bits, the error count, and a stopped link
+task automatic expect_link_causes(input logic [31:0] causes, input int count, input string what);
+  u_apb.expect_read(REG_ERR_CAUSE, causes, 32'hFFFF_FFFF, {what, ": ERR_CAUSE"});
   u_apb.expect_read(REG_ERR_COUNT, count, 32'hFFFF_FFFF, {what, ": ERR_COUNT"});
   u_apb.expect_read(REG_STATUS, 32'h48, 32'h48, {what, ": STATUS.LINK_ERR and STALL"});
+endtask
+
+task automatic expect_link_error(input int cause, input int count, input string what);
+  expect_link_causes(32'h1 << cause, count, what);
 endtask
 
 // Clear one enable in mid-frame and try the table and S at once; each try is refused until the side is idle
@@ -154,8 +158,8 @@ task automatic run_schedule_full();
   u_far.step_delay = 140;
   initialize_block("schedule_full bring-up");
   load_schedule(0, 1);
-  expect_table(1'b0, 0, 0, 255, 17);
-  expect_table(1'b1, 1, 0, 255, 17);
+  expect_table(1'b0, 0, 0, MAX_SLOTS - 1, 17);
+  expect_table(1'b1, 1, 0, MAX_SLOTS - 1, 17);
   enable_link();
   plan_far(0, 4);
   emulate(0, 3, 5);
@@ -164,7 +168,7 @@ task automatic run_schedule_full();
   fork
     emulate(3, 1, 5);
     begin
-      while (u_source.beats_taken < 60 || !u_source.sending)
+      while (u_source.beats_taken < ROWS * 15 / 32 || !u_source.sending)
         @(posedge test_tick);
       link_running = 1'b0;
       u_apb.write_ok(REG_CTRL, 32'h2);
@@ -187,15 +191,57 @@ task automatic run_schedule_full();
 
   // New schedules at both ends
   load_schedule(2, 3);
-  expect_table(1'b0, 2, 0, 255, 51);
-  expect_table(1'b1, 3, 0, 99, 33);
+  expect_table(1'b0, 2, 0, MAX_SLOTS - 1, 51);
+  expect_table(1'b1, 3, 0, table_slots[3] - 1, 33);
   enable_link();
   plan_far(4, 3);
   emulate(4, 3, 5);
   wait_streams(7);
   expect_frame_counters(7, "schedule_full");
   expect_no_errors("schedule_full");
+`ifdef CROCODILE_DMX_P512
+  run_longest_frame();
+`endif
 endtask
+
+`ifdef CROCODILE_DMX_P512
+// The longest far frame: S_rx scheduled words that carry nothing, then one overflow word for each far word, so
+// 641 link words at 128 slots. The parser's word count holds at 256, and every later word must still be taken as
+// an overflow word or the marker. Only the far end's schedule changes, in the documented order.
+task automatic run_longest_frame();
+  int table_id = record_far_table[7];
+  int expected = table_slots[table_id] + far_overflow_count[7] + 1;
+  begin_check("longest_frame");
+  link_running = 1'b0;
+  u_apb.write_ok(REG_CTRL, 32'h2, "longest_frame: TX_EN cleared");
+  u_far.tx_enable = 1'b0;
+  wait_status(32'h01, 32'h21, "longest_frame: TX idle, no credit outstanding");
+  ready_low_expected = 1'b1;
+  wait_far_idle("longest_frame");
+  u_apb.write_ok(REG_CTRL, 32'h0, "longest_frame: RX_EN cleared");
+  u_far.rx_enable = 1'b0;
+  wait_status(32'h03, 32'h03, "longest_frame: RX idle");
+  write_table(1'b1, table_id, table_slots[table_id]);
+  u_apb.write_ok(REG_RX_SLOTS, table_slots[table_id]);
+  expect_table(1'b1, table_id, 0, table_slots[table_id] - 1, 9);
+  enable_link();
+
+  // One word in each overflow word
+  u_far.pack_limit = 1;
+  plan_far(7, 1);
+  emulate(7, 1, 5);
+  wait_streams(8);
+  u_far.pack_limit = 6;
+  if (u_link.last_frame_words != expected || expected <= WORDS)
+    bench_error($sformatf("longest_frame: the far frame had %0d link words, %0d planned, more than %0d needed",
+                          u_link.last_frame_words, expected, WORDS));
+  bench_note($sformatf("longest_frame: far frame of %0d link words (%0d scheduled, %0d overflow words, the marker) landed and streamed out",
+                       u_link.last_frame_words, table_slots[table_id], far_overflow_count[7]));
+  expect_frame_counters(8, "longest_frame");
+  expect_no_errors("longest_frame");
+  end_check();
+endtask
+`endif
 
 task automatic run_spill_and_lane();
   loopback = 1'b1;
@@ -597,17 +643,28 @@ task automatic send_faulty_frame(input int first, input int fault);
 endtask
 
 task automatic run_framing_errors();
+`ifdef CROCODILE_DMX_P512
+  // Revision p512 adds INDEX: alone in three places, with BANK in one word, and in the word that would overrun
+  int causes [0:15] = '{CAUSE_BANK, CAUSE_HEADER, CAUSE_MARKER, CAUSE_MARKER, CAUSE_SHORT, CAUSE_SHORT,
+                        CAUSE_LONG, CAUSE_EARLY, CAUSE_EARLY, CAUSE_OVERRUN, CAUSE_CREDIT,
+                        CAUSE_INDEX, CAUSE_INDEX, CAUSE_INDEX, CAUSE_INDEX, CAUSE_INDEX};
+  string names [0:15] = '{"BANK", "HEADER", "MARKER count", "MARKER sequence", "SHORT", "SHORT in the scheduled section",
+                          "LONG", "EARLY", "EARLY right after a credit", "OVERRUN", "CREDIT",
+                          "INDEX in the first overflow word", "INDEX in a middle overflow word",
+                          "INDEX in the last overflow word", "INDEX with BANK", "INDEX in the word that would overrun"};
+`else
   int causes [0:10] = '{CAUSE_BANK, CAUSE_HEADER, CAUSE_MARKER, CAUSE_MARKER, CAUSE_SHORT, CAUSE_SHORT,
                         CAUSE_LONG, CAUSE_EARLY, CAUSE_EARLY, CAUSE_OVERRUN, CAUSE_CREDIT};
   string names [0:10] = '{"BANK", "HEADER", "MARKER count", "MARKER sequence", "SHORT", "SHORT in the scheduled section",
                           "LONG", "EARLY", "EARLY right after a credit", "OVERRUN", "CREDIT"};
+`endif
   bit loaded = 1'b0;
   // +faults=MASK runs a subset of the cases, for debugging; the default runs them all
-  int selected = 32'h7FF;
+  int selected = (1 << $size(causes)) - 1;
   if ($value$plusargs("faults=%h", selected))
     bench_note($sformatf("framing error cases selected by mask %h", selected));
   loopback = 1'b0;
-  for (int i = 0; i < 11; i++) begin
+  for (int i = 0; i < $size(causes); i++) begin
     int first = 3 * i;
     int fault = i + 1;
     int waited = 0;
@@ -660,6 +717,16 @@ task automatic run_framing_errors();
     // A CREDIT error stops the link but is no framing error
     if (fault != FAULT_CREDIT)
       count_framing_error();
+`ifdef CROCODILE_DMX_P512
+    // INDEX sets BANK too where the word also has three words for one bank, and never OVERRUN; the faulty
+    // frame is not committed, so the two frames before it are all that RX_FRAMES counts
+    if (causes[i] == CAUSE_INDEX) begin
+      expect_link_causes((32'h1 << CAUSE_INDEX) | ((fault == FAULT_INDEX_BANK) ? 32'h1 << CAUSE_BANK : 32'h0),
+                         expected_err_count, what);
+      u_apb.expect_read(REG_RX_FRAMES, 32'd2, 32'hFFFF_FFFF, {what, ": RX_FRAMES"});
+      bench_note($sformatf("%s: ERR_COUNT %0d, no credit and no commit of the faulty frame", what, expected_err_count));
+    end else
+`endif
     expect_link_error(causes[i], expected_err_count, what);
     ready_low_expected = 1'b1;
     wait_core(50);
@@ -730,8 +797,57 @@ task automatic run_error_restarts();
   expect_no_errors("error_restarts, traffic after the core reset");
 `ifdef CROCODILE_DMX_WD
   run_watchdog_trials();
+  run_watchdog_round_trip();
 `endif
 endtask
+
+`ifdef CROCODILE_DMX_WD
+// The credit of a frame reaches ctl_credit_in L + 6 + C cycles after its marker (link and credit-path latencies),
+// so CREDIT_TIMEOUT must be above L + C + 6. The far-end model returns the credit 6 cycles after the marker, as
+// the block does, and its link delay stands for L + C. At each of the bench's link delays, a limit one above the
+// round trip never fires, and a limit equal to it fires in the cycle that the credit arrives.
+task automatic round_trip_trial(input int delay, input int record, input string what);
+  string label;
+  wait_far_idle(what);
+  u_far.set_link_delay(delay);
+  u_far.step_delay = 4;
+
+  // One above the round trip: two frames each way, no firing
+  label = $sformatf("%s, CREDIT_TIMEOUT %0d", what, delay + CREDIT_CYCLES + 1);
+  write_credit_timeout(32'(delay + CREDIT_CYCLES + 1), label);
+  watchdog_restart(record, {label, ": restart"});
+  plan_far(record, 2);
+  for (int k = 0; k < 2; k++) begin
+    watchdog_cycle(record + k, label);
+    expect_fire(0, $sformatf("%s, frame %0d", label, k));
+  end
+  wait_streams(2);
+  expect_frame_counters(2, label);
+  expect_no_errors(label);
+
+  // Equal to the round trip: the watchdog fires as the credit arrives, and the credit is the waiting frame's
+  label = $sformatf("%s, CREDIT_TIMEOUT %0d", what, delay + CREDIT_CYCLES);
+  write_credit_timeout(32'(delay + CREDIT_CYCLES), label);
+  watchdog_restart(record + 3, {label, ": restart"});
+  link_running = 1'b0;
+  plan_far(record + 3, 1);
+  watchdog_cycle(record + 3, label);
+  expect_fire(delay + CREDIT_CYCLES, label);
+  hold_stopped_link();
+  wait_streams(1);
+  expect_link_error(CAUSE_CREDIT_TIMEOUT, expected_err_count, label);
+  u_apb.expect_read(REG_STATUS, 32'h48, 32'h68, {label, ": STATUS.CREDIT_OUT clear"});
+endtask
+
+task automatic run_watchdog_round_trip();
+  string what = "watchdog_round_trip";
+  begin_check(what);
+  round_trip_trial(0, 12, {what, ", ends back to back"});
+  round_trip_trial(LONG_LINK_DELAY, 18, $sformatf("%s, link delay %0d", what, LONG_LINK_DELAY));
+  u_far.step_delay = 140;
+  end_check();
+endtask
+`endif
 
 task automatic run_backpressure();
   int spread_cycles = 8;
@@ -785,7 +901,8 @@ task automatic run_farend();
   u_apb.expect_read(REG_STATUS, 32'h60, 32'h60, "STATUS while a credit is outstanding");
   u_far.credit_delay = CREDIT_CYCLES;
   wait_streams(6);
-  bench_note($sformatf("RC-1: %0d far frames landed before this end had taken beat 127 of the same cycle", early_arrivals));
+  bench_note($sformatf("RC-1: %0d far frames landed before this end had taken beat %0d of the same cycle", early_arrivals,
+                       ROWS - 1));
   if (early_arrivals == 0)
     bench_error("farend: the far end was never a cycle ahead");
 
@@ -850,7 +967,7 @@ task automatic run_farend();
     bench_error("schedule_change_one_ahead: the held frame streamed out while both sides were idle");
   enable_link();
 
-  // The held frame streams out only after this end has taken beat 127 of cycle 10
+  // The held frame streams out only after this end has taken the last beat of cycle 10
   plan_far(11, 2);
   fork
     emulate(10, 3, 60);
@@ -873,6 +990,46 @@ task automatic run_farend();
   end_check();
 endtask
 
+`ifdef CROCODILE_DMX_P512
+// Entries 128 to 255 are unlisted addresses: every access gets PSLVERR and changes neither the table nor its
+// staging register, so an entry that a 7-bit address would alias (0, 1 and 127) keeps its value
+task automatic slot_table_bounds(input int beyond [0:3]);
+  begin_check("slot_table_bounds");
+  for (int rx = 0; rx < 2; rx++) begin
+    string side = rx ? "RX" : "TX";
+    u_apb.write_ok(table_address(rx, 0, 1'b0), 32'h1357_9BDF);
+    u_apb.write_ok(table_address(rx, 0, 1'b1), 32'h0000_000A);
+    u_apb.write_ok(table_address(rx, 127, 1'b0), 32'h0246_8ACE);
+    u_apb.write_ok(table_address(rx, 127, 1'b1), 32'h0000_0005);
+
+    // Stage a low word for entry 1, then try every word of the unlisted entries
+    u_apb.write_ok(table_address(rx, 1, 1'b0), 32'h0FED_CBA9);
+    foreach (beyond[k]) begin
+      u_apb.expect_error(1'b1, table_address(rx, beyond[k], 1'b0), 32'hA5A5_A5A5,
+                         $sformatf("%s table entry %0d, low word written", side, beyond[k]));
+      u_apb.expect_error(1'b1, table_address(rx, beyond[k], 1'b1), 32'h0000_000F,
+                         $sformatf("%s table entry %0d, high word written", side, beyond[k]));
+      u_apb.expect_error(1'b0, table_address(rx, beyond[k], 1'b0), 32'h0,
+                         $sformatf("%s table entry %0d, low word read", side, beyond[k]));
+      u_apb.expect_error(1'b0, table_address(rx, beyond[k], 1'b1), 32'h0,
+                         $sformatf("%s table entry %0d, high word read", side, beyond[k]));
+    end
+    u_apb.write_ok(table_address(rx, 1, 1'b1), 32'h0000_0003);
+
+    // The staged word and the entries below 128 are untouched
+    u_apb.expect_read(table_address(rx, 1, 1'b0), 32'h0FED_CBA9, 32'hFFFF_FFFF, {side, " table entry 1 after the refused writes"});
+    u_apb.expect_read(table_address(rx, 1, 1'b1), 32'h0000_0003, 32'hFFFF_FFFF, {side, " table entry 1, high word"});
+    u_apb.expect_read(table_address(rx, 0, 1'b0), 32'h1357_9BDF, 32'hFFFF_FFFF, {side, " table entry 0, low word"});
+    u_apb.expect_read(table_address(rx, 0, 1'b1), 32'h0000_000A, 32'hFFFF_FFFF, {side, " table entry 0, high word"});
+    u_apb.expect_read(table_address(rx, 127, 1'b0), 32'h0246_8ACE, 32'hFFFF_FFFF, {side, " table entry 127, low word"});
+    u_apb.expect_read(table_address(rx, 127, 1'b1), 32'h0000_0005, 32'hFFFF_FFFF, {side, " table entry 127, high word"});
+  end
+  bench_note($sformatf("slot_table_bounds: entries %0d, %0d, %0d and %0d refused in both tables, entries 0, 1 and 127 kept",
+                       beyond[0], beyond[1], beyond[2], beyond[3]));
+  end_check();
+endtask
+`endif
+
 task automatic run_registers();
 `ifdef CROCODILE_DMX_WD
   logic [12:0] unlisted [0:7] = '{13'h02C, 13'h028, 13'h03C, 13'h100, 13'h400, 13'h7FC, 13'h1800, 13'h1FFC};
@@ -882,8 +1039,14 @@ task automatic run_registers();
   logic [12:0] unlisted [0:7] = '{13'h024, 13'h028, 13'h03C, 13'h100, 13'h400, 13'h7FC, 13'h1800, 13'h1FFC};
 `endif
   logic [12:0] read_only [0:5] = '{REG_ID, REG_STATUS, REG_ERR_CAUSE, REG_ERR_COUNT, REG_TX_FRAMES, REG_RX_FRAMES};
+`ifdef CROCODILE_DMX_P512
+  int slots_written [0:9] = '{128, 129, 255, 256, 257, 511, 32'h12345, 127, 0, 1};
+  int slots_read [0:9] = '{128, 128, 128, 128, 128, 128, 128, 127, 0, 1};
+  int beyond [0:3] = '{128, 129, 200, 255};
+`else
   int slots_written [0:6] = '{257, 511, 32'h12345, 255, 256, 0, 1};
   int slots_read [0:6] = '{256, 256, 256, 255, 256, 0, 1};
+`endif
   loopback = 1'b1;
 
   // Power-on: refused until the core has initialized
@@ -907,7 +1070,7 @@ task automatic run_registers();
   u_apb.expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after writing its other bits");
   u_apb.expect_read(REG_STATUS, 32'h43, 32'h7F, "STATUS after writing CTRL's other bits");
 
-  // S is stored from bits 8 to 0, and values above 256 as 256
+  // S is stored from bits 8 to 0, and values above the table's length as that length
   foreach (slots_written[k]) begin
     u_apb.write_ok(REG_TX_SLOTS, slots_written[k]);
     u_apb.expect_read(REG_TX_SLOTS, slots_read[k], 32'hFFFF_FFFF, $sformatf("TX_SLOTS after writing %0d", slots_written[k]));
@@ -927,6 +1090,9 @@ task automatic run_registers();
     u_apb.expect_read(table_address(rx, 7, 1'b1), 32'h0000_0006, 32'hFFFF_FFFF, "table entry 7, high word");
     u_apb.expect_read(table_address(rx, 3, 1'b0), 32'h0123_4567, 32'hFFFF_FFFF, "table entry 3 kept");
   end
+`ifdef CROCODILE_DMX_P512
+  slot_table_bounds(beyond);
+`endif
 
   // Tables of the schedule
   load_schedule(0, 0);
@@ -943,6 +1109,13 @@ task automatic run_registers();
   u_apb.expect_error(1'b1, table_address(1, 0, 1'b0), 32'h0, "RX table write while RX runs");
   u_apb.expect_error(1'b0, REG_RX_SLOTS, 32'h0, "RX_SLOTS read while RX runs");
   u_apb.expect_error(1'b1, REG_RX_SLOTS, 32'h5, "RX_SLOTS write while RX runs");
+`ifdef CROCODILE_DMX_P512
+  foreach (beyond[k])
+    for (int rx = 0; rx < 2; rx++) begin
+      u_apb.expect_error(1'b1, table_address(rx, beyond[k], 1'b0), 32'h0, "unlisted table entry written while the side runs");
+      u_apb.expect_error(1'b0, table_address(rx, beyond[k], 1'b1), 32'h0, "unlisted table entry read while the side runs");
+    end
+`endif
 
 `ifdef CROCODILE_DMX_WD
   // CREDIT_TIMEOUT takes writes while the link runs, keeps bits 15 to 0 and reads 0 above them; the traffic
@@ -981,11 +1154,11 @@ int apb_trials = 0;
 int apb_trials_in_flight = 0;
 int apb_longest_wait = 0;
 
-// Slot count for trial n, from 1 to 255 and never the value given
+// Slot count for trial n, from 1 to one below the table's length and never the value given
 function automatic logic [8:0] trial_slots(int trial, int salt, logic [8:0] avoid);
-  logic [8:0] value = 9'((trial * 37 + salt * 101) % 255 + 1);
+  logic [8:0] value = 9'((trial * 37 + salt * 101) % (MAX_SLOTS - 1) + 1);
   if (value == avoid)
-    value = (value == 9'd255) ? 9'd1 : value + 9'd1;
+    value = (value == 9'(MAX_SLOTS - 1)) ? 9'd1 : value + 9'd1;
   return value;
 endfunction
 

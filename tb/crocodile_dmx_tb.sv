@@ -261,7 +261,7 @@ module crocodile_dmx_tb;
     case_name = test_name;
     if ($value$plusargs("case=%s", case_name))
       ;
-    if (!load_case({"tests/cases/", case_name, ".hex"})) begin
+    if (!load_case({"tests/cases/", CASE_PREFIX, case_name, ".hex"})) begin
       $display("BENCH FAIL");
       $finish;
     end

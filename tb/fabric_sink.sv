@@ -124,7 +124,7 @@ module fabric_sink (
           if (ready) begin
             check_beat();
             beat++;
-            if (beat == 128) begin
+            if (beat == ROWS) begin
               void'(landed_records.pop_front());
               streams_done++;
               record = -1;
@@ -154,7 +154,7 @@ module fabric_sink (
                                 record, 8*beat + lane, data[32*lane +: 32], expected));
       end
     end
-    if (last !== (beat == 127))
+    if (last !== (beat == ROWS - 1))
       bench_error($sformatf("stream of record %0d: fab_out_last is %b on beat %0d", record, last, beat));
     beats_checked++;
   endtask

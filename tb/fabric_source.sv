@@ -95,15 +95,15 @@ module fabric_source (
       end
       valid = 1'b1;
       data = beat_data(record, beat);
-      last = (beat == 127);
+      last = (beat == ROWS - 1);
       if (last_mode == LAST_EXTRA && beat == 5)
         last = 1'b1;
-      if (last_mode == LAST_MISSING && beat == 127)
+      if (last_mode == LAST_MISSING && beat == ROWS - 1)
         last = 1'b0;
 
       // Ready comes from a register, so the beat is taken on the coming edge
       if (ready === 1'b1) begin
-        if (beat == 127)
+        if (beat == ROWS - 1)
           sampled_records.push_back(record);
         beat++;
         beats_taken = beat;
@@ -117,7 +117,7 @@ module fabric_source (
 
   // Emulator cycles of consecutive records, each once ctl_stall is low
   task automatic run(input int first, input int cycles, input int gap_percent, input int last_mode = LAST_CORRECT,
-                     input int stop_after = 128, input bit wait_stall = 1'b1);
+                     input int stop_after = ROWS, input bit wait_stall = 1'b1);
     request_first = first;
     request_cycles = cycles;
     request_gap = gap_percent;

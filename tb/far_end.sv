@@ -35,8 +35,9 @@ module far_end (
   bit junk = 1'b0;
   // Cycles that the link adds to the far end's words and credits; change it only while nothing is in flight
   int link_delay = 0;
-  // Buffer depth that overflow words are packed against
+  // Buffer depth that overflow words are packed against, and the most words an overflow word carries
   int pack_depth = FAR_TX_DEPTH;
+  int pack_limit = 6;
 
   // State
   int cycle = 0;
@@ -201,7 +202,7 @@ module far_end (
         count[b] = 0;
       foreach (pending[k]) begin
         int bank = (pending[k] >> 1) & 3;
-        if (taken.size() < 6 && count[bank] < 2 && count[bank] < room(bank, depth)) begin
+        if (taken.size() < pack_limit && count[bank] < 2 && count[bank] < room(bank, depth)) begin
           taken.push_back(pending[k]);
           count[bank]++;
         end else begin
@@ -225,12 +226,47 @@ module far_end (
     return overflow_count;
   endfunction
 
+  // Set index bit 9 in one slot of overflow word number overflow_number; the slot's bank is unchanged
+  function automatic void set_index_bit(int slots, int overflow_number, int slot);
+    words[slots + overflow_number][42*slot + 41] = 1'b1;
+    if (trace)
+      bench_note($sformatf("trace: far end sets index bit 9 in slot %0d of overflow word %0d", slot, overflow_number));
+  endfunction
+
+  // First overflow word that takes a bank past the planned depth under the buffer law, or -1
+  function automatic int first_overrun(int table_id, int slots, int overflow_count);
+    int load [0:BANKS-1];
+    for (int b = 0; b < BANKS; b++)
+      load[b] = 0;
+    for (int k = 0; k < slots + overflow_count; k++) begin
+      int inserts [0:BANKS-1];
+      for (int b = 0; b < BANKS; b++)
+        inserts[b] = 0;
+      if (k < slots) begin
+        logic [3:0] valid_banks = scheduled_inserts(table_id, k);
+        for (int b = 0; b < BANKS; b++)
+          inserts[b] = int'(valid_banks[b]);
+      end else begin
+        for (int slot = 0; slot < int'(words[k][255:252]); slot++)
+          inserts[int'(words[k][42*slot + 33 +: 2])]++;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        load[b] = load[b] + inserts[b] - (load[b] > 0 ? 1 : 0);
+        if (load[b] > RX_CHECK_DEPTH && k >= slots)
+          return k - slots;
+      end
+    end
+    return -1;
+  endfunction
+
   // Corrupt the built frame as the fault asks
   function automatic void apply_fault(int record);
     int slots = table_slots[record_far_table[record]];
+    int overflow_count = words.size() - slots - 1;
     case (fault)
-      FAULT_BANK: begin
-        // Three words of one bank in slots 0, 2 and 3, with other banks between and after them
+      FAULT_BANK, FAULT_INDEX_BANK: begin
+        // Three words of one bank in slots 0, 2 and 3, with other banks between and after them; for INDEX with
+        // BANK the third of them also has index bit 9 set
         int same [$];
         int other [$];
         int slots_word [$];
@@ -246,7 +282,19 @@ module far_end (
         end else begin
           slots_word = '{same[0], other[0], same[1], same[2], other[1], other[2]};
           words[slots] = overflow_word(slots_word, record);
+          if (fault == FAULT_INDEX_BANK)
+            set_index_bit(slots, 0, 3);
         end
+      end
+      FAULT_INDEX_FIRST: set_index_bit(slots, 0, 0);
+      FAULT_INDEX_MIDDLE: set_index_bit(slots, overflow_count / 2, int'(words[slots + overflow_count / 2][255:252]) - 1);
+      FAULT_INDEX_LAST: set_index_bit(slots, overflow_count - 1, int'(words[slots + overflow_count - 1][255:252]) - 1);
+      FAULT_INDEX_OVERRUN: begin
+        int overrun = first_overrun(record_far_table[record], slots, overflow_count);
+        if (overrun < 0)
+          bench_error($sformatf("far end: the frame of record %0d overruns no bank", record));
+        else
+          set_index_bit(slots, overrun, int'(words[slots + overrun][255:252]) - 1);
       end
       FAULT_HEADER: words[slots][255:252] = 4'h7;
       FAULT_MARKER_COUNT: words[words.size() - 1][15:0] = words[words.size() - 1][15:0] + 16'd1;
@@ -272,9 +320,10 @@ module far_end (
     bit faulty = (sent == fault_frame) && fault != FAULT_NONE && fault != FAULT_CREDIT;
     bit dropped = dropped_from >= 0 && sent >= dropped_from;
     int expectation = (faulty || dropped) ? FRAME_BAD : (sent == optional_frame ? FRAME_MAY_LAND : FRAME_GOOD);
-    overflow_count = build_frame(record, (faulty && fault == FAULT_OVERRUN) ? 1000 : pack_depth);
-    // The model packs against the smallest depth; a frame packed deeper has its own word count
-    if (!(faulty && fault == FAULT_OVERRUN) && pack_depth == FAR_TX_DEPTH && overflow_count != far_overflow_words[record])
+    overflow_count = build_frame(record, (faulty && (fault == FAULT_OVERRUN || fault == FAULT_INDEX_OVERRUN)) ? 1000 : pack_depth);
+    // The model packs against the smallest depth; a frame packed deeper or thinner has its own word count
+    if (!(faulty && (fault == FAULT_OVERRUN || fault == FAULT_INDEX_OVERRUN)) && pack_depth == FAR_TX_DEPTH && pack_limit == 6
+        && overflow_count != far_overflow_words[record])
       bench_error($sformatf("far end packed record %0d into %0d overflow words, the model into %0d",
                             record, overflow_count, far_overflow_words[record]));
     if (faulty)

@@ -134,7 +134,7 @@ module frame_checker (
         end
     end
     for (int b = 0; b < BANKS; b++) begin
-      int row = int'(entry[9*b +: 7]);
+      int row = entry_row(entry, b);
       if (entry[9*b + 7]) begin
         pending_value[8*row + 2*b] = word[64*b +: 32];
         pending_set[8*row + 2*b] = 1'b1;

@@ -24,6 +24,7 @@ module link_monitor (
   longint rx_words = 0;
   longint rx_cycles = 0;
   int frames_seen = 0;
+  int last_frame_words = 0;
 
   function automatic void restart();
     in_run = 1'b0;
@@ -44,6 +45,7 @@ module link_monitor (
     record = rx_frame_records.pop_front();
     good = rx_frame_good.pop_front();
     frames_seen++;
+    last_frame_words = run_words;
     rx_cycles += run_words;
     if (good == FRAME_GOOD) begin
       // The marker was the run's last word, in the previous cycle

@@ -104,7 +104,7 @@ module lockstep_monitor (
       if (fab_in_valid === 1'b1 && fab_in_ready === 1'b1) begin
         if (in_beat == 0)
           cycles_started++;
-        if (in_beat == 127) begin
+        if (in_beat == ROWS - 1) begin
           cycles_sampled++;
           awaiting_marker = 1'b1;
           in_beat = 0;
@@ -113,16 +113,16 @@ module lockstep_monitor (
         end
       end
 
-      // Stream-out of far frame k waits for beat 127 of this end's cycle k
+      // Stream-out of far frame k waits for the last beat of this end's cycle k
       if (fab_out_valid === 1'b1 && !stream_active) begin
         stream_active = 1'b1;
         if (cycles_sampled < stream_index + 1) begin
-          bench_error($sformatf("stream-out of far frame %0d starts before beat 127 of cycle %0d has been taken",
-                                stream_index, stream_index));
+          bench_error($sformatf("stream-out of far frame %0d starts before beat %0d of cycle %0d has been taken",
+                                stream_index, ROWS - 1, stream_index));
         end
       end
       if (fab_out_valid === 1'b1 && fab_out_ready === 1'b1) begin
-        if (out_beat == 127) begin
+        if (out_beat == ROWS - 1) begin
           out_beat = 0;
           stream_active = 1'b0;
           stream_index++;
