@@ -11,6 +11,16 @@ FIGURE = re.compile(r"^FIGURE (\S+) (\S+)$")
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)$")
 # The simulator's closing report and the source line of $finish move with every edit and every machine
 SIMULATOR_LINE = re.compile(r"^- (S i m u l a t i o n|Verilator:|\S+:\d+: Verilog \$finish)")
+# Lines that count the whole run: its cycles, the closing summary and the sign-off probe's clock and reset
+# figures. A run that gains checks makes them grow, so --added compares them by name and asks only that no
+# count falls.
+TALLIES = [
+    ("cycles", re.compile(r"^FIGURE cycles (\d+)$")),
+    ("summary", re.compile(r"^\[\s*[\d.]+ ns\] (\d+) frames checked on pcs_tx, (\d+) frames on pcs_rx, "
+                         r"(\d+) stream beats checked, (\d+) credits$")),
+    ("clock", re.compile(r"^SIGNOFF clock (\S+ [\d.]+) (\d+)$")),
+    ("reset", re.compile(r"^SIGNOFF reset ([\d.]+) ([\d.]+)$")),
+]
 
 
 def read_log(path):
@@ -48,6 +58,64 @@ def describe_checks(log):
     return f"{verdict}, {len(log['checks'])} named" if log["checks"] else verdict
 
 
+def tally(line):
+    """Name and counts of a line that counts the whole run, or None."""
+    for name, pattern in TALLIES:
+        match = pattern.match(line)
+        if match:
+            groups = match.groups()
+            if name == "clock":
+                return f"clock {groups[0]}", [float(groups[1])]
+            return name, [float(group) for group in groups]
+    return None
+
+
+def added_lines(before, after):
+    """Checks that the after-log holds every line of the before-log in order, apart from the tallies.
+
+    Returns the problems, the added lines and the tallies that grew."""
+    problems = []
+    before_tallies = {}
+    after_tallies = {}
+    plain_before = []
+    plain_after = []
+    for lines, tallies, plain in ((before, before_tallies, plain_before), (after, after_tallies, plain_after)):
+        for line in lines:
+            counted = tally(line)
+            if counted:
+                tallies.setdefault(counted[0], []).append((counted[1], line))
+            else:
+                plain.append(line)
+
+    # Every plain line of the before-log, in order; the earliest match leaves the most room for the rest
+    added = []
+    position = 0
+    for line in plain_before:
+        found = position
+        while found < len(plain_after) and plain_after[found] != line:
+            found += 1
+        if found == len(plain_after):
+            problems.append(f"line missing or changed: '{line}'")
+            break
+        added += plain_after[position:found]
+        position = found + 1
+    added += plain_after[position:]
+
+    grown = []
+    for name in sorted(set(before_tallies) | set(after_tallies)):
+        old = before_tallies.get(name, [])
+        new = after_tallies.get(name, [])
+        if len(old) != len(new):
+            problems.append(f"{len(old)} '{name}' lines before, {len(new)} after")
+            continue
+        for (old_counts, old_line), (new_counts, new_line) in zip(old, new):
+            if any(later < earlier for earlier, later in zip(old_counts, new_counts)):
+                problems.append(f"a count fell: '{old_line}' against '{new_line}'")
+            elif old_line != new_line:
+                grown.append(f"'{old_line}' to '{new_line}'")
+    return problems, added, grown
+
+
 def first_difference(before, after):
     for number, (old, new) in enumerate(zip(before, after)):
         if old != new:
@@ -61,6 +129,9 @@ def main():
     parser.add_argument("after", help="bench folder of the sign-off output, or one run log")
     parser.add_argument("--label", default="", help="name of the configuration, for the table")
     parser.add_argument("--rst", help="append the table rows to this file")
+    parser.add_argument("--added", action="store_true",
+                        help="pass a run whose after-log holds every line of the before-log in order, whatever it "
+                             "adds, and list the added lines; the lines that count the whole run may grow")
     arguments = parser.parse_args()
 
     before_logs = run_logs(arguments.before)
@@ -87,17 +158,30 @@ def main():
         problems = []
         if before["verdict"] is None or after["verdict"] is None:
             problems.append("a log has no verdict")
-        if before["checks"] != after["checks"] or before["verdict"] != after["verdict"]:
-            problems.append("checks differ")
-        if before["figures"] != after["figures"]:
-            problems.append("figures differ")
-        if before["body"] != after["body"]:
-            problems.append("log differs at " + first_difference(before["body"], after["body"]))
-        equal = not problems
-        failed += 0 if equal else 1
-        print(f"run {name}: {'equal' if equal else '; '.join(problems)}")
+        if arguments.added and before["body"] != after["body"]:
+            if before["verdict"] != after["verdict"]:
+                problems.append("verdicts differ")
+            missing, added, grown = added_lines(before["body"], after["body"])
+            problems += missing
+            outcome = f"{len(added)} lines added" if not problems else "no"
+            print(f"run {name}: {'holds every line before, ' + outcome if not problems else '; '.join(problems)}")
+            if not problems:
+                for line in added:
+                    print(f"  added: {line}")
+                for line in grown:
+                    print(f"  grown: {line}")
+        else:
+            if before["checks"] != after["checks"] or before["verdict"] != after["verdict"]:
+                problems.append("checks differ")
+            if before["figures"] != after["figures"]:
+                problems.append("figures differ")
+            if before["body"] != after["body"]:
+                problems.append("log differs at " + first_difference(before["body"], after["body"]))
+            outcome = "yes" if not problems else "no"
+            print(f"run {name}: {'equal' if not problems else '; '.join(problems)}")
+        failed += 0 if not problems else 1
         rows.append((name, describe_checks(before), describe_checks(after), str(len(before["figures"])),
-                     str(len(after["figures"])), "yes" if equal else "no"))
+                     str(len(after["figures"])), outcome))
 
     if arguments.rst:
         with open(arguments.rst, "a") as handle:
@@ -105,7 +189,7 @@ def main():
                 cells = [f"{arguments.label} {row[0]}".strip()] + list(row[1:])
                 handle.write("   * - " + "\n     - ".join(f"``{cells[0]}``" if k == 0 else cells[k]
                                                          for k in range(len(cells))) + "\n")
-    print(f"{len(rows) - failed} of {len(rows)} runs equal")
+    print(f"{len(rows) - failed} of {len(rows)} runs {'hold every line before' if arguments.added else 'equal'}")
     return 1 if failed else 0
 
 
