@@ -256,6 +256,14 @@ task automatic run_spill_and_lane();
                        near_overflow_count[3], u_checker.frame_entries_of[3]));
   bench_note($sformatf("round-robin order checked on %0d overflow words; a lane with words left waited at most %0d words",
                        u_checker.order_checked, u_checker.longest_skip));
+`ifdef CROCODILE_DMX_P512
+  // Lane 3 changes in all 64 rows with none of its words scheduled: rows 32 to 63 spill and are swept
+  if (near_change_count[9] != ROWS || near_overflow_count[9] != ROWS || u_checker.frame_entries_of[9] != ROWS)
+    bench_error($sformatf("lane 3 alone: %0d words changed, %0d unscheduled, %0d sent, %0d expected each",
+                          near_change_count[9], near_overflow_count[9], u_checker.frame_entries_of[9], ROWS));
+  bench_note($sformatf("lane 3 alone, none of its words scheduled: %0d words changed and %0d sent in a frame of %0d link words",
+                       near_change_count[9], u_checker.frame_entries_of[9], u_checker.frame_words_of[9]));
+`endif
   expect_frame_counters(record_count, "spill_and_lane");
   expect_no_errors("spill_and_lane");
 endtask
