@@ -54,6 +54,7 @@ task automatic disable_in_mid_frame(input bit rx, input int table_id, input int 
   logic [31:0] high;
   bit slverr;
   bit accepted = 1'b0;
+  bit table_written = 1'b0;
   int refused = 0;
   int frames_before = rx ? u_link.frames_seen : frames_sent;
   int idle_bit = rx ? STATUS_RX_IDLE : STATUS_TX_IDLE;
@@ -64,9 +65,10 @@ task automatic disable_in_mid_frame(input bit rx, input int table_id, input int 
   u_apb.write_ok(REG_CTRL, rx ? 32'h1 : 32'h2);
   for (int k = 0; k < 100 && !accepted; k++) begin
     u_apb.write(table_address(rx, entry, 1'b1), new_high, slverr);
-    if (!slverr)
+    if (!slverr) begin
       accepted = 1'b1;
-    else
+      table_written = 1'b1;
+    end else
       refused++;
     u_apb.write(slots_register, table_slots[table_id], slverr);
     if (!slverr)
@@ -82,7 +84,15 @@ task automatic disable_in_mid_frame(input bit rx, input int table_id, input int 
       if (slverr)
         bench_error($sformatf("%s: table write refused although STATUS shows the side idle", what));
       accepted = 1'b1;
+      table_written = 1'b1;
     end
+  end
+
+  // The side may go idle between the table write and the S write, so that only the S write is accepted
+  if (accepted && !table_written) begin
+    u_apb.write(table_address(rx, entry, 1'b1), new_high, slverr);
+    if (slverr)
+      bench_error($sformatf("%s: table write refused after the S write was accepted", what));
   end
   if (refused == 0)
     bench_error($sformatf("%s: no write was refused while the frame was in flight", what));
@@ -484,6 +494,11 @@ task automatic run_resets();
   emulate(15, 1, 5);
   wait_streams(3);
   emulate(16, 1, 5);
+`ifdef CROCODILE_DMX_P512
+  // The frames are shorter at 512 words: the far frame starts with this end's frame, so that it is still being
+  // sent when the credit of this end's frame enters the link
+  wait_tx_frame_start();
+`endif
   plan_far(16, 1);
   waited = 0;
   while (!(u_far.sending && u_far.credits_in_flight() > 0) && waited < 5000) begin
