@@ -24,10 +24,10 @@
     "files": ["tb/bench_pkg.sv", "tb/apb_master.sv", "tb/fabric_source.sv", "tb/fabric_sink.sv", "tb/far_end.sv",
               "tb/frame_checker.sv", "tb/link_monitor.sv", "tb/lockstep_monitor.sv", "tb/crocodile_dmx_tb.sv"],
     "inc": ["tb"],
-    "data": ["tests/cases/workload.hex", "tests/cases/schedule_full.hex", "tests/cases/spill_and_lane.hex",
-             "tests/cases/bank_skew.hex", "tests/cases/resets.hex", "tests/cases/enables.hex",
-             "tests/cases/framing_errors.hex", "tests/cases/backpressure.hex", "tests/cases/farend.hex",
-             "tests/cases/registers.hex"],
+    "data": ["tests/cases/p512_workload.hex", "tests/cases/p512_schedule_full.hex", "tests/cases/p512_spill_and_lane.hex",
+             "tests/cases/p512_bank_skew.hex", "tests/cases/p512_resets.hex", "tests/cases/p512_enables.hex",
+             "tests/cases/p512_framing_errors.hex", "tests/cases/p512_backpressure.hex", "tests/cases/p512_farend.hex",
+             "tests/cases/p512_registers.hex"],
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload +credit_timeout=64", "+test=schedule_full", "+test=spill_and_lane", "+test=bank_skew",
