@@ -41,3 +41,19 @@ lib = { slow = "build/crocodile_dmx/p512/views/fakeregfile_32x46.lib", typical =
 name = "fakeram7_128x64"
 model = ["models/macros/fakeram7_128x64.v"]
 lib = { slow = "build/crocodile_dmx/p512/views/fakeram7_128x64.lib", typical = "build/crocodile_dmx/p512/views/fakeram7_128x64.lib", fast = "build/crocodile_dmx/p512/views/fakeram7_128x64.lib" }
+
+# Faults in what p512 adds to wd's function, each of which a p512 bench run must catch
+[[fault]]
+name = "p512_index_unchecked"
+patch = "tests/faults/p512_index_unchecked.patch"
+fails = "bench:run/test=framing_errors"
+
+[[fault]]
+name = "p512_entries_aliased"
+patch = "tests/faults/p512_entries_aliased.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+name = "p512_slots_short"
+patch = "tests/faults/p512_slots_short.patch"
+fails = "bench:run/test=registers"
