@@ -486,15 +486,28 @@ def farend(seed, size):
     return case
 
 
+def parity_table(rows):
+    """Every word of the rows with an odd number of set bits, one row of all four banks a slot. A map build that
+    compares any one bit of a row wrongly marks a row of the other parity, so a word is lost or sent twice."""
+    odd = [row for row in range(rows) if bin(row).count("1") % 2]
+    return [SlotTable.make_entry([(row, 1, 1)] * BANKS) for row in odd]
+
+
 def registers(seed, size):
     case = Case("registers", far_end=False, seed=seed, size=size)
     rng = case.rng
-    table = case.table(random_table(rng, 24, fill=0.3, rows=size.rows))
+    if size.words < FULL_SIZE.words:
+        table = case.table(parity_table(size.rows))
+    else:
+        table = case.table(random_table(rng, 24, fill=0.3, rows=size.rows))
     case.schedule(table)
     image = random_changes(rng, [0] * size.words, 0.1)
     case.cycle(image, note="start")
     image = random_changes(rng, image, 0.05)
     case.cycle(image, note="traffic")
+    if size.words < FULL_SIZE.words:
+        image = changed(rng, image, range(size.words))
+        case.cycle(image, note="every word changes, under a table of the rows of odd parity")
     return case
 
 
