@@ -424,12 +424,6 @@ module config_regs #(
   assign credit_expired = credit_pending && !link_error && credit_timeout != 16'd0 && credit_wait == credit_timeout;
 `endif
 
-`ifdef CROCODILE_DMX_P512
-  // Tell the stall of the firing at once. The link stops a cycle later, and a credit taken in between would
-  // otherwise lower the stall for one cycle; revision wd keeps that fall.
-  assign watchdog_fire = credit_expired;
-`endif
-
   always_ff @(posedge control_clk) begin
     if (reset || init_busy) begin
       cfg_tx_enable <= 1'b0;
@@ -517,6 +511,12 @@ module config_regs #(
   end
 
   assign link_stop = link_error;
+
+`ifdef CROCODILE_DMX_P512
+  // Tell the stall of the firing at once. The link stops a cycle later, and a credit taken in between would
+  // otherwise lower the stall for one cycle; revision wd keeps that fall.
+  assign watchdog_fire = credit_expired;
+`endif
 
   // Check that the slot counts stay within the tables
   always_ff @(posedge clk) begin
