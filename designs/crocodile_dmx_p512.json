@@ -37,7 +37,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "models/reference/dmx_model.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_32x46", "fakeram7_128x64"],
+  "macros": ["fakeregfile_64x64", "fakeregfile_32x46", "fakeram7_128x64", "fakeregfile_128x64", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "period_ns", "claimed": 0.98},

@@ -489,8 +489,9 @@ flight when that starts is ended the same way.
    * - 0x00C
      - ``TX_SLOTS``
      - RW
-     - ``S_tx``, bits 8 to 0, 0 to 256; values above 256 are stored as
-       256. In p512, 0 to 128; values above 128 are stored as 128
+     - ``S_tx``, bits 8 to 0, 0 to 256; a write whose 32-bit data is
+       above 256 stores 256. In p512, 0 to 128; a write whose 32-bit data
+       is above 128 stores 128
    * - 0x010
      - ``RX_SLOTS``
      - RW
@@ -629,7 +630,8 @@ Transmit and receive enables
 
 Setting ``TX_EN`` makes TX leave idle: the block builds the scheduled map from
 TX slot table entries 0 to ``S_tx``-1 (``MAP_BUSY`` is set meanwhile, for at
-most ``S_tx`` + 8 cycles, which is 264 cycles at most, or 136 in p512), then
+most ``S_tx`` + 8 core cycles from the cycle in which the core sets
+``TX_EN``, which is 264 cycles at most, or 136 in p512), then
 takes beats. Clearing ``TX_EN`` takes effect at a frame boundary: if beat 0
 of a cycle has been taken, TX goes idle after that cycle's marker has been
 sent, otherwise at once. ``TX_IDLE`` is set from then on, and

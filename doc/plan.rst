@@ -1661,9 +1661,13 @@ The top level has one size parameter, ``WORDS``, 1,024 by default. Only the
 define ``CROCODILE_DMX_P512`` sets it to 512, and
 ``designs/crocodile_dmx_p512.json`` gives that define together with all of
 wd's (``CROCODILE_DMX_M1``, the six ``CROCODILE_DMX_LP_*`` switches and
-``CROCODILE_DMX_WD``). Every unit derives its sizes from ``WORDS``, and the
+``CROCODILE_DMX_WD``). Every unit derives its sizes from ``WORDS``. The
 wrappers ``sram_2p_128x64``, ``sram_2p_64x64`` and ``sram_1p_256x64`` keep
-their names and pick their macro from it. Without the define every unit
+their names, take their port widths from ``WORDS`` and take the kit macro
+from the define itself, because a macro chosen by a parameter stands in a
+generate block whose name would enter every released netlist's instance
+names (row PV-4). The source therefore names all five macro kinds, and
+p512's design file lists all five, of which p512 builds three. Without the define every unit
 must elaborate to the logic it has now, so that the released revisions
 build as before. ``config_regs`` takes the revision byte 0x04 under
 ``CROCODILE_DMX_P512`` ahead of wd's 0x03, because p512's design sets both
