@@ -18,7 +18,7 @@ package bench_pkg;
 `endif
   localparam int BANKS = 4;
   localparam int MAX_TABLES = 8;
-  localparam int MAX_RECORDS = 48;
+  localparam int MAX_RECORDS = 52;
   localparam int CASE_WORDS = 1 << 15;
   localparam logic [31:0] CASE_MAGIC = 32'h444D5843;
   localparam logic [31:0] CASE_END = 32'h454E4421;
@@ -104,12 +104,13 @@ package bench_pkg;
   localparam int FAULT_OVERRUN = 10;
   localparam int FAULT_CREDIT = 11;
   // Revision p512: an overflow index of 512 or more in the first, a middle or the last overflow word, with BANK
-  // in the same word, or in the word that would overrun a bank
+  // in the same word, in the word that would overrun a bank, or in the first word of an early frame
   localparam int FAULT_INDEX_FIRST = 12;
   localparam int FAULT_INDEX_MIDDLE = 13;
   localparam int FAULT_INDEX_LAST = 14;
   localparam int FAULT_INDEX_BANK = 15;
   localparam int FAULT_INDEX_OVERRUN = 16;
+  localparam int FAULT_INDEX_EARLY = 17;
 
   // Fabric modes
   localparam int READY_ALWAYS = 0;

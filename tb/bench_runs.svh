@@ -667,14 +667,16 @@ endtask
 
 task automatic run_framing_errors();
 `ifdef CROCODILE_DMX_P512
-  // Revision p512 adds INDEX: alone in three places, with BANK in one word, and in the word that would overrun
-  int causes [0:15] = '{CAUSE_BANK, CAUSE_HEADER, CAUSE_MARKER, CAUSE_MARKER, CAUSE_SHORT, CAUSE_SHORT,
+  // Revision p512 adds INDEX: alone in three places, with BANK in one word, in the word that would overrun, and
+  // with EARLY in the first word of a frame
+  int causes [0:16] = '{CAUSE_BANK, CAUSE_HEADER, CAUSE_MARKER, CAUSE_MARKER, CAUSE_SHORT, CAUSE_SHORT,
                         CAUSE_LONG, CAUSE_EARLY, CAUSE_EARLY, CAUSE_OVERRUN, CAUSE_CREDIT,
-                        CAUSE_INDEX, CAUSE_INDEX, CAUSE_INDEX, CAUSE_INDEX, CAUSE_INDEX};
-  string names [0:15] = '{"BANK", "HEADER", "MARKER count", "MARKER sequence", "SHORT", "SHORT in the scheduled section",
+                        CAUSE_INDEX, CAUSE_INDEX, CAUSE_INDEX, CAUSE_INDEX, CAUSE_INDEX, CAUSE_INDEX};
+  string names [0:16] = '{"BANK", "HEADER", "MARKER count", "MARKER sequence", "SHORT", "SHORT in the scheduled section",
                           "LONG", "EARLY", "EARLY right after a credit", "OVERRUN", "CREDIT",
                           "INDEX in the first overflow word", "INDEX in a middle overflow word",
-                          "INDEX in the last overflow word", "INDEX with BANK", "INDEX in the word that would overrun"};
+                          "INDEX in the last overflow word", "INDEX with BANK", "INDEX in the word that would overrun",
+                          "INDEX with EARLY"};
 `else
   int causes [0:10] = '{CAUSE_BANK, CAUSE_HEADER, CAUSE_MARKER, CAUSE_MARKER, CAUSE_SHORT, CAUSE_SHORT,
                         CAUSE_LONG, CAUSE_EARLY, CAUSE_EARLY, CAUSE_OVERRUN, CAUSE_CREDIT};
@@ -695,10 +697,11 @@ task automatic run_framing_errors();
     if (!selected[i])
       continue;
     bench_note(what);
-    restart_link(first, !loaded, -1, -1, what);
+    // The case of INDEX in an early frame brings a far table of its own, with S_rx = 0
+    restart_link(first, !loaded || fault == FAULT_INDEX_EARLY, -1, -1, what);
     loaded = 1'b1;
     link_running = 1'b0;
-    if (fault == FAULT_EARLY) begin
+    if (fault == FAULT_EARLY || fault == FAULT_INDEX_EARLY) begin
       // The second frame lands once the first is streaming and held, so it cannot commit before the third
       emulate(first, 1, 5);
       u_sink.hold_at_beat = 2;
@@ -708,7 +711,7 @@ task automatic run_framing_errors();
         waited++;
       end
       u_far.ignore_lockstep = 1'b1;
-      u_far.fault = FAULT_EARLY;
+      u_far.fault = fault;
       u_far.fault_frame = 2;
       plan_far(first + 1, 2);
       while (u_far.sent < 3 && waited < 20000) begin
@@ -736,17 +739,18 @@ task automatic run_framing_errors();
     wait_core(60);
     // The stream-out of the committed frame goes on with the committed values
     u_sink.release_hold = 1'b1;
-    wait_streams(fault == FAULT_EARLY || fault == FAULT_EARLY_AFTER_CREDIT ? 1 : 2);
+    wait_streams(fault == FAULT_EARLY || fault == FAULT_EARLY_AFTER_CREDIT || fault == FAULT_INDEX_EARLY ? 1 : 2);
     // A CREDIT error stops the link but is no framing error
     if (fault != FAULT_CREDIT)
       count_framing_error();
 `ifdef CROCODILE_DMX_P512
-    // INDEX sets BANK too where the word also has three words for one bank, and never OVERRUN; the faulty
-    // frame is not committed, so the two frames before it are all that RX_FRAMES counts
+    // INDEX sets BANK or EARLY too where the word has that fault as well, and never OVERRUN. The faulty frame is
+    // not committed, so RX_FRAMES counts the two frames before it, or the first alone where the second waits
+    // for a cycle of this end that never comes.
     if (causes[i] == CAUSE_INDEX) begin
-      expect_link_causes((32'h1 << CAUSE_INDEX) | ((fault == FAULT_INDEX_BANK) ? 32'h1 << CAUSE_BANK : 32'h0),
-                         expected_err_count, what);
-      u_apb.expect_read(REG_RX_FRAMES, 32'd2, 32'hFFFF_FFFF, {what, ": RX_FRAMES"});
+      expect_link_causes((32'h1 << CAUSE_INDEX) | ((fault == FAULT_INDEX_BANK) ? 32'h1 << CAUSE_BANK : 32'h0)
+                         | ((fault == FAULT_INDEX_EARLY) ? 32'h1 << CAUSE_EARLY : 32'h0), expected_err_count, what);
+      u_apb.expect_read(REG_RX_FRAMES, (fault == FAULT_INDEX_EARLY) ? 32'd1 : 32'd2, 32'hFFFF_FFFF, {what, ": RX_FRAMES"});
       bench_note($sformatf("%s: ERR_COUNT %0d, no credit and no commit of the faulty frame", what, expected_err_count));
     end else
 `endif
@@ -754,6 +758,13 @@ task automatic run_framing_errors();
     ready_low_expected = 1'b1;
     wait_core(50);
   end
+`ifdef CROCODILE_DMX_P512
+  // Load the first cases' tables again for the checks that follow
+  if (selected[FAULT_INDEX_EARLY - 1]) begin
+    initialize_block("framing errors: the first tables again");
+    load_schedule(record_near_table[0], record_far_table[0]);
+  end
+`endif
 `ifdef CROCODILE_DMX_WD
   run_stall_held();
 `endif

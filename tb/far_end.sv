@@ -286,7 +286,7 @@ module far_end (
             set_index_bit(slots, 0, 3);
         end
       end
-      FAULT_INDEX_FIRST: set_index_bit(slots, 0, 0);
+      FAULT_INDEX_FIRST, FAULT_INDEX_EARLY: set_index_bit(slots, 0, 0);
       FAULT_INDEX_MIDDLE: set_index_bit(slots, overflow_count / 2, int'(words[slots + overflow_count / 2][255:252]) - 1);
       FAULT_INDEX_LAST: set_index_bit(slots, overflow_count - 1, int'(words[slots + overflow_count - 1][255:252]) - 1);
       FAULT_INDEX_OVERRUN: begin

@@ -405,8 +405,8 @@ def enables(seed, size):
 FRAMING_FAULTS = ["BANK", "HEADER", "MARKER_COUNT", "MARKER_SEQUENCE", "SHORT", "SHORT_SCHEDULED",
                   "LONG", "EARLY", "EARLY_AFTER_CREDIT", "OVERRUN", "CREDIT"]
 # Received indices of 512 or more, in the first, a middle and the last overflow word, with BANK in one word,
-# and in the word that would overrun a bank
-INDEX_FAULTS = ["INDEX_FIRST", "INDEX_MIDDLE", "INDEX_LAST", "INDEX_BANK", "INDEX_OVERRUN"]
+# in the word that would overrun a bank, and in the first word of an early frame, which needs S_rx = 0
+INDEX_FAULTS = ["INDEX_FIRST", "INDEX_MIDDLE", "INDEX_LAST", "INDEX_BANK", "INDEX_OVERRUN", "INDEX_EARLY"]
 
 
 def framing_errors(seed, size):
@@ -418,6 +418,8 @@ def framing_errors(seed, size):
     case.schedule(near_table, far_table)
     faults = FRAMING_FAULTS + (INDEX_FAULTS if size.index_limit < 1 << 10 else [])
     for fault in faults:
+        if fault == "INDEX_EARLY":
+            case.schedule(near_table, case.table([], 0))
         case.restart()
         near = random_changes(rng, [0] * size.words, 0.03)
         far = random_changes(rng, [0] * size.words, 0.03)
