@@ -20,10 +20,11 @@ How it was run
 
 Before: ``signoff run signoff/CONFIG.toml --only design,bench -j 2`` on
 ``main`` before any p512 work, for the base, m1, the low-power derivative
-and wd. After: the same at ``7e00a32`` (the bench change, the merge of
-``wd-bench`` at ``3339aff`` and of the p512 RTL at ``e5bef9e``). The one
-later change, the p512 ``registers`` case of ``02b5a6c``, leaves the
-1,024-word cases byte for byte as they were.
+and wd. After: the same at ``144f82d``, with the bench change and the
+merges of ``wd-bench`` at ``3339aff`` and of the p512 RTL at ``e5bef9e``.
+The run at ``7e00a32``, before the last two p512 cases, gave the same
+result. The p512 RTL merged later (``7b59d76``) changes nothing at 1,024
+words.
 ``scripts/compare_bench_logs.py BEFORE AFTER`` compared the run logs as for
 revision wd (see *Bench comparison for revision wd*). For wd it ran with
 ``--added``, which passes a run whose after-log holds every line of the
@@ -212,9 +213,11 @@ stall from the firing, and all twelve runs then passed.
    * - ``framing_errors``
      - PASS, 1 named
      - ``INDEX`` in the first, a middle and the last overflow word, with
-       ``BANK``, and in the word that would overrun a bank (``OVERRUN`` not
+       ``BANK``, in the word that would overrun a bank (``OVERRUN`` not
        set), each with ``ERR_CAUSE``, ``ERR_COUNT``, ``RX_FRAMES`` 2 and no
-       credit (PV-6); ``watchdog_stall_held``
+       credit (PV-6), and with ``EARLY`` in the first word of an early
+       frame under a far table of no slots (``RX_FRAMES`` 1);
+       ``watchdog_stall_held``
    * - ``backpressure``
      - PASS, 1 named
      - none beyond the 512-word cases

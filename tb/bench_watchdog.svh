@@ -443,9 +443,19 @@ task automatic run_framing_next_cycles();
                           count_before + 2));
   else
     expected_err_count = int'(count);
+`ifdef CROCODILE_DMX_P512
+  // p512 reports nothing after the watchdog's stop, as after the first framing error
+  if (cause !== 32'h1 << CAUSE_CREDIT_TIMEOUT || int'(count) != count_before + 1)
+    bench_error($sformatf("%s, one cycle after: ERR_CAUSE %h and ERR_COUNT %0d, expected CREDIT_TIMEOUT alone and %0d",
+                          what, cause, count, count_before + 1));
+  bench_note($sformatf("%s: framing error in cycle m+%0d, firing cycle m+%0d; fab_in_ready low from m+%0d; ERR_CAUSE %h and ERR_COUNT %0d to %0d",
+                       what, word - marker + framing_lag - 3, FRAMING_TIMEOUT, fall - marker, cause, count_before,
+                       count));
+`else
   bench_note($sformatf("%s: framing error in cycle m+%0d, firing cycle m+%0d; fab_in_ready low from m+%0d; ERR_CAUSE %h and ERR_COUNT %0d to %0d, not judged",
                        what, word - marker + framing_lag - 3, FRAMING_TIMEOUT, fall - marker, cause, count_before,
                        count));
+`endif
   end_check();
 endtask
 
