@@ -20,11 +20,9 @@ How it was run
 
 Before: ``signoff run signoff/CONFIG.toml --only design,bench -j 2`` on
 ``main`` before any p512 work, for the base, m1, the low-power derivative
-and wd. After: the same at ``144f82d``, with the bench change and the
-merges of ``wd-bench`` at ``3339aff`` and of the p512 RTL at ``e5bef9e``.
-The run at ``7e00a32``, before the last two p512 cases, gave the same
-result. The p512 RTL merged later (``7b59d76``) changes nothing at 1,024
-words.
+and wd. After: the same at ``8f3e0d0``, with the bench change and the
+merges of ``wd-bench`` at ``3339aff`` and of the p512 RTL at ``7b59d76``.
+The runs at ``7e00a32`` and ``144f82d`` gave the same result.
 ``scripts/compare_bench_logs.py BEFORE AFTER`` compared the run logs as for
 revision wd (see *Bench comparison for revision wd*). For wd it ran with
 ``--added``, which passes a run whose after-log holds every line of the
@@ -177,7 +175,13 @@ entries, and the new checks join existing runs.
 At p512 RTL ``eacfb0b`` every run passed except ``framing_errors``, on
 ``watchdog_stall_held`` (the fault above, in cycle m+152 with
 ``CREDIT_TIMEOUT`` 150). It was reported, the RTL at ``e5bef9e`` holds the
-stall from the firing, and all twelve runs then passed.
+stall from the firing, and all twelve runs then passed. The RTL at
+``7b59d76`` also drops a framing error found after the watchdog's stop,
+which p512's ``watchdog_framing_next_cycles`` now judges: one cycle after
+the firing, ``ERR_CAUSE`` must read ``CREDIT_TIMEOUT`` alone and
+``ERR_COUNT`` rise by one. At ``e5bef9e`` it read 0x201 and a rise of two,
+which that check fails. The table gives the runs at ``8f3e0d0`` on
+``7b59d76``.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +241,8 @@ stall from the firing, and all twelve runs then passed.
    * - ``error_restarts``
      - PASS, 14 named
      - ``ID`` 0x444D5804; the watchdog checks of wd, the port checks of
-       ``wd-bench`` and ``watchdog_round_trip`` (PV-7): ``CREDIT_TIMEOUT``
+       ``wd-bench`` (the framing error after the firing judged in p512) and
+       ``watchdog_round_trip`` (PV-7): ``CREDIT_TIMEOUT``
        7 never fires and 6 fires in m+6 back to back, 4,007 never fires and
        4,006 fires in m+4,006 at a link delay of 4,000 cycles
 
@@ -284,7 +289,8 @@ schedules every word of the 32 rows of odd parity and changes every word in
 a third cycle. A one-bit error in any row comparison then marks a row of the
 other parity, so a word is lost or sent twice. On mutant 28 the run fails
 with ``frame of record 2: 255 overflow words sent, 256 changed unscheduled
-words``. The final run, at ``02b5a6c``, gave these figures:
+words``. The run at ``dd5f7d2`` (RTL ``7b59d76``) gave these figures, the
+same as at ``02b5a6c``:
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +319,12 @@ and no bench run can. It is left as a survivor. Mutant 96 was set aside by
 sign-off's rule for reads that no output uses.
 
 Sign-off's ``faults`` check of p512 (``--only faults``, same copy) passed 3
-of 3 with the patches below.
+of 3 with the patches below, at ``517f462`` and at ``8f3e0d0``.
+
+The extended proof of ``ERR_COUNT`` that ``wd-bench`` added (task ``wd`` of
+``err_count.sby``) was run again after the merge of the p512 RTL, whose
+change to the same file was joined by hand: ``successful proof by
+k-induction``, and both of its bad inputs end in a failed assertion.
 
 Bad inputs
 ----------
