@@ -20,9 +20,9 @@ How it was run
 
 Before: ``signoff run signoff/CONFIG.toml --only design,bench -j 2`` on
 ``main`` before any p512 work, for the base, m1, the low-power derivative
-and wd. After: the same at ``8f3e0d0``, with the bench change and the
-merges of ``wd-bench`` at ``3339aff`` and of the p512 RTL at ``7b59d76``.
-The runs at ``7e00a32`` and ``144f82d`` gave the same result.
+and wd. After: the same at ``e19f72c``, with the bench change and the
+merges of ``wd-bench`` at ``3339aff`` and of the p512 RTL at ``4f34eca``.
+The runs at ``7e00a32``, ``144f82d`` and ``8f3e0d0`` gave the same result.
 ``scripts/compare_bench_logs.py BEFORE AFTER`` compared the run logs as for
 revision wd (see *Bench comparison for revision wd*). For wd it ran with
 ``--added``, which passes a run whose after-log holds every line of the
@@ -165,11 +165,11 @@ Revision p512
 -------------
 
 The p512 bench ran as
-``signoff run signoff/crocodile_dmx_p512.toml --only design,bench,coverage,mutants -j 4``
-from a copy of the configuration without its include
-``signoff/crocodile_dmx_p512_feed.toml``, which no branch holds yet, so
-that the configuration can be read. The design file gives ``core_clk`` as
-0.98 ns, so the runs use that period. The runs fit wd's twelve plusargs
+``signoff run signoff/crocodile_dmx_p512.toml --only design,bench,coverage,mutants -j 4``.
+Until the merge of ``4f34eca`` it ran from a copy of the configuration
+without its include ``signoff/crocodile_dmx_p512_feed.toml``, which no
+branch held until then, so that the configuration could be read. The
+design file gives ``core_clk`` as 0.98 ns, so the runs use that period. The runs fit wd's twelve plusargs
 entries, and the new checks join existing runs.
 
 At p512 RTL ``eacfb0b`` every run passed except ``framing_errors``, on
@@ -180,8 +180,8 @@ stall from the firing, and all twelve runs then passed. The RTL at
 which p512's ``watchdog_framing_next_cycles`` now judges: one cycle after
 the firing, ``ERR_CAUSE`` must read ``CREDIT_TIMEOUT`` alone and
 ``ERR_COUNT`` rise by one. At ``e5bef9e`` it read 0x201 and a rise of two,
-which that check fails. The table gives the runs at ``8f3e0d0`` on
-``7b59d76``.
+which that check fails. The table gives the runs at ``e19f72c`` on
+``4f34eca``, from the committed configuration.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ which that check fails. The table gives the runs at ``8f3e0d0`` on
        7 never fires and 6 fires in m+6 back to back, 4,007 never fires and
        4,006 fires in m+4,006 at a link delay of 4,000 cycles
 
-The twelve runs took 7.1 s of simulation together, against the limit of
+The twelve runs took 5.8 s of simulation together, against the limit of
 40 s.
 
 The figures of the workload (``+credit_timeout=64``) and of
@@ -289,8 +289,8 @@ schedules every word of the 32 rows of odd parity and changes every word in
 a third cycle. A one-bit error in any row comparison then marks a row of the
 other parity, so a word is lost or sent twice. On mutant 28 the run fails
 with ``frame of record 2: 255 overflow words sent, 256 changed unscheduled
-words``. The run at ``dd5f7d2`` (RTL ``7b59d76``) gave these figures, the
-same as at ``02b5a6c``:
+words``. The run at ``e19f72c`` (RTL ``4f34eca``) gave these figures, the
+same as at ``02b5a6c`` and ``dd5f7d2``:
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +318,9 @@ cleared by initialization, so only 2^31 committed frames reach that bit,
 and no bench run can. It is left as a survivor. Mutant 96 was set aside by
 sign-off's rule for reads that no output uses.
 
-Sign-off's ``faults`` check of p512 (``--only faults``, same copy) passed 3
-of 3 with the patches below, at ``517f462`` and at ``8f3e0d0``.
+Sign-off's ``faults`` check of p512 (``--only faults``) passed 3 of 3 with
+the patches below, at ``517f462`` and ``8f3e0d0`` from the copy, and at
+``e19f72c`` from the committed configuration.
 
 The extended proof of ``ERR_COUNT`` that ``wd-bench`` added (task ``wd`` of
 ``err_count.sby``) was run again after the merge of the p512 RTL, whose
@@ -367,7 +368,7 @@ Not checked
 -----------
 
 The comparison covers the sign-off bench runs on the RTL. Gate-level runs
-were not made. The p512
-configuration could not be read as committed (the missing include), and
-sign-off's design group of p512 fails one item, ``macros``, because it
-reads the wrappers' 1,024-word macro names. Neither is the bench's.
+were not made.
+Sign-off's design group of p512 fails one item, ``macros``, because it
+reads the wrappers' 1,024-word macro names; that item is the design file's
+and the RTL's, not the bench's.
