@@ -113,6 +113,7 @@ step "scan shift through every chain of the placed netlist" \
 step "scan shift fails on bad chains" make scan-shift-bad SCAN_NETLIST=build/crocodile_dmx/place/place.v SCAN_CHAINS=build/crocodile_dmx/place/scan_chains.txt
 step "four-state reset check" make reset-xcheck
 step "four-state reset check of revision m1" make reset-xcheck REVISION_DEFINES=CROCODILE_DMX_M1
+step "four-state reset check of revision p512" make VARIANT=p512 reset-xcheck
 step "four-state reset check fails on a bad reset" make reset-xcheck-bad
 step "early sign-off of the placed layout" early_done base
 step "fast grade through placement" variant_place_done fast

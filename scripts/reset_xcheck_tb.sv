@@ -9,7 +9,9 @@ module reset_xcheck_tb;
   localparam int SETTLE_EDGES = 2;
   localparam int SIGNALS = 8;
   localparam int REPORT_LIMIT = 3;
-`ifdef CROCODILE_DMX_WD
+`ifdef CROCODILE_DMX_P512
+  localparam logic [31:0] ID_VALUE = 32'h444D5804;
+`elsif CROCODILE_DMX_WD
   localparam logic [31:0] ID_VALUE = 32'h444D5803;
 `elsif CROCODILE_DMX_M1
   localparam logic [31:0] ID_VALUE = 32'h444D5802;
