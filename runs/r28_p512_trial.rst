@@ -349,13 +349,33 @@ The probe left the trial's congestion report in place when the router wrote
 none, and so counted the second placement's two gcells for the third. It
 now removes the old report before routing and says when none was written.
 
+At the final RTL
+----------------
+
+The RTL changed after the trial (the two watchdog mends of p512, 4f34eca).
+A clean CI run of commit ``6e980b0``, which holds that RTL and the band,
+placed p512 again, and the same probes were run on its placement:
+
+::
+
+   synthesized: cells 6152.3 um2, macros 4348.4 um2, 11823 flops to scan
+   timing at 833 ps: setup WNS 42.6 ps, TNS 0.0 ps, hold WNS 13.5 ps
+   Total          2396661        671032           28.00%             0 /  0 /  0
+   setup WNS -43.2 ps, TNS -640.1 ps at the slow corner on the global routes
+
+No class fails at placement, the global route has no track over capacity,
+and CI proved that placement's netlist equal to the p512 RTL, shifted every
+scan chain and passed its plan check and early sign-off. The worst path on
+the global routes is again the reset bound.
+
 Not run or not met
 ------------------
 
 - The global route of the kept placement has no track over capacity. The
   band was judged at placement only, and the clock tree and its repairs
   can still move cells into it, because the later stages know no band.
-- The equivalence of the kept placement's netlist was not proved again.
+- The equivalence of the kept placement's netlist was not proved again;
+  that of the final RTL's placement was, in CI (above).
 - On the global routes the bank path above misses by 3.6 ps and the reset
   bound by 42.3 ps; neither was repaired here. The scheduled words'
   crossing still wants its register at the frame builder's end.
@@ -366,8 +386,9 @@ Not run or not met
   the spine columns and tap offsets of the clock tree, are the low-power
   derivative's and were not checked against this outline.
 - The lock check did not run, because this worktree has no lock beside it.
-- p512 is not in CI, and no bench, scan shift or four-state check ran on
-  its netlists here.
+- No gate-level bench run has been made on p512's netlists. CI now runs
+  its bench and its four-state reset check on the RTL and scan shift on
+  its placed netlist.
 - The other revisions were checked before the RTL merge: with the flow's
   shared changes, the base and the low-power derivative gave release 1.5's
   synthesized netlists, placed DEFs and hand-off DEFs byte for byte. The
