@@ -63,8 +63,10 @@ and the check ended with::
 
 The script ran again at commit ``f7e2e58``, which holds the stall through
 the credit watchdog's firing in p512 alone, and at ``7135ebf``, which drops a
-framing error found after the watchdog's stop in p512 alone. All six sums
-were equal each time.
+framing error found after the watchdog's stop in p512 alone, and at
+``828b3c1``, a clean checkout that holds the last RTL change (``4f34eca``)
+with the flow, the bench and the design file of p512. All six sums were
+equal each time.
 
 The unchanged RTL of commit ``3cdda97`` gave the same six sums before the
 work began, so the synthesis is repeatable on this machine. The first small
