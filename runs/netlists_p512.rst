@@ -146,3 +146,16 @@ that ``7135ebf`` adds moved the synthesis to 475 more cells; why one gate
 moved it that far was not traced. The
 netlist holds twelve fakeregfile_64x64, eight fakeregfile_32x46 and two
 fakeram7_128x64.
+
+Layouts
+-------
+
+``make handoff`` on the same clean checkout of ``828b3c1`` (eight threads per
+flow, build folder of its own) rebuilt the seven released revisions to their
+hand-off folders. ``sha256sum --check runs/release_1.4_layouts.sha256``
+gave OK for the six DEFs of release 1.4 (base, stepping, m1, fast, compact,
+lp), and wd's hand-off DEF has the sum of runs R25 and R26,
+``5a2a6044...789a6``. The flow's shared changes for p512 (macro list, SRAM
+derate lines, south row span, fill band hook) therefore leave every released
+layout as it was. The routed netlists were not proved again against the new
+equivalence references; that is left to the next ``make signoff``.
