@@ -59,7 +59,7 @@ module config_regs #(
   input  logic        frame_error,
   input  logic [CAUSE_WIDTH-1:0] frame_error_cause,
   input  logic        credit_error,
-`ifdef CROCODILE_DMX_P512
+`ifdef CROCODILE_DMX_WD
   output logic        watchdog_fire,
 `endif
   input  logic        fab_last_error
@@ -152,6 +152,7 @@ module config_regs #(
   logic        credit_expired;
   logic        credit_timeout_cause;
 `endif
+  logic        frame_error_counted;
 
   // Synchronize the request
   // The synchronizer is not reset, so that a request still high from before
@@ -436,9 +437,15 @@ module config_regs #(
 
   // Record errors and count frames
 `ifdef CROCODILE_DMX_WD
-  assign statistics_enable = reset || init_busy || frame_error || credit_error || fab_last_error
+  // Drop a framing error found after the watchdog has stopped the link. The parser hears of that stop two
+  // cycles late, and the error would otherwise count a second time.
+  assign frame_error_counted = frame_error && !credit_timeout_cause;
+
+  assign statistics_enable = reset || init_busy || frame_error_counted || credit_error || fab_last_error
                           || marker_sent || frame_committed || credit_expired;
 `else
+  assign frame_error_counted = frame_error;
+
   assign statistics_enable = reset || init_busy || frame_error || credit_error || fab_last_error
                           || marker_sent || frame_committed;
 `endif
@@ -457,14 +464,14 @@ module config_regs #(
       tx_frames   <= '0;
       rx_frames   <= '0;
     end else begin
-      if (frame_error)
+      if (frame_error_counted)
         error_cause[6:0] <= error_cause[6:0] | frame_error_cause[6:0];
       if (credit_error)
         error_cause[7] <= 1'b1;
       if (fab_last_error)
         error_cause[8] <= 1'b1;
 `ifdef CROCODILE_DMX_WD
-      if (frame_error || credit_error || credit_expired)
+      if (frame_error_counted || credit_error || credit_expired)
         link_error <= 1'b1;
 `else
       if (frame_error || credit_error)
@@ -482,7 +489,7 @@ module config_regs #(
     if (reset || (init_busy && !ERROR_COUNT_KEPT))
       error_count <= '0;
 `ifdef CROCODILE_DMX_WD
-    else if ((frame_error || credit_expired) && error_count != 16'hFFFF)
+    else if ((frame_error_counted || credit_expired) && error_count != 16'hFFFF)
 `else
     else if (frame_error && error_count != 16'hFFFF)
 `endif
@@ -503,7 +510,7 @@ module config_regs #(
     always_ff @(posedge statistics_clk) begin
       if (reset || init_busy)
         index_cause <= 1'b0;
-      else if (frame_error && frame_error_cause[CAUSE_WIDTH-1])
+      else if (frame_error_counted && frame_error_cause[CAUSE_WIDTH-1])
         index_cause <= 1'b1;
     end
   end else begin : g_no_index_cause
@@ -512,9 +519,9 @@ module config_regs #(
 
   assign link_stop = link_error;
 
-`ifdef CROCODILE_DMX_P512
+`ifdef CROCODILE_DMX_WD
   // Tell the stall of the firing at once. The link stops a cycle later, and a credit taken in between would
-  // otherwise lower the stall for one cycle; revision wd keeps that fall.
+  // otherwise lower the stall for one cycle.
   assign watchdog_fire = credit_expired;
 `endif
 

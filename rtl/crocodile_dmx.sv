@@ -78,9 +78,8 @@ module crocodile_dmx #(
   logic        init_busy;
   logic [ROW_WIDTH-1:0] init_row;
   logic        link_stop;
-`ifdef CROCODILE_DMX_P512
+`ifdef CROCODILE_DMX_WD
   logic        watchdog_fire;
-  logic        frame_error_running;
 `endif
   logic        cfg_tx_enable;
   logic [8:0]  cfg_tx_slots;
@@ -191,13 +190,6 @@ module crocodile_dmx #(
   assign core_reset = !core_reset_n;
   assign apb_reset  = !apb_reset_n;
 
-`ifdef CROCODILE_DMX_P512
-  // Report a framing error only while the link runs. The parser hears of a
-  // stop by the credit watchdog two cycles late, and an error that it finds
-  // in between belongs to a link that has stopped already.
-  assign frame_error_running = frame_error && !link_stop;
-`endif
-
   // APB domain
   apb_bridge u_apb_bridge (
     .clk               (apb_pclk),
@@ -259,14 +251,10 @@ module crocodile_dmx #(
     .stall               (ctl_stall),
     .marker_sent         (marker_sent),
     .frame_committed     (frame_committed),
-`ifdef CROCODILE_DMX_P512
-    .frame_error         (frame_error_running),
-`else
     .frame_error         (frame_error),
-`endif
     .frame_error_cause   (frame_error_cause),
     .credit_error        (credit_error),
-`ifdef CROCODILE_DMX_P512
+`ifdef CROCODILE_DMX_WD
     .watchdog_fire       (watchdog_fire),
 `endif
     .fab_last_error      (fab_last_error)
@@ -277,7 +265,7 @@ module crocodile_dmx #(
     .reset            (core_reset),
     .init_busy        (init_busy),
     .link_stop        (link_stop),
-`ifdef CROCODILE_DMX_P512
+`ifdef CROCODILE_DMX_WD
     .watchdog_fire    (watchdog_fire),
 `endif
     .ctl_credit_in    (ctl_credit_in),

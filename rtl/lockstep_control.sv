@@ -5,7 +5,7 @@ module lockstep_control (
   input  logic reset,
   input  logic init_busy,
   input  logic link_stop,
-`ifdef CROCODILE_DMX_P512
+`ifdef CROCODILE_DMX_WD
   input  logic watchdog_fire,
 `endif
 
@@ -120,7 +120,7 @@ module lockstep_control (
 
   // A beat taken at the pins raises the stall at once, because beat_first_taken
   // arrives one cycle after the take.
-`ifdef CROCODILE_DMX_P512
+`ifdef CROCODILE_DMX_WD
   // The watchdog's firing holds the stall until the link stop that it causes
   // arrives, so that a credit in the firing cycle cannot lower it.
   assign stall_next = init_busy || !tx_running || !rx_running || link_stop || watchdog_fire
