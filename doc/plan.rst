@@ -288,8 +288,9 @@ The two ends step together under these rules:
 3. ``ctl_credit_out`` pulses once per landed frame, on a fixed pipeline that
    waits for no bank (table below). Credit never waits for the commit, the
    drain or the stream-out.
-4. A landed frame is committed once its entries have drained and the
-   previous committed state has been streamed out in full.
+4. A landed frame is committed once its entries have drained, the
+   previous committed state has been streamed out in full, and this end has
+   taken beat 127 of its own cycle of that frame.
 5. Frame n of the far end is streamed out only after its entries have
    drained, the stream-out of frame n-1 has finished, and this end has taken
    beat 127 of its own cycle n.
@@ -708,15 +709,29 @@ derivative with the credit watchdog of the interface document (register
 0x444D5803). The change came after the low-power derivative was signed
 off, so it is made as a block near tapeout takes it: a functional patch on
 the low-power derivative's routed database, and never a new run of its
-flow. The RTL change sits under ``CROCODILE_DMX_WD`` in ``config_regs``
-(RV-26), which ``make VARIANT=wd`` and ``designs/crocodile_dmx_wd.json``
-alone set. The limit register hangs on the control clock gate and the
+flow. The RTL change sits under ``CROCODILE_DMX_WD`` in ``config_regs`` and
+``lockstep_control`` (RV-26), which ``make VARIANT=wd`` and
+``designs/crocodile_dmx_wd.json`` set, and revision p512's design with them.
+The limit register hangs on the control clock gate and the
 cause bit on the statistics gate, so that each new flop joins a clock leaf
 that exists already. The wait counter runs on the ungated clock and holds at
 0 while the watchdog is off. The limit reaches the counter inside the core
 domain, because the configuration registers live there: the write data
 cross from the APB bridge as for every other register (see *Clocking*), and
 no new crossing is made.
+
+The watchdog's firing sets ``link_error`` one cycle later, and a credit taken
+in between would clear ``CREDIT_OUT`` and lower ``ctl_stall`` for one cycle
+before the link stop reaches the stall. ``config_regs`` therefore hands the
+firing itself (``watchdog_fire``) to ``lockstep_control`` in the same cycle,
+and the stall holds from it. The parser hears of the stop two cycles after
+the firing and can still find a framing error in those two cycles.
+``config_regs`` drops such an error while the ``CREDIT_TIMEOUT`` cause is
+recorded (``frame_error_counted``), so that the stop counts as one error. A
+framing error that reaches ``config_regs`` in the firing cycle itself sets
+both causes and counts one error. After a stop by a ``CREDIT`` error
+``config_regs`` drops no framing error, so one in a word up to the pulse's
+cycle is recorded and counted, as in the low-power derivative.
 
 The patch is derived, not written by hand. ``eco/functional_patch.py``
 reads the synthesis of the wd RTL and the low-power derivative's final
@@ -1826,23 +1841,10 @@ is in time when it arrives in cycle m + T - 1 at the latest, so
 wired back to back, L = C = 0). The shorter emulation cycle of p512 changes
 neither this rule nor the watchdog.
 
-In revision wd, a credit that arrives in the watchdog's firing cycle lowers
-``ctl_stall`` for one cycle, two cycles after the credit. The credit clears
-``CREDIT_OUT`` one cycle before the link stop that the firing causes reaches
-the stall. p512 holds the stall from the firing itself, as *Crocodile-DMX
-interface*, section *Credit watchdog*, requires: ``config_regs`` hands the
-firing to ``lockstep_control`` in the same cycle, ahead of the link stop. The
-define ``CROCODILE_DMX_P512`` switches this, not ``WORDS``, because it is a
-fix and not a size. Revision wd keeps its released RTL and netlist, and with
-them the one-cycle fall.
-
-The parser hears of a stop by the watchdog two cycles after the firing, so
-in revision wd a framing error that it finds in those two cycles is still
-recorded and counted beside ``CREDIT_TIMEOUT``. In p512 a framing error
-reaches ``config_regs`` only while the link runs, under the same define, so
-that the watchdog's stop is the last error until initialization, as for a
-framing error. A framing error in the same cycle as the firing still sets
-both causes and counts one error. Revision wd keeps its double count.
+The stall held from the watchdog's firing and the framing errors dropped
+after its stop (see *Revision wd*) sit under ``CROCODILE_DMX_WD``, which
+p512 sets. p512 therefore behaves as wd after a stop by the watchdog and
+after a stop by a ``CREDIT`` error.
 
 The protocol models abstract the number of words away (one signal word, two
 banks of two rows in the landing model), so p512 changes nothing that they
