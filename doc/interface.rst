@@ -288,15 +288,18 @@ An overflow word holds at most two words of any one bank (bank =
 the 10-bit index field and sends indices below 512 only, so bit 9 of every
 index it sends is zero.
 
-The change FIFOs are granted in ring order. Each overflow word grants the
-first FIFOs, counted from a ring pointer, that hold a word and whose bank has
-room at the far end, up to six. The pointer then moves to the first FIFO that
-held a word and was left out, and otherwise stays where it is, across frames
-too. Where a bank has room for one more word and both of its lanes hold
-words, which lane gets the place is free. A FIFO that holds words therefore
-waits at most two overflow words in a row: a FIFO left out is first in the
-next word, and is left out once more only when its bank's place goes to the
-other lane.
+The change FIFOs are taken in ring order from a ring pointer, which is at
+FIFO 0 after initialization. A FIFO takes part in an overflow word if it
+holds a word and its bank has room at the far end. Where a bank has room for
+one more word and both of its lanes hold words, the two lanes take the place
+in turn, the even lane first after initialization. Each overflow word grants
+the first six FIFOs that take part. The pointer then moves to the first FIFO
+that took part and was left out by the limit of six, and otherwise stays
+where it is, across frames too. For example, a frame in which only FIFOs 0
+and 1 hold words leaves the pointer where it was, say at FIFO 6, and the
+first overflow word of a following frame in which all eight FIFOs hold words
+then grants FIFOs 6, 7 and 0 to 3. A FIFO that holds words waits at most two
+overflow words in a row.
 
 Marker
 ~~~~~~
