@@ -351,7 +351,9 @@ equal the far end's TX slot table. Each of the following is a framing error:
      - ``LONG``
    * - A frame that starts before the previous frame has been committed
      - ``EARLY``
-   * - An entry for a bank whose write buffer is full
+   * - An entry that would take its bank's write buffer past RX_WBUF_DEPTH
+       entries under the buffer law (see the plan, *Write buffers and their
+       law*)
      - ``OVERRUN``
    * - Revision p512 only: an overflow word with an index of 512 or more
        (index bit 9 set) in any slot below its count
@@ -363,36 +365,73 @@ revision. The other revisions take every 10-bit index.
 The parser checks a frame in arrival order, and the first fault stops the
 link, so nothing after it is checked or reported. ``SHORT`` (the fall of
 ``pcs_rx_valid``) and ``LONG`` (a word after the marker) are found in cycles
-that carry no other check and are reported alone. A word with several faults
-sets every cause found in it, and ``ERR_COUNT`` counts one error. The first
-word of an early frame can thus set ``EARLY`` together with ``HEADER``,
-``BANK``, ``MARKER`` or ``INDEX``, and an overflow word can set ``BANK`` and
-``INDEX`` together. ``OVERRUN`` is set only for a word with no other fault,
-because the entries of a faulty word never reach a write buffer.
+that carry no other check and are reported alone. A ``LONG`` error belongs to
+the frame whose marker it follows, which is neither credited nor committed. A
+word with several faults sets every cause found in it, and ``ERR_COUNT``
+counts one error. The first word of an early frame can thus set ``EARLY``
+together with ``HEADER``, ``BANK``, ``MARKER`` or ``INDEX``, and an overflow
+word can set ``BANK`` and ``INDEX`` together. ``OVERRUN`` is set only for a
+word with no other fault, because the entries of a faulty word never reach a
+write buffer.
 
 On a framing error the frame is not committed and its pending bits are
 cleared, no credit is returned, ``ERR_COUNT`` counts it, the cause is set in
-``ERR_CAUSE`` and ``STATUS.LINK_ERR`` is set. The link stops: further link
-words are dropped, and ``fab_in_ready`` stays low, until initialization. The
-committed state is intact. A frame that landed before the error (it was
-credited) is still committed and streamed out once its own rules allow; an
-``EARLY`` frame is stopped at its first word and changes nothing.
+``ERR_CAUSE`` and ``STATUS.LINK_ERR`` is set. A framing error in the word on
+``pcs_rx_data`` in cycle t sets ``LINK_ERR`` from cycle t+5. The committed
+state is intact. A frame that landed before the error (it was credited) is
+still committed and streamed out once its own rules allow; an ``EARLY`` frame
+is stopped at its first word and changes nothing.
+
+A link error (a framing error, a ``CREDIT`` error, or in revisions wd and p512
+a watchdog error) stops the link until initialization. From the cycle after
+``LINK_ERR`` is set, ``fab_in_ready`` is low and ``ctl_stall`` is high, so
+``ctl_stall`` can still be low in the first cycle of ``LINK_ERR``. Further
+link words are dropped. The transmitter finishes a frame in flight and starts
+no other. ``TX_IDLE`` and ``RX_IDLE`` may read either value until
+initialization.
 
 Credits and stall
 -----------------
 
 ``ctl_credit_out`` is high for one cycle for each frame of the far end that
-has landed: its marker has been checked and every one of its words is in a
-write buffer. If the marker is on ``pcs_rx_data`` in cycle t (taken on the
-edge that ends cycle t), ``ctl_credit_out`` is high in cycle t+6 exactly. The
-credit never waits for a bank.
+has landed: its marker has been checked, the run of ``pcs_rx_valid`` has ended
+with it, and every one of its words is in a write buffer. If the marker is on
+``pcs_rx_data`` in cycle t (taken on the edge that ends cycle t),
+``ctl_credit_out`` is high in cycle t+6 exactly. The credit never waits for a
+bank.
 
 ``ctl_credit_in`` is ignored until this end has sent a marker since its last
 reset or initialization. After that, a credit pulse returns the credit of the
 last frame sent. A credit pulse with no frame outstanding sets
-``ERR_CAUSE.CREDIT`` and ``STATUS.LINK_ERR`` and is otherwise ignored.
-``ctl_credit_in`` is a pulse: a level held high for several cycles counts
-as several credits.
+``ERR_CAUSE.CREDIT`` and ``STATUS.LINK_ERR`` and is otherwise ignored. A
+``CREDIT`` error by a pulse in cycle c sets ``LINK_ERR`` from cycle c+3. A
+frame of the far end whose marker is on ``pcs_rx_data`` by cycle c still
+lands, a framing error in a word up to cycle c is still recorded and counted,
+and later words are dropped. ``ctl_credit_in`` is a pulse: a level held high
+for several cycles counts as several credits.
+
+A frame of this end starts when its emulation cycle has been sampled and
+the credit of the previous frame has returned, so at most one frame in each
+direction is unacknowledged. Its first word is on ``pcs_tx_data`` 13 cycles
+after the last beat of that cycle has been taken, or 10 cycles after the
+``ctl_credit_in`` pulse of the previous frame if that is later, and one
+cycle more in either case with ``S_tx`` at 0.
+
+``ctl_stall`` is high:
+
+- while the core is in reset or initializing;
+- while TX or RX is not running (enable clear, idle, or the scheduled map
+  being built), and while the link has stopped on an error;
+- from the cycle after beat 0 of an emulation cycle is taken until that
+  cycle's frame has been sent, its credit has returned, and the far end's
+  frame of the same cycle has been streamed out in full.
+
+Otherwise it is low. ``ctl_stall`` rises in the cycle after beat 0 is taken,
+and falls two cycles after the event that clears the last condition (the
+``ctl_credit_in`` pulse, or the fabric taking the last beat of the
+stream-out). When the scheduled map build is the last condition to clear,
+with RX running, ``ctl_stall`` falls in the cycle in which ``fab_in_ready``
+rises.
 
 Credit watchdog
 ~~~~~~~~~~~~~~~
@@ -423,35 +462,20 @@ m+1 and rises by one in each later cycle while ``CREDIT_OUT`` stays set.
   A further pulse is a ``CREDIT`` error, as for any credit with no frame
   outstanding.
 
-A watchdog error and a framing error in the same cycle set both causes and
-add one to ``ERR_COUNT``.
+After a firing in cycle m+T, a frame of the far end whose marker is on
+``pcs_rx_data`` by cycle m+T-1 still lands, and a framing error is recorded
+and counted only for a word up to cycle m+T-3. A framing error in the word
+of cycle m+T-3 falls in the firing cycle, sets both causes and adds one to
+``ERR_COUNT`` together with the watchdog error.
 
 With T = 1 the watchdog fires in cycle m+1 for every frame, since no credit
 can arrive in time. The count is held at 0 while ``CREDIT_TIMEOUT`` is 0,
 while the link has stopped on an error, and during a core reset or
-initialization, so the watchdog never fires then. A write to
-``CREDIT_TIMEOUT`` restarts the count at 0 in the cycle after the write, and
-the new value is counted from there: the watchdog then fires T cycles after
-that restart if ``CREDIT_OUT`` stays set. The largest value, 65,535, waits
-65,535 cycles.
-
-A frame of this end starts when its emulation cycle has been sampled and
-the credit of the previous frame has returned, so at most one frame in each
-direction is unacknowledged.
-
-``ctl_stall`` is high:
-
-- while the core is in reset or initializing;
-- while TX or RX is not running (enable clear, idle, or the scheduled map
-  being built), and while the link has stopped on an error;
-- from the cycle after beat 0 of an emulation cycle is taken until that
-  cycle's frame has been sent, its credit has returned, and the far end's
-  frame of the same cycle has been streamed out in full.
-
-Otherwise it is low. ``ctl_stall`` rises in the cycle after beat 0 is taken,
-and falls two cycles after the event that clears the last condition (the
-``ctl_credit_in`` pulse, or the fabric taking the last beat of the
-stream-out).
+initialization, so the watchdog never fires then. A write of T to
+``CREDIT_TIMEOUT`` in core cycle w restarts the count at 0 in cycle w+1, as
+a marker in cycle m does in cycle m+1, and the watchdog then fires in cycle
+w+T if ``CREDIT_OUT`` stays set. The largest value, 65,535, waits 65,535
+cycles.
 
 Registers
 ---------
@@ -691,7 +715,8 @@ Where requests meet
      - Reset and initialization win; the credit is forgotten
    * - ``ctl_credit_in`` in the cycle the marker leaves
      - The credit is for the previous frame, which cannot be outstanding
-       then, so it is a ``CREDIT`` error
+       then, so it is a ``CREDIT`` error. For the first marker after a reset
+       or initialization the pulse is ignored, as every pulse before it
    * - Core reset during an APB access
      - The access ends with ``PSLVERR``; the core starts no access until the
        APB side has lowered its request
