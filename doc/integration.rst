@@ -294,6 +294,9 @@ The emulator fabric has these duties:
   framing error), send the current emulation cycle again from beat 0, once
   ``fab_in_ready`` rises. The block takes nothing before that, and the
   steps are given in *Crocodile-DMX interface*, section *Restart sequence*.
+- Drop a stream-out that a core reset or initialization of this end cuts
+  (``fab_out_valid`` falls before the beat with ``fab_out_last`` has been
+  taken), and take the next stream-out from beat 0.
 
 Revision wd
 -----------

@@ -189,12 +189,16 @@ with ``fab_in_valid`` and ``fab_in_ready`` both high. ``fab_in_ready`` is
 low:
 
 - while the core is in reset or initializing;
-- while the transmit side is not running, that is while ``CTRL.TX_EN`` is
-  clear, while TX is idle or while the scheduled map is being built after
-  ``CTRL.TX_EN`` was set;
+- while the transmit side is not running: from the frame boundary at which
+  a cleared ``CTRL.TX_EN`` takes effect (see *Transmit and receive
+  enables*), while TX is idle, and while the scheduled map is being built
+  after ``CTRL.TX_EN`` was set;
 - from the cycle after the last beat has been taken until the marker of that
   cycle's frame has been sent;
 - while the link has stopped on an error (``STATUS.LINK_ERR``).
+
+With the marker on ``pcs_tx_data`` in cycle m, ``fab_in_ready`` rises in
+cycle m+2 unless another of these conditions holds.
 
 The block counts beats itself. ``fab_in_last`` is only checked: when it is
 high on any beat but the last, or low on the last beat,
@@ -208,9 +212,10 @@ Fabric output
 After a frame of the far end has been committed, the block streams the whole
 committed state out in as many beats as an emulation cycle has (64 in p512),
 beat 0 first, with ``fab_out_last`` on the last beat. ``fab_out_valid`` stays
-high once set until the beat is taken; the data holds while
-``fab_out_ready`` is low. Word w of the stream is the value of word w of the
-far end's partition in the emulation cycle of that frame.
+high once set until the beat is taken, unless a core reset or initialization
+cuts the stream-out; the data holds while ``fab_out_ready`` is low. Word w of
+the stream is the value of word w of the far end's partition in the emulation
+cycle of that frame.
 
 Frame n of the far end (the frame of its emulation cycle n) is streamed out
 only once all of these hold:
@@ -222,7 +227,10 @@ only once all of these hold:
 
 The last rule keeps the far end's values of cycle n from reaching this
 partition before it has stepped past cycle n-1 (see the plan, *Lockstep
-rules*).
+rules*). Beat 0 of the stream-out of frame n is valid 8 to 18 cycles
+(RX_WBUF_DEPTH + 8) after the latest of three events: the ``ctl_credit_out``
+pulse of frame n, this end taking the last beat of its cycle n, and the fabric
+taking the last beat of the stream-out of frame n-1.
 
 Link
 ----
@@ -583,15 +591,20 @@ stable while its request crosses to the core clock through the two-flop
 synchronizer, and the core takes the data only after it has seen the
 request (see the plan, *Clocking*).
 
-Writing ``CTRL`` with ``INIT`` set starts initialization after the write has
-completed without error: the core writes zeros to every row of the transmit
+A write of ``CTRL`` with ``INIT`` set completes without error, and
+initialization starts once the core has seen the write's request fall (see
+*Where requests meet*), which can be some core cycles before the APB master
+samples ``PREADY``. The core then writes zeros to every row of the transmit
 shadow and of both receive copies (128 cycles, 64 in p512), clears the
 scheduled and spill maps, the change FIFOs, the write buffers and the
 copy-select and pending bits, clears ``TX_EN``, ``RX_EN``, ``ERR_CAUSE``,
 ``ERR_COUNT`` (only in the base and the stepping), ``TX_FRAMES``,
 ``RX_FRAMES`` and the frame sequence numbers, and forgets any outstanding
 credit. ``TX_SLOTS``, ``RX_SLOTS``, ``CREDIT_TIMEOUT`` and the slot tables
-keep their values. The other bits of that write are ignored.
+keep their values. The other bits of that write are ignored. Initialization
+cuts a frame and a stream-out in flight: ``pcs_tx_valid`` and
+``fab_out_valid`` fall, the latter possibly on a beat that the fabric has not
+taken.
 A core reset does the same initialization, and also clears ``TX_SLOTS``,
 ``RX_SLOTS`` and ``CREDIT_TIMEOUT``, and ``ERR_COUNT`` in every revision.
 
@@ -655,14 +668,19 @@ revision can change the value.
 Transmit and receive enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+A ``CTRL`` write that leaves ``TX_EN`` or ``RX_EN`` at its value changes
+nothing on that side.
+
 Setting ``TX_EN`` makes TX leave idle: the block builds the scheduled map from
 TX slot table entries 0 to ``S_tx``-1 (``MAP_BUSY`` is set meanwhile, for at
-most ``S_tx`` + 8 core cycles from the cycle in which the core sets
-``TX_EN``, which is 264 cycles at most, or 136 in p512), then
-takes beats. Clearing ``TX_EN`` takes effect at a frame boundary: if beat 0
-of a cycle has been taken, TX goes idle after that cycle's marker has been
-sent, otherwise at once. ``TX_IDLE`` is set from then on, and
-``fab_in_ready`` stays low until TX runs again and the map has been rebuilt.
+most ``S_tx`` + 8 core cycles from the cycle in which the core sets ``TX_EN``,
+which is 264 cycles at most, or 136 in p512), then takes beats. Clearing
+``TX_EN`` takes effect at a frame boundary: if beat 0 of a cycle has been
+taken, TX goes idle after that cycle's marker has been sent, otherwise at
+once. ``TX_IDLE`` is set from then on, and ``fab_in_ready`` stays low until TX
+runs again and the map has been rebuilt. Setting ``TX_EN`` again before
+``TX_IDLE`` is set cancels the stop, and TX goes on taking beats with the
+map that it has.
 
 Setting ``RX_EN`` makes RX leave idle; it lands frames that start after
 ``pcs_rx_valid`` has been low for a cycle. Clearing ``RX_EN`` takes effect
