@@ -189,12 +189,16 @@ with ``fab_in_valid`` and ``fab_in_ready`` both high. ``fab_in_ready`` is
 low:
 
 - while the core is in reset or initializing;
-- while the transmit side is not running, that is while ``CTRL.TX_EN`` is
-  clear, while TX is idle or while the scheduled map is being built after
-  ``CTRL.TX_EN`` was set;
+- while the transmit side is not running: from the frame boundary at which
+  a cleared ``CTRL.TX_EN`` takes effect (see *Transmit and receive
+  enables*), while TX is idle, and while the scheduled map is being built
+  after ``CTRL.TX_EN`` was set;
 - from the cycle after the last beat has been taken until the marker of that
   cycle's frame has been sent;
 - while the link has stopped on an error (``STATUS.LINK_ERR``).
+
+With the marker on ``pcs_tx_data`` in cycle m, ``fab_in_ready`` rises in
+cycle m+2 unless another of these conditions holds.
 
 The block counts beats itself. ``fab_in_last`` is only checked: when it is
 high on any beat but the last, or low on the last beat,
@@ -208,9 +212,10 @@ Fabric output
 After a frame of the far end has been committed, the block streams the whole
 committed state out in as many beats as an emulation cycle has (64 in p512),
 beat 0 first, with ``fab_out_last`` on the last beat. ``fab_out_valid`` stays
-high once set until the beat is taken; the data holds while
-``fab_out_ready`` is low. Word w of the stream is the value of word w of the
-far end's partition in the emulation cycle of that frame.
+high once set until the beat is taken, unless a core reset or initialization
+cuts the stream-out; the data holds while ``fab_out_ready`` is low. Word w of
+the stream is the value of word w of the far end's partition in the emulation
+cycle of that frame.
 
 Frame n of the far end (the frame of its emulation cycle n) is streamed out
 only once all of these hold:
@@ -222,7 +227,10 @@ only once all of these hold:
 
 The last rule keeps the far end's values of cycle n from reaching this
 partition before it has stepped past cycle n-1 (see the plan, *Lockstep
-rules*).
+rules*). Beat 0 of the stream-out of frame n is valid 8 to 18 cycles
+(RX_WBUF_DEPTH + 8) after the latest of three events: the ``ctl_credit_out``
+pulse of frame n, this end taking the last beat of its cycle n, and the fabric
+taking the last beat of the stream-out of frame n-1.
 
 Link
 ----
@@ -288,15 +296,18 @@ An overflow word holds at most two words of any one bank (bank =
 the 10-bit index field and sends indices below 512 only, so bit 9 of every
 index it sends is zero.
 
-The change FIFOs are granted in ring order. Each overflow word grants the
-first FIFOs, counted from a ring pointer, that hold a word and whose bank has
-room at the far end, up to six. The pointer then moves to the first FIFO that
-held a word and was left out, and otherwise stays where it is, across frames
-too. Where a bank has room for one more word and both of its lanes hold
-words, which lane gets the place is free. A FIFO that holds words therefore
-waits at most two overflow words in a row: a FIFO left out is first in the
-next word, and is left out once more only when its bank's place goes to the
-other lane.
+The change FIFOs are taken in ring order from a ring pointer, which is at
+FIFO 0 after initialization. A FIFO takes part in an overflow word if it
+holds a word and its bank has room at the far end. Where a bank has room for
+one more word and both of its lanes hold words, the two lanes take the place
+in turn, the even lane first after initialization. Each overflow word grants
+the first six FIFOs that take part. The pointer then moves to the first FIFO
+that took part and was left out by the limit of six, and otherwise stays
+where it is, across frames too. For example, a frame in which only FIFOs 0
+and 1 hold words leaves the pointer where it was, say at FIFO 6, and the
+first overflow word of a following frame in which all eight FIFOs hold words
+then grants FIFOs 6, 7 and 0 to 3. A FIFO that holds words waits at most two
+overflow words in a row.
 
 Marker
 ~~~~~~
@@ -348,7 +359,9 @@ equal the far end's TX slot table. Each of the following is a framing error:
      - ``LONG``
    * - A frame that starts before the previous frame has been committed
      - ``EARLY``
-   * - An entry for a bank whose write buffer is full
+   * - An entry that would take its bank's write buffer past RX_WBUF_DEPTH
+       entries under the buffer law (see the plan, *Write buffers and their
+       law*)
      - ``OVERRUN``
    * - Revision p512 only: an overflow word with an index of 512 or more
        (index bit 9 set) in any slot below its count
@@ -360,36 +373,73 @@ revision. The other revisions take every 10-bit index.
 The parser checks a frame in arrival order, and the first fault stops the
 link, so nothing after it is checked or reported. ``SHORT`` (the fall of
 ``pcs_rx_valid``) and ``LONG`` (a word after the marker) are found in cycles
-that carry no other check and are reported alone. A word with several faults
-sets every cause found in it, and ``ERR_COUNT`` counts one error. The first
-word of an early frame can thus set ``EARLY`` together with ``HEADER``,
-``BANK``, ``MARKER`` or ``INDEX``, and an overflow word can set ``BANK`` and
-``INDEX`` together. ``OVERRUN`` is set only for a word with no other fault,
-because the entries of a faulty word never reach a write buffer.
+that carry no other check and are reported alone. A ``LONG`` error belongs to
+the frame whose marker it follows, which is neither credited nor committed. A
+word with several faults sets every cause found in it, and ``ERR_COUNT``
+counts one error. The first word of an early frame can thus set ``EARLY``
+together with ``HEADER``, ``BANK``, ``MARKER`` or ``INDEX``, and an overflow
+word can set ``BANK`` and ``INDEX`` together. ``OVERRUN`` is set only for a
+word with no other fault, because the entries of a faulty word never reach a
+write buffer.
 
 On a framing error the frame is not committed and its pending bits are
 cleared, no credit is returned, ``ERR_COUNT`` counts it, the cause is set in
-``ERR_CAUSE`` and ``STATUS.LINK_ERR`` is set. The link stops: further link
-words are dropped, and ``fab_in_ready`` stays low, until initialization. The
-committed state is intact. A frame that landed before the error (it was
-credited) is still committed and streamed out once its own rules allow; an
-``EARLY`` frame is stopped at its first word and changes nothing.
+``ERR_CAUSE`` and ``STATUS.LINK_ERR`` is set. A framing error in the word on
+``pcs_rx_data`` in cycle t sets ``LINK_ERR`` from cycle t+5. The committed
+state is intact. A frame that landed before the error (it was credited) is
+still committed and streamed out once its own rules allow; an ``EARLY`` frame
+is stopped at its first word and changes nothing.
+
+A link error (a framing error, a ``CREDIT`` error, or in revisions wd and p512
+a watchdog error) stops the link until initialization. From the cycle after
+``LINK_ERR`` is set, ``fab_in_ready`` is low and ``ctl_stall`` is high, so
+``ctl_stall`` can still be low in the first cycle of ``LINK_ERR``. Further
+link words are dropped. The transmitter finishes a frame in flight and starts
+no other. ``TX_IDLE`` and ``RX_IDLE`` may read either value until
+initialization.
 
 Credits and stall
 -----------------
 
 ``ctl_credit_out`` is high for one cycle for each frame of the far end that
-has landed: its marker has been checked and every one of its words is in a
-write buffer. If the marker is on ``pcs_rx_data`` in cycle t (taken on the
-edge that ends cycle t), ``ctl_credit_out`` is high in cycle t+6 exactly. The
-credit never waits for a bank.
+has landed: its marker has been checked, the run of ``pcs_rx_valid`` has ended
+with it, and every one of its words is in a write buffer. If the marker is on
+``pcs_rx_data`` in cycle t (taken on the edge that ends cycle t),
+``ctl_credit_out`` is high in cycle t+6 exactly. The credit never waits for a
+bank.
 
 ``ctl_credit_in`` is ignored until this end has sent a marker since its last
 reset or initialization. After that, a credit pulse returns the credit of the
 last frame sent. A credit pulse with no frame outstanding sets
-``ERR_CAUSE.CREDIT`` and ``STATUS.LINK_ERR`` and is otherwise ignored.
-``ctl_credit_in`` is a pulse: a level held high for several cycles counts
-as several credits.
+``ERR_CAUSE.CREDIT`` and ``STATUS.LINK_ERR`` and is otherwise ignored. A
+``CREDIT`` error by a pulse in cycle c sets ``LINK_ERR`` from cycle c+3. A
+frame of the far end whose marker is on ``pcs_rx_data`` by cycle c still
+lands, a framing error in a word up to cycle c is still recorded and counted,
+and later words are dropped. ``ctl_credit_in`` is a pulse: a level held high
+for several cycles counts as several credits.
+
+A frame of this end starts when its emulation cycle has been sampled and
+the credit of the previous frame has returned, so at most one frame in each
+direction is unacknowledged. Its first word is on ``pcs_tx_data`` 13 cycles
+after the last beat of that cycle has been taken, or 10 cycles after the
+``ctl_credit_in`` pulse of the previous frame if that is later, and one
+cycle more in either case with ``S_tx`` at 0.
+
+``ctl_stall`` is high:
+
+- while the core is in reset or initializing;
+- while TX or RX is not running (enable clear, idle, or the scheduled map
+  being built), and while the link has stopped on an error;
+- from the cycle after beat 0 of an emulation cycle is taken until that
+  cycle's frame has been sent, its credit has returned, and the far end's
+  frame of the same cycle has been streamed out in full.
+
+Otherwise it is low. ``ctl_stall`` rises in the cycle after beat 0 is taken,
+and falls two cycles after the event that clears the last condition (the
+``ctl_credit_in`` pulse, or the fabric taking the last beat of the
+stream-out). When the scheduled map build is the last condition to clear,
+with RX running, ``ctl_stall`` falls in the cycle in which ``fab_in_ready``
+rises.
 
 Credit watchdog
 ~~~~~~~~~~~~~~~
@@ -420,35 +470,20 @@ m+1 and rises by one in each later cycle while ``CREDIT_OUT`` stays set.
   A further pulse is a ``CREDIT`` error, as for any credit with no frame
   outstanding.
 
-A watchdog error and a framing error in the same cycle set both causes and
-add one to ``ERR_COUNT``.
+After a firing in cycle m+T, a frame of the far end whose marker is on
+``pcs_rx_data`` by cycle m+T-1 still lands, and a framing error is recorded
+and counted only for a word up to cycle m+T-3. A framing error in the word
+of cycle m+T-3 falls in the firing cycle, sets both causes and adds one to
+``ERR_COUNT`` together with the watchdog error.
 
 With T = 1 the watchdog fires in cycle m+1 for every frame, since no credit
 can arrive in time. The count is held at 0 while ``CREDIT_TIMEOUT`` is 0,
 while the link has stopped on an error, and during a core reset or
-initialization, so the watchdog never fires then. A write to
-``CREDIT_TIMEOUT`` restarts the count at 0 in the cycle after the write, and
-the new value is counted from there: the watchdog then fires T cycles after
-that restart if ``CREDIT_OUT`` stays set. The largest value, 65,535, waits
-65,535 cycles.
-
-A frame of this end starts when its emulation cycle has been sampled and
-the credit of the previous frame has returned, so at most one frame in each
-direction is unacknowledged.
-
-``ctl_stall`` is high:
-
-- while the core is in reset or initializing;
-- while TX or RX is not running (enable clear, idle, or the scheduled map
-  being built), and while the link has stopped on an error;
-- from the cycle after beat 0 of an emulation cycle is taken until that
-  cycle's frame has been sent, its credit has returned, and the far end's
-  frame of the same cycle has been streamed out in full.
-
-Otherwise it is low. ``ctl_stall`` rises in the cycle after beat 0 is taken,
-and falls two cycles after the event that clears the last condition (the
-``ctl_credit_in`` pulse, or the fabric taking the last beat of the
-stream-out).
+initialization, so the watchdog never fires then. A write of T to
+``CREDIT_TIMEOUT`` in core cycle w restarts the count at 0 in cycle w+1, as
+a marker in cycle m does in cycle m+1, and the watchdog then fires in cycle
+w+T if ``CREDIT_OUT`` stays set. The largest value, 65,535, waits 65,535
+cycles.
 
 Registers
 ---------
@@ -556,15 +591,20 @@ stable while its request crosses to the core clock through the two-flop
 synchronizer, and the core takes the data only after it has seen the
 request (see the plan, *Clocking*).
 
-Writing ``CTRL`` with ``INIT`` set starts initialization after the write has
-completed without error: the core writes zeros to every row of the transmit
+A write of ``CTRL`` with ``INIT`` set completes without error, and
+initialization starts once the core has seen the write's request fall (see
+*Where requests meet*), which can be some core cycles before the APB master
+samples ``PREADY``. The core then writes zeros to every row of the transmit
 shadow and of both receive copies (128 cycles, 64 in p512), clears the
 scheduled and spill maps, the change FIFOs, the write buffers and the
 copy-select and pending bits, clears ``TX_EN``, ``RX_EN``, ``ERR_CAUSE``,
 ``ERR_COUNT`` (only in the base and the stepping), ``TX_FRAMES``,
 ``RX_FRAMES`` and the frame sequence numbers, and forgets any outstanding
 credit. ``TX_SLOTS``, ``RX_SLOTS``, ``CREDIT_TIMEOUT`` and the slot tables
-keep their values. The other bits of that write are ignored.
+keep their values. The other bits of that write are ignored. Initialization
+cuts a frame and a stream-out in flight: ``pcs_tx_valid`` and
+``fab_out_valid`` fall, the latter possibly on a beat that the fabric has not
+taken.
 A core reset does the same initialization, and also clears ``TX_SLOTS``,
 ``RX_SLOTS`` and ``CREDIT_TIMEOUT``, and ``ERR_COUNT`` in every revision.
 
@@ -628,14 +668,19 @@ revision can change the value.
 Transmit and receive enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+A ``CTRL`` write that leaves ``TX_EN`` or ``RX_EN`` at its value changes
+nothing on that side.
+
 Setting ``TX_EN`` makes TX leave idle: the block builds the scheduled map from
 TX slot table entries 0 to ``S_tx``-1 (``MAP_BUSY`` is set meanwhile, for at
-most ``S_tx`` + 8 core cycles from the cycle in which the core sets
-``TX_EN``, which is 264 cycles at most, or 136 in p512), then
-takes beats. Clearing ``TX_EN`` takes effect at a frame boundary: if beat 0
-of a cycle has been taken, TX goes idle after that cycle's marker has been
-sent, otherwise at once. ``TX_IDLE`` is set from then on, and
-``fab_in_ready`` stays low until TX runs again and the map has been rebuilt.
+most ``S_tx`` + 8 core cycles from the cycle in which the core sets ``TX_EN``,
+which is 264 cycles at most, or 136 in p512), then takes beats. Clearing
+``TX_EN`` takes effect at a frame boundary: if beat 0 of a cycle has been
+taken, TX goes idle after that cycle's marker has been sent, otherwise at
+once. ``TX_IDLE`` is set from then on, and ``fab_in_ready`` stays low until TX
+runs again and the map has been rebuilt. Setting ``TX_EN`` again before
+``TX_IDLE`` is set cancels the stop, and TX goes on taking beats with the
+map that it has.
 
 Setting ``RX_EN`` makes RX leave idle; it lands frames that start after
 ``pcs_rx_valid`` has been low for a cycle. Clearing ``RX_EN`` takes effect
@@ -688,7 +733,8 @@ Where requests meet
      - Reset and initialization win; the credit is forgotten
    * - ``ctl_credit_in`` in the cycle the marker leaves
      - The credit is for the previous frame, which cannot be outstanding
-       then, so it is a ``CREDIT`` error
+       then, so it is a ``CREDIT`` error. For the first marker after a reset
+       or initialization the pulse is ignored, as every pulse before it
    * - Core reset during an APB access
      - The access ends with ``PSLVERR``; the core starts no access until the
        APB side has lowered its request
