@@ -126,16 +126,16 @@ crocodile_dmx-wd,bench_link_tx_words_per_cycle,1
 crocodile_dmx-wd,bench_skew_stall_cycles,119
 crocodile_dmx-wd,bench_workload_end_ns,12415
 crocodile_dmx-wd,bench_workload_start_ns,8464
-crocodile_dmx-wd,cell_area_um2,9302.14
+crocodile_dmx-wd,cell_area_um2,9301.21
 crocodile_dmx-wd,core_area_um2,22287.7
 crocodile_dmx-wd,die_area_um2,23679.2
 crocodile_dmx-wd,excepted_endpoints,6204
 crocodile_dmx-wd,exceptions,20
-crocodile_dmx-wd,hold_slack_ns,0.00897
+crocodile_dmx-wd,hold_slack_ns,0.008969
 crocodile_dmx-wd,max_delays_ns,10.833
 crocodile_dmx-wd,period_ns,0.833
-crocodile_dmx-wd,power_mw,72.9673
-crocodile_dmx-wd,setup_slack_ns,0.023097
-crocodile_dmx-wd,synth_cells,47209
+crocodile_dmx-wd,power_mw,72.9676
+crocodile_dmx-wd,setup_slack_ns,0.022796
+crocodile_dmx-wd,synth_cells,45531
 crocodile_dmx-wd,timed_endpoints,60611
-crocodile_dmx-wd,wire_length_um,509298
+crocodile_dmx-wd,wire_length_um,509293
