@@ -835,6 +835,7 @@ task automatic run_error_restarts();
 `ifdef CROCODILE_DMX_WD
   run_watchdog_trials();
   run_watchdog_round_trip();
+  run_framing_two_cycles_after();
 `endif
 endtask
 

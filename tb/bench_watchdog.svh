@@ -398,8 +398,9 @@ endtask
 
 // The framing error one cycle before and one cycle after the firing cycle. Before it, the framing error stops
 // the link first, so the watchdog, whose count is held while the link has stopped, does not fire. After it, the
-// watchdog has stopped the link, but the bad word reached pcs_rx before the firing cycle; whether its error is
-// recorded and counted then is not stated, so those two fields are printed and not judged.
+// watchdog has stopped the link as a framing error would, although the bad word reached pcs_rx before the firing
+// cycle. The parser reports nothing after that stop, so ERR_CAUSE holds CREDIT_TIMEOUT alone and ERR_COUNT counts
+// the firing once.
 task automatic run_framing_next_cycles();
   string what = "watchdog_framing_next_cycles";
   int marker;
@@ -443,27 +444,63 @@ task automatic run_framing_next_cycles();
                           count_before + 2));
   else
     expected_err_count = int'(count);
-`ifdef CROCODILE_DMX_P512
-  // p512 reports nothing after the watchdog's stop, as after the first framing error
+
+  // Nothing is reported after the watchdog's stop, as after the first framing error
   if (cause !== 32'h1 << CAUSE_CREDIT_TIMEOUT || int'(count) != count_before + 1)
     bench_error($sformatf("%s, one cycle after: ERR_CAUSE %h and ERR_COUNT %0d, expected CREDIT_TIMEOUT alone and %0d",
                           what, cause, count, count_before + 1));
   bench_note($sformatf("%s: framing error in cycle m+%0d, firing cycle m+%0d; fab_in_ready low from m+%0d; ERR_CAUSE %h and ERR_COUNT %0d to %0d",
                        what, word - marker + framing_lag - 3, FRAMING_TIMEOUT, fall - marker, cause, count_before,
                        count));
-`else
-  bench_note($sformatf("%s: framing error in cycle m+%0d, firing cycle m+%0d; fab_in_ready low from m+%0d; ERR_CAUSE %h and ERR_COUNT %0d to %0d, not judged",
-                       what, word - marker + framing_lag - 3, FRAMING_TIMEOUT, fall - marker, cause, count_before,
-                       count));
-`endif
+  end_check();
+endtask
+
+// The framing error two cycles after the firing cycle, from a bad word that reached pcs_rx one cycle before it:
+// as one cycle after, the watchdog's stop stands alone. It runs after the other watchdog checks, so that their
+// lines keep their times.
+task automatic run_framing_two_cycles_after();
+  string what = "watchdog_framing_two_cycles_after";
+  int marker;
+  int word;
+  int fall;
+  int count_before;
+  logic [31:0] cause;
+  logic [31:0] count;
+  begin_check(what);
+  loopback = 1'b0;
+  if (framing_delay < 20) begin
+    bench_error($sformatf("%s: no lag was measured by watchdog_framing_same_cycle", what));
+    end_check();
+    return;
+  end
+
+  // Bring the far end back to the bench's short link
+  wait_far_idle(what);
+  u_far.set_link_delay(0);
+
+  count_before = expected_err_count;
+  header_error_trial(FRAMING_TIMEOUT, framing_delay + 2, what, marker, word, fall);
+  if (fall != marker + FRAMING_TIMEOUT + 3)
+    bench_error($sformatf("%s: fab_in_ready fell in cycle m+%0d, expected m+%0d", what, fall - marker,
+                          FRAMING_TIMEOUT + 3));
+  u_apb.read_ok(REG_ERR_CAUSE, cause, {what, ": ERR_CAUSE"});
+  u_apb.read_ok(REG_ERR_COUNT, count, {what, ": ERR_COUNT"});
+  u_apb.expect_read(REG_STATUS, 32'h68, 32'h68, {what, ": STATUS.LINK_ERR, CREDIT_OUT and STALL"});
+  if (cause !== 32'h1 << CAUSE_CREDIT_TIMEOUT || int'(count) != count_before + 1)
+    bench_error($sformatf("%s: ERR_CAUSE %h and ERR_COUNT %0d, expected CREDIT_TIMEOUT alone and %0d", what, cause,
+                          count, count_before + 1));
+  expected_err_count = int'(count);
+  bench_note($sformatf("%s: marker in cycle m = %0d, bad word on pcs_rx in m+%0d, framing error in cycle m+%0d, firing cycle m+%0d; fab_in_ready low from m+%0d; ERR_CAUSE %h and ERR_COUNT %0d to %0d",
+                       what, marker, word - marker, word - marker + framing_lag - 3, FRAMING_TIMEOUT, fall - marker,
+                       cause, count_before, count));
   end_check();
 endtask
 
 // Credits at the limit's boundary, judged at the ports in single cycles: a credit in cycle m+T-1 is in time, and
 // one in the firing cycle m+T is not. The second half reads STATUS with the core clock slowed to 50 ns, so that a
 // read spans a few core cycles, and places two reads on either side of cycle m+T+2. ctl_stall after the late
-// credit is judged by watchdog_stall_held in the framing_errors run, which fails on this RTL, so that this run
-// still shows the planted watchdog faults.
+// credit is judged by watchdog_stall_held in the framing_errors run, which release 1.5's RTL fails, so that this
+// run passed on that RTL and still showed the planted watchdog faults.
 localparam int PORT_TIMEOUT = 150;
 localparam int PORT_WINDOW = 100;
 
