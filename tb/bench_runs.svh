@@ -767,6 +767,7 @@ task automatic run_framing_errors();
 `endif
 `ifdef CROCODILE_DMX_WD
   run_stall_held();
+  run_credit_stop_framing();
 `endif
 endtask
 

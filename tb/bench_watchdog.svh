@@ -828,3 +828,93 @@ task automatic run_watchdog_trials();
   run_framing_next_cycles();
   run_port_cycles();
 endtask
+
+// A stop by a CREDIT error with the watchdog off. The far frame of cycle 7 carries a HEADER error in its first
+// overflow word, and a credit pulse with no frame outstanding comes offset cycles after that word. A word on
+// pcs_rx up to the pulse's cycle is taken before the pulse, so its framing error is recorded and counted beside
+// CREDIT. The bench places the pulse from the far end's own cycle count, in which a word and a credit leave
+// together, and then measures both cycles at the ports.
+localparam int CREDIT_STOP_DELAY = 40;
+
+task automatic credit_stop_trial(input int offset, input string what);
+  int slots = table_slots[record_far_table[7]];
+  int count_before;
+  int marker;
+  int word;
+  int pulse;
+  int fall;
+  int last;
+  int waited = 0;
+  logic [31:0] cause;
+  logic [31:0] count;
+  write_credit_timeout(32'd0, what);
+  u_far.step_delay = CREDIT_STOP_DELAY;
+  watchdog_restart(6, {what, ": restart"});
+  link_running = 1'b0;
+  u_far.fault = FAULT_HEADER;
+  u_far.fault_frame = 1;
+  plan_far(6, 2);
+  count_before = expected_err_count;
+  watchdog_cycle(6, what);
+  marker = port_marker;
+  while (u_far.near_markers == 0 && waited < 100) begin
+    @(posedge test_tick);
+    waited++;
+  end
+  if (u_far.near_markers == 0) begin
+    bench_error($sformatf("%s: the far end saw no marker of this end", what));
+    return;
+  end
+  u_far.spurious_credit_at = u_far.near_marker_cycle[0] + CREDIT_STOP_DELAY + slots + offset;
+  last = marker + CREDIT_STOP_DELAY + slots + offset + 40;
+  wait_watch_cycle(last);
+
+  // Measure the bad word and the pulse at the ports
+  word = -1;
+  pulse = -1;
+  if (port_rx_starts.size() == 0 || port_rx_starts[0] != marker + CREDIT_STOP_DELAY)
+    bench_error($sformatf("%s: the far frame of cycle 7 started in cycle m+%0d, planned for m+%0d", what,
+                          (port_rx_starts.size() > 0) ? port_rx_starts[0] - marker : -1, CREDIT_STOP_DELAY));
+  else
+    word = marker + CREDIT_STOP_DELAY + slots;
+  if (port_credits.size() != 2 || port_credits[0] != marker + CREDIT_CYCLES)
+    bench_error($sformatf("%s: %0d credit pulses, the first in cycle m+%0d; the frame's credit in m+%0d and one more planned",
+                          what, port_credits.size(), (port_credits.size() > 0) ? port_credits[0] - marker : -1,
+                          CREDIT_CYCLES));
+  else
+    pulse = port_credits[1];
+  if (word >= 0 && pulse >= 0 && pulse != word + offset)
+    bench_error($sformatf("%s: bad word on pcs_rx in cycle m+%0d and credit pulse in m+%0d, the pulse planned %0d cycles after the word",
+                          what, word - marker, pulse - marker, offset));
+
+  // The link stops: fab_in_ready falls after the pulse and stays low
+  fall = -1;
+  for (int cycle = marker + 2; cycle <= last && fall < 0; cycle++)
+    if (port_first_other(port_ready, 1'b1, cycle - 1, cycle - 1) < 0 && port_first_other(port_ready, 1'b1, cycle, cycle) >= 0)
+      fall = cycle;
+  if (fall < 0 || (pulse >= 0 && fall <= pulse) || port_first_other(port_ready, 1'b0, fall, last) >= 0)
+    bench_error($sformatf("%s: fab_in_ready changed at %s, expected to fall after the credit pulse in m+%0d and stay low",
+                          what, port_changes(port_ready, marker + 1, last), pulse - marker));
+  hold_stopped_link();
+  wait_streams(1);
+
+  // Both causes and one count; the count read is taken on, so that the next trial is judged on its own
+  u_apb.read_ok(REG_ERR_CAUSE, cause, {what, ": ERR_CAUSE"});
+  u_apb.read_ok(REG_ERR_COUNT, count, {what, ": ERR_COUNT"});
+  u_apb.expect_read(REG_STATUS, 32'h48, 32'h48, {what, ": STATUS.LINK_ERR and STALL"});
+  if (cause !== ((32'h1 << CAUSE_HEADER) | (32'h1 << CAUSE_CREDIT)) || int'(count) != count_before + 1)
+    bench_error($sformatf("%s: ERR_CAUSE %h and ERR_COUNT %0d, expected HEADER and CREDIT and %0d", what, cause, count,
+                          count_before + 1));
+  expected_err_count = int'(count);
+  bench_note($sformatf("%s: marker in cycle m = %0d, CREDIT_TIMEOUT 0, bad word on pcs_rx in m+%0d, credit pulse with no frame outstanding in m+%0d; fab_in_ready low from m+%0d; ERR_CAUSE %h and ERR_COUNT %0d to %0d",
+                       what, marker, word - marker, pulse - marker, fall - marker, cause, count_before, count));
+endtask
+
+task automatic run_credit_stop_framing();
+  string what = "credit_stop_framing";
+  begin_check(what);
+  loopback = 1'b0;
+  credit_stop_trial(1, {what, ", word one cycle before the pulse"});
+  credit_stop_trial(0, {what, ", word in the pulse's cycle"});
+  end_check();
+endtask
