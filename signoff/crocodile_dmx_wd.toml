@@ -64,3 +64,13 @@ fails = "bench:run/test=error_restarts,case=framing_errors"
 name = "wd_same_cycle_uncounted"
 patch = "tests/faults/wd_same_cycle_uncounted.patch"
 fails = "bench:run/test=error_restarts,case=framing_errors"
+
+[[fault]]
+name = "wd_stall_without_firing"
+patch = "tests/faults/wd_stall_without_firing.patch"
+fails = "bench:run/test=framing_errors"
+
+[[fault]]
+name = "wd_count_unmasked"
+patch = "tests/faults/wd_count_unmasked.patch"
+fails = "bench:run/test=error_restarts,case=framing_errors"
