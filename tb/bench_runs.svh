@@ -767,6 +767,7 @@ task automatic run_framing_errors();
 `endif
 `ifdef CROCODILE_DMX_WD
   run_stall_held();
+  run_credit_stop_framing();
 `endif
 endtask
 
@@ -835,6 +836,7 @@ task automatic run_error_restarts();
 `ifdef CROCODILE_DMX_WD
   run_watchdog_trials();
   run_watchdog_round_trip();
+  run_framing_two_cycles_after();
 `endif
 endtask
 
