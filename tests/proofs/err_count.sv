@@ -95,9 +95,11 @@ module err_count #(
   // Reference watchdog of revision wd
   // The wait counts the cycles of a pending credit while the link runs and the limit is not zero, and restarts on
   // a write of the limit. The limit and its write strobe are taken from config_regs, whose register the bench
-  // reads back. A firing and a framing error in one cycle count once.
+  // reads back. A firing and a framing error in one cycle count once. From the cycle after a firing until a reset
+  // or initialization no framing error counts, since the watchdog has stopped the link.
   logic [15:0] credit_wait;
   logic        stopped;
+  logic        watchdog_stopped;
   logic        fired;
 
   assign fired = credit_pending && !stopped && u_config.credit_timeout != 16'd0
@@ -114,6 +116,11 @@ module err_count #(
       stopped <= 1'b0;
     else if (frame_error || credit_error || fired)
       stopped <= 1'b1;
+
+    if (reset || init_busy)
+      watchdog_stopped <= 1'b0;
+    else if (fired)
+      watchdog_stopped <= 1'b1;
   end
 `endif
 
@@ -121,7 +128,7 @@ module err_count #(
     if (reset || (init_busy && INIT_CLEARS))
       count <= '0;
 `ifdef CROCODILE_DMX_WD
-    else if ((frame_error || fired) && count != 16'hFFFF)
+    else if (((frame_error && !watchdog_stopped) || fired) && count != 16'hFFFF)
 `else
     else if (frame_error && count != 16'hFFFF)
 `endif
@@ -243,6 +250,9 @@ module err_count #(
 `ifdef CROCODILE_DMX_WD
       assert (u_config.credit_wait == credit_wait);
       assert (u_config.link_error == stopped);
+      assert (u_config.credit_timeout_cause == watchdog_stopped);
+      if (watchdog_stopped)
+        assert (stopped);
 `endif
       assert (u_config.u_request_sync.stage_1 == request_q);
       assert (u_config.u_request_sync.stage_2 == request_qq);
