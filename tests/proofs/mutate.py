@@ -47,14 +47,14 @@ def err_count_wrap(text):
 
 # Revision wd's ERR_COUNT without the watchdog's term, so that a firing alone is not counted
 def err_count_wd_misses(text):
-    return replace(text, r"^(\s*)else if \(\(frame_error \|\| credit_expired\) && error_count != 16'hFFFF\)$",
-                   r"\1else if (frame_error && error_count != 16'hFFFF)", 1)
+    return replace(text, r"^(\s*)else if \(\(frame_error_counted \|\| credit_expired\) && error_count != 16'hFFFF\)$",
+                   r"\1else if (frame_error_counted && error_count != 16'hFFFF)", 1)
 
 
 # Revision wd's ERR_COUNT without its saturation test, so that it wraps from 0xFFFF to 0
 def err_count_wd_wrap(text):
-    return replace(text, r"^(\s*)else if \(\(frame_error \|\| credit_expired\) && error_count != 16'hFFFF\)$",
-                   r"\1else if (frame_error || credit_expired)", 1)
+    return replace(text, r"^(\s*)else if \(\(frame_error_counted \|\| credit_expired\) && error_count != 16'hFFFF\)$",
+                   r"\1else if (frame_error_counted || credit_expired)", 1)
 
 
 # ERR_COUNT bit BIT stuck at 0, for the read and for the increment
