@@ -57,6 +57,14 @@ def err_count_wd_wrap(text):
                    r"\1else if (frame_error_counted || credit_expired)", 1)
 
 
+# Revision wd's framing errors without the watchdog's mask, so that one found after a firing counts again.
+# The mask is removed where it is formed, because the count line alone would count such an error only in a cycle
+# in which another event opens the statistics clock.
+def err_count_wd_unmasked(text):
+    return replace(text, r"^(\s*)assign frame_error_counted = frame_error && !credit_timeout_cause;$",
+                   r"\1assign frame_error_counted = frame_error;", 1)
+
+
 # ERR_COUNT bit BIT stuck at 0, for the read and for the increment
 def err_count_bit(text, bit):
     text = replace(text, r"^  logic \[15:0\] error_count;$",
@@ -100,7 +108,8 @@ def main():
     parser.add_argument("change", choices=["rx-frames-bit", "copy-select-clear", "copy-select-commit",
                                            "err-count-wrap", "err-count-bit", "err-count-init-clears",
                                            "err-count-init-kept", "err-count-wd-misses", "err-count-wd-wrap",
-                                           "lp-gated", "lp-plain", "fifo-pop-bit", "link-out-bit"])
+                                           "err-count-wd-unmasked", "lp-gated", "lp-plain", "fifo-pop-bit",
+                                           "link-out-bit"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--bit", type=int)
@@ -120,6 +129,8 @@ def main():
         text = err_count_wd_misses(text)
     elif arguments.change == "err-count-wd-wrap":
         text = err_count_wd_wrap(text)
+    elif arguments.change == "err-count-wd-unmasked":
+        text = err_count_wd_unmasked(text)
     elif arguments.change == "err-count-bit":
         text = err_count_bit(text, 7 if arguments.bit is None else arguments.bit)
     elif arguments.change in ("lp-gated", "lp-plain"):

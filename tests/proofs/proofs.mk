@@ -76,14 +76,15 @@ proofs:
 	$(call lp_gates_run,fifo_pop,change_fifo)
 	$(call lp_gates_run,fabric_out,rx_streamer)
 
-# The same proofs on mutants that do change an output: RX_FRAMES bit 0 stuck at 0, the commit term of the
-# copy-select clock gate stuck at 0, six changes of ERR_COUNT, and one bit inverted in the load comparator of the
-# change FIFO output and of the link word. The link word mutant runs twice: the bounded check without the invariants
-# fails on an output, and the proof fails in its base case.
+# The same proofs on mutants that do change an output: RX_FRAMES bit 0 stuck at 0, the commit term of the copy-select
+# clock gate stuck at 0, seven changes of ERR_COUNT, and one bit inverted in the load comparator of the change FIFO
+# output and of the link word. The link word mutant runs twice: the bounded check without the invariants fails on an
+# output, and the proof fails in its base case.
 proofs-bad:
 	@mkdir -p $(PROOF_DIR)/bad/rx_frames $(PROOF_DIR)/bad/copy_select
 	@mkdir -p $(PROOF_DIR)/bad/err_count_wrap $(PROOF_DIR)/bad/err_count_bit $(PROOF_DIR)/bad/err_count_init_clears \
-	  $(PROOF_DIR)/bad/err_count_init_kept $(PROOF_DIR)/bad/err_count_wd_misses $(PROOF_DIR)/bad/err_count_wd_wrap
+	  $(PROOF_DIR)/bad/err_count_init_kept $(PROOF_DIR)/bad/err_count_wd_misses $(PROOF_DIR)/bad/err_count_wd_wrap \
+	  $(PROOF_DIR)/bad/err_count_wd_unmasked
 	@python3 $(PROOF_SRC)/mutate.py rx-frames-bit rtl/config_regs.sv $(PROOF_DIR)/bad/rx_frames/config_regs_mutant.sv --bit 0
 	$(call proof_must_fail,$(PROOF_DIR)/bad/rx_frames,rx_frames_mutant.sby,,proof rx_frames_mutant with bit 0 stuck)
 	@cp rtl/rx_bank.sv $(PROOF_DIR)/bad/copy_select/rx_bank.sv
@@ -101,6 +102,8 @@ proofs-bad:
 	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_wd_misses,err_count.sby,wd_bad,proof err_count wd with a watchdog error not counted)
 	@python3 $(PROOF_SRC)/mutate.py err-count-wd-wrap rtl/config_regs.sv $(PROOF_DIR)/bad/err_count_wd_wrap/config_regs.sv
 	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_wd_wrap,err_count.sby,wd_bad,proof err_count wd with the count wrapping)
+	@python3 $(PROOF_SRC)/mutate.py err-count-wd-unmasked rtl/config_regs.sv $(PROOF_DIR)/bad/err_count_wd_unmasked/config_regs.sv
+	$(call proof_must_fail,$(PROOF_DIR)/bad/err_count_wd_unmasked,err_count.sby,wd_bad,proof err_count wd with a framing error after a firing counted)
 	$(call lp_gates_copies,$(PROOF_DIR)/bad/lp_gates_fifo_pop,change_fifo)
 	@python3 $(PROOF_SRC)/mutate.py fifo-pop-bit $(PROOF_DIR)/bad/lp_gates_fifo_pop/change_fifo_gated.sv \
 	  $(PROOF_DIR)/bad/lp_gates_fifo_pop/change_fifo_gated.sv
