@@ -206,6 +206,7 @@ module err_count #(
 `ifdef CROCODILE_DMX_WD
   logic watchdog_saturated = 1'b0;
   logic both_counted = 1'b0;
+  logic dropped_after_firing = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -217,6 +218,11 @@ module err_count #(
       both_counted <= 1'b0;
     else if (fired && frame_error && count < 16'hFFFE)
       both_counted <= 1'b1;
+
+    if (reset || init_busy)
+      dropped_after_firing <= 1'b0;
+    else if (frame_error && watchdog_stopped && count != 16'hFFFF)
+      dropped_after_firing <= 1'b1;
   end
 `endif
 
@@ -240,6 +246,7 @@ module err_count #(
 `ifdef CROCODILE_DMX_WD
     cover (count_read && watchdog_saturated && core_read_data == 32'h0000FFFF);
     cover (count_read && both_counted);
+    cover (count_read && dropped_after_firing);
 `endif
   end
 

@@ -67,7 +67,7 @@ proofs:
 	@echo "proof err_count m1: covering the saturation and a count kept through initialization"
 	@$(call proof_run,$(PROOF_DIR)/err_count_m1_reach,err_count.sby,m1_reach) || { tail -5 $(PROOF_DIR)/err_count_m1_reach/sby.log; exit 1; }
 	@grep -h "reached cover\|Elapsed clock\|DONE" $(PROOF_DIR)/err_count_m1_reach/sby.log
-	@echo "proof err_count wd: covering the saturation by a watchdog error and both errors in one cycle"
+	@echo "proof err_count wd: covering the saturation by a watchdog error, both errors in one cycle and a framing error after a firing"
 	@$(call proof_run,$(PROOF_DIR)/err_count_wd_reach,err_count.sby,wd_reach) || { tail -5 $(PROOF_DIR)/err_count_wd_reach/sby.log; exit 1; }
 	@grep -h "reached cover\|Elapsed clock\|DONE" $(PROOF_DIR)/err_count_wd_reach/sby.log
 	$(call lp_gates_run,link_out,tx_frame_builder)
