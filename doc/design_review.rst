@@ -339,7 +339,7 @@ its cause and rebuilt from the stage that changed.
      - run error_restarts (base 1, 0, 1, 0 and m1 1, 1, 2, 2 after each
        error and restart, then 0 after a core reset); sign-off of m1; the
        ``err_count`` proof of both revisions (every count, the saturation
-       at 0xFFFF, with four failing mutants in ``make proofs-bad``)
+       at 0xFFFF, with seven failing mutants in ``make proofs-bad``)
    * - RV-11
      - Hold cells at SRAM inputs rose from 395 (R04) to 920 (R05) in the
        cell growth report while the padding that serves the SRAMs fell: the
