@@ -151,15 +151,15 @@ handoff-base: $(BASE_FOLDERS)
 handoff-released: $(RELEASED_FOLDERS)
 handoff: $(RELEASED_FOLDERS) $(HANDOFF)/wd/MANIFEST.csv
 
-# The hand-off DEFs of the six revisions of release 1.4 stay as its release run R24 wrote them: the SHA-256 sums in
-# runs/release_1.4_layouts.sha256 are those of the DEFs in R24's hand-off folders, under this checkout's paths. The
-# five of release 1.3 equal run R18's (runs/release_1.3_layouts.sha256), and the four of release 1.2 run R14's
-# (runs/release_1.2_layouts.sha256).
-RELEASED_LAYOUTS := runs/release_1.4_layouts.sha256
-check-released-layouts: $(RELEASED_FOLDERS)
+# The hand-off DEFs of the seven revisions of release 1.6 stay as its release run R30 wrote them: the SHA-256 sums in
+# runs/release_1.6_layouts.sha256 are those of the DEFs in R30's hand-off folders, under this checkout's paths. The
+# six of release 1.4 equal run R24's (runs/release_1.4_layouts.sha256), the five of release 1.3 run R18's
+# (runs/release_1.3_layouts.sha256), and the four of release 1.2 run R14's (runs/release_1.2_layouts.sha256).
+RELEASED_LAYOUTS := runs/release_1.6_layouts.sha256
+check-released-layouts: $(RELEASED_FOLDERS) $(HANDOFF)/wd/MANIFEST.csv
 	sha256sum --strict --check $(RELEASED_LAYOUTS)
 
-# The check must fail where the base's DEF is another file, and name that file's sum as wrong; the other five DEFs
+# The check must fail where the base's DEF is another file, and name that file's sum as wrong; the other six DEFs
 # need not exist, as in CI
 check-released-layouts-bad:
 	@mkdir -p $(BUILD)

@@ -141,7 +141,7 @@ step "equivalence of revision p512's placed netlist" make VARIANT=p512 equivalen
 step "scan shift through every chain of revision p512's placed netlist" \
   make scan-shift SCAN_NETLIST=build/crocodile_dmx/p512/place/place.v SCAN_CHAINS=build/crocodile_dmx/p512/place/scan_chains.txt
 step "early sign-off of revision p512's placed layout" early_done p512
-step "the release 1.4 layout check fails on another DEF" make check-released-layouts-bad
+step "the release 1.6 layout check fails on another DEF" make check-released-layouts-bad
 
 wait
 if [ ${failed} -ne 0 ]; then

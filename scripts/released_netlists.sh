@@ -4,8 +4,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-# The sums are those of run R26's synthesized netlists (release 1.5), under this checkout's paths
-sums=${1:-runs/release_1.5_netlists.sha256}
+# The sums are those of run R30's synthesized netlists (release 1.6), under this checkout's paths
+sums=${1:-runs/release_1.6_netlists.sha256}
 
 # Synthesize each released revision as its build does, one at a time
 echo "released netlists: base"
