@@ -522,7 +522,7 @@ its cause and rebuilt from the stage that changed.
        the largest value, and the workload with the watchdog on
      - the wd bench runs (sign-off of revision wd, function group), the
        ``wd_*`` faults, the equivalence of the patched netlist, and sign-off
-       of revision wd (run R25)
+       of revision wd (runs R25 and R29)
    * - PV-1
      - p512's slot tables have 128 entries, but the plan gave no range for
        ``TX_SLOTS`` and ``RX_SLOTS``. A schedule for a 1,024-word port with

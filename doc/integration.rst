@@ -312,8 +312,8 @@ and the same port budgets at 0.833 ns. The chip needs no change of
 floorplan, routing or grid to take it. Its timing, power and insertion
 delay are those of its own views in the ``wd/`` folder.
 
-Run R25 signed wd off at 0.833 ns with 72.97 mW, a setup slack of
-+23.1 ps, a hold slack of +9.0 ps and an IR drop of 1.04%.
+Run R29 signed wd off at 0.833 ns with 72.97 mW, a setup slack of
++22.8 ps, a hold slack of +9.0 ps and an IR drop of 1.04%.
 
 Firmware sees the changes below. Every other register and every sequence of
 *Crocodile-DMX interface* stays as in the low-power derivative. While

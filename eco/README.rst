@@ -815,7 +815,7 @@ watchdog of the interface document added (RV-26). The change is taken as a
 block near tapeout takes one: a patch derived from the RTL change and
 applied to the routed database, with lp's flow never run again. ``make
 VARIANT=wd wd`` runs every step below; the plan's section *Revision wd*
-gives the reasons, and run R25 the figures.
+gives the reasons, and run R29 the figures.
 
 1. Synthesis of the wd RTL (``CROCODILE_DMX_WD`` over lp's switches) with
    lp's settings. Its netlist is the source of the patch only.
@@ -829,7 +829,7 @@ gives the reasons, and run R25 the figures.
 3. Each changed point takes the synthesis's cone, copied cell by cell down
    to the nets whose function lp already carries. Such a net is found by its
    patterns and used only once proved equal, by truth table or the solver
-   (four candidates were refused in run R25). Copies are named in their
+   (seven candidates were refused in run R29). Copies are named in their
    unit's hierarchy (``u_config_regs.eco_wd_cell_N``), new flops keep the
    RTL's register names and become ``SDFHx1`` scan flops, and cells that
    nothing reads any longer are removed.

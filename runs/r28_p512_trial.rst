@@ -368,6 +368,28 @@ and CI proved that placement's netlist equal to the p512 RTL, shifted every
 scan chain and passed its plan check and early sign-off. The worst path on
 the global routes is again the reset bound.
 
+At commit ``2fc40f2`` p512 takes wd's watchdog mends from wd's define, and
+its own mask at the top is gone. ``make VARIANT=p512 place check
+equivalence`` and ``make VARIANT=p512 congestion CONGESTION_STAGE=place``
+on eight threads in the main checkout gave:
+
+::
+
+   synthesized: cells 6186.4 um2, macros 4348.4 um2, 11823 flops to scan
+   timing at 833 ps: setup WNS 34.0 ps, TNS 0.0 ps, hold WNS 12.3 ps
+   Total          2396406        675031           28.17%             1 /  0 /  2
+   tile x 130-140 y  60- 70 um: excess    1; macros u_tx_shadow_0; cells (top) 344 u_rx_bank_3 92 u_tx_frame_builder 3
+   tile x  90-100 y  70- 80 um: excess    1; macros none; cells (top) 173 u_tx_frame_builder 29 u_tx_sampler 21
+   setup WNS -172.6 ps, TNS -2092.8 ps at the slow corner on the global routes
+
+The placement passed the plan check and was proved equal to the RTL. The
+global route now has two M2 tracks over the adjusted capacity, one at the
+band's east end under ``u_tx_shadow_0`` and one inside it, so the fill
+limit no longer clears the band at this netlist. The five worst paths on
+the global routes are the reset bound from ``core_rst_n`` (-172.6 ps to
+``u_tx_frame_builder.map_clear``, -105 to -116 ps to ``init_row``); the
+worst other path is +1.8 ps. Neither was repaired here.
+
 Not run or not met
 ------------------
 

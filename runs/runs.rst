@@ -371,3 +371,13 @@ without the macros.
      - 0 (global-route probe)
      - not run
      - 7,454
+   * - R29 wd
+     - 2fc40f2 (layout), 0f39ce1 (sign-off)
+     - revision wd patched again from the mended RTL on lp's rebuilt R23/R24 layout, sign-off with --record, SIGNOFF PASS, 72.97 mW, 0.97% of lp's cells changed; a whole run before it failed faults (two stale patches) and record (synthesis cells)
+     - 0.833
+     - +22.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 9,301
