@@ -381,3 +381,13 @@ without the macros.
      - 0
      - 0
      - 9,301
+   * - R30
+     - 28265d1, clean checkout
+     - make signoff with the release bars, SIGNOFF PASS for the base, the stepping, m1, the fast grade, the compact derivative, the low-power derivative and revision wd, 45 of 45 steps; six layouts as R24, wd's as R29
+     - 0.980 / 0.943 / 0.943 / 0.833 / 0.833 / 0.833 / 0.833
+     - +69.1 / +42.2 / +42.2 / +40.1 / +29.3 / +24.1 / +22.8
+     - 0 / 0 / 0 / 0 / 0 / 0 / 0
+     - +12.6 / +12.6 / +12.6 / +9.8 / +6.9 / +9.0 / +9.0
+     - 0
+     - 0
+     - 9,038 / 9,038 / 9,038 / 9,018 / 8,910 / 9,272 / 9,301
