@@ -394,8 +394,10 @@ A link error (a framing error, a ``CREDIT`` error, or in revisions wd and p512
 a watchdog error) stops the link until initialization. From the cycle after
 ``LINK_ERR`` is set, ``fab_in_ready`` is low and ``ctl_stall`` is high, so
 ``ctl_stall`` can still be low in the first cycle of ``LINK_ERR``. Further
-link words are dropped. The transmitter finishes a frame in flight and starts
-no other. ``TX_IDLE`` and ``RX_IDLE`` may read either value until
+link words are dropped. With ``LINK_ERR`` set from cycle e, a frame of this
+end whose first word is due by cycle e+7 (e+8 with ``S_tx`` at 0; see
+*Credits and stall*) is still sent in full with its marker, and no later frame
+starts. ``TX_IDLE`` and ``RX_IDLE`` may read either value until
 initialization.
 
 Credits and stall

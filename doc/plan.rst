@@ -349,11 +349,11 @@ cycle t.
      - Credit register
      - East edge, middle. ``ctl_credit_out`` is high in cycle t+6
 
-In the same cycles the router's middle and bank registers carry the frame's
-last entries to the banks (t+4 and t+5), and they enter the write buffers on
-the edge that ends t+5. Since an insert never waits and the overrun check has
-passed, every entry of the frame is in a buffer when the credit leaves. This
-leaves one cycle of margin to the 7-cycle limit. No stage reads a bank's
+The frame's last entries are in the word before the marker, so the router's
+middle and bank registers carry them to the banks in t+3 and t+4, and they
+enter the write buffers on the edge that ends t+4. Since an insert never
+waits and the overrun check has passed, every entry of the frame is in a
+buffer when the credit leaves. This leaves one cycle of margin to the 7-cycle limit. No stage reads a bank's
 state, so bank contention cannot delay the credit. The credit latency is
 measured by every bench run that lands frames (``credit_latency_cycles``), and
 every run has measured 6.
@@ -1605,8 +1605,9 @@ before the far end's next frame reaches the parser, because that frame needs
 a whole cycle of beats at the far end first. The drain never waits: letting
 it yield to the streamer in place of the re-read rule makes the buffer and
 the far end's model differ after about 10 cycles, and an overrun follows.
-After a link error the transmitter finishes a frame that it has started but
-starts no new one; a reset or ``INIT`` in mid-frame lowers ``pcs_tx_valid``,
+After a link error the transmitter still sends a frame that it started
+before ``LINK_ERR`` was set (*Crocodile-DMX interface*, *Receive checks*)
+but starts no new one; a reset or ``INIT`` in mid-frame lowers ``pcs_tx_valid``,
 and the far end sees a short frame.
 
 Size
