@@ -37,48 +37,34 @@ signoff_step() {
 
 mkdir -p build/signoff
 
-# The flows of the fast grade, the compact and low-power derivatives and revision p512 through placement run one
-# after the other beside the function checks, which use few cores
+# The flows of the base, the fast grade, the compact and low-power derivatives and revision p512 through placement run
+# one after the other beside the function checks, which use few cores
 rm -f build/signoff/ci_*_place.status
-{ make VARIANT=fast place > build/signoff/ci_fast_place.log 2>&1; echo $? > build/signoff/ci_fast_place.status;
+{ make place > build/signoff/ci_base_place.log 2>&1; echo $? > build/signoff/ci_base_place.status;
+  make VARIANT=fast place > build/signoff/ci_fast_place.log 2>&1; echo $? > build/signoff/ci_fast_place.status;
   make VARIANT=compact place > build/signoff/ci_compact_place.log 2>&1; echo $? > build/signoff/ci_compact_place.status;
   make VARIANT=lp place > build/signoff/ci_lp_place.log 2>&1; echo $? > build/signoff/ci_lp_place.status;
   make VARIANT=p512 place > build/signoff/ci_p512_place.log 2>&1; echo $? > build/signoff/ci_p512_place.status; } &
-variant_place_done() {
-  while [ ! -f build/signoff/ci_$1_place.status ]; do
-    sleep 5
-  done
-  local status=$(cat build/signoff/ci_$1_place.status 2>/dev/null || echo missing)
-  grep -h "^synthesized\|^core \|^timing at\|^spare: [0-9]" build/signoff/ci_$1_place.log
-  [ "${status}" = 0 ] || tail -n 30 build/signoff/ci_$1_place.log
-  [ "${status}" = 0 ]
-}
-
-step "sign-off lock, design, bench, mutants and coverage" \
-  signoff_step signoff/crocodile_dmx.toml build/signoff/ci_function --only lock,design,bench,mutants,coverage
-step "sign-off design and bench of revision m1" \
-  signoff_step signoff/crocodile_dmx_m1.toml build/signoff/ci_function_m1 --only design,bench
-step "sign-off planted faults of revision m1" \
-  signoff_step signoff/crocodile_dmx_m1.toml build/signoff/ci_faults_m1 --only faults
-step "sign-off design and bench of revision wd" \
-  signoff_step signoff/crocodile_dmx_wd.toml build/signoff/ci_function_wd --only design,bench
-step "sign-off design and bench of revision p512" \
-  signoff_step signoff/crocodile_dmx_p512.toml build/signoff/ci_function_p512 --only design,bench
-step "flow through placement" make place
-
-# The early sign-offs (as make early runs them) go in two lanes beside the other checks, each once its placement has
-# ended, and call the sign-off command directly, so that no second make works on a stage's stamps at the same time
-rm -f build/signoff/ci_early_*.status
 place_status() {
   while [ ! -f build/signoff/ci_$1_place.status ]; do
     sleep 5
   done
   cat build/signoff/ci_$1_place.status
 }
+variant_place_done() {
+  local status=$(place_status $1)
+  grep -h "^synthesized\|^core \|^timing at\|^spare: [0-9]" build/signoff/ci_$1_place.log
+  [ "${status}" = 0 ] || tail -n 30 build/signoff/ci_$1_place.log
+  [ "${status}" = 0 ]
+}
+
+# The early sign-offs (as make early runs them) go in two lanes, each once its placement has ended, and call the
+# sign-off command directly, so that no second make works on a stage's stamps at the same time
+rm -f build/signoff/ci_early_*.status
 early_job() {
   local tag=$1
   shift
-  if [ "${tag}" != base ] && [ "$(place_status ${tag})" != 0 ]; then
+  if [ "$(place_status ${tag})" != 0 ]; then
     echo "not run: the placement failed" > build/signoff/ci_early_${tag}.log
     echo 1 > build/signoff/ci_early_${tag}.status
     return
@@ -101,6 +87,31 @@ early_done() {
   tail -n 25 build/signoff/ci_early_$1.log
   [ "$(cat build/signoff/ci_early_$1.status)" = 0 ]
 }
+
+# The planted faults of revision m1, the longest function check, run beside the others; each check has its own
+# output folder, and the faults run in a copy of the tree that the sign-off command makes
+rm -f build/signoff/ci_faults_m1.status
+{ signoff_step signoff/crocodile_dmx_m1.toml build/signoff/ci_faults_m1 --only faults > build/signoff/ci_faults_m1.tail 2>&1;
+  echo $? > build/signoff/ci_faults_m1.status; } &
+faults_done() {
+  while [ ! -f build/signoff/ci_faults_m1.status ]; do
+    sleep 5
+  done
+  cat build/signoff/ci_faults_m1.tail
+  [ "$(cat build/signoff/ci_faults_m1.status)" = 0 ]
+}
+
+step "sign-off lock, design, bench, mutants and coverage" \
+  signoff_step signoff/crocodile_dmx.toml build/signoff/ci_function --only lock,design,bench,mutants,coverage
+step "sign-off design and bench of revision m1" \
+  signoff_step signoff/crocodile_dmx_m1.toml build/signoff/ci_function_m1 --only design,bench
+step "sign-off design and bench of revision wd" \
+  signoff_step signoff/crocodile_dmx_wd.toml build/signoff/ci_function_wd --only design,bench
+step "sign-off design and bench of revision p512" \
+  signoff_step signoff/crocodile_dmx_p512.toml build/signoff/ci_function_p512 --only design,bench
+step "sign-off planted faults of revision m1" faults_done
+step "flow through placement" variant_place_done base
+
 step "floorplan and scan plan check" make check
 step "plan check fails on a bad plan" make check-plan-bad
 step "own checks fail on bad cases" make check-backend-bad
